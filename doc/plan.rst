@@ -1,0 +1,513 @@
+Lugworm-CE specification
+========================
+
+Lugworm-CE tracks the channel of one spatial stream received on two antennas in an 802.11bd receiver. It sits
+between the FFT and the soft demapper of the baseband, one per chip. Data symbols are held in a circular buffer until
+the next midamble has been estimated, and each held tone is then equalized with an estimate interpolated between the
+midambles on either side of it, refined symbol by symbol from its own decisions. The block is one flat level,
+``lugworm``, on sky130hd at 80 MHz, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (256 words of 32 bits,
+one read-write port and one read port). The 512x32 macro of the earlier memory release is never used.
+
+This document is the specification. The reference model in ``model/`` follows it bit for bit, and the register
+transfer level follows the model. Ports and registers are in the interface document (Lugworm-CE interface).
+
+Symbols and tones
+-----------------
+
+Both channel widths use the same 56 occupied tones, -28 to -1 and 1 to 28. We number them in ascending order with a
+tone position ``i`` from 0 to 55, so tone ``t`` has ``i = t + 28`` for negative tones and ``i = t + 27`` for positive
+ones. The pilots are at tones -21, -7, 7 and 21 (positions 7, 21, 34 and 48). The other 52 are data tones, with a
+data index ``d`` from 0 to 51 in the same ascending order.
+
+The FFT sends a symbol as 112 antenna-tones: for each tone in ascending order, antenna 0 and then antenna 1. A
+symbol therefore occupies the antenna-tone positions ``p = 2 i + a`` from 0 to 111. A 20 MHz symbol lasts 4 us (320
+cycles of ``clk``) and a 10 MHz symbol 8 us (640 cycles), but the block never needs to know the width, since it is
+paced by the stream alone.
+
+A packet is a training symbol followed by data symbols, with a midamble after every M data symbols. M is 4, 8 or 16
+and comes from the ``SPACING`` field of ``CONFIG``. ``in_last`` marks the last antenna-tone of the packet.
+
+Numeric formats
+---------------
+
+All values are two's complement integers unless marked unsigned. ``>>`` is an arithmetic shift right, which rounds
+towards minus infinity. ``round_k(x)`` means ``(x + 2^(k-1)) >> k``. ``sat_n(x)`` clamps ``x`` to the signed
+``n``-bit range. Phases are fractions of a turn. A 16-bit phase has ``2^16`` units to the turn and wraps. The phase
+tracker keeps 32-bit phases with ``2^24`` units to the turn, which wrap at 256 turns.
+
+.. list-table:: Word formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Scale
+   * - FFT tone ``Y`` (``in_i``, ``in_q``)
+     - 12-bit signed, I and Q
+     - received units
+   * - Phasor ``(c, s)``
+     - 12-bit signed
+     - 1024 is 1.0
+   * - De-rotated tone ``Y'``, held word
+     - 16-bit signed I and Q
+     - received units
+   * - Channel estimate ``H``, correction ``c``
+     - 16-bit signed I and Q
+     - received units per unit symbol
+   * - Equalized tone ``X`` (``out_i``, ``out_q``)
+     - 12-bit signed
+     - 1024 is 1.0 (unit average energy)
+   * - Channel-state weight (``out_csi``)
+     - 12-bit unsigned
+     - ``P >> CSI_SHIFT``, clamped at 4095
+   * - Oscillator word (``osc_word``)
+     - 16-bit signed
+     - ``2^-16`` turn per symbol duration
+
+A transmitted data point of unit average energy equalizes to about 1024 times its value. At 20 MHz one LSB of the
+oscillator word is 3.815 Hz (``2^-16`` turn per 4 us), and at 10 MHz 1.907 Hz. The front end knows the width and
+scales the word itself.
+
+Known sequences
+---------------
+
+The training symbol and every midamble carry the sign ``L(i)`` on position ``i``, the 56-tone long training sequence
+of 802.11n, from tone -28 to 28::
+
+    +1 +1 +1 +1 -1 -1 +1 +1 -1 +1 -1 +1 +1 +1 +1 +1 +1 -1 -1 +1 +1 -1 +1 -1 +1 +1 +1 +1
+    +1 -1 -1 +1 +1 -1 +1 -1 +1 -1 -1 -1 -1 -1 +1 +1 -1 -1 +1 -1 +1 -1 +1 +1 +1 +1 -1 -1
+
+The four pilots of data symbol ``n`` (counted from 0 at the first data symbol after the training symbol, midambles
+not counted) carry ``(+1, +1, +1, -1) * q(n)`` at tones -21, -7, 7 and 21. ``q(n)`` is the pilot polarity of
+802.11: ``q(n) = 1 - 2 b(n)``, where ``b`` is the output of the scrambler ``x^7 + x^4 + 1`` started at all ones, so
+that ``q`` begins ``+1 +1 +1 +1 -1 -1 -1 +1``. The sequence repeats after 127 symbols. In the register transfer
+level it is a 7-bit shift register ``r`` that starts at ``1111111`` for each packet. The bit of symbol ``n`` is
+``b = r[6] ^ r[3]`` (bits numbered so that ``r[6]`` is the oldest), and after each data symbol ``r`` shifts by one
+place with ``b`` entering at ``r[0]``.
+
+CORDIC
+------
+
+Angles and phasors come from one iterative CORDIC, shared in the phase tracker and again in the frequency
+estimator. Both modes use 14 steps with the angle table ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
+10, 5, 3, 1`` (``atan(2^-k)`` in 16-bit phase units).
+
+Vectoring, ``angle(x, y)``, takes a wide complex value and returns a 16-bit phase.
+
+#. Normalize. Find the smallest ``h >= 0`` for which both ``x >> h`` and ``y >> h`` lie in ``[-2^14, 2^14)``, and
+   take ``x = x >> h`` and ``y = y >> h``.
+#. If ``x < 0``, negate both and start with ``z = 32768`` (half a turn), otherwise with ``z = 0``.
+#. For ``k`` from 0 to 13: if ``y >= 0``, then ``x, y, z = x + (y >> k), y - (x >> k), z + A[k]``, otherwise
+   ``x, y, z = x - (y >> k), y + (x >> k), z - A[k]``. All three update together from the old values.
+#. The angle is ``z`` modulo ``2^16``, read as a signed 16-bit phase.
+
+An input of zero gives the angle 0. The datapath needs 18 bits for ``x`` and ``y``.
+
+Rotation, ``phasor(z)``, takes a 16-bit phase and returns ``(c, s)`` with 1024 standing for 1.0.
+
+#. If the phase, read as signed, lies in ``[-16384, 16384)``, start with ``x = 9949``, ``y = 0``, otherwise with
+   ``x = -9949``, ``y = 0`` and ``z = z - 32768``, read again as a signed 16-bit phase.
+#. For ``k`` from 0 to 13: if ``z >= 0``, then ``x, y, z = x - (y >> k), y + (x >> k), z - A[k]``, otherwise
+   ``x, y, z = x + (y >> k), y - (x >> k), z + A[k]``.
+#. ``c = round_4(x)`` and ``s = round_4(y)``.
+
+The start value 9949 is ``2^14`` divided by the CORDIC gain, so the result has a magnitude of about 1024.
+
+De-rotation
+-----------
+
+Every tone is multiplied by a phasor ``(c, s)`` that stands for ``exp(-j phi)``, with the rounding fixed as
+
+.. code-block:: none
+
+    I' = round_10(I c + Q s)
+    Q' = round_10(Q c - I s)
+
+The phase tracker de-rotates each tone on entry. For the training symbol and midambles the phasor also carries the
+training sign, ``(c, s)`` becomes ``(L(i) c, L(i) s)``, so that ``Y'`` is directly the least-squares estimate of
+the channel. The same formula removes a data symbol's residual rotation when it leaves the buffer.
+
+Phase tracker
+-------------
+
+The tracker keeps a phase ``phi`` and a phase increment per symbol ``w``, both 32-bit with ``2^24`` units to the
+turn, and makes one update for every symbol of the packet, the midambles included. An update for symbol ``j``
+predicts symbol ``j + 2``. The phase used to de-rotate symbol ``j`` on entry is therefore ready one whole symbol
+before the symbol starts, so ``in_ready`` never waits for the tracker.
+
+At the training symbol (``j = 0``) the state is cleared: ``phi = 0``, ``w = 0``, and the predictions ``P1`` and
+``P2`` for symbols 1 and 2 are both 0. The training symbol itself is de-rotated with the phasor of phase 0 (``c =
+1024``, ``s = 0`` before the sign).
+
+Each data symbol ``j`` is measured from its pilots. With ``Y'`` the de-rotated pilot antenna-tones and ``G`` the
+pilot estimates of the last midamble or training symbol (kept in flops, eight complex words), the correlation is
+
+.. code-block:: none
+
+    z = sum over the 4 pilot tones and both antennas of  v * Y' * conj(G)
+
+with ``v`` the pilot's known sign ``(+1, +1, +1, -1) * q(n)``. Each product is ``Y'`` times ``conj(G)`` computed
+exactly (16 by 16 bits), and the sum is exact. The residual of the symbol is ``theta = angle(z)``, a 16-bit phase.
+The update for data symbol ``j`` is then
+
+.. code-block:: none
+
+    m   = Pj + (theta << 8)          measured phase of symbol j
+    p   = phi + w                    state carried to symbol j
+    e   = m - p
+    phi = p + (e >> 1)
+    w   = w + (e >> 3)
+    Pj+2 = phi + 2 w
+
+A midamble has no pilots of its own, so its update only carries the state forward: ``phi = phi + w`` and ``Pj+2 =
+phi + 2 w``. All sums wrap at 32 bits. A prediction ``P`` is turned into the 16-bit entry phase ``round_8(P)``
+modulo ``2^16``, and the entry phasor is ``phasor(round_8(P))``. By the de-rotation formula this multiplies the
+tone by ``exp(-j P)``.
+
+The residual phasor of data symbol ``j`` is ``phasor(theta)``. It is kept with the symbol's slot in the buffer and
+applied when the symbol leaves, so that every held tone is corrected by its own symbol's measured pilot phase. This
+removes the error that the two-symbol prediction leaves on the first symbols of a packet, where no earlier pilots
+exist. The held words are prefetched, so this correction is not in the latency chain.
+
+Oscillator correction in the tracker. When a correction word ``u`` is sent at a midamble, the front end applies it
+from the third symbol after that midamble on, so the symbols from that one on rotate ``u`` units less per symbol.
+The tracker takes it into account in the update of the first data symbol after the midamble: after the update
+above, and before the prediction, ``phi = phi + (u << 8)`` and ``w = w - (u << 8)``, and the prediction then
+follows as usual. The prediction for the midamble's second successor already made, and the next update's carried
+state, then both come out right. If the symbol after the midamble is not a data symbol of the same packet, the
+correction is dropped from the tracker, and the front end must not apply it either (``osc_valid`` is only pulsed
+once that data symbol has started, see below).
+
+Midamble estimator
+------------------
+
+The least-squares estimate of position ``i`` and antenna ``a`` is the de-rotated tone ``Y'``, since the training
+sign is already in the phasor. Smoothing runs across tones of one antenna, in tone order, with the DC gap between
+tones -1 and 1 counted as a neighbour boundary:
+
+.. code-block:: none
+
+    H(i) = LS(i)                                        at tones -28, -1, 1 and 28
+    H(i) = (LS(i-1) + 2 LS(i) + LS(i+1) + 2) >> 2       everywhere else
+
+for I and Q alike. The four outer tones take the unsmoothed estimate because a one-sided filter there gives a phase
+error on any channel with delay spread, which the pilots cannot see. With a single path 200 ns into the window, the
+older ``[3 1]/4`` edge filter put 0.097 rad of error on tone -28 and decided 256-QAM corner points wrongly.
+
+The estimates are written into the estimate store E, which has two halves, one for each of the last two
+estimates. The training symbol writes half 0, and each midamble writes the other half from the last one, so that
+``H_prev`` is always in the half written last and ``H_next`` goes into the other. The pilot estimates of the new
+half replace ``G`` in the tracker.
+
+Frequency re-estimation
+-----------------------
+
+At a midamble ``m`` whose block held exactly M data symbols since the previous estimate (the training symbol or the
+previous midamble), the estimator computes
+
+.. code-block:: none
+
+    r     = sum over all 56 tones and both antennas of H_next * conj(H_prev)     exact
+    D     = Pm - Pprev                          entry phases of the two estimates, 32-bit wrap
+    T     = angle(r) + round_8(D) + 2 uprev     exact signed sum
+    u     = sat_16(round_16(T * R(M + 1)))
+
+``Pm`` and ``Pprev`` are the predictions with which midamble ``m`` and the previous estimate were de-rotated, and
+``round_8(D)`` is taken as a 24-bit signed number. ``uprev`` is the word sent at the previous estimate, or 0 if none
+was sent. It enters twice because the front end applied it only from the third symbol after the previous estimate,
+so two of the M + 1 symbol steps still carried the old offset. ``R(j) = round(2^16 / j)`` for ``j`` from 1 to 17 is
+the reciprocal table shared with the interpolator (``R(5) = 13107``, ``R(9) = 7282``, ``R(17) = 3855``).
+
+``u`` is the mean phase advance per symbol that remains, in units of ``2^-16`` turn per symbol. It leaves on
+``osc_word`` with a one-cycle ``osc_valid`` pulse once it is ready and the first antenna-tone of the next data symbol
+has been accepted, at the latest 64 cycles after that tone, and becomes ``uprev`` for the next estimate. The front end adds it to its own frequency correction and
+applies the change from the third symbol after the midamble on. If the block held fewer or more than M data symbols
+(an early midamble or a missing one), or the next symbol is not a data symbol of the same packet, no word is sent
+and ``uprev`` becomes 0.
+
+Data buffer
+-----------
+
+The buffer holds 18 slots of one data symbol each, in the eight data banks D0 to D7. Antenna ``a`` uses banks ``4a``
+to ``4a + 3``. Within an antenna the word address is ``slot * 52 + d``, of which 936 of 1,024 words are used. The bank
+is ``4 a`` plus address bits 9 and 8, and the row is address bits 7 to 0. Each word is ``Y'`` of one antenna-tone
+as 16-bit I (bits 31 to 16) and 16-bit Q (bits 15 to 0). Slots are used in circular order, and a slot is written only
+while it is free and read only while it is held, so no address is written and read in the same cycle. The residual
+phasor of each slot is kept in flops beside the slot manager.
+
+Interpolator
+------------
+
+A block is the run of ``k`` data symbols held between two estimates, with ``1 <= k <= 16``. Held symbol ``n`` (from
+1 to ``k``) of the block, at data tone ``d`` and antenna ``a``, is equalized with
+
+.. code-block:: none
+
+    wn = round_4(n * R(k + 1))                           12-bit fraction, 4096 is 1.0
+    H  = sat_16(H_prev + round_12(wn * (H_next - H_prev)) + c)
+
+for I and Q alike. ``c`` is the running correction of that tone and antenna, read from the correction store C, and
+reads as zero where the written-this-block vector has no mark. When a block is flushed without a new midamble, the
+interpolation is left out and ``H = sat_16(H_prev + c)``.
+
+The held tone ``Y'`` read from the data bank is first corrected by its slot's residual phasor, which gives ``Y''``
+by the de-rotation formula.
+
+Combiner
+--------
+
+For each data tone the two antennas are combined by maximal-ratio combining. All products are exact.
+
+.. code-block:: none
+
+    N = conj(H0) Y''0 + conj(H1) Y''1            complex, 34 bits
+    P = |H0|^2 + |H1|^2                          unsigned, 33 bits
+
+If ``P`` is zero, ``X`` and the weight are zero. Otherwise the reciprocal of ``P`` is formed in four steps.
+
+#. ``e`` is the index of the most significant one of ``P`` (0 to 32). ``g = P >> (e - 15)`` if ``e >= 15``, else
+   ``g = P << (15 - e)``, so that ``g`` lies in ``[2^15, 2^16)``.
+#. ``r0 = T(g[14:9])`` from the 64-entry table ``T(k) = round(2^22 / (2 k + 129))``, which runs from 32514 down to
+   16448.
+#. ``t = (g * r0) >> 15`` and ``r1 = (r0 * (65536 - t)) >> 15``, one Newton-Raphson step. ``r1`` is ``2^15`` over
+   ``g / 2^15``, within about 0.01%.
+#. The numerator is scaled like ``g``: ``N' = N >> (e - 15)`` if ``e >= 15``, else ``N << (15 - e)``, and then
+   clamped to ``sat_20`` for I and Q.
+
+Then
+
+.. code-block:: none
+
+    X   = sat_12(round_20(N' * r1))      I and Q
+    csi = min(4095, P >> CSI_SHIFT)
+
+Slicer and refiner
+------------------
+
+The slicer decides each equalized tone for the modulation in ``CONFIG.MOD``. With ``Kmod`` and ``Gmod`` from the
+table below, for I (and for Q except with BPSK)
+
+.. code-block:: none
+
+    v = (X * Kmod) >> 10                 on a grid where the points are the odd integers times 1024
+    h = 2 (v >> 11) + 1, clamped to [-(Lmod - 1), Lmod - 1]
+    Xhat = h * Gmod                      the decided point, 1024 is 1.0
+
+With BPSK the Q part of ``Xhat`` is zero.
+
+.. list-table:: Slicer constants
+   :header-rows: 1
+
+   * - ``MOD``
+     - Modulation
+     - ``Lmod``
+     - ``Kmod``
+     - ``Gmod``
+   * - 0
+     - BPSK
+     - 2
+     - 1024
+     - 1024
+   * - 1
+     - QPSK
+     - 2
+     - 1448
+     - 724
+   * - 2
+     - 16-QAM
+     - 4
+     - 3238
+     - 324
+   * - 3
+     - 64-QAM
+     - 8
+     - 6636
+     - 158
+   * - 4 to 7
+     - 256-QAM
+     - 16
+     - 13351
+     - 79
+
+``Kmod`` is ``round(1024 sqrt(Es))`` and ``Gmod`` is ``round(1024 / sqrt(Es))``, with ``Es`` the mean energy of the
+constellation on the odd-integer grid.
+
+The refiner then updates the correction of both antennas of the tone for the next symbol of the block, by the
+least-mean-squares rule
+
+.. code-block:: none
+
+    E  = Y''a - round_10(Ha * Xhat)                                   complex
+    c' = sat_16(ca + round_k(E * conj(Xhat)))     with k = 10 + MU_SHIFT
+
+``Ha`` is the interpolated estimate used for the tone and ``ca`` the correction that went into it (zero where
+unmarked). ``c'`` is written to C and the tone's mark is set. Nothing is written for the last symbol of a block
+(``n = k``), because no later symbol of the block would read it, and a late write could otherwise land after the
+next block has cleared its marks and be taken for a valid correction there.
+
+The written-this-block vector has one bit for each data tone and antenna (104 bits). It is cleared by ``rst_n`` and
+at the start of every block, before the first held symbol is read.
+
+Packets, blocks and flushes
+---------------------------
+
+After ``rst_n`` the block waits for a packet. A packet starts only at an antenna-tone with ``in_type`` training,
+``in_tone`` -28 and ``in_ant`` 0. Every other tone is accepted and discarded, and sets ``STATUS.RESYNC``. After a
+core reset in the middle of a training symbol, the rest of that symbol is discarded too, because its first tones
+were lost, and the block waits for the next packet.
+
+Inside a packet, symbols are counted by position, 112 accepted antenna-tones each. The symbol's type is taken from
+``in_type`` at position 0. If ``in_tone`` or ``in_ant`` disagree with the position, ``STATUS.SEQUENCE`` is set and the
+tone is processed as its position says. ``in_last`` is honoured only at position 111, and elsewhere sets
+``STATUS.SEQUENCE`` and is ignored. Type 3 is taken as data.
+
+.. list-table:: Symbol sequencing
+   :header-rows: 1
+
+   * - Symbol at position 0
+     - Condition
+     - Action
+   * - Data
+     - fewer than M data symbols since the last estimate
+     - held in the next slot
+   * - Data
+     - M data symbols since the last estimate (missing midamble)
+     - the held block is flushed with ``H_prev`` alone, ``STATUS.MISSING`` is set, and this symbol starts a new
+       block under the same ``H_prev``
+   * - Midamble
+     - any
+     - new estimate, and the held block (if any) is interpolated between the two estimates
+   * - Training
+     - inside a packet (early training)
+     - the held block is flushed with ``H_prev`` alone, ``STATUS.EARLY`` is set, and a new packet starts
+   * - any
+     - ``in_last`` at position 111
+     - the packet ends after this symbol, and a held block is flushed with ``H_prev`` alone
+
+The output carries exactly one equalized tone for each data tone received in a packet, in order of arrival.
+``out_last`` marks the last tone of the last block of a packet, whether the packet ended with ``in_last`` or with an
+early training symbol. A packet that ends with nothing held (for example on a second midamble) gives no
+``out_last``.
+
+Configuration (``SPACING``, ``MOD``, ``MU_SHIFT``, ``CSI_SHIFT``) is taken from the register file at the start of each
+packet and stays fixed until the packet's last block has drained.
+
+Flow control
+------------
+
+``in_ready`` is driven from a register and is low
+
+- while the core is in reset, including the cycle in which its synchronized reset ends,
+- while no slot is free for the data symbol that is arriving,
+- at position 0 of a midamble or a training symbol until the previous block has drained, so that the two halves of E
+  and its ports are never shared,
+- while the hand-off queue between estimator and interpolator holds 16 entries less the tones in flight behind it.
+
+None of these arises at a symbol boundary while the demapper is ready and the FFT sends one antenna-tone per cycle,
+back to back or with gaps. A block has drained when its last held word has been read from the data banks and its
+last estimate from E.
+
+``out_valid`` and ``osc_valid`` are low in reset. The output register is a two-entry skid buffer, so ``out_ready``
+loads one register and a stall costs no tone.
+
+Latency
+-------
+
+The frozen latency counts clock edges from the first cycle in which the first midamble antenna-tone is presented
+(``in_valid`` high) to the edge at which the demapper accepts the first equalized tone of the held symbols, with the
+FFT sending one antenna-tone per cycle and the demapper ready. The limit is 22 in both widths and at every spacing.
+
+.. list-table:: Latency chain
+   :header-rows: 1
+
+   * - Register loaded
+     - Edge
+   * - Input register, tone -28 antenna 0
+     - 0
+   * - De-rotation with training sign, two multiply stages
+     - 2
+   * - Tone -27 antenna 1 accepted
+     - 3
+   * - Its de-rotation done
+     - 5
+   * - Smoothed estimate of tone -28 antenna 1, into the hand-off queue
+     - 6
+   * - Interpolation: difference, two multiply stages, sum with ``c``
+     - 10
+   * - Combining: two stages of ``conj(H) Y`` and ``|H|^2`` for antenna 1
+     - 12
+   * - Antenna sum
+     - 13
+   * - Reciprocal: normalize, table, Newton-Raphson in two stages
+     - 17
+   * - Two-stage scaling multiply
+     - 19
+   * - Rounding, weight and output skid register
+     - 20
+   * - Demapper accepts
+     - 21
+
+One edge is spare. The first held symbol is sent in step with the arriving midamble, tone by tone, as each estimate
+enters the hand-off queue together with ``H_prev``, which the estimator reads from E once per tone. Its held words and
+their residual correction are fetched before the midamble arrives. From the second held symbol on, the interpolator
+reads ``H_prev`` on port 1 and ``H_next`` on port 0 of E. The slicer and refiner follow the output register and are
+not in the chain.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk`` domain) and ``presetn`` the register file (``pclk`` domain). Each asserts
+asynchronously and is released through a two-flop synchronizer in its own domain. ``test_mode`` bypasses the
+synchronizers.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Kept
+   * - ``rst_n``
+     - 2 cycles of ``clk`` (25 ns)
+     - packet and block state, slot manager, phase tracker, queues, pipelines, written-this-block vector, pending
+       status events, the core's side of both crossings
+     - the register file, all SRAM contents
+   * - ``presetn``
+     - 2 cycles of ``pclk`` (40 ns)
+     - ``CONFIG`` to its defaults, ``STATUS``, the register file's side of both crossings
+     - the core and its active configuration
+
+Every flop that must be cleared has an asynchronous reset, so the minimum length is set by the synchronizers alone.
+After ``rst_n`` alone, the core fetches the register file's current configuration again before its first packet.
+After ``presetn`` alone, the core keeps running with the configuration it has, and takes the defaults at the next
+packet unless ``CONFIG`` is written first. Neither reset leaves a crossing waiting for an answer that will never
+come.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Use
+   * - ``clk``
+     - 12.5 ns (80 MHz)
+     - 40 ns
+     - core and SRAMs
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB register file, asynchronous to ``clk``
+
+Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in every mode. ``func`` has ``scan_en`` and ``test_mode``
+at 0, and ``shift`` has both at 1. Every flop is a scan flop, on eight chains from ``scan_in[7:0]`` to
+``scan_out[7:0]``. No chain mixes ``clk`` and ``pclk``, so no lockup latch is needed. Clock gates sit behind
+``lugworm_clock_gate`` with their test enable on ``scan_en``.
+
+Size
+----
+
+``LANES`` stays at 1. Two lanes would need two reads of ``H_prev``, ``H_next`` and ``c`` and two writes of ``c`` in
+each cycle, while E and C move one word per port per cycle, so with ten macros they would halve nothing.
