@@ -137,7 +137,7 @@ class StreamBuilder:
         self.reset_line = None
 
     # Packets and gaps
-    def packet(self, config, plan, modulations=None, reset_at=None):
+    def packet(self, config, plan, reset_at=None):
         if isinstance(config, Config):
             config = config.word
         start = len(self.stream.lines)
@@ -150,9 +150,8 @@ class StreamBuilder:
         modulation = Config.from_word(config).modulation
         polarity = PilotPolarity()
         self.carrier_phase = self.rng.uniform(0, 1)
-        for index, symbol in enumerate(plan):
-            symbol_modulation = modulation if modulations is None else modulations[index]
-            self._symbol(symbol, symbol_modulation, polarity)
+        for symbol in plan:
+            self._symbol(symbol, modulation, polarity)
 
     def gap(self, count, symbol_type=TYPE_DATA, first_position=0):
         tones = []
