@@ -7,10 +7,11 @@ MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 
-BENCHES := sync clock_gate sram
+BENCHES := sync clock_gate sram apb_regs
 
 clock_gate_SOURCES := $(CELL_MODELS) $(ROOT)/rtl/lugworm_clock_gate.sv
 sram_SOURCES := $(MACROS)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(ROOT)/rtl/lugworm_sram.sv
+apb_regs_SOURCES := $(CELL_MODELS) $(ROOT)/rtl/lugworm_clock_gate.sv $(ROOT)/rtl/lugworm_sync.sv $(ROOT)/rtl/lugworm_reset_sync.sv $(ROOT)/rtl/lugworm_apb_regs.sv
 sync_SOURCES := $(ROOT)/rtl/lugworm_sync.sv $(ROOT)/rtl/lugworm_reset_sync.sv
 
 .PHONY: all $(BENCHES)
