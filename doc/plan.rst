@@ -208,13 +208,14 @@ previous midamble), the estimator computes
 
     r     = sum over all 56 tones and both antennas of H_next * conj(H_prev)     exact
     D     = Pm - Pprev                          entry phases of the two estimates, 32-bit wrap
-    T     = angle(r) + round_8(D) + 2 uprev     exact signed sum
+    T     = angle(r) + round_8(D) - 2 uprev     exact signed sum
     u     = sat_16(round_16(T * R(M + 1)))
 
 ``Pm`` and ``Pprev`` are the predictions with which midamble ``m`` and the previous estimate were de-rotated, and
 ``round_8(D)`` is taken as a 24-bit signed number. ``uprev`` is the word sent at the previous estimate, or 0 if none
-was sent. It enters twice because the front end applied it only from the third symbol after the previous estimate,
-so two of the M + 1 symbol steps still carried the old offset. ``R(j) = round(2^16 / j)`` for ``j`` from 1 to 17 is
+was sent. The front end applied it only from the third symbol after the previous estimate, so two of the M + 1
+symbol steps still carried the old offset, and the observed advance exceeds the one that remains by ``2 uprev``.
+The ``r`` sum uses the smoothed estimates as they are stored in E. ``R(j) = round(2^16 / j)`` for ``j`` from 1 to 17 is
 the reciprocal table shared with the interpolator (``R(5) = 13107``, ``R(9) = 7282``, ``R(17) = 3855``).
 
 ``u`` is the mean phase advance per symbol that remains, in units of ``2^-16`` turn per symbol. It leaves on
@@ -370,7 +371,7 @@ tone is processed as its position says. ``in_last`` is honoured only at position
      - fewer than M data symbols since the last estimate
      - held in the next slot
    * - Data
-     - M data symbols since the last estimate (missing midamble)
+     - the held block already holds M data symbols (missing midamble)
      - the held block is flushed with ``H_prev`` alone, ``STATUS.MISSING`` is set, and this symbol starts a new
        block under the same ``H_prev``
    * - Midamble
@@ -383,9 +384,15 @@ tone is processed as its position says. ``in_last`` is honoured only at position
      - ``in_last`` at position 111
      - the packet ends after this symbol, and a held block is flushed with ``H_prev`` alone
 
+After a missing midamble the count of data symbols since the last estimate keeps running, so the next midamble
+sends no oscillator word. ``STATUS.EARLY`` is set for a training symbol inside a packet even when nothing is held.
+A wrong ``in_tone`` or ``in_ant`` at position 0 also sets ``STATUS.SEQUENCE``. Only the type at position 0 counts,
+and a type that changes later in the symbol is ignored without a flag.
+
 The output carries exactly one equalized tone for each data tone received in a packet, in order of arrival.
 ``out_last`` marks the last tone of the last block of a packet, whether the packet ended with ``in_last`` or with an
-early training symbol. A packet that ends with nothing held (for example on a second midamble) gives no
+early training symbol. A packet whose ``in_last`` falls on a midamble that closes a held block puts ``out_last`` on
+that block's last tone. A packet that ends with nothing held (for example on a second midamble) gives no
 ``out_last``.
 
 Configuration (``SPACING``, ``MOD``, ``MU_SHIFT``, ``CSI_SHIFT``) is taken from the register file at the start of each
