@@ -178,7 +178,7 @@ module lugworm_input (
     end
   end
 
-  assert property (@(posedge clk) boundary && !hold_reason |-> in_ready)
+  assert property (@(posedge clk) !(boundary && !hold_reason && !in_ready))
     else $error("in_ready low at a symbol boundary with a free slot and no hold");
 
 endmodule

@@ -446,11 +446,11 @@ module lugworm_interpolator (
   end
 
   // Review finding R8: a block starts with no correction marked and no late write from the previous block
-  assert property (@(posedge clk) block_start |-> !c_write)
+  assert property (@(posedge clk) !(block_start && c_write))
     else $error("running correction marked at a block start");
 
   assert property (@(posedge clk)
-                   step && (in_step || (issue_kind == KindDiscard)) |-> (handoff_d == issue_index) && (handoff_ant == issue_ant))
+                   !(step && (in_step || (issue_kind == KindDiscard)) && ((handoff_d != issue_index) || (handoff_ant != issue_ant))))
     else $error("hand-off entry out of order");
 
   // Sources of the beat
@@ -683,7 +683,7 @@ module lugworm_interpolator (
   end
 
   // A first held symbol never carries a correction
-  assert property (@(posedge clk) beat_valid && beat_first |-> (beat_c_i == 16'sd0) && (beat_c_q == 16'sd0))
+  assert property (@(posedge clk) !(beat_valid && beat_first && ((beat_c_i != 16'sd0) || (beat_c_q != 16'sd0))))
     else $error("correction on the first symbol of a block");
 
 endmodule
