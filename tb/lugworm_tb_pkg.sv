@@ -1,0 +1,406 @@
+// Vector storage, stream bookkeeping and the symbol parser shared by the testbench modules
+package lugworm_tb_pkg;
+
+  localparam int MAX_INPUT = 1 << 17;
+  localparam int MAX_EXPECT = 1 << 16;
+  localparam int MAX_OSC = 1024;
+  localparam int MAX_PACKETS = 256;
+  localparam int MAX_SYMBOLS = MAX_INPUT / 112 + 16;
+  localparam logic [63:0] EMPTY = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  localparam logic [3:0] FLAG_RESYNC = 4'b0001;
+  localparam logic [3:0] FLAG_SEQUENCE = 4'b0010;
+  localparam logic [3:0] FLAG_MISSING = 4'b0100;
+  localparam logic [3:0] FLAG_EARLY = 4'b1000;
+
+  localparam logic [31:0] CONFIG_MASK = 32'h001F_0773;
+  localparam logic [31:0] CONFIG_RESET = 32'h000C_0240;
+
+  // Loaded case
+  string case_name;
+  logic [63:0] input_line [MAX_INPUT];
+  logic [63:0] expect_line [MAX_EXPECT];
+  logic [63:0] osc_line [MAX_OSC];
+  logic [63:0] config_line [MAX_PACKETS];
+  logic [63:0] packet_line [MAX_PACKETS];
+  logic [63:0] count_line [4];
+  logic [63:0] status_line [2];
+  int input_count;
+  int expect_count;
+  int osc_count;
+  int packet_count;
+
+  // Parser results, one entry per input line
+  int line_position [MAX_INPUT];
+  int line_symbol [MAX_INPUT];
+  bit line_chunk [MAX_INPUT];
+  bit line_boundary [MAX_INPUT];
+  bit line_midamble [MAX_INPUT];
+  int line_block_output [MAX_INPUT];
+  logic [3:0] line_flags [MAX_INPUT];
+
+  // Parser results per data symbol, sent oscillator word and packet
+  int symbol_block [MAX_SYMBOLS];
+  int data_symbols;
+  int osc_trigger [MAX_OSC];
+  int parsed_osc;
+  int packet_first_line [MAX_PACKETS];
+  int packet_first_output [MAX_PACKETS];
+  int packet_first_osc [MAX_PACKETS];
+  int parsed_packets;
+  int parsed_outputs;
+  bit open_at_end;
+
+  // Stream bookkeeping, edges counted from the start of the run
+  int present_edge [MAX_INPUT];
+  int accept_edge [MAX_INPUT];
+  int output_edge [MAX_EXPECT];
+  int osc_edge [MAX_OSC];
+
+  // Source control
+  localparam int PACE_BACK_TO_BACK = 0;
+  localparam int PACE_PERIOD = 1;
+  localparam int PACE_RANDOM = 2;
+  int source_pace;
+  int source_period;
+  int source_gap_percent;
+  int source_gap_max;
+  int source_next;
+  int source_end;
+  int source_limit;
+  int source_start_edge;
+  int source_current;
+  bit source_restart;
+  int source_jump_line;
+  bit source_check_boundary;
+
+  // Sink control
+  localparam int COMPARE_EXACT = 0;
+  localparam int COMPARE_LOOSE = 1;
+  int sink_ready_percent;
+  int sink_stall_until;
+  int sink_next;
+  int sink_end;
+  int sink_compare;
+  int osc_next;
+  int osc_end;
+  bit osc_check;
+
+  // Region of the input store for tones that the testbench makes itself
+  localparam int EXTRA_FIRST = MAX_INPUT - 4096;
+
+  // CONFIG as the register file should hold it
+  logic [31:0] config_shadow;
+
+  // Shared run state
+  int edge_count;
+  int progress_edge;
+  int error_count;
+
+  int printed_count;
+  int mismatch_count;
+
+  function automatic void fail(string message);
+    error_count++;
+    printed_count++;
+    if (printed_count <= 40)
+      $display("ERROR at edge %0d (%s): %s", edge_count, case_name, message);
+    if (printed_count == 41)
+      $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  // Wrong output values are counted apart, so that one bad stretch leaves room for other messages
+  function automatic void fail_value(string message);
+    mismatch_count++;
+    if (mismatch_count <= 10)
+      fail(message);
+    else
+      error_count++;
+  endfunction
+
+  function automatic int spacing_m(logic [31:0] config_word);
+    case (config_word[1:0])
+      2'd0: return 4;
+      2'd1: return 8;
+      default: return 16;
+    endcase
+  endfunction
+
+  function automatic int position_tone(int position);
+    int tone_position;
+    tone_position = position / 2;
+    return tone_position < 28 ? tone_position - 28 : tone_position - 27;
+  endfunction
+
+  function automatic bit is_pilot(int tone);
+    return tone == -21 || tone == -7 || tone == 7 || tone == 21;
+  endfunction
+
+  function automatic int signed_field(logic [63:0] value, int low, int width);
+    int result;
+    result = int'((value >> low) & ((64'd1 << width) - 1));
+    if (result >= (1 << (width - 1)))
+      result -= 1 << width;
+    return result;
+  endfunction
+
+  // The sentinel fill shows how many lines each file brought
+  function automatic void load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+
+    for (int i = 0; i < MAX_INPUT; i++)
+      input_line[i] = EMPTY;
+    for (int i = 0; i < MAX_EXPECT; i++)
+      expect_line[i] = EMPTY;
+    for (int i = 0; i < MAX_OSC; i++)
+      osc_line[i] = EMPTY;
+    for (int i = 0; i < MAX_PACKETS; i++) begin
+      config_line[i] = EMPTY;
+      packet_line[i] = EMPTY;
+    end
+    for (int i = 0; i < 4; i++)
+      count_line[i] = EMPTY;
+    for (int i = 0; i < 2; i++)
+      status_line[i] = EMPTY;
+
+    $readmemh({folder, "count.hex"}, count_line);
+    if (count_line[0] == EMPTY || count_line[1] == EMPTY || count_line[2] == EMPTY) begin
+      fail($sformatf("%scount.hex is missing or short", folder));
+      input_count = 0;
+      expect_count = 0;
+      osc_count = 0;
+      packet_count = 0;
+      return;
+    end
+    input_count = int'(count_line[0]);
+    expect_count = int'(count_line[1]);
+    osc_count = int'(count_line[2]);
+    if (input_count >= EXTRA_FIRST || expect_count >= MAX_EXPECT || osc_count >= MAX_OSC) begin
+      fail("case is larger than the testbench stores");
+      input_count = 0;
+      expect_count = 0;
+      osc_count = 0;
+    end
+
+    $readmemh({folder, "input.hex"}, input_line);
+    $readmemh({folder, "expect.hex"}, expect_line);
+    $readmemh({folder, "osc.hex"}, osc_line);
+    $readmemh({folder, "config.hex"}, config_line);
+    $readmemh({folder, "packets.hex"}, packet_line);
+    $readmemh({folder, "status.hex"}, status_line);
+
+    if (input_count > 0 && input_line[input_count - 1] == EMPTY)
+      fail("input.hex is shorter than count.hex says");
+    if (input_line[input_count] != EMPTY)
+      fail("input.hex is longer than count.hex says");
+    if (expect_count > 0 && expect_line[expect_count - 1] == EMPTY)
+      fail("expect.hex is shorter than count.hex says");
+    if (expect_line[expect_count] != EMPTY)
+      fail("expect.hex is longer than count.hex says");
+    if (osc_count > 0 && osc_line[osc_count - 1] == EMPTY)
+      fail("osc.hex is shorter than count.hex says");
+
+    packet_count = 0;
+    while (packet_count < MAX_PACKETS && packet_line[packet_count] != EMPTY)
+      packet_count++;
+    for (int p = 0; p < packet_count; p++)
+      if (config_line[p] == EMPTY)
+        fail($sformatf("config.hex has no word for packet %0d", p));
+
+    for (int i = 0; i < MAX_INPUT; i++) begin
+      present_edge[i] = -1;
+      accept_edge[i] = -1;
+    end
+    for (int j = 0; j < MAX_EXPECT; j++)
+      output_edge[j] = -1;
+    for (int w = 0; w < MAX_OSC; w++)
+      osc_edge[w] = -1;
+
+    parse_case();
+  endfunction
+
+  // Walks the input as the specification's symbol sequencing does, to find packets, blocks,
+  // symbol boundaries, status events and the tones that trigger an oscillator word
+  function automatic void parse_case();
+    bit open;
+    int position;
+    int symbol_type;
+    int held;
+    int since_estimate;
+    int m;
+    int block_id;
+    int block_output;
+    int discard_run;
+    bit osc_pending;
+    logic [63:0] line;
+    int tone;
+    int antenna;
+    int in_type;
+    bit last;
+    bit start;
+
+    open = 0;
+    position = 0;
+    symbol_type = 0;
+    held = 0;
+    since_estimate = 0;
+    m = 4;
+    block_id = 0;
+    block_output = 0;
+    discard_run = 0;
+    osc_pending = 0;
+    data_symbols = 0;
+    parsed_osc = 0;
+    parsed_packets = 0;
+    parsed_outputs = 0;
+
+    for (int i = 0; i < input_count; i++) begin
+      line = input_line[i];
+      last = line[33];
+      in_type = int'(line[32:31]);
+      tone = signed_field(line, 25, 6);
+      antenna = int'(line[24]);
+      line_flags[i] = 4'b0000;
+      line_chunk[i] = 0;
+      line_boundary[i] = 0;
+      line_midamble[i] = 0;
+      line_block_output[i] = -1;
+      start = 0;
+
+      // Packet start, or an early training symbol inside a packet
+      if (open && position == 0 && in_type == 2) begin
+        line_flags[i] |= FLAG_EARLY;
+        start = 1;
+      end
+      if (!open && in_type == 2 && tone == -28 && antenna == 0)
+        start = 1;
+
+      // Discarded while no packet is open
+      if (!open && !start) begin
+        line_flags[i] |= FLAG_RESYNC;
+        line_position[i] = -1;
+        line_symbol[i] = -1;
+        if (discard_run == 0 || discard_run == 112) begin
+          line_chunk[i] = 1;
+          discard_run = 0;
+        end
+        discard_run++;
+        continue;
+      end
+      discard_run = 0;
+
+      if (start) begin
+        if (parsed_packets < MAX_PACKETS) begin
+          packet_first_line[parsed_packets] = i;
+          packet_first_output[parsed_packets] = parsed_outputs;
+          packet_first_osc[parsed_packets] = parsed_osc;
+          m = parsed_packets < packet_count ? spacing_m(config_line[parsed_packets][31:0]) : 4;
+        end
+        parsed_packets++;
+        open = 1;
+        position = 0;
+        held = 0;
+        since_estimate = 0;
+        osc_pending = 0;
+      end
+
+      // Symbol type and sequencing at position 0
+      if (position == 0) begin
+        line_chunk[i] = 1;
+        symbol_type = start ? 2 : (in_type == 1 ? 1 : 0);
+        if (symbol_type == 0) begin
+          if (osc_pending && parsed_osc < MAX_OSC) begin
+            osc_trigger[parsed_osc] = i;
+            parsed_osc++;
+          end
+          osc_pending = 0;
+          if (held == m) begin
+            line_flags[i] |= FLAG_MISSING;
+            held = 0;
+          end
+          if (held == 0) begin
+            block_id++;
+            block_output = parsed_outputs;
+          end
+          if (data_symbols < MAX_SYMBOLS)
+            symbol_block[data_symbols] = block_id;
+          data_symbols++;
+          held++;
+          if (since_estimate < 31)
+            since_estimate++;
+          parsed_outputs += 52;
+          line_boundary[i] = 1;
+        end
+        if (symbol_type == 1) begin
+          osc_pending = since_estimate == m;
+          line_midamble[i] = 1;
+          line_block_output[i] = held > 0 ? block_output : -1;
+          held = 0;
+          since_estimate = 0;
+          line_boundary[i] = 1;
+        end
+      end
+
+      // Tone and antenna against the position, early last
+      if (tone != position_tone(position) || antenna != (position & 1))
+        line_flags[i] |= FLAG_SEQUENCE;
+      if (last && position != 111)
+        line_flags[i] |= FLAG_SEQUENCE;
+      line_position[i] = position;
+      line_symbol[i] = symbol_type;
+
+      // Symbol end, and the packet end on in_last
+      if (position == 111) begin
+        position = 0;
+        if (last) begin
+          open = 0;
+          held = 0;
+          osc_pending = 0;
+        end
+      end else begin
+        position++;
+      end
+    end
+    open_at_end = open;
+
+    // The parser must agree with the model on the counts it can see
+    if (parsed_outputs != expect_count && !open_at_end)
+      fail($sformatf("parser finds %0d output tones, expect.hex has %0d", parsed_outputs, expect_count));
+    if (parsed_osc != osc_count && !open_at_end)
+      fail($sformatf("parser finds %0d oscillator words, osc.hex has %0d", parsed_osc, osc_count));
+    if (parsed_packets != packet_count)
+      fail($sformatf("parser finds %0d packets, packets.hex has %0d", parsed_packets, packet_count));
+    if (status_line[0] == EMPTY)
+      fail("status.hex is missing");
+    else if (status_line[0][3:0] != flags_between(0, input_count))
+      fail($sformatf("parser finds STATUS 0x%0h, status.hex has 0x%0h", flags_between(0, input_count),
+                     status_line[0][3:0]));
+    for (int p = 0; p < packet_count && p < parsed_packets; p++)
+      if (packet_first_line[p] != int'(packet_line[p]))
+        fail($sformatf("packet %0d starts at line %0d, packets.hex says %0d", p, packet_first_line[p],
+                       int'(packet_line[p])));
+  endfunction
+
+  function automatic int packet_end_line(int packet);
+    return packet + 1 < parsed_packets ? packet_first_line[packet + 1] : input_count;
+  endfunction
+
+  function automatic int packet_end_output(int packet);
+    return packet + 1 < parsed_packets ? packet_first_output[packet + 1] : expect_count;
+  endfunction
+
+  function automatic int packet_end_osc(int packet);
+    return packet + 1 < parsed_packets ? packet_first_osc[packet + 1] : osc_count;
+  endfunction
+
+  function automatic logic [3:0] flags_between(int first, int last);
+    logic [3:0] flags;
+    flags = 4'b0000;
+    for (int i = first; i < last; i++)
+      flags |= line_flags[i];
+    return flags;
+  endfunction
+
+endpackage

@@ -1,0 +1,48 @@
+#!/bin/sh
+# Builds the testbench on the RTL file list and runs every run (or the named tests) from the repository root.
+set -e
+cd "$(dirname "$0")/.."
+BUILD=${BUILD:-build/tb}
+FILES=${FILES:-rtl/files.f}
+CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+MACRO=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+mkdir -p "$BUILD"
+
+# The macro model prints every access unless VERBOSE is 0
+sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$MACRO" > "$BUILD/sram_model.v"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 8 \
+  --top-module lugworm_tb -Mdir "$BUILD/obj" -o lugworm_tb -DFUNCTIONAL -DUNIT_DELAY= \
+  "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sram_model.v" -f "$FILES" \
+  tb/lugworm_tb_pkg.sv tb/lugworm_tb_source.sv tb/lugworm_tb_sink.sv tb/lugworm_tb.sv \
+  > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
+
+RUNS="+test=workload
++test=latency_m4
++test=latency_m8
++test=latency_m16
++test=stalls +seed=1
++test=sequence
++test=apb +seed=2
++test=resets +seed=3 +verilator+rand+reset+2
++test=review +seed=4"
+
+rm -f "$BUILD/failed"
+start=$(date +%s)
+echo "$RUNS" | while read -r args; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  [ -n "$1" ] && ! echo " $* " | grep -q " $(echo "$args" | sed 's/^+test=//; s/ .*//') " && continue
+  t0=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$BUILD/obj/lugworm_tb" $args +period_ns=12.5 > "$BUILD/$name.log" 2>&1 || true
+  t1=$(date +%s.%N)
+  result=$(grep -E '^BENCH (PASS|FAIL)' "$BUILD/$name.log" | tail -1)
+  figures=$(grep '^FIGURE' "$BUILD/$name.log" | tr '\n' ' ')
+  printf '%-46s %-24s %6.1f s  %s\n' "$name" "${result:-BENCH FAIL (no result)}" "$(echo "$t1 - $t0" | bc)" "$figures"
+  echo "$result" | grep -q PASS || touch "$BUILD/failed"
+done
+echo "total $(( $(date +%s) - start )) s"
+if [ -e "$BUILD/failed" ]; then
+  rm -f "$BUILD/failed"
+  exit 1
+fi
