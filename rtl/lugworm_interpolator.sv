@@ -124,7 +124,8 @@ module lugworm_interpolator (
     end
   end
 
-  assign drain_busy = (issue_record != record_write);
+  // A record on its way in counts as draining, so that a training symbol never overtakes its own flush
+  assign drain_busy = (issue_record != record_write) || close_valid;
 
   // Estimate of the newest midamble written
   logic estimate_pending;
@@ -263,6 +264,14 @@ module lugworm_interpolator (
   assert property (@(posedge clk) !(e_p1_en && request_prev))
     else $error("estimator and interpolator both on port 1 of E");
 
+  // Review finding R9: no estimate is written while a block still has estimates to read
+  logic fetch_waiting;
+
+  assign fetch_waiting = fetch_have && !fetch_skip && !((fetch_kind == KindInterpolate) && estimate_pending);
+
+  assert property (@(posedge clk) !(e_p0_en && e_p0_we && fetch_waiting))
+    else $error("estimate written while a block still reads E");
+
   // Correction store C: the refiner writes port 0, the fetch reads port 1
   logic [31:0] c_port1_rdata;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -275,18 +284,37 @@ module lugworm_interpolator (
     .p1_en(request_correction), .p1_addr(request_correction_address), .p1_rdata(c_port1_rdata)
   );
 
-  // Capture of E and C read data, half a cycle after the falling edge
+  // Capture of E and C read data. The macros register the request at the next edge and drive their outputs after
+  // the falling edge that follows, so the capture clock runs one cycle behind the request.
   logic        capture_clk;
+  logic        capture_enable;
   logic        capture_valid;
+  logic        pending_marked;
+  logic        pending_next_used;
   logic        capture_marked;
+  logic        capture_next_used;
   logic [31:0] capture_prev;
   logic [31:0] capture_next;
   logic [31:0] capture_correction;
-  logic        capture_next_used;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      capture_enable <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      capture_enable <= request_prev;
+      capture_valid <= capture_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_marked <= request_marked;
+    pending_next_used <= request_next;
+  end
 
   lugworm_clock_gate u_capture_gate (
     .clk_in(clk),
-    .enable(request_prev),
+    .enable(capture_enable),
     .test_enable(scan_en),
     .clk_out(capture_clk)
   );
@@ -295,16 +323,8 @@ module lugworm_interpolator (
     capture_prev <= e_port1_rdata;
     capture_next <= e_port0_rdata;
     capture_correction <= c_port1_rdata;
-    capture_marked <= request_marked;
-    capture_next_used <= request_next;
-  end
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= request_prev;
-    end
+    capture_marked <= pending_marked;
+    capture_next_used <= pending_next_used;
   end
 
   // Estimate queue

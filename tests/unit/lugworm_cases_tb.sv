@@ -61,6 +61,7 @@ module lugworm_cases_tb;
   int          exact;
   int          stall;
   int          gaps;
+  int          burst;
 
   initial begin
     if (!$value$plusargs("case=%s", folder)) begin
@@ -72,6 +73,9 @@ module lugworm_cases_tb;
     end
     if (!$value$plusargs("gaps=%d", gaps)) begin
       gaps = 0;
+    end
+    if (!$value$plusargs("burst=%d", burst)) begin
+      burst = 0;
     end
     $readmemh({folder, "/count.hex"}, counts);
     input_count = counts[0];
@@ -172,7 +176,10 @@ module lugworm_cases_tb;
     end else begin
       in_valid <= 1'b0;
     end
-    if (stall != 0) begin
+    // Bursts hold the demapper off for the given number of cycles at every 173rd edge
+    if (burst != 0) begin
+      out_ready <= (edges % 173) >= burst;
+    end else if (stall != 0) begin
       out_ready <= ($urandom % 100) >= stall;
     end
   end
@@ -237,6 +244,26 @@ module lugworm_cases_tb;
                dut.u_interpolator.record_write, dut.u_interpolator.issue_record, dut.u_interpolator.fetch_record,
                dut.u_interpolator.issue_kind, dut.u_interpolator.issue_count, dut.u_interpolator.issue_symbol,
                dut.u_interpolator.issue_index, dut.word_valid, dut.u_interpolator.estimate_valid, dut.handoff_valid);
+    end
+  end
+
+  // Beats handed to the combiner
+  int beat_limit;
+  int beats = 0;
+
+  initial begin
+    if (!$value$plusargs("beats=%d", beat_limit)) begin
+      beat_limit = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.beat_valid && dut.advance) begin
+      if (beats < beat_limit) begin
+        $display("BEAT %0d h %0d %0d c %0d %0d y %0d %0d", beats, dut.beat_h_i, dut.beat_h_q, dut.beat_c_i, dut.beat_c_q,
+                 dut.beat_y_i, dut.beat_y_q);
+      end
+      beats <= beats + 1;
     end
   end
 
