@@ -207,19 +207,24 @@ module lugworm_tb;
   int stall_midamble;
   int stall_points [6] = '{0, 13, 40, 77, 100, 111};
   int stall_position;
+  int stall_count;
 
   always @(negedge clk) begin
-    while (stall_scan < source_next && stall_scan < EXTRA_FIRST) begin
+    while (stall_scan < EXTRA_FIRST && accept_edge[stall_scan] >= 0) begin
       if (stall_plan) begin
         if (line_midamble[stall_scan])
           stall_midamble++;
         stall_position = line_position[stall_scan];
         if (line_symbol[stall_scan] == 1
             && (stall_position == stall_points[stall_midamble % 6]
-                || stall_position == stall_points[(stall_midamble + 2) % 6]))
+                || stall_position == stall_points[(stall_midamble + 2) % 6])) begin
           sink_stall_until = edge_count + 30 + (stall_midamble * 11 + stall_position) % 37;
-        if (input_line[stall_scan][33] && stall_position == 111)
+          stall_count++;
+        end
+        if (input_line[stall_scan][33] && stall_position == 111) begin
           sink_stall_until = edge_count + 250;
+          stall_count++;
+        end
       end
       stall_scan++;
     end
@@ -652,6 +657,7 @@ module lugworm_tb;
     sink_ready_percent = 70;
     run_case_pass();
     stall_plan = 0;
+    $display("%0d demapper stalls of 30 cycles or more inside midambles and at packet ends", stall_count);
   endtask
 
   // STATUS after each stretch of the sequence case, cleared bit by bit
@@ -1083,6 +1089,7 @@ module lugworm_tb;
     stall_plan = 0;
     stall_scan = 0;
     stall_midamble = 0;
+    stall_count = 0;
     apb_busy = 0;
     apb_mid_packet = 0;
     apb_reserved_bits = 0;
