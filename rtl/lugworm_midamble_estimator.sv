@@ -585,6 +585,6 @@ module lugworm_midamble_estimator (
 
   // Overflow guards
   queue_room: assert property (@(posedge clk) disable iff (!core_rst_n)
-    queue_write |-> ((queue_count != 5'(QueueDepth)) || queue_read));
+    !(queue_write && (queue_count == 5'(QueueDepth)) && !queue_read));
 
 endmodule

@@ -609,6 +609,6 @@ module lugworm_phase_tracker (
 
   // Every symbol finds its prediction ready
   prediction_ready: assert property (@(posedge clk) disable iff (!core_rst_n)
-    (tone_valid && (tone_pos == 7'd111)) |-> (queue_count != 2'd0));
+    !(tone_valid && (tone_pos == 7'd111) && (queue_count == 2'd0)));
 
 endmodule
