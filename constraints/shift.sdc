@@ -1,0 +1,74 @@
+# Lugworm-CE scan shift mode
+
+# Clocks
+# Both clocks come from the tester at 25 MHz during shift.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# Shift mode: every scan flop takes the chain's data.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the reset synchronizers are bypassed, so rst_n and presetn reach the flops directly.
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its arcs get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# Slew
+# The SRAM's Liberty limits its address and mask pins to 0.04 ns, which no cell can drive. Those pins, and every
+# other net, are held to this design-wide limit, half the cells' own 1.5 ns.
+set_max_transition 0.75 [current_design]
+
+# Boundary
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
+set_load 0.01 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# clk: every port of the core, scan ports included, at 40% of the shift period
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {in_valid in_i[*] in_q[*] in_ant in_tone[*] in_type[*] in_last out_ready scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {in_ready out_valid out_i[*] out_q[*] out_csi[*] out_tone[*] out_last osc_valid osc_word[*] scan_out[*]}]
+set_input_delay {*}$core -max 16.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 16.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# pclk: APB at 40% of the shift period
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_input_delay {*}$apb -max 16.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 16.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# Resets
+# With the synchronizers bypassed, rst_n reaches every core flop directly and must do so within one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+# Hold does not apply to an asynchronous input.
+set_false_path -hold -from [get_ports rst_n]
+# presetn likewise for the register file.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports presetn]
+# Hold does not apply to an asynchronous input.
+set_false_path -hold -from [get_ports presetn]
+
+# Crossings between clk and pclk
+# No chain mixes the clocks, so no shift path crosses. The functional crossings, which capture would exercise, keep
+# a bound of one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold does not apply between asynchronous clocks.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The same bound from clk to pclk.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold does not apply between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
