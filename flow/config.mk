@@ -1,0 +1,52 @@
+# Lugworm-CE on sky130hd, for OpenROAD-flow-scripts
+
+export PROJECT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+BUILD ?= $(PROJECT)/build/lugworm
+
+export DESIGN_NAME = lugworm
+export DESIGN_NICKNAME = lugworm
+export PLATFORM = sky130hd
+
+# Netlist and constraints
+# Synthesis runs ahead of the flow; the flow starts from its netlist.
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/synth.v
+export SDC_FILE = $(PROJECT)/constraints/func.sdc
+
+# Libraries
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SRAM_VIEWS = $(BUILD)/sram
+SRAM = $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM)_TT_1p8V_25C.lib
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM)_TT_1p8V_25C.lib
+
+# Floorplan
+# Core of 6,261 sites by 706 rows (2,880.06 x 1,920.32 um), 44% utilization at 3:2 for the planned size.
+export DIE_AREA = 0 0 2900.30 1942.08
+export CORE_AREA = 10.12 10.88 2890.18 1931.20
+export MACRO_TABLE = $(PROJECT)/doc/floorplan_macros.csv
+export FOOTPRINT_TCL = $(PROJECT)/flow/pin_order.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/channels.tcl
+export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Synthesis to floorplan
+# The flow times scan_en and test_mode free, so that shift paths get hold repair; each sign-off mode holds them.
+export POST_SYNTH_TCL = $(PROJECT)/flow/synth_post.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+
+# Placement
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place_post.tcl
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# Runs
+export NUM_CORES ?= 8
