@@ -1,0 +1,1 @@
+write_def $::env(RESULTS_DIR)/3_5_place_dp.def

@@ -1,0 +1,211 @@
+# Scan chains, stitched by location after global placement
+# SCAN_CHAINS chains run from scan_in[i] to scan_out[i]. Each holds the flops of one clock, so no lockup latch is
+# needed, and clk and pclk get chains in proportion to their flops. A chain snakes through a vertical stripe of its
+# clock's flops, row band by row band, and never ends on a flop whose output feeds only another flop's data pin
+# (a synchronizer's first stage), since scan_out would then read the stage that must feed nothing else.
+
+namespace eval scan_stitch {
+    variable block [ord::get_db_block]
+    variable db [ord::get_db]
+    variable band 20.0
+}
+
+proc scan_stitch::driver {net} {
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} { return $term }
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return $pin }
+    }
+    return ""
+}
+
+proc scan_stitch::is_port {object} {
+    expr {[string match *dbBTerm* $object]}
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc scan_stitch::clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [driver $net]
+        if {$source eq ""} { return "" }
+        if {[is_port $source]} { return [$source getName] }
+        set inst [$source getInst]
+        set next ""
+        foreach name {CLK A} {
+            set pin [$inst findITerm $name]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                set next [$pin getNet]
+                break
+            }
+        }
+        if {$next eq ""} { return "" }
+        set net $next
+    }
+    return ""
+}
+
+proc scan_stitch::new_net {name} {
+    variable block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+proc scan_stitch::output_net {flop name} {
+    set pin [$flop findITerm Q]
+    if {[$pin getNet] eq "NULL"} {
+        $pin connect [new_net $name]
+    }
+    return [$pin getNet]
+}
+
+proc scan_stitch::buffer {name input output near} {
+    variable block
+    variable db
+    set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation {*}[$near getLocation]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A flop whose output feeds exactly one data pin of another flop, as a synchronizer's first stage does
+proc scan_stitch::feeds_one_flop {flop} {
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} { lappend loads $pin }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return 0 }
+    set load [lindex $loads 0]
+    expr {[[$load getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__*df* [[[$load getInst] getMaster] getName]]}
+}
+
+# Flops by clock
+set scan_stitch::flops {}
+foreach inst [$scan_stitch::block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} { set clock_pin [$inst findITerm CLK_N] }
+    set root [scan_stitch::clock_root [$clock_pin getNet]]
+    if {$root eq ""} {
+        utl::error FLW 921 "no clock port found behind [$inst getName]"
+    }
+    dict lappend scan_stitch::flops $root $inst
+}
+
+# Chains for each clock, least longest chain
+set chain_count $::env(SCAN_CHAINS)
+set clocks [lsort [dict keys $scan_stitch::flops]]
+if {[llength $clocks] != 2} {
+    utl::error FLW 922 "scan flops on clocks {$clocks}, expected clk and pclk"
+}
+set best {}
+for {set share 1} {$share < $chain_count} {incr share} {
+    set shares [list $share [expr {$chain_count - $share}]]
+    set longest 0
+    foreach clock $clocks count $shares {
+        set length [expr {int(ceil(double([llength [dict get $scan_stitch::flops $clock]]) / $count))}]
+        set longest [expr {max($longest, $length)}]
+    }
+    if {$best eq "" || $longest < [lindex $best 0]} {
+        set best [list $longest $shares]
+    }
+}
+set shares [lindex $best 1]
+
+# Order: stripes by x, then row bands in alternating direction
+set chains {}
+set units [$scan_stitch::block getDbUnitsPerMicron]
+foreach clock $clocks count $shares {
+    set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+        [dict get $scan_stitch::flops $clock]]
+    set size [expr {int(ceil(double([llength $members]) / $count))}]
+    for {set stripe 0} {$stripe < $count} {incr stripe} {
+        set keyed {}
+        foreach flop [lrange $members [expr {$stripe * $size}] [expr {($stripe + 1) * $size - 1}]] {
+            lassign [$flop getLocation] x y
+            set row [expr {int($y / ($scan_stitch::band * $units))}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $row $along $flop]
+        }
+        set order [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $item 2 }]
+
+        # End on a flop that feeds more than one flop's data pin
+        set last [expr {[llength $order] - 1}]
+        for {set j $last} {$j >= 0 && [scan_stitch::feeds_one_flop [lindex $order $j]]} {incr j -1} {}
+        if {$j < 0} {
+            utl::error FLW 923 "every flop of a $clock chain feeds a single data pin"
+        }
+        set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
+        lappend chains [list $clock $order]
+    }
+}
+
+# Stitch
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    lassign $chain clock order
+    set block $scan_stitch::block
+
+    # scan_in[i] to the first flop, through a port buffer
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {[$port getNet] eq "NULL"} {
+        $port connect [scan_stitch::new_net "scan_in\[$index\]"]
+    }
+    set first_net [scan_stitch::new_net scan_chain_${index}_in]
+    scan_stitch::buffer scan_in_buffer_$index [$port getNet] $first_net [lindex $order 0]
+    [[lindex $order 0] findITerm SCD] connect $first_net
+
+    # flop to flop
+    for {set j 1} {$j < [llength $order]} {incr j} {
+        set previous [lindex $order [expr {$j - 1}]]
+        set net [scan_stitch::output_net $previous scan_chain_${index}_$j]
+        [[lindex $order $j] findITerm SCD] connect $net
+    }
+
+    # Last flop to scan_out[i], in place of the tie cell that drove it
+    set last [lindex $order end]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set port_net [$port getNet]
+    set source [scan_stitch::driver $port_net]
+    set feed $port_net
+    set port_buffer ""
+    if {$source ne "" && ![scan_stitch::is_port $source] && [[$source getInst] findITerm A] ne "NULL"} {
+        set port_buffer [$source getInst]
+        set feed [[$port_buffer findITerm A] getNet]
+        set source [scan_stitch::driver $feed]
+    }
+    if {$source ne "" && ![scan_stitch::is_port $source]} {
+        set tie [$source getInst]
+        $source disconnect
+        set driving 0
+        foreach pin [$tie getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr driving }
+        }
+        if {!$driving} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    set last_net [scan_stitch::output_net $last scan_chain_${index}_out]
+    if {$port_buffer eq ""} {
+        scan_stitch::buffer scan_out_buffer_$index $last_net $port_net $last
+    } else {
+        [$port_buffer findITerm A] connect $last_net
+        if {$feed ne $last_net && [llength [$feed getITerms]] == 0} {
+            odb::dbNet_destroy $feed
+        }
+    }
+
+    puts $report "chain $index $clock [llength $order] [[lindex $order 0] getName] [$last getName]"
+    incr index
+}
+close $report
+global_connect
+utl::info FLW 924 "scan chains: [llength $chains], lengths [lmap chain $chains { llength [lindex $chain 1] }]"
