@@ -1,0 +1,101 @@
+# Checks on a placed database: legal macros, connected supplies, constraints that match and constrain everything
+# Each failure prints a FAIL line; the script exits 1 after the last check if any failed.
+
+read_db $::env(PLACED_DB)
+read_liberty $::env(SLOW_LIB)
+read_liberty $::env(SRAM_LIB)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+# Macros: placed and fixed, inside the core, on the manufacturing grid, apart
+set core [$block getCoreArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+        fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set them [$other getBBox]
+        if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+            fail "macros $name and [$other getName] overlap"
+        }
+    }
+    lappend macros $inst
+}
+puts "check macros: [llength $macros] legal unless listed"
+
+# Supplies: every power and ground pin on a supply net of its kind
+set open 0
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        set kind [[$pin getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            incr open
+            if {$open <= 10} {
+                fail "supply pin [$inst getName]/[[$pin getMTerm] getName] is not on a $kind net"
+            }
+        }
+    }
+}
+if {$open > 10} {
+    fail "[expr {$open - 10}] more supply pins unconnected"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [llength [$net getBTerms]] == 0} {
+        fail "supply net [$net getName] has no pin"
+    }
+}
+puts "check supplies: $open pins unconnected"
+
+# Constraints: every query in the SDC must match something
+set unmatched 0
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query strict_$query
+    proc $query {args} [string map [list QUERY $query] {
+        set found [strict_QUERY {*}$args]
+        if {[llength $found] == 0 && "-quiet" ni $args} {
+            fail "QUERY $args matches nothing in $::env(CHECK_SDC)"
+            global unmatched
+            incr unmatched
+        }
+        return $found
+    }]
+}
+read_sdc $::env(CHECK_SDC)
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query {}
+    rename strict_$query $query
+}
+puts "check constraints: $unmatched queries match nothing in $::env(CHECK_SDC)"
+
+# Every endpoint constrained
+with_output_to_variable report { check_setup -verbose }
+puts $report
+with_output_to_variable report { check_setup -unconstrained_endpoints -verbose }
+if {[string trim $report] ne ""} {
+    fail "unconstrained endpoints in $::env(CHECK_SDC)"
+}
+puts "check endpoints: [expr {[string trim $report] eq "" ? "none" : "some"}] unconstrained in $::env(CHECK_SDC)"
+
+if {$failures} {
+    exit 1
+}
