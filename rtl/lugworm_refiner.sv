@@ -32,8 +32,8 @@ module lugworm_refiner (
   output logic [31:0]        c_data
 );
 
-  // Beat ring. A beat is read at most eleven beats after it was written, so
-  // sixteen entries are never overwritten before their pass.
+  // Beat ring. When a beat is read, at most twelve later beats have been taken,
+  // so sixteen entries are never overwritten before their pass.
   localparam int RingDepth = 16;
 
   typedef struct packed {
@@ -143,48 +143,59 @@ module lugworm_refiner (
     .clk_out     (pipe_clock)
   );
 
-  // Slicer constants
+  // Tone register, with the settings it was equalized under
+  logic signed [11:0] x_i;
+  logic signed [11:0] x_q;
+  logic [2:0]         modulation_tone;
+  logic [2:0]         shift_tone;
+  logic [2:0]         modulation_slice;
+
+  always_ff @(posedge pipe_clock) begin
+    x_i <= tone_i;
+    x_q <= tone_q;
+    modulation_tone <= cfg_mod;
+    shift_tone <= cfg_mu_shift;
+  end
+
+  // Slicer constants: Kmod for the tone's multiply, Gmod and the largest level
+  // for the decision a cycle later
   logic [13:0] scale;
   logic [10:0] spacing;
   logic [3:0]  level_limit;
 
   always_comb begin
-    case (cfg_mod)
+    case (modulation_tone)
+      3'd0: scale = 14'd1024;
+      3'd1: scale = 14'd1448;
+      3'd2: scale = 14'd3238;
+      3'd3: scale = 14'd6636;
+      default: scale = 14'd13351;
+    endcase
+  end
+
+  always_comb begin
+    case (modulation_slice)
       3'd0: begin
-        scale = 14'd1024;
         spacing = 11'd1024;
         level_limit = 4'd1;
       end
       3'd1: begin
-        scale = 14'd1448;
         spacing = 11'd724;
         level_limit = 4'd1;
       end
       3'd2: begin
-        scale = 14'd3238;
         spacing = 11'd324;
         level_limit = 4'd3;
       end
       3'd3: begin
-        scale = 14'd6636;
         spacing = 11'd158;
         level_limit = 4'd7;
       end
       default: begin
-        scale = 14'd13351;
         spacing = 11'd79;
         level_limit = 4'd15;
       end
     endcase
-  end
-
-  // Tone register
-  logic signed [11:0] x_i;
-  logic signed [11:0] x_q;
-
-  always_ff @(posedge pipe_clock) begin
-    x_i <= tone_i;
-    x_q <= tone_q;
   end
 
   // Slicer: grid index (X Kmod) >> 21
@@ -192,6 +203,7 @@ module lugworm_refiner (
   logic signed [26:0] grid_q;
   logic signed [4:0]  index_i;
   logic signed [4:0]  index_q;
+  logic [2:0]         shift_slice;
 
   assign grid_i = x_i * signed'({1'b0, scale});
   assign grid_q = x_q * signed'({1'b0, scale});
@@ -199,7 +211,10 @@ module lugworm_refiner (
   always_ff @(posedge pipe_clock) begin
     index_i <= 5'(grid_i >>> 21);
     index_q <= 5'(grid_q >>> 21);
+    modulation_slice <= modulation_tone;
+    shift_slice <= shift_tone;
   end
+
 
   // Decision: odd level clamped to the constellation, times Gmod
   function automatic logic signed [5:0] clamp_level(input logic signed [4:0] index, input logic [3:0] limit);
@@ -218,12 +233,15 @@ module lugworm_refiner (
   logic signed [11:0] decision_q;
 
   assign level_i = clamp_level(index_i, level_limit);
-  assign level_q = (cfg_mod == 3'd0) ? 6'sd0 : clamp_level(index_q, level_limit);
+  logic [2:0]         shift_decision;
+
+  assign level_q = (modulation_slice == 3'd0) ? 6'sd0 : clamp_level(index_q, level_limit);
 
   always_ff @(posedge pipe_clock) begin
     if (valid_slice) begin
       decision_i <= 12'(level_i * signed'({1'b0, spacing}));
       decision_q <= 12'(level_q * signed'({1'b0, spacing}));
+      shift_decision <= shift_slice;
     end
   end
 
@@ -247,6 +265,7 @@ module lugworm_refiner (
   logic signed [15:0] c_q_model;
   logic [6:0]         address_model;
   logic               update_model;
+  logic [2:0]         shift_model;
 
   always_ff @(posedge pipe_clock) begin
     model_ii <= pass.h_i * decision_i;
@@ -261,6 +280,7 @@ module lugworm_refiner (
     c_q_model <= pass.c_q;
     address_model <= {pass.d, pass.ant};
     update_model <= pass.update;
+    shift_model <= shift_decision;
   end
 
   // Update stage 2: E = Y - round_10(H Xhat)
@@ -282,6 +302,7 @@ module lugworm_refiner (
   logic signed [15:0] c_q_error;
   logic [6:0]         address_error;
   logic               update_error;
+  logic [2:0]         shift_error;
 
   always_ff @(posedge pipe_clock) begin
     error_i <= 18'(y_i_model) - model_i;
@@ -292,6 +313,7 @@ module lugworm_refiner (
     c_q_error <= c_q_model;
     address_error <= address_model;
     update_error <= update_model;
+    shift_error <= shift_model;
   end
 
   // Update stage 3: products E conj(Xhat)
@@ -303,6 +325,7 @@ module lugworm_refiner (
   logic signed [15:0] c_q_step;
   logic [6:0]         address_step;
   logic               update_step;
+  logic [2:0]         shift_step;
 
   always_ff @(posedge pipe_clock) begin
     step_ii <= error_i * decision_i_error;
@@ -313,6 +336,7 @@ module lugworm_refiner (
     c_q_step <= c_q_error;
     address_step <= address_error;
     update_step <= update_error;
+    shift_step <= shift_error;
   end
 
   // Update stage 4: round by 10 + MU_SHIFT bits
@@ -321,7 +345,7 @@ module lugworm_refiner (
   logic signed [28:0] step_i_sum;
   logic signed [28:0] step_q_sum;
 
-  assign step_shift = 5'd10 + 5'(cfg_mu_shift);
+  assign step_shift = 5'd10 + 5'(shift_step);
   assign step_half = 29'sd1 <<< (step_shift - 5'd1);
   assign step_i_sum = 29'(step_ii) + 29'(step_qq) + step_half;
   assign step_q_sum = 29'(step_qi) - 29'(step_iq) + step_half;

@@ -292,15 +292,17 @@ module combiner_tb;
     end
   endtask
 
-  task automatic drain();
+  // Wait for every output, and for every write unless the settings may change
+  // under the refiner's last passes, as they do at a packet start
+  task automatic drain(input bit outputs_only);
     int waited;
     waited = 0;
-    while ((output_queue.size() != 0 || write_tone_queue.size() != 0) && waited < 2000) begin
+    while ((output_queue.size() != 0 || (!outputs_only && write_tone_queue.size() != 0)) && waited < 2000) begin
       @(negedge clk);
       waited++;
     end
     if (waited >= 2000) fail("pipeline did not drain");
-    repeat (4) @(negedge clk);
+    if (!outputs_only) repeat (4) @(negedge clk);
   endtask
 
   // out_ready patterns by configuration group
@@ -340,7 +342,7 @@ module combiner_tb;
       // New configuration only with the pipeline empty, as at a packet start
       if (n == 0 || lines[n].mod != lines[n - 1].mod || lines[n].mu_shift != lines[n - 1].mu_shift ||
           lines[n].csi_shift != lines[n - 1].csi_shift) begin
-        drain();
+        drain(group % 2 == 1);
         cfg_mod = lines[n].mod;
         cfg_mu_shift = lines[n].mu_shift;
         cfg_csi_shift = lines[n].csi_shift;
@@ -370,7 +372,7 @@ module combiner_tb;
       repeat ($urandom_range(3) == 0 ? $urandom_range(3) : 0) @(negedge clk);
       present(n, 1'b1);
     end
-    drain();
+    drain(1'b0);
 
     if (!reset_done) fail("no reset in the run");
     if (exact_latency_checks == 0) fail("latency never checked");
