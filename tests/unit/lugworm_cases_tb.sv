@@ -63,9 +63,31 @@ module lugworm_cases_tb;
   int          gaps;
   int          burst;
 
+  string       post_folder;
+  int          phase;
+
+  task automatic load(input string name);
+    $readmemh({name, "/count.hex"}, counts);
+    input_count = counts[0];
+    expect_count = counts[1];
+    $readmemh({name, "/input.hex"}, input_lines);
+    $readmemh({name, "/expect.hex"}, expect_lines);
+    $readmemh({name, "/osc.hex"}, osc_lines);
+    $readmemh({name, "/config.hex"}, config_lines);
+    $readmemh({name, "/packets.hex"}, packet_lines);
+    // Unread entries keep the old file's values, and packet starts only rise
+    packets = 1;
+    while (packets < 64 && packet_lines[packets] > packet_lines[packets - 1] && packet_lines[packets] < counts[0]) begin
+      packets++;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", folder)) begin
       folder = "tests/cases/latency_m4";
+    end
+    if (!$value$plusargs("post=%s", post_folder)) begin
+      post_folder = "";
     end
     exact = $test$plusargs("exact");
     if (!$value$plusargs("stall=%d", stall)) begin
@@ -77,19 +99,8 @@ module lugworm_cases_tb;
     if (!$value$plusargs("burst=%d", burst)) begin
       burst = 0;
     end
-    $readmemh({folder, "/count.hex"}, counts);
-    input_count = counts[0];
-    expect_count = counts[1];
-    $readmemh({folder, "/input.hex"}, input_lines);
-    $readmemh({folder, "/expect.hex"}, expect_lines);
-    $readmemh({folder, "/osc.hex"}, osc_lines);
-    $readmemh({folder, "/config.hex"}, config_lines);
-    $readmemh({folder, "/packets.hex"}, packet_lines);
-    // Unread entries stay zero, and only the first packet starts at line 0
-    packets = 1;
-    while (packets < 64 && packet_lines[packets] > packet_lines[packets - 1]) begin
-      packets++;
-    end
+    phase = 0;
+    load(folder);
   end
 
   // APB write
@@ -126,11 +137,9 @@ module lugworm_cases_tb;
     edges <= edges + 1;
   end
 
-  initial begin
-    repeat (3) @(posedge pclk);
-    presetn = 1'b1;
-    repeat (5) @(posedge clk);
-    rst_n = 1'b1;
+  task automatic configure_packets();
+    packet = 0;
+    configured = -1;
     while (packet < packets) begin
       wait (line >= int'(packet_lines[packet]) - 40 || line == int'(packet_lines[packet]));
       if (packet > 0) begin
@@ -139,6 +148,36 @@ module lugworm_cases_tb;
       apb_write(8'h00, config_lines[packet]);
       configured = packet;
       packet++;
+    end
+  endtask
+
+  // With a second folder the core is reset once the first one has been fed, and the second starts afresh
+  int first_outputs = 0;
+  int first_errors = 0;
+
+  initial begin
+    repeat (3) @(posedge pclk);
+    presetn = 1'b1;
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    configure_packets();
+    if (post_folder != "") begin
+      wait (line == input_count);
+      repeat (40) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      first_outputs = outputs;
+      first_errors = errors;
+      load(post_folder);
+      phase = 1;
+      line = 0;
+      outputs = 0;
+      errors = 0;
+      osc_seen = 0;
+      rst_n = 1'b1;
+      configure_packets();
     end
   end
 
@@ -161,7 +200,7 @@ module lugworm_cases_tb;
           next_packet = p;
         end
       end
-      if ((configured >= next_packet) && (in_valid || gaps == 0 || ($urandom % 100) >= gaps)) begin
+      if (((next < int'(packet_lines[0])) || (configured >= next_packet)) && (in_valid || gaps == 0 || ($urandom % 100) >= gaps)) begin
         word = input_lines[next];
         in_valid <= 1'b1;
         in_last <= word[33];
@@ -247,6 +286,38 @@ module lugworm_cases_tb;
     end
   end
 
+  // Faults injected once to see the review assertions fire: r7 puts the estimator on E's read port during a fetch,
+  // r8 lands a correction write on a block start, r10 drops in_ready at a symbol boundary
+  string fault;
+  bit    injected = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("fault=%s", fault)) begin
+      fault = "";
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!injected && fault == "r7" && dut.u_interpolator.request_prev) begin
+      injected = 1'b1;
+      force dut.e_p1_en = 1'b1;
+      @(negedge clk);
+      release dut.e_p1_en;
+    end
+    if (!injected && fault == "r8" && dut.u_interpolator.block_start) begin
+      injected = 1'b1;
+      force dut.c_write = 1'b1;
+      @(negedge clk);
+      release dut.c_write;
+    end
+    if (!injected && fault == "r10" && dut.u_input.boundary && line > 200) begin
+      injected = 1'b1;
+      force dut.u_input.ready_q = 1'b0;
+      @(negedge clk);
+      release dut.u_input.ready_q;
+    end
+  end
+
   // Beats handed to the combiner
   int beat_limit;
   int beats = 0;
@@ -271,6 +342,7 @@ module lugworm_cases_tb;
   initial begin
     automatic int quiet = 0;
     wait (rst_n);
+    wait (phase == 1 || post_folder == "");
     while (quiet < 3000) begin
       @(posedge clk);
       quiet = (out_valid || (line < input_count)) ? 0 : quiet + 1;
@@ -278,10 +350,13 @@ module lugworm_cases_tb;
         break;
       end
     end
-    $display("CASE %s lines %0d of %0d outputs %0d of %0d osc %0d of %0d errors %0d worst latency %0d over %0d",
-             folder, line, input_count, outputs, expect_count, osc_seen, counts[2], errors,
+    $display("CASE %s%s lines %0d of %0d outputs %0d of %0d osc %0d of %0d errors %0d worst latency %0d over %0d",
+             folder, (post_folder == "") ? "" : {" then ", post_folder}, line, input_count, outputs, expect_count, osc_seen, counts[2], errors,
              latency_worst, latency_count);
-    if (errors == 0 && outputs == expect_count && line == input_count && osc_seen == int'(counts[2])) begin
+    if (post_folder != "") begin
+      $display("BEFORE RESET outputs %0d errors %0d", first_outputs, first_errors);
+    end
+    if (first_errors == 0 && errors == 0 && outputs == expect_count && line == input_count && osc_seen == int'(counts[2])) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
