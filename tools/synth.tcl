@@ -1,0 +1,46 @@
+# gatesyn script: lugworm from RTL to a sky130hd netlist at the slow corner
+# Words: OUT_DIR STAGES_DIR RTL_FILE..
+
+set out_dir [lindex $argv 0]
+set stages_dir [lindex $argv 1]
+set rtl_files [lrange $argv 2 end]
+set kit $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set sram $env(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Libraries, cells first
+read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty ${sram}_TT_1p8V_25C.lib
+read_lef $env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+read_lef $env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram.lef
+set_thread_count $env(NUM_CORES)
+
+# Cells
+# Scan flops come in after the floorplan, and enable flops have only the slow sedfxtp as scan twin.
+set_dont_use [concat $env(DONT_USE_CELLS) {*sdf* *sedf* *edfx* *probe* *lpflow* *clkdly* *dlygate* *dlymetal*}]
+set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI} -per_port
+
+# Registers pair with the RTL
+# Constant and equal registers stay, so that the register check and the equivalence check see every flop.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Design
+read_rtl -top lugworm {*}$rtl_files
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Instantiated clock gates stay, enabled always or not
+set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+# Build
+synthesize -stages $stages_dir
+write_netlist $out_dir/synth.v
+write_register_record $out_dir/synth.registers.tsv
+report_cell_usage -flat > $out_dir/synth_cells.txt
+report_design_area > $out_dir/synth_area.txt
+report_results > $out_dir/synth_results.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
