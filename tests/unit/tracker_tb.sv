@@ -23,6 +23,7 @@ module tracker_tb;
   string folder;
   int gap_percent;
   int stall;
+  int reset_at;
   int errors = 0;
 
   // Input register, as the input stage loads it
@@ -166,7 +167,13 @@ module tracker_tb;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    if (rst_n) begin
+    if (!rst_n) begin
+      offered <= 0;
+      presenting <= 1'b0;
+      in_ready <= 1'b0;
+      tone_valid <= 1'b0;
+      latency_pending <= 1'b0;
+    end else begin
       in_ready <= !handoff_hold;
       tone_valid <= 1'b0;
       if (presenting && in_ready) begin
@@ -220,6 +227,18 @@ module tracker_tb;
   int latency_checks = 0;
 
   always @(posedge clk) begin
+    // A core reset starts every check from the beginning of the vectors
+    if (!rst_n) begin
+      if (rot_valid || resid_valid || handoff_valid || osc_valid || pilot_valid || e_p0_en || e_p1_en || e_busy) begin
+        $display("BENCH FAIL output active in reset");
+        errors++;
+      end
+      rot_count = 0;
+      resid_count = 0;
+      handoff_count = 0;
+      osc_count = 0;
+    end
+
     if (rot_valid) begin
       if ({rot_pos, rot_type, rot_i, rot_q} !== rot_expect[rot_count][40:0]) begin
         if (errors < 10) begin
@@ -307,6 +326,9 @@ module tracker_tb;
     if (!$value$plusargs("stall=%d", stall)) begin
       stall = 0;
     end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
     $readmemh({folder, "/count.hex"}, counts);
     $readmemh({folder, "/stimulus.hex"}, stimulus);
     $readmemh({folder, "/rot.hex"}, rot_expect);
@@ -320,6 +342,17 @@ module tracker_tb;
 
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
+
+    // Reset in mid-traffic, at the minimum length of two cycles, then replay the whole stream
+    if (reset_at > 0) begin
+      while (offered < reset_at) begin
+        @(posedge clk);
+      end
+      #3 rst_n <= 1'b0;
+      repeat (2) @(posedge clk);
+      #3 rst_n <= 1'b1;
+      $display("tracker: reset after %0d tones", reset_at);
+    end
 
     while (offered < int'(counts[0]) && edge_count < 40 * MaxTones) begin
       @(posedge clk);
