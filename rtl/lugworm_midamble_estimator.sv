@@ -371,43 +371,7 @@ module lugworm_midamble_estimator (
     product_last <= (window_pos[2] == 7'd111);
   end
 
-  // Multiply, first stage: each 16x16 product in two halves of the previous estimate
-  function automatic logic signed [24:0] low_part(input logic signed [15:0] a, input logic signed [15:0] b);
-    return a * $signed({1'b0, b[7:0]});
-  endfunction
-
-  function automatic logic signed [23:0] high_part(input logic signed [15:0] a, input logic signed [15:0] b);
-    return a * $signed(b[15:8]);
-  endfunction
-
-  logic               partial_enable;
-  logic               partial_first;
-  logic               partial_last;
-  logic signed [24:0] partial_low [4];
-  logic signed [23:0] partial_high [4];
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      partial_enable <= 1'b0;
-    end else begin
-      partial_enable <= product_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    partial_first <= product_first;
-    partial_last <= product_last;
-    partial_low[0] <= low_part(next_i, previous_i);
-    partial_high[0] <= high_part(next_i, previous_i);
-    partial_low[1] <= low_part(next_q, previous_q);
-    partial_high[1] <= high_part(next_q, previous_q);
-    partial_low[2] <= low_part(next_q, previous_i);
-    partial_high[2] <= high_part(next_q, previous_i);
-    partial_low[3] <= low_part(next_i, previous_q);
-    partial_high[3] <= high_part(next_i, previous_q);
-  end
-
-  // Multiply, second stage
+  // Products, off the latency chain and so in one stage
   logic               term_enable;
   logic               term_first;
   logic               term_last;
@@ -417,16 +381,17 @@ module lugworm_midamble_estimator (
     if (!core_rst_n) begin
       term_enable <= 1'b0;
     end else begin
-      term_enable <= partial_enable;
+      term_enable <= product_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_first <= partial_first;
-    term_last <= partial_last;
-    for (int k = 0; k < 4; k++) begin
-      term[k] <= (32'(partial_high[k]) <<< 8) + 32'(partial_low[k]);
-    end
+    term_first <= product_first;
+    term_last <= product_last;
+    term[0] <= next_i * previous_i;
+    term[1] <= next_q * previous_q;
+    term[2] <= next_q * previous_i;
+    term[3] <= next_i * previous_q;
   end
 
   // Sum over the midamble, H_next conj(H_prev)
