@@ -607,8 +607,11 @@ module lugworm_phase_tracker (
     end
   end
 
-  // Every symbol finds its prediction ready
+  // Every symbol finds its prediction ready, and no prediction is made three symbols ahead
   prediction_ready: assert property (@(posedge clk) disable iff (!core_rst_n)
     !(tone_valid && (tone_pos == 7'd111) && (queue_count == 2'd0)));
+
+  prediction_room: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(queue_push && (queue_after_take == 2'd2)));
 
 endmodule

@@ -10,9 +10,10 @@ CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_
 SOURCES := $(CELL_MODELS) $(ROOT)/rtl/lugworm_pkg.sv $(ROOT)/rtl/lugworm_clock_gate.sv $(ROOT)/rtl/lugworm_cordic.sv \
 	$(ROOT)/rtl/lugworm_phase_tracker.sv $(ROOT)/rtl/lugworm_midamble_estimator.sv
 
-TRACKER_RUNS := back_to_back gaps stalls reset
+TRACKER_RUNS := back_to_back gaps pauses stalls reset
 back_to_back_ARGS := +gap=0 +stall=0
 gaps_ARGS := +gap=35 +stall=0
+pauses_ARGS := +gap=5 +stall=0 +pause=150
 stalls_ARGS := +gap=0 +stall=1
 reset_ARGS := +gap=10 +stall=1 +reset_at=2300
 

@@ -24,6 +24,8 @@ module tracker_tb;
   int gap_percent;
   int stall;
   int reset_at;
+  int pause;
+  int pause_left = 0;
   int errors = 0;
 
   // Input register, as the input stage loads it
@@ -201,8 +203,14 @@ module tracker_tb;
         offered <= offered + 1;
         presenting <= 1'b0;
       end
+      if (pause_left > 0) begin
+        pause_left <= pause_left - 1;
+      end
       if (!presenting || in_ready) begin
-        if (offered + ((presenting && in_ready) ? 1 : 0) < int'(counts[0])) begin
+        if (pause > 0 && pause_left == 0 && $urandom_range(199) == 0) begin
+          pause_left <= pause;
+          presenting <= 1'b0;
+        end else if (pause_left == 0 && offered + ((presenting && in_ready) ? 1 : 0) < int'(counts[0])) begin
           presenting <= ($urandom_range(99) >= gap_percent);
         end else begin
           presenting <= 1'b0;
@@ -225,6 +233,7 @@ module tracker_tb;
   int hold_cycles = 0;
   int deepest_queue = 0;
   int latency_checks = 0;
+  int most_predictions = 0;
 
   always @(posedge clk) begin
     // A core reset starts every check from the beginning of the vectors
@@ -293,6 +302,9 @@ module tracker_tb;
     if (handoff_hold) begin
       hold_cycles++;
     end
+    if (int'(u_tracker.queue_count) > most_predictions) begin
+      most_predictions = int'(u_tracker.queue_count);
+    end
     if (int'(u_estimator.queue_count) > deepest_queue) begin
       deepest_queue = int'(u_estimator.queue_count);
     end
@@ -328,6 +340,9 @@ module tracker_tb;
     end
     if (!$value$plusargs("reset_at=%d", reset_at)) begin
       reset_at = 0;
+    end
+    if (!$value$plusargs("pause=%d", pause)) begin
+      pause = 0;
     end
     $readmemh({folder, "/count.hex"}, counts);
     $readmemh({folder, "/stimulus.hex"}, stimulus);
@@ -366,8 +381,8 @@ module tracker_tb;
       errors++;
     end
     $display("tracker: %0d tones in %0d cycles, gap %0d%%, stall %0d", offered, edge_count, gap_percent, stall);
-    $display("tracker: %0d midambles, hand-off hold in %0d cycles, at most %0d queued", latency_checks, hold_cycles,
-             deepest_queue);
+    $display("tracker: %0d midambles, hand-off hold in %0d cycles, at most %0d queued, %0d predictions waiting",
+             latency_checks, hold_cycles, deepest_queue, most_predictions);
     $display("FIGURE resid_cycles_after_last_pilot %0d", worst_resid);
     if (gap_percent == 0) begin
       $display("FIGURE entry_cycles_after_position_97 %0d", worst_entry);
