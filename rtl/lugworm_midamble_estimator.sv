@@ -66,27 +66,11 @@ module lugworm_midamble_estimator (
   endfunction
 
   function automatic logic [1:0] pilot_number(input logic [5:0] position);
-    if (position < 6'd21) begin
-      return 2'd0;
-    end else if (position < 6'd34) begin
-      return 2'd1;
-    end else if (position < 6'd48) begin
-      return 2'd2;
-    end
-    return 2'd3;
+    return 2'(position >= 6'd21) + 2'(position >= 6'd34) + 2'(position >= 6'd48);
   endfunction
 
   function automatic logic [5:0] data_index(input logic [5:0] position);
-    if (position < 6'd7) begin
-      return position;
-    end else if (position < 6'd21) begin
-      return position - 6'd1;
-    end else if (position < 6'd34) begin
-      return position - 6'd2;
-    end else if (position < 6'd48) begin
-      return position - 6'd3;
-    end
-    return position - 6'd4;
+    return position - 6'(position > 6'd7) - 6'(position > 6'd21) - 6'(position > 6'd34) - 6'(position > 6'd48);
   endfunction
 
   function automatic logic is_outer(input logic [5:0] position);
@@ -450,6 +434,7 @@ module lugworm_midamble_estimator (
   logic signed [TotalWidth+7:0] scaled_high;
   logic signed [TotalWidth+14:0] scaled;
   logic signed [TotalWidth-2:0] rounded;
+  logic                         overflow;
   logic signed [15:0]           word;
   logic                         total_valid;
   logic                         scaled_part_valid;
@@ -465,6 +450,7 @@ module lugworm_midamble_estimator (
   end
 
   assign rounded = (TotalWidth-1)'((scaled + (TotalWidth+15)'(32768)) >>> 16);
+  assign overflow = (rounded[TotalWidth-2:15] != {(TotalWidth-16){rounded[15]}});
 
   always_ff @(posedge clk) begin
     if (frequency_start) begin
@@ -477,13 +463,7 @@ module lugworm_midamble_estimator (
     scaled_low <= total * $signed({1'b0, reciprocal[6:0]});
     scaled_high <= total * $signed({1'b0, reciprocal[13:7]});
     scaled <= (($bits(scaled))'(scaled_high) <<< 7) + ($bits(scaled))'(scaled_low);
-    if (rounded > 25'sd32767) begin
-      word <= 16'sd32767;
-    end else if (rounded < -25'sd32768) begin
-      word <= -16'sd32768;
-    end else begin
-      word <= 16'(rounded);
-    end
+    word <= overflow ? {rounded[TotalWidth-2], {15{!rounded[TotalWidth-2]}}} : 16'(rounded);
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
