@@ -2,9 +2,7 @@
 // CONFIG reaches the core as a snapshot: the core raises a request, the pclk side
 // copies CONFIG into a held register and acknowledges, and the core loads the copy.
 // Status events gather in the core and travel the other way by the same four-phase
-// handshake. Each acknowledge is synchronized in its active-low form, so that a core
-// reset alone makes the core wait until the pclk side has finished the handshake it
-// was in, instead of mistaking an old acknowledge for a new one.
+// handshake.
 
 module lugworm_apb_regs (
   input  logic        pclk,
@@ -179,7 +177,10 @@ module lugworm_apb_regs (
     snapshot <= {csi_shift, mu_shift, modulation, spacing};
   end
 
-  // Acknowledges and the register file's reset, seen by the core
+  // Acknowledges and the register file's reset, seen by the core. The
+  // acknowledges cross as active-low free flags, so that after a core reset alone
+  // the core waits for the pclk side to finish its handshake instead of taking an
+  // old acknowledge for a new one.
 
   lugworm_sync #(.WIDTH(2)) u_free_sync (
     .clk   (clk),

@@ -1,9 +1,9 @@
 // Maximal-ratio combiner: equalizes each data tone from its two antenna beats.
-// Each beat's products conj(H) Y and |H|^2 take two stages, the antenna-0 result waits
-// for its antenna-1 partner, and the sum N, P is normalized by P through a table seed
-// and one Newton-Raphson step before the scaling multiply and the output skid buffer.
-// Every stage moves only while advance is high, so a tone always takes ten advancing
-// edges from its antenna-1 beat's registers to the skid buffer.
+// Each beat's conj(H) Y and |H|^2 take two stages, and the antenna-0 result waits for
+// its partner. The sum N, P is normalized by P through a table seed and one
+// Newton-Raphson step, scaled, and saturated into the two-entry output skid buffer.
+// Every stage moves only while advance is high, ten advancing edges from the
+// antenna-1 beat's registers to the skid buffer.
 
 module lugworm_combiner (
   input  logic               clk,
@@ -242,8 +242,8 @@ module lugworm_combiner (
   end
 
   // Stage 4: normalize P and N alike, look up the seed, and form the weight.
-  // Shifting left by 15 and then right by e gives the specification's
-  // right shift by e - 15 or left shift by 15 - e in one shifter.
+  // Shifting left by 15 and then right by e gives the right shift by e - 15 or
+  // the left shift by 15 - e in one shifter.
   logic [14:0]        normalized;
   logic [5:0]         seed_index;
   logic signed [48:0] numerator_i_shifted;
@@ -434,12 +434,18 @@ module lugworm_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (occupancy == 2'd2 && pop) begin
+  // The head is reset so that the output ports are defined from reset on
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      entry_head <= '0;
+    end else if (occupancy == 2'd2 && pop) begin
       entry_head <= entry_spare;
     end else if (push && (occupancy == 2'd0 || pop)) begin
       entry_head <= entry_in;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (push && occupancy == 2'd1 && !pop) begin
       entry_spare <= entry_in;
     end
