@@ -181,16 +181,15 @@ module lugworm_tb;
         end else begin
           if (osc_word != osc_line[osc_next][15:0])
             fail_value($sformatf("oscillator word %0d is %0d, expected %0d", osc_next, $signed(osc_word),
-                           $signed(osc_line[osc_next][15:0])));
+                                 $signed(osc_line[osc_next][15:0])));
           osc_trigger_line = osc_next < parsed_osc ? osc_trigger[osc_next] : -1;
           if (osc_trigger_line >= 0) begin
-            if (accept_edge[osc_trigger_line] < 0)
+            if (accept_edge[osc_trigger_line] < 0 || accept_edge[osc_trigger_line] >= edge_count)
               fail($sformatf("oscillator word %0d before the first tone of its data symbol", osc_next));
             else if (edge_count - accept_edge[osc_trigger_line] > 64)
               fail($sformatf("oscillator word %0d came %0d cycles after the first tone of its data symbol",
                              osc_next, edge_count - accept_edge[osc_trigger_line]));
           end
-          osc_edge[osc_next] = edge_count;
           osc_next++;
         end
       end
@@ -208,6 +207,7 @@ module lugworm_tb;
   int stall_points [6] = '{0, 13, 40, 77, 100, 111};
   int stall_position;
   int stall_count;
+  bit stall_long_done;
 
   always @(negedge clk) begin
     while (stall_scan < EXTRA_FIRST && accept_edge[stall_scan] >= 0) begin
@@ -223,6 +223,13 @@ module lugworm_tb;
         end
         if (input_line[stall_scan][33] && stall_position == 111) begin
           sink_stall_until = edge_count + 250;
+          stall_count++;
+        end
+
+        // One stall long enough to fill the data buffer
+        if (line_symbol[stall_scan] == 0 && stall_position == 0 && stall_midamble == 2 && !stall_long_done) begin
+          sink_stall_until = edge_count + 3000;
+          stall_long_done = 1;
           stall_count++;
         end
       end
@@ -654,10 +661,13 @@ module lugworm_tb;
     source_pace = PACE_RANDOM;
     source_gap_percent = 30;
     source_gap_max = 8;
-    sink_ready_percent = 70;
+    sink_ready_percent = 45;
+    stall_midamble = 0;
+    stall_long_done = 0;
     run_case_pass();
     stall_plan = 0;
-    $display("%0d demapper stalls of 30 cycles or more inside midambles and at packet ends", stall_count);
+    $display("%0d demapper stalls of 30 cycles or more, %0d cycles with a tone waiting for in_ready", stall_count,
+             source_wait_cycles);
   endtask
 
   // STATUS after each stretch of the sequence case, cleared bit by bit
@@ -681,13 +691,17 @@ module lugworm_tb;
     apb_write(8'h04, 32'hF);
   endtask
 
-  task automatic run_sequence();
+  task automatic run_sequence(bit stalls);
     int first;
     int last;
     load_case("sequence");
     clear_marks();
-    source_pace = PACE_BACK_TO_BACK;
-    sink_ready_percent = 100;
+    stall_scan = 0;
+    stall_plan = stalls;
+    source_pace = stalls ? PACE_RANDOM : PACE_BACK_TO_BACK;
+    source_gap_percent = 20;
+    source_gap_max = 6;
+    sink_ready_percent = stalls ? 45 : 100;
     expect_range(0, expect_count, 0, osc_count, COMPARE_EXACT);
     apb_write(8'h04, 32'hF);
     apb_expect(8'h04, 0);
@@ -1077,6 +1091,7 @@ module lugworm_tb;
     source_restart = 0;
     source_jump_line = 0;
     source_check_boundary = 0;
+    source_wait_cycles = 0;
     sink_ready_percent = 100;
     sink_stall_until = 0;
     sink_next = 0;
@@ -1090,6 +1105,7 @@ module lugworm_tb;
     stall_scan = 0;
     stall_midamble = 0;
     stall_count = 0;
+    stall_long_done = 0;
     apb_busy = 0;
     apb_mid_packet = 0;
     apb_reserved_bits = 0;
@@ -1129,7 +1145,8 @@ module lugworm_tb;
       "latency_m8": run_latency("latency_m8");
       "latency_m16": run_latency("latency_m16");
       "stalls": run_stalls();
-      "sequence": run_sequence();
+      "sequence": run_sequence(0);
+      "sequence_stalls": run_sequence(1);
       "apb": run_apb();
       "resets": run_resets();
       "review": run_review();

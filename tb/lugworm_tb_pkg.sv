@@ -55,7 +55,6 @@ package lugworm_tb_pkg;
   int present_edge [MAX_INPUT];
   int accept_edge [MAX_INPUT];
   int output_edge [MAX_EXPECT];
-  int osc_edge [MAX_OSC];
 
   // Source control
   localparam int PACE_BACK_TO_BACK = 0;
@@ -73,6 +72,7 @@ package lugworm_tb_pkg;
   bit source_restart;
   int source_jump_line;
   bit source_check_boundary;
+  int source_wait_cycles;
 
   // Sink control
   localparam int COMPARE_EXACT = 0;
@@ -215,8 +215,6 @@ package lugworm_tb_pkg;
     end
     for (int j = 0; j < MAX_EXPECT; j++)
       output_edge[j] = -1;
-    for (int w = 0; w < MAX_OSC; w++)
-      osc_edge[w] = -1;
 
     parse_case();
   endfunction

@@ -44,6 +44,9 @@ module lugworm_tb_source (
       if (line_boundary[source_current] && present_edge[source_current] == edge_count && !in_ready)
         fail($sformatf("in_ready low at position 0 of the symbol at line %0d", source_current));
 
+    if (in_valid && !in_ready)
+      source_wait_cycles++;
+
     // Transfer
     if (in_valid && in_ready && source_current >= 0) begin
       accept_edge[source_current] = edge_count;

@@ -23,9 +23,11 @@ RUNS="+test=workload
 +test=latency_m16
 +test=stalls +seed=1
 +test=sequence
++test=sequence_stalls +seed=5
 +test=apb +seed=2
 +test=resets +seed=3 +verilator+rand+reset+2
-+test=review +seed=4"
++test=review +seed=4
++test=stalls +seed=6"
 
 rm -f "$BUILD/failed"
 start=$(date +%s)
