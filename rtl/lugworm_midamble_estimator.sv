@@ -1,9 +1,9 @@
 // Midamble estimator
 //
-// The de-rotated tones of a training symbol or midamble already are the least-squares estimates. A five-tone
-// window per antenna-pair smooths each estimate with its neighbours of the same antenna as soon as the tone two
-// positions later arrives, writes it into the estimate store E, hands the pilot estimates to the tracker and,
-// for a midamble, queues each data tone's new estimate together with the previous one read from E. At a
+// The de-rotated tones of a training symbol or midamble already are the least-squares estimates. A window of
+// five consecutive antenna-tones smooths each estimate with its neighbours of the same antenna as soon as the
+// tone two positions later arrives, writes it into the estimate store E, hands the pilot estimates to the tracker
+// and, for a midamble, queues each data tone's new estimate together with the previous one read from E. At a
 // midamble that closes a full block the products of new and previous estimates are summed, and their angle,
 // with the tracker's phase advance, gives the oscillator correction word.
 

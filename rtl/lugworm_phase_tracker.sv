@@ -51,6 +51,8 @@ module lugworm_phase_tracker (
   assign entry_prediction = current_prediction;
 
   // De-rotation, first stage: split products
+  // The phasor is split at bit 6, so that this stage holds eight 12x6 multiplies and the next one adds their
+  // shifted results, with the training sign applied there as a complement.
   logic training_tone;
   logic signed [11:0] phasor_c;
   logic signed [11:0] phasor_s;
