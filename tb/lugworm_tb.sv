@@ -442,8 +442,8 @@ module lugworm_tb;
       fail("tone presented in the first cycle after the core reset was not accepted there");
   endtask
 
-  // An APB transfer whose setup phase is the first cycle after the register file's reset ends
-  task automatic first_access_after_apb_reset(input bit write, input logic [7:0] address, input logic [31:0] data);
+  // An APB read whose setup phase is the first cycle after the register file's reset ends
+  task automatic first_read_after_apb_reset(input logic [7:0] address, input logic [31:0] expected);
     logic [31:0] value;
     bit error;
     int waits;
@@ -453,19 +453,16 @@ module lugworm_tb;
       @(posedge pclk);
     if (pclk_edge != apb_release_edge + 2)
       fail("testbench missed the first cycle after presetn");
-    apb_cycle(write, address, data, value, error, waits);
+    apb_cycle(0, address, 0, value, error, waits);
     apb_unlock();
     if (waits != 0 || error)
       fail($sformatf("first APB access after presetn took %0d wait states, pslverr %0d", waits, error));
-    if (!write && value != data)
+    if (value != expected)
       fail($sformatf("first APB read of 0x%02h after presetn returned 0x%08h, expected 0x%08h", address, value,
-                     data));
-    if (write && address == 8'h00)
-      config_shadow = data & CONFIG_MASK;
+                     expected));
   endtask
 
-  // Stream control
-  // Nothing is presented after a jump until the caller moves source_end and source_limit
+  // Stream control. Nothing is presented after a jump until the caller moves source_end and source_limit.
   task automatic source_jump(int line);
     source_end = line;
     source_limit = line;
@@ -901,7 +898,7 @@ module lugworm_tb;
         while (source_next < point)
           @(posedge clk);
         reset_pulse(0, 1, 0, -1);
-        first_access_after_apb_reset(0, 8'h00, CONFIG_RESET);
+        first_read_after_apb_reset(8'h00, CONFIG_RESET);
         apb_expect(8'h04, 0);
 
         // presetn alone with a read under way, which completes after the reset
@@ -922,7 +919,7 @@ module lugworm_tb;
         reset_pulse(1, 1, source_next, -1);
         fork
           check_first_tone_after_reset(source_jump_line);
-          first_access_after_apb_reset(0, 8'h00, CONFIG_RESET);
+          first_read_after_apb_reset(8'h00, CONFIG_RESET);
         join
         expect_range(packet_first_output[2], expect_count, packet_first_osc[2], osc_count, COMPARE_EXACT);
       end
@@ -958,7 +955,7 @@ module lugworm_tb;
           if (core)
             check_first_tone_after_reset(EXTRA_FIRST + 1);
           if (apb)
-            first_access_after_apb_reset(0, 8'h04, 0);
+            first_read_after_apb_reset(8'h04, 0);
         join
         clk_wait(10);
         pclk_wait(10);
@@ -990,7 +987,7 @@ module lugworm_tb;
         posedge_number(accept_edge[first] + d);
         if (kind == 1) begin
           reset_pulse(0, 1, 0, -1);
-          first_access_after_apb_reset(0, 8'h00, CONFIG_RESET);
+          first_read_after_apb_reset(8'h00, CONFIG_RESET);
           while (source_next < last)
             @(posedge clk);
           wait_outputs(50);
@@ -1003,7 +1000,7 @@ module lugworm_tb;
           fork
             check_first_tone_after_reset(source_jump_line);
             if (kind == 2)
-              first_access_after_apb_reset(0, 8'h00, CONFIG_RESET);
+              first_read_after_apb_reset(8'h00, CONFIG_RESET);
           join
         end
 
