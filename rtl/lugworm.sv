@@ -10,7 +10,9 @@ module lugworm (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out,
 
   input  logic        in_valid,
@@ -45,7 +47,7 @@ module lugworm (
   output logic        pslverr
 );
 
-  // The chains are stitched into the netlist after placement
+  // The scan chains are stitched into the netlist after placement
   assign scan_out = 8'd0;
 
   // Resets
@@ -427,11 +429,5 @@ module lugworm (
     .c_addr(c_addr),
     .c_data(c_data)
   );
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0] scan_in_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign scan_in_unused = scan_in;
 
 endmodule
