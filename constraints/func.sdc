@@ -28,6 +28,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 set_max_transition 0.75 [current_design]
 
 # Boundary
+# The spine drives each input from a buf_4 and each output sees 10 fF beside the edge.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
 set_load 0.01 [all_outputs]
 
@@ -53,13 +54,16 @@ set oscillator_outputs [get_ports {osc_valid osc_word[*]}]
 set_output_delay {*}$core -max 5.0 $oscillator_outputs
 set_output_delay {*}$core -min 0.0 $oscillator_outputs
 
-# clk: scan and test ports
-# These carry nothing in functional mode; the delays keep every port timed.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 5.0 $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 5.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Scan ports
+# scan_in and scan_out carry data only in shift mode, where they have their budget. In functional mode no port
+# budget applies, so each is bounded by one clk period.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# No hold applies to a port without a clock.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# The same bound to scan_out.
+set_max_delay 12.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# No hold applies to a port without a clock.
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # pclk: APB
 set apb [at_mean_arrival pclk]

@@ -29,24 +29,25 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 set_max_transition 0.75 [current_design]
 
 # Boundary
+# The spine drives each input from a buf_4 and each output sees 10 fF beside the edge.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
 set_load 0.01 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# clk: every port of the core, scan ports included, at 40% of the shift period
+# clk: every port of the core, and chains 0 to 6, at 40% of the shift period
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {in_valid in_i[*] in_q[*] in_ant in_tone[*] in_type[*] in_last out_ready scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {in_ready out_valid out_i[*] out_q[*] out_csi[*] out_tone[*] out_last osc_valid osc_word[*] scan_out[*]}]
+set core_inputs [get_ports {in_valid in_i[*] in_q[*] in_ant in_tone[*] in_type[*] in_last out_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {in_ready out_valid out_i[*] out_q[*] out_csi[*] out_tone[*] out_last osc_valid osc_word[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 16.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 16.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
-# pclk: APB at 40% of the shift period
+# pclk: APB, and chain 7, which holds the register file's flops, at 40% of the shift period
 set apb [at_mean_arrival pclk]
-set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] scan_in[7]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[7]}]
 set_input_delay {*}$apb -max 16.0 $apb_inputs
 set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 16.0 $apb_outputs
