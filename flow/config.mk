@@ -42,7 +42,8 @@ export POST_SYNTH_TCL = $(PROJECT)/flow/synth_post.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 
 # Placement
-export SCAN_CHAINS = 8
+# Chains 0 to 6 hold the clk flops and chain 7 the pclk flops; the shift constraints budget them so.
+export SCAN_CLOCK_CHAINS = clk 7 pclk 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place_post.tcl
 export PLACE_DENSITY = 0.55

@@ -1,6 +1,6 @@
 # Scan chains, stitched by location after global placement
-# SCAN_CHAINS chains run from scan_in[i] to scan_out[i]. Each holds the flops of one clock, so no lockup latch is
-# needed, and clk and pclk get chains in proportion to their flops. A chain snakes through a vertical stripe of its
+# Chains run from scan_in[i] to scan_out[i], numbered by clock as SCAN_CLOCK_CHAINS gives (clk 7 pclk 1: chains
+# 0 to 6 on clk, chain 7 on pclk). Each holds the flops of one clock, so no lockup latch is needed. A chain snakes through a vertical stripe of its
 # clock's flops, row band by row band, and never ends on a flop whose output feeds only another flop's data pin
 # (a synchronizer's first stage), since scan_out would then read the stage that must feed nothing else.
 
@@ -99,25 +99,19 @@ foreach inst [$scan_stitch::block getInsts] {
     dict lappend scan_stitch::flops $root $inst
 }
 
-# Chains for each clock, least longest chain
-set chain_count $::env(SCAN_CHAINS)
-set clocks [lsort [dict keys $scan_stitch::flops]]
-if {[llength $clocks] != 2} {
-    utl::error FLW 922 "scan flops on clocks {$clocks}, expected clk and pclk"
-}
-set best {}
-for {set share 1} {$share < $chain_count} {incr share} {
-    set shares [list $share [expr {$chain_count - $share}]]
-    set longest 0
-    foreach clock $clocks count $shares {
-        set length [expr {int(ceil(double([llength [dict get $scan_stitch::flops $clock]]) / $count))}]
-        set longest [expr {max($longest, $length)}]
+# Chains for each clock
+set clocks {}
+set shares {}
+foreach {clock count} $::env(SCAN_CLOCK_CHAINS) {
+    if {![dict exists $scan_stitch::flops $clock]} {
+        utl::error FLW 922 "no scan flops on clock $clock"
     }
-    if {$best eq "" || $longest < [lindex $best 0]} {
-        set best [list $longest $shares]
-    }
+    lappend clocks $clock
+    lappend shares $count
 }
-set shares [lindex $best 1]
+if {[lsort [dict keys $scan_stitch::flops]] ne [lsort $clocks]} {
+    utl::error FLW 925 "scan flops on clocks {[dict keys $scan_stitch::flops]}, chains for {$clocks}"
+}
 
 # Order: stripes by x, then row bands in alternating direction
 set chains {}

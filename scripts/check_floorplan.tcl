@@ -271,10 +271,10 @@ proc loads {net} {
     return $found
 }
 proc is_buffer {inst} {
-    regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]
+    regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_} [[$inst getMaster] getName]
 }
 proc is_inverter {inst} {
-    regexp {^sky130_fd_sc_hd__(inv|clkinv)_} [[$inst getMaster] getName]
+    regexp {^sky130_fd_sc_hd__(bufinv|inv|clkinv|clkinvlp)_} [[$inst getMaster] getName]
 }
 proc buffer_output {inst} {
     foreach pin [$inst getITerms] {
@@ -335,9 +335,15 @@ foreach inst [$block getInsts] {
     }
     if {[is_scan_flop $inst]} { dict set flops [$inst getName] 0 }
 }
-set chain_count [dict get $settings SCAN_CHAINS]
+set chain_clocks {}
+foreach {clock count} [dict get $settings SCAN_CLOCK_CHAINS] {
+    lappend chain_clocks {*}[lrepeat $count $clock]
+}
+if {[llength $chain_clocks] != 8} {
+    fail "[llength $chain_clocks] scan chains in the flow settings, target 8"
+}
 set lengths {}
-for {set index 0} {$index < $chain_count} {incr index} {
+for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         fail "scan_in\[$index\] drives nothing"
@@ -378,6 +384,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     if {[dict size $clocks] != 1} {
         fail "chain $index mixes clocks [dict keys $clocks]"
+    } elseif {[dict keys $clocks] ne [lindex $chain_clocks $index]} {
+        fail "chain $index holds [dict keys $clocks] flops, the settings give it [lindex $chain_clocks $index]"
     }
     set functional [lmap item [reached [[$last findITerm Q] getNet]] { expr {[[[lindex $item 0] getMTerm] getName] eq "SCD" ? [continue] : [lindex $item 0]} }]
     if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D" && [is_flop [[lindex $functional 0] getInst]]} {
