@@ -381,6 +381,7 @@ module lugworm_interpolator (
   logic        beat_step;
   logic        block_start;
   logic        issue_last_word;
+  logic        weight_settled;
   logic [5:0]  tones_in_flight;
 
   assign issue_have = (issue_record != record_write);
@@ -395,7 +396,7 @@ module lugworm_interpolator (
     if (issue_kind == KindDiscard) begin
       sources_ready = handoff_valid;
     end else if (in_step) begin
-      sources_ready = handoff_valid && word_valid;
+      sources_ready = handoff_valid && word_valid && weight_settled;
     end else begin
       sources_ready = estimate_valid && word_valid;
     end
@@ -481,7 +482,6 @@ module lugworm_interpolator (
   logic signed [15:0] source_correction_i;
   logic signed [15:0] source_correction_q;
   logic [11:0]        weight;
-  logic [21:0]        weight_product;
 
   always_comb begin
     if (in_step) begin
@@ -501,8 +501,37 @@ module lugworm_interpolator (
     end
   end
 
-  // wn = round_4(n * R(k + 1)), and zero for a flushed block
-  assign weight_product = issue_symbol * lugworm_pkg::SymbolReciprocal[issue_count + 5'd1];
+  // wn = round_4(n * R(k + 1)), and zero for a flushed block. The product n * R(k + 1) is kept in a register and
+  // grows by R(k + 1) at each symbol, because a multiply behind the record and symbol registers would not fit in
+  // front of stage 0. R(k + 1) is looked up one cycle after the head record changes and copied into the product one
+  // cycle later, and a first held symbol waits for that copy.
+  logic [16:0] head_reciprocal;
+  logic [4:0]  head_tag;
+  logic [4:0]  product_tag;
+  logic [4:0]  issue_tag_now;
+  logic [21:0] weight_product;
+
+  assign issue_tag_now = {issue_have, issue_record};
+  assign weight_settled = (product_tag == issue_tag_now);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_reciprocal <= 17'd0;
+      head_tag <= 5'd0;
+      product_tag <= 5'd0;
+      weight_product <= 22'd0;
+    end else begin
+      head_reciprocal <= lugworm_pkg::SymbolReciprocal[issue_count + 5'd1];
+      head_tag <= issue_tag_now;
+      if (step && issue_last_word && !issue_done) begin
+        weight_product <= weight_product + 22'(head_reciprocal);
+      end else if (issue_symbol == 5'd1) begin
+        weight_product <= 22'(head_reciprocal);
+        product_tag <= head_tag;
+      end
+    end
+  end
+
   assign weight = (issue_kind == KindInterpolate) ? 12'((weight_product + 22'd8) >> 4) : 12'd0;
 
   // Beat pipeline, clocked only while it moves
