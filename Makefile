@@ -1,0 +1,80 @@
+# Lugworm-CE build
+
+BUILD ?= build/lugworm
+NUM_CORES ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RESULTS := $(BUILD)/results/sky130hd/lugworm/base
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_VIEW_FILES := $(addprefix $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8,.lef _TT_1p8V_25C.lib .gds .v)
+SRAM_LIB := $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PLACED_DB = $(RESULTS)/3_place.odb
+PLACED_DEF = $(RESULTS)/3_5_place_dp.def
+EQUIVALENCE_NETLIST = $(realpath $(PLACED_DB))
+
+include tools/tools.mk
+
+# The stock flow, with this project's configuration
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(BUILD) BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
+
+.PHONY: views synth floorplan global-place place ci-flow check-placed check-floorplan withdrawn early eqcheck
+
+# Run-time SRAM views
+views: $(SRAM_VIEW_FILES)
+$(SRAM_VIEW_FILES) &: scripts/sram_views.tcl
+	tclsh scripts/sram_views.tcl $(BUILD)/sram
+
+synth: $(BUILD)/synth/synth.v
+
+# Flow database from the synthesized netlist
+$(RESULTS)/1_synth.odb: $(BUILD)/synth/synth.v flow/config.mk flow/synth_post.tcl
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/synth.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_swap.tcl \
+        flow/macro_place.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl
+	$(FLOW) do-floorplan
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place_post.tcl
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/detail_place_post.tcl
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Checks on the globally placed design
+check-placed: $(PLACED_DB)
+	for mode in func shift; do \
+	    PLACED_DB=$(PLACED_DB) CHECK_SDC=constraints/$$mode.sdc SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
+	        $(LAYOUT_SCRIPT) flow/check_placed.tcl > $(BUILD)/check_placed_$$mode.log 2>&1; status=$$?; \
+	    grep -E '^(check|FAIL)' $(BUILD)/check_placed_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+check-floorplan: $(PLACED_DB)
+	PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(BUILD)/synth/synth.v MACRO_TABLE=doc/floorplan_macros.csv \
+	    FLOW_CONFIG=flow/config.mk LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(check|FAIL|PASS)' $(BUILD)/check_floorplan.log; exit $$status
+
+withdrawn: $(PLACED_DB)
+	tclsh scripts/withdrawn_macro.tcl $(BUILD)/withdrawn_macro.txt $(BUILD)/synth/synth.v $(PLACED_DEF)
+
+SIGNOFF_CONFIG ?= signoff/lugworm.toml
+early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci-flow: views
+	$(MAKE) place
+	$(MAKE) check-placed
+	$(MAKE) check-floorplan
+	$(MAKE) withdrawn
+	$(MAKE) eqcheck
+	$(MAKE) early
