@@ -78,3 +78,19 @@ ci-flow: views
 	$(MAKE) withdrawn
 	$(MAKE) eqcheck
 	$(MAKE) early
+
+# Landing checks, the README's test command
+.PHONY: test model-test unit-test function
+test: model-test unit-test function ci-flow
+
+model-test:
+	python3 -m pytest -q tests/model
+
+unit-test:
+	mkdir -p $(BUILD)/unit $(BUILD)/unit_tracker $(BUILD)/unit_cases
+	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(BUILD)/unit
+	$(MAKE) -C tests/unit -f tracker.mk BUILD=$(CURDIR)/$(BUILD)/unit_tracker
+	BUILD=$(BUILD)/unit_cases sh tests/unit/run_cases.sh
+
+function:
+	signoff run signoff/lugworm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
