@@ -117,7 +117,7 @@ De-rotation
 
 Every tone is multiplied by a phasor ``(c, s)`` that stands for ``exp(-j phi)``, with the rounding fixed as
 
-.. code-block:: none
+.. code-block:: text
 
     I' = round_10(I c + Q s)
     Q' = round_10(Q c - I s)
@@ -141,7 +141,7 @@ At the training symbol (``j = 0``) the state is cleared: ``phi = 0``, ``w = 0``,
 Each data symbol ``j`` is measured from its pilots. With ``Y'`` the de-rotated pilot antenna-tones and ``G`` the
 pilot estimates of the last midamble or training symbol (kept in flops, eight complex words), the correlation is
 
-.. code-block:: none
+.. code-block:: text
 
     z = sum over the 4 pilot tones and both antennas of  v * Y' * conj(G)
 
@@ -149,7 +149,7 @@ with ``v`` the pilot's known sign ``(+1, +1, +1, -1) * q(n)``. Each product is `
 exactly (16 by 16 bits), and the sum is exact. The residual of the symbol is ``theta = angle(z)``, a 16-bit phase.
 The update for data symbol ``j`` is then
 
-.. code-block:: none
+.. code-block:: text
 
     m   = Pj + (theta << 8)          measured phase of symbol j
     p   = phi + w                    state carried to symbol j
@@ -168,6 +168,10 @@ applied when the symbol leaves, so that every held tone is corrected by its own 
 removes the error that the two-symbol prediction leaves on the first symbols of a packet, where no earlier pilots
 exist. The held words are prefetched, so this correction is not in the latency chain.
 
+With M = 4 only three pilot updates come before the first midamble, so at large offsets that midamble is
+de-rotated off the true phase. The model shows 256-QAM decision errors in the first block from 3 kHz at 20 MHz and
+from 1.5 kHz at 10 MHz with M = 4. M = 8 and 16 show none up to 3 kHz.
+
 Oscillator correction in the tracker. When a correction word ``u`` is sent at a midamble, the front end applies it
 from the third symbol after that midamble on, so the symbols from that one on rotate ``u`` units less per symbol.
 The tracker takes it into account in the update of the first data symbol after the midamble: after the update
@@ -184,7 +188,7 @@ The least-squares estimate of position ``i`` and antenna ``a`` is the de-rotated
 sign is already in the phasor. Smoothing runs across tones of one antenna, in tone order, with the DC gap between
 tones -1 and 1 counted as a neighbour boundary:
 
-.. code-block:: none
+.. code-block:: text
 
     H(i) = LS(i)                                        at tones -28, -1, 1 and 28
     H(i) = (LS(i-1) + 2 LS(i) + LS(i+1) + 2) >> 2       everywhere else
@@ -204,7 +208,7 @@ Frequency re-estimation
 At a midamble ``m`` whose block held exactly M data symbols since the previous estimate (the training symbol or the
 previous midamble), the estimator computes
 
-.. code-block:: none
+.. code-block:: text
 
     r     = sum over all 56 tones and both antennas of H_next * conj(H_prev)     exact
     D     = Pm - Pprev                          entry phases of the two estimates, 32-bit wrap
@@ -241,7 +245,7 @@ Interpolator
 A block is the run of ``k`` data symbols held between two estimates, with ``1 <= k <= 16``. Held symbol ``n`` (from
 1 to ``k``) of the block, at data tone ``d`` and antenna ``a``, is equalized with
 
-.. code-block:: none
+.. code-block:: text
 
     wn = round_4(n * R(k + 1))                           12-bit fraction, 4096 is 1.0
     H  = sat_16(H_prev + round_12(wn * (H_next - H_prev)) + c)
@@ -258,7 +262,7 @@ Combiner
 
 For each data tone the two antennas are combined by maximal-ratio combining. All products are exact.
 
-.. code-block:: none
+.. code-block:: text
 
     N = conj(H0) Y''0 + conj(H1) Y''1            complex, 34 bits
     P = |H0|^2 + |H1|^2                          unsigned, 33 bits
@@ -270,13 +274,14 @@ If ``P`` is zero, ``X`` and the weight are zero. Otherwise the reciprocal of ``P
 #. ``r0 = T(g[14:9])`` from the 64-entry table ``T(k) = round(2^22 / (2 k + 129))``, which runs from 32514 down to
    16448.
 #. ``t = (g * r0) >> 15`` and ``r1 = (r0 * (65536 - t)) >> 15``, one Newton-Raphson step. ``r1`` is ``2^15`` over
-   ``g / 2^15``, within about 0.01%.
+   ``g / 2^15``. Over every normalized ``g`` the model measures a worst error of 0.0088%, against 0.78% for the
+   table seed alone.
 #. The numerator is scaled like ``g``: ``N' = N >> (e - 15)`` if ``e >= 15``, else ``N << (15 - e)``, and then
    clamped to ``sat_20`` for I and Q.
 
 Then
 
-.. code-block:: none
+.. code-block:: text
 
     X   = sat_12(round_20(N' * r1))      I and Q
     csi = min(4095, P >> CSI_SHIFT)
@@ -287,7 +292,7 @@ Slicer and refiner
 The slicer decides each equalized tone for the modulation in ``CONFIG.MOD``. With ``Kmod`` and ``Gmod`` from the
 table below, for I (and for Q except with BPSK)
 
-.. code-block:: none
+.. code-block:: text
 
     v = (X * Kmod) >> 10                 on a grid where the points are the odd integers times 1024
     h = 2 (v >> 11) + 1, clamped to [-(Lmod - 1), Lmod - 1]
@@ -335,7 +340,7 @@ constellation on the odd-integer grid.
 The refiner then updates the correction of both antennas of the tone for the next symbol of the block, by the
 least-mean-squares rule
 
-.. code-block:: none
+.. code-block:: text
 
     E  = Y''a - round_10(Ha * Xhat)                                   complex
     c' = sat_16(ca + round_k(E * conj(Xhat)))     with k = 10 + MU_SHIFT
@@ -405,8 +410,10 @@ Flow control
 
 - while the core is in reset, including the cycle in which its synchronized reset ends,
 - while no slot is free for the data symbol that is arriving,
-- at position 0 of a midamble or a training symbol until the previous block has drained, so that the two halves of E
-  and its ports are never shared,
+- after position 0 of a midamble or a training symbol has been accepted, until the previous block has drained, so
+  that the two halves of E and its ports are never shared. Because ``in_ready`` comes from a register, the symbol's
+  type is only known once its first tone is in the input register, so that tone is accepted and held there while
+  ``in_ready`` is low,
 - while the hand-off queue between estimator and interpolator holds 16 entries less the tones in flight behind it.
 
 None of these arises at a symbol boundary while the demapper is ready and the FFT sends one antenna-tone per cycle,
@@ -453,7 +460,9 @@ FFT sending one antenna-tone per cycle and the demapper ready. The limit is 22 i
    * - Demapper accepts
      - 21
 
-One edge is spare. The first held symbol is sent in step with the arriving midamble, tone by tone, as each estimate
+One edge is spare. The chain holds for any block of two or more symbols. A midamble that closes a block of a
+single data symbol must wait for that symbol's residual phasor, which is ready about 33 positions into the
+midamble, so the first output of such a block comes later. Blocks of M symbols never meet this. The first held symbol is sent in step with the arriving midamble, tone by tone, as each estimate
 enters the hand-off queue together with ``H_prev``, which the estimator reads from E once per tone. Its held words and
 their residual correction are fetched before the midamble arrives. From the second held symbol on, the interpolator
 reads ``H_prev`` on port 1 and ``H_next`` on port 0 of E. The slicer and refiner follow the output register and are
@@ -489,6 +498,54 @@ After ``presetn`` alone, the core keeps running with the configuration it has, a
 packet unless ``CONFIG`` is written first. Neither reset leaves a crossing waiting for an answer that will never
 come.
 
+Floorplan
+---------
+
+The ten macros (479.78 x 397.5 um each, 1.91 mm2 in all) take most of the placed area, so the floorplan starts from
+them. Utilization counts cells, taps and macros over the core, as the floorplan tool computes it. The first
+synthesis gave 0.49 mm2 of standard cells once every flop is a scan flop, and 44% utilization then gives a core of
+about 5.5 mm2. At 3:2 that is the core below.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 2,900.30
+     - 1,942.08
+     - 5.633
+   * - Core
+     - 2,880.06
+     - 1,920.32
+     - 5.531
+
+The macros stand in two rows of five across the southern half, all in R0, so that the read port's data pins
+(``dout1``, on the north face) look toward the logic. The upper row holds D0, D1, E, D4 and D5 from west to east and
+the lower row D2, D3, C, D6 and D7, so that E and C sit at the centre under the interpolator and each antenna's
+banks share one side. Each macro keeps a routing channel on every face, because its pins lie on all four faces
+under an obstruction of met1 to met4: 82 um under the lower row, 85.5 um between the rows, 60 um between macros in a
+row, and about 120 um to the west and east core edges. The rows span 2,640 um, and with their channels they fill
+the southern 963 um of the core. The logic fills the northern band, about 957 um deep. The input stage and phase
+tracker lie under the input pins, the estimator west of the centre, and the read mux, interpolator, combiner and
+refiner at the centre above E, under the output pins. Soft placement blockages keep logic out of the channels, so
+only pin buffers and repair cells land there.
+
+Every macro is placed by script, found by its master name, from the table below (lower-left corner in die
+coordinates).
+
+.. csv-table:: Macro placement
+   :file: floorplan_macros.csv
+   :header-rows: 1
+
+The wide interfaces lie on the north edge, which faces the baseband spine, in the spine's order from west to east:
+the FFT stream, the demapper stream and the oscillator word, each bus LSB first. APB, clocks, reset and scan are
+on the west edge (99 pins). Signals route on met1 to met4. The grid has met1 rails, met4 vertical straps and met5
+horizontal straps, and over the macros only met5 straps run, joined to each macro's met4 supply ring. The supply
+pins are the met5 straps. Static drop must stay within 3% of the supply on each rail, with 5 mW for each macro.
+
 Clocks and modes
 ----------------
 
@@ -508,6 +565,11 @@ Clocks and modes
      - 40 ns
      - APB register file, asynchronous to ``clk``
 
+Both clocks enter on the west edge and drive balanced trees. The SRAM clock pins are balanced to arrive no later
+than the read mux's capture registers, because bank read data comes after the falling edge and has only half a
+cycle to reach them. Crossings between ``clk`` and ``pclk`` go through request and acknowledge handshakes in the
+register file, each through a two-flop synchronizer, with the data held stable while a request is open.
+
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in every mode. ``func`` has ``scan_en`` and ``test_mode``
 at 0, and ``shift`` has both at 1. Every flop is a scan flop, on eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. No chain mixes ``clk`` and ``pclk``, so no lockup latch is needed. Clock gates sit behind
@@ -515,6 +577,47 @@ at 0, and ``shift`` has both at 1. Every flop is a scan flop, on eight chains fr
 
 Size
 ----
+
+The first synthesis gave about 47,500 cells against the 37,000 first planned. The planned size is corrected to the
+synthesized one, unit by unit, below. The estimator, interpolator and refiner carry the multipliers and the deep
+hand-off and beat queues, while control and the register file came out far smaller than first estimated.
+
+.. list-table:: Planned size by unit
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Synthesized
+   * - Input and phase tracker
+     - 7,000
+     - 8,015
+   * - Midamble estimator and frequency
+     - 6,500
+     - 10,400
+   * - Data buffer control and read mux
+     - 2,500
+     - 2,808
+   * - Interpolator
+     - 4,000
+     - 7,502
+   * - Combiner
+     - 9,000
+     - 9,058
+   * - Refiner
+     - 4,000
+     - 8,839
+   * - Control
+     - 1,500
+     - 151
+   * - APB register file and crossings
+     - 2,500
+     - 219
+   * - Top
+     - 0
+     - 71
+   * - Total
+     - 37,000
+     - 47,063
 
 ``LANES`` stays at 1. Two lanes would need two reads of ``H_prev``, ``H_next`` and ``c`` and two writes of ``c`` in
 each cycle, while E and C move one word per port per cycle, so with ten macros they would halve nothing.
