@@ -61,12 +61,15 @@
       "+test=latency_m4",
       "+test=latency_m8",
       "+test=latency_m16",
-      "+test=stalls",
+      "+test=stalls +seed=1",
       "+test=sequence",
-      "+test=apb",
-      "+test=resets",
-      "+test=review"
-    ]
+      "+test=sequence_stalls +seed=5",
+      "+test=apb +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=review +seed=4",
+      "+test=stalls +seed=6"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/lugworm_model.py",
