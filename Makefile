@@ -20,7 +20,7 @@ include tools/tools.mk
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(BUILD) BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
 
-.PHONY: views synth floorplan global-place place ci-flow check-placed check-floorplan withdrawn early eqcheck
+.PHONY: views synth floorplan global-place place cts global-route route ci-flow check-placed check-floorplan withdrawn early eqcheck
 
 # Run-time SRAM views
 views: $(SRAM_VIEW_FILES)
@@ -42,12 +42,25 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb doc/floorplan_macros.csv flow
 	$(FLOW) do-floorplan
 
 global-place: $(RESULTS)/3_3_place_gp.odb
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place_post.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/global_place_post.tcl
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/detail_place_post.tcl
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/tie_padding.tcl \
+        constraints/func.sdc
+	$(FLOW) do-cts
+
+global-route: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_pre.tcl flow/global_route_post.tcl
+	$(FLOW) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Checks on the globally placed design
 check-placed: $(PLACED_DB)

@@ -48,6 +48,20 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place_post.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/tie_padding.tcl
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, after the SRAM clock branch is hung and the constraints are read again.
+export PRE_CTS_TCL = $(PROJECT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_post.tcl
 
 # Runs
 export NUM_CORES ?= 8

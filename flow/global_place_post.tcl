@@ -1,2 +1,3 @@
 source $::env(PROJECT)/flow/scan_stitch.tcl
+source $::env(PROJECT)/flow/scan_enable_tree.tcl
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
