@@ -43,5 +43,5 @@ for spacing in 4 8 16; do
 done
 cat "$record"
 [ $status -eq 0 ] || fail "the latency runs ended with $status"
-[ -z "$failed" ] || fail "$failed"
+[ -z "$failed" ] || fail "${failed# } (record in $record)"
 echo "PASS latency: record in $record"

@@ -21,7 +21,7 @@ set netlist [file join $::env(OUT_DIR) netlist.v]
 if {[info exists ::env(SCAN_LAYOUT)] && $::env(SCAN_LAYOUT) ne ""} {
     if {![file readable $::env(SCAN_LAYOUT)]} { fail "cannot read the layout $::env(SCAN_LAYOUT)" }
     read_def $::env(SCAN_LAYOUT)
-    write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*} $netlist
+    write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_ef_sc_hd__*} $netlist
     set source $::env(SCAN_LAYOUT)
 } elseif {[info exists ::env(SCAN_NETLIST)] && $::env(SCAN_NETLIST) ne ""} {
     if {![file readable $::env(SCAN_NETLIST)]} { fail "cannot read the netlist $::env(SCAN_NETLIST)" }
@@ -120,9 +120,12 @@ for {set index 0} {1} {incr index} {
     set ending ""
     while {1} {
         set found [reached $net $parity]
-        if {[llength $found] != 1} {
-            set where [expr {$length ? "after flop $length" : "at scan_in"}]
-            fail "chain $index reaches [llength $found] scan data pins or outputs $where: [lmap item $found {lindex $item 1}]"
+        set where [expr {$length ? "after flop $length" : "at scan_in"}]
+        if {[llength $found] == 0} {
+            fail "chain $index stops $where, reaching no scan data pin and no scan_out"
+        }
+        if {[llength $found] > 1} {
+            fail "chain $index forks $where into [llength $found] scan data pins or outputs"
         }
         lassign [lindex $found 0] kind object parity
         if {$kind eq "port"} {

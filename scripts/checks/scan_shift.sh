@@ -1,6 +1,6 @@
 #!/bin/sh
 # Scan shift simulation through every chain of a stitched netlist
-# Environment: SCAN_LAYOUT (DEF) or SCAN_NETLIST (Verilog), LEF_FILES, OUT_DIR, SIMULATE, SEED.
+# Environment: SCAN_LAYOUT (DEF) or SCAN_NETLIST (Verilog), LEF_FILES, OUT_DIR, SIMULATE, SEED and SIMULATION_SECONDS.
 cd "$(dirname "$0")/../.."
 
 fail() {
@@ -39,7 +39,7 @@ tests/scan/scan_shift_tb.sv
 EOF
 
 # Shift
-timeout 600 "$SIMULATE" "$OUT_DIR/files.f" scan_shift_tb "$SEED" > "$OUT_DIR/simulation.log" 2>&1
+timeout "${SIMULATION_SECONDS:-600}" "$SIMULATE" "$OUT_DIR/files.f" scan_shift_tb "$SEED" > "$OUT_DIR/simulation.log" 2>&1
 status=$?
 {
   echo "# scan shift, seed $SEED"

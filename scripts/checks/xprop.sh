@@ -1,6 +1,6 @@
 #!/bin/sh
 # Four-state simulation of a netlist: no control output unknown after reset
-# Environment: XPROP_NETLIST, OUT_DIR, SIMULATE, SEEDS.
+# Environment: XPROP_NETLIST, OUT_DIR, SIMULATE, SEEDS and SIMULATION_SECONDS.
 cd "$(dirname "$0")/../.."
 
 fail() {
@@ -36,7 +36,7 @@ echo "# x propagation after reset, $XPROP_NETLIST" > "$record"
 failed=""
 for seed in $SEEDS; do
   log="$OUT_DIR/seed_$seed.log"
-  timeout 600 "$SIMULATE" "$OUT_DIR/files.f" xprop_tb "$seed" > "$log" 2>&1
+  timeout "${SIMULATION_SECONDS:-600}" "$SIMULATE" "$OUT_DIR/files.f" xprop_tb "$seed" > "$log" 2>&1
   status=$?
   result=$(grep -E '^XPROP PASS' "$log")
   if [ $status -ne 0 ] || [ -z "$result" ]; then
