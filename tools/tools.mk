@@ -12,7 +12,7 @@ FLOW_TOOLS := OPENROAD_EXE=$(ROUTER)
 LAYOUT_SCRIPT := PROJECT=$(CURDIR) $(ROUTER) -no_splash -exit
 
 # Synthesis
-$(BUILD)/synth/synth.v: tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(SRAM_VIEW_FILES)
+$(BUILD)/synth/synth.v: $(STAMPS)/synth.sum $(SRAM_VIEW_FILES)
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	SRAM_VIEWS=$(BUILD)/sram NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="" \
