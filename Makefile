@@ -14,53 +14,82 @@ PLACED_DB = $(RESULTS)/3_place.odb
 PLACED_DEF = $(RESULTS)/3_5_place_dp.def
 EQUIVALENCE_NETLIST = $(realpath $(PLACED_DB))
 
+# Content stamps
+# A stage waits on the stamp of its committed inputs, which is rewritten only when their content changes, so a fresh
+# checkout or a touched file with the same bytes redoes nothing.
+STAMPS = $(BUILD)/stamps
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(STAGE_INPUTS.$*) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+STAGE_INPUTS.views = scripts/sram_views.tcl
+STAGE_INPUTS.synth = tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+STAGE_INPUTS.flow = flow/config.mk flow/synth_post.tcl constraints/func.sdc
+STAGE_INPUTS.floorplan = doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+    flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl
+STAGE_INPUTS.global_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/global_place_post.tcl
+STAGE_INPUTS.place = flow/detail_place_post.tcl flow/tie_padding.tcl
+STAGE_INPUTS.cts = flow/cts_pre.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/tie_padding.tcl constraints/func.sdc
+STAGE_INPUTS.global_route = flow/global_route_pre.tcl flow/global_route_post.tcl flow/tie_padding.tcl
+
 include tools/tools.mk
 
 # The stock flow, with this project's configuration
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(BUILD) BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
 
-.PHONY: views synth floorplan global-place place cts global-route route ci-flow check-placed check-floorplan withdrawn early eqcheck
+.PHONY: views synth floorplan global-place place cts global-route route final gds ci-flow check-placed check-floorplan withdrawn early eqcheck
 
 # Run-time SRAM views
 views: $(SRAM_VIEW_FILES)
-$(SRAM_VIEW_FILES) &: scripts/sram_views.tcl
+$(SRAM_VIEW_FILES) &: $(STAMPS)/views.sum
 	tclsh scripts/sram_views.tcl $(BUILD)/sram
 
 synth: $(BUILD)/synth/synth.v
 
 # Flow database from the synthesized netlist
-$(RESULTS)/1_synth.odb: $(BUILD)/synth/synth.v flow/config.mk flow/synth_post.tcl
+$(RESULTS)/1_synth.odb: $(BUILD)/synth/synth.v $(STAMPS)/flow.sum
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/synth.v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_swap.tcl \
-        flow/macro_place.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(FLOW) do-floorplan
 
 global-place: $(RESULTS)/3_3_place_gp.odb
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/global_place_post.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sum
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/detail_place_post.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sum
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/tie_padding.tcl \
-        constraints/func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	$(FLOW) do-cts
 
 global-route: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_pre.tcl flow/global_route_post.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/global_route.sum
 	$(FLOW) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, the router's DEF and netlist for sign-off, and the GDS
+final: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(FLOW) do-finish
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
 
 # Checks on the globally placed design
 check-placed: $(PLACED_DB)
@@ -83,6 +112,25 @@ withdrawn: $(PLACED_DB)
 SIGNOFF_CONFIG ?= signoff/lugworm.toml
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Whole sign-off, outside CI
+# The full flow builds in a folder of its own, so that the CI flow's folder keeps its placed design. The command and
+# the project's own checks both run on the final layout, and the target fails if either fails.
+SIGNOFF_BUILD ?= build/full
+SIGNOFF_RESULTS = $(SIGNOFF_BUILD)/results/sky130hd/lugworm/base
+.PHONY: signoff
+signoff:
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) || status=1; \
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) CHECKS_BUILD=$(SIGNOFF_BUILD)/checks \
+	    SCAN_LAYOUT=$(SIGNOFF_RESULTS)/6_final.def XPROP_NETLIST=$(SIGNOFF_RESULTS)/6_final.v \
+	    FIGURES_DEF=$(SIGNOFF_RESULTS)/6_final.def FIGURES_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
+	    WITHDRAWN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v WITHDRAWN_DEF=$(SIGNOFF_RESULTS)/6_final.def \
+	    own-checks || status=1; \
+	exit $$status
+
+include scripts/checks.mk
 
 ci-flow: views
 	$(MAKE) place
