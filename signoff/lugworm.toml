@@ -3,10 +3,14 @@ include = "signoff/lugworm.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder: the CI flow's by default; make signoff gives its own with -D build=FOLDER
+[vars]
+build = "build/lugworm"
+
 [files]
-synth = "build/lugworm/synth/synth.v"
-def = "build/lugworm/results/sky130hd/lugworm/base/6_final.def"
-gds = "build/lugworm/results/sky130hd/lugworm/base/6_final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/results/sky130hd/lugworm/base/6_final.def"
+gds = "$build/results/sky130hd/lugworm/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +32,55 @@ load_ff = 10
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns, which no cell meets; the constraints hold them, like every net, to 0.75 ns"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["pwdata[7]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "reserved bits of CONFIG and STATUS ignore writes, as the interface document's register map states"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.event_free", "u_apb_regs.event_request", "u_apb_regs.snapshot_free", "u_apb_regs.snapshot_request"]
+reason = "request and free flags of the configuration and status handshakes, each through a two-flop lugworm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot"]
+to = ["u_apb_regs.config_csi_shift", "u_apb_regs.config_mod", "u_apb_regs.config_mu_shift", "u_apb_regs.config_spacing"]
+reason = "the configuration snapshot is held from its load until the core takes it, on the synchronized free flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.event_sending"]
+to = ["u_apb_regs.status"]
+reason = "the status events are held while the request is up and merged on the synchronized request"
+
+# Resets
+# Functional mode only: in shift the reset bypass reaches the flops directly.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.stable"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.meta", "u_apb_reset.stable"]
+modes = ["func"]
+reason = "asynchronous register file reset, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stable"]
+modes = ["func"]
+reason = "the register file's reset clears the core's alive flag at once and is released through a two-flop synchronizer on clk"
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/lugworm/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
