@@ -36,12 +36,12 @@ proc row {item corner value status} {
     if {$status ne "ok"} { incr ::failures }
 }
 
-# Utilization: cells and macros over the core, fill left out
+# Utilization: cells and macros over the core, fill and decap left out
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
+    if {[$master getType] eq "CORE_SPACER" || [string match *__decap_* [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
