@@ -40,18 +40,23 @@ check-xprop:
 	XPROP_NETLIST=$(XPROP_NETLIST) OUT_DIR=$(CHECKS_BUILD)/xprop SIMULATE=$(SIMULATE) SEEDS="1 2 3" \
 	    sh scripts/checks/xprop.sh
 
-# Utilization and clock tree figures
+# Utilization and clock tree figures, one corner a run
 check-figures:
 	mkdir -p $(CHECKS_BUILD)
-	FIGURES_DEF=$(FIGURES_DEF) FIGURES_SDC=$(FIGURES_SDC) FIGURES_SPEF="$(FIGURES_SPEF)" LEF_FILES="$(CHECK_LEF_FILES)" \
-	    SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" FAST_LIB_FILES="$(FAST_LIB) $(SRAM_LIB)" \
-	    FIGURES_TABLE=$(CHECKS_BUILD)/figures.txt \
-	    timeout 600 openroad -no_splash -exit scripts/checks/figures.tcl > $(CHECKS_BUILD)/figures.log 2>&1; \
-	    status=$$?; \
-	    cat $(CHECKS_BUILD)/figures.txt 2>/dev/null; \
-	    grep -E '^(FAIL|PASS)' $(CHECKS_BUILD)/figures.log; \
-	    test $$status -eq 0 && grep -q '^PASS figures' $(CHECKS_BUILD)/figures.log \
-	    || { echo "FAIL figures: exit $$status (see $(CHECKS_BUILD)/figures.log)"; exit 1; }
+	rm -f $(CHECKS_BUILD)/figures.txt
+	@status=0; \
+	for corner in slow fast; do \
+	    libs="$(SLOW_LIB) $(SRAM_LIB)"; \
+	    test $$corner = fast && libs="$(FAST_LIB) $(SRAM_LIB)"; \
+	    FIGURES_DEF=$(FIGURES_DEF) FIGURES_CORNER=$$corner LIB_FILES="$$libs" LEF_FILES="$(CHECK_LEF_FILES)" \
+	        FIGURES_SDC=$(FIGURES_SDC) FIGURES_SPEF="$(FIGURES_SPEF)" FIGURES_TABLE=$(CHECKS_BUILD)/figures.txt \
+	        timeout 600 openroad -no_splash -exit scripts/checks/figures.tcl > $(CHECKS_BUILD)/figures_$$corner.log 2>&1; \
+	    run=$$?; \
+	    grep -E '^(FAIL|PASS|clock figures)' $(CHECKS_BUILD)/figures_$$corner.log; \
+	    test $$run -eq 0 && grep -q '^PASS figures' $(CHECKS_BUILD)/figures_$$corner.log || status=1; \
+	done; \
+	cat $(CHECKS_BUILD)/figures.txt 2>/dev/null; \
+	test $$status -eq 0 || { echo "FAIL figures (logs in $(CHECKS_BUILD))"; exit 1; }
 
 # Latency at each midamble spacing, from the testbench's latency runs
 check-latency:

@@ -1,25 +1,23 @@
-# Utilization and clock tree figures of a layout, at each corner
-# Reads FIGURES_DEF with LEF_FILES, the Liberty files SLOW_LIB_FILES and FAST_LIB_FILES, the constraints
-# FIGURES_SDC and, where given, the parasitics FIGURES_SPEF; writes the table FIGURES_TABLE.
+# Utilization and clock tree figures of a layout, at one corner a run
+# Reads FIGURES_DEF with LEF_FILES, the corner's Liberty files LIB_FILES, the constraints FIGURES_SDC and, where
+# given, the parasitics FIGURES_SPEF; adds the rows of FIGURES_CORNER to the table FIGURES_TABLE.
 
 proc fail_run {message} {
     puts "FAIL $message"
     exit 1
 }
 
-foreach name {FIGURES_DEF LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES FIGURES_SDC FIGURES_TABLE} {
+foreach name {FIGURES_DEF FIGURES_CORNER LEF_FILES LIB_FILES FIGURES_SDC FIGURES_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail_run "$name is not set" }
 }
-foreach path [concat $::env(FIGURES_DEF) $::env(LEF_FILES) $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(FIGURES_SDC)] {
+foreach path [concat $::env(FIGURES_DEF) $::env(LEF_FILES) $::env(LIB_FILES) $::env(FIGURES_SDC)] {
     if {![file readable $path]} { fail_run "cannot read $path" }
 }
+set corner $::env(FIGURES_CORNER)
 
-# Design at both corners
-define_corners slow fast
-foreach corner {slow fast} variable {SLOW_LIB_FILES FAST_LIB_FILES} {
-    foreach lib $::env($variable) {
-        read_liberty -corner $corner $lib
-    }
+# Design at one corner, so that each pin's arrival is that corner's
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
 }
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
@@ -37,6 +35,8 @@ proc row {item corner value status} {
 }
 
 # Utilization: cells and macros over the core, fill and decap left out
+# It does not depend on the corner, so only the run that starts the table gives it.
+set first [expr {![file exists $::env(FIGURES_TABLE)]}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -53,7 +53,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 if {$core_area <= 0.0 || $cell_area <= 0.0} {
     row utilization - "no core or no cells" FAIL
-} else {
+} elseif {$first} {
     row "cell area" - [format "%.0f um2" $cell_area] ok
     row "macro area" - [format "%.0f um2" $macro_area] ok
     row "core area" - [format "%.0f um2" $core_area] ok
@@ -96,9 +96,7 @@ proc tree_missing {port} {
 }
 
 if {[info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(FIGURES_SPEF)
-    }
+    read_spef $::env(FIGURES_SPEF)
     set parasitics "extracted"
 } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -107,38 +105,61 @@ if {[info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Clock arrival at each sink: earliest at the early derate, latest at the late one, macros apart from registers
+proc spread {pins} {
+    set early [lmap pin $pins { get_property $pin arrival_min_rise }]
+    set late [lmap pin $pins { get_property $pin arrival_max_rise }]
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
 foreach clock {clk pclk} {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-        row "$clock tree" - "no port" FAIL
+        row "$clock tree" $corner "no port" FAIL
         continue
     }
     set missing [tree_missing $port]
     if {$missing ne ""} {
-        row "$clock skew" - "no tree: $missing" FAIL
+        row "$clock skew" $corner "no tree: $missing" FAIL
         continue
     }
-    foreach corner {slow fast} {
-        sta::redirect_string_begin
-        report_clock_latency -clocks $clock -scenes $corner -digits 3
-        set text [sta::redirect_string_end]
-        if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*\n\s*(-?[0-9.]+)\s+skew} $text -> early late skew]} {
-            row "$clock skew" $corner "latency report not read" FAIL
-            continue
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+            lappend macros $pin
+        } else {
+            lappend registers $pin
         }
-        row "$clock insertion delay" $corner [format "%.3f to %.3f ns" $early $late] ok
-        row "$clock skew" $corner [format "%.3f ns" $skew] ok
+    }
+    if {[llength $registers] == 0} {
+        row "$clock skew" $corner "no register clock pin found" FAIL
+        continue
+    }
+    lassign [spread $registers] early late
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        row "$clock skew" $corner "no arrival at the registers" FAIL
+        continue
+    }
+    row "$clock insertion delay" $corner [format "%.3f to %.3f ns at %d registers" $early $late [llength $registers]] ok
+    row "$clock skew" $corner [format "%.3f ns" [expr {$late - $early}]] ok
+    if {[llength $macros]} {
+        lassign [spread $macros] early late
+        row "$clock at macros" $corner [format "%.3f to %.3f ns at %d pins" $early $late [llength $macros]] ok
     }
 }
 
 # Table
-set table [open $::env(FIGURES_TABLE) w]
-puts $table "# [file tail $::env(FIGURES_DEF)], clocks with $parasitics parasitics"
-puts $table [format "%-22s %-6s %-50s %s" item corner value status]
+set table [open $::env(FIGURES_TABLE) a]
+if {$first} {
+    puts $table "# [file tail $::env(FIGURES_DEF)], clocks with $parasitics parasitics"
+    puts $table [format "%-22s %-6s %-50s %s" item corner value status]
+}
 foreach entry $rows {
     puts $table [format "%-22s %-6s %-50s %s" {*}$entry]
 }
 close $table
+puts "clock figures at $corner with $parasitics parasitics"
 foreach entry $rows {
     puts [format "%-22s %-6s %-50s %s" {*}$entry]
 }
