@@ -72,8 +72,8 @@ Results
 
 On the placed design (``3_5_place_dp.def`` and the synthesized netlist), ``make own-checks`` took 107 s and
 failed on the figures alone, as it must until the tree is built. On the routed design of the first run through
-routing (``6_final.v``, ``6_final.def`` and its SPEF), it passed in 147 s. About 45 s of each is the testbench's build for the latency runs, and 40 s the
-figures at two corners.
+routing (``6_final.v``, ``6_final.def`` and its SPEF), it passed in 147 s. About 45 s of each run is the
+testbench's build for the latency runs, and 40 s the figures at two corners.
 
 .. list-table:: Results
    :header-rows: 1
