@@ -1,5 +1,4 @@
 # The project's own checks, beside the sign-off command
-# Each input can be set on make's command line, so the same checks run on the final layout and netlist.
 
 include tools/checks.mk
 
@@ -7,7 +6,8 @@ CHECKS_BUILD ?= build/checks
 CHECK_LEF_FILES = $(TECH_LEF) $(CELL_LEF) $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 FAST_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-# Inputs: the placed layout and the synthesized netlist until the layout is final
+# Inputs, each of which can be set on the command line: the placed layout and the synthesized netlist until
+# the layout is final
 SCAN_LAYOUT ?= $(PLACED_DEF)
 SCAN_NETLIST ?=
 XPROP_NETLIST ?= $(BUILD)/synth/synth.v

@@ -1,6 +1,4 @@
 # Utilization and clock tree figures of a layout, at one corner a run
-# Reads FIGURES_DEF with LEF_FILES, the corner's Liberty files LIB_FILES, the constraints FIGURES_SDC and, where
-# given, the parasitics FIGURES_SPEF; adds the rows of FIGURES_CORNER to the table FIGURES_TABLE.
 
 proc fail_run {message} {
     puts "FAIL $message"

@@ -1,6 +1,5 @@
 #!/bin/sh
 # Latency record: the worst latency that the testbench's latency runs measure at each midamble spacing
-# Environment: OUT_DIR.
 cd "$(dirname "$0")/../.."
 
 fail() {

@@ -1,6 +1,4 @@
 # Scan chains traced through a stitched netlist, for the shift simulation
-# Reads the layout SCAN_LAYOUT (DEF) or the netlist SCAN_NETLIST (Verilog) with the LEF files in LEF_FILES, and
-# writes into OUT_DIR the netlist to simulate, the chain table and the bench's include file.
 
 proc fail {message} {
     puts "FAIL $message"

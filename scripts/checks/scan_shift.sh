@@ -1,6 +1,5 @@
 #!/bin/sh
 # Scan shift simulation through every chain of a stitched netlist
-# Environment: SCAN_LAYOUT (DEF) or SCAN_NETLIST (Verilog), LEF_FILES, OUT_DIR, SIMULATE, SEED and SIMULATION_SECONDS.
 cd "$(dirname "$0")/../.."
 
 fail() {

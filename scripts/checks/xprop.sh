@@ -1,6 +1,5 @@
 #!/bin/sh
 # Four-state simulation of a netlist: no control output unknown after reset
-# Environment: XPROP_NETLIST, OUT_DIR, SIMULATE, SEEDS and SIMULATION_SECONDS.
 cd "$(dirname "$0")/../.."
 
 fail() {
