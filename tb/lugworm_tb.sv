@@ -383,7 +383,7 @@ module lugworm_tb;
       #(core_assert_time + low_cycles * period_ns * 1ns - $realtime);
     rst_n = 1;
     core_release_edge = clk ? edge_count + 1 : edge_count;
-    core_quiet_until = core_release_edge + 2;
+    core_quiet_until = core_release_edge + (test_mode ? 0 : 2);
   endtask
 
   task automatic apb_reset_assert();
@@ -397,8 +397,18 @@ module lugworm_tb;
       #(apb_assert_time + low_cycles * pclk_period_ns * 1ns - $realtime);
     presetn = 1;
     apb_release_edge = pclk ? pclk_edge + 1 : pclk_edge;
-    apb_quiet_until = apb_release_edge + 1;
+    apb_quiet_until = apb_release_edge + (test_mode ? -1 : 1);
   endtask
+
+  // First edges after a reset that may see a transfer. With test_mode high each reset ends at its pin
+  // instead of two edges of its own clock later.
+  function automatic int first_core_edge();
+    return core_release_edge + (test_mode ? 1 : 3);
+  endfunction
+
+  function automatic int first_apb_edge();
+    return apb_release_edge + (test_mode ? 0 : 2);
+  endfunction
 
   // The chosen resets at their minimum lengths, from 0.3 of a cycle after the next rising edge of clk. A
   // core reset restarts the source at line resume, presented in the first cycle after the reset ends, and
@@ -422,7 +432,7 @@ module lugworm_tb;
         source_end = resume_end < 0 ? saved_end : resume_end;
         source_limit = resume_end < 0 ? saved_limit : resume_end;
         core_reset_release(2);
-        source_start_edge = core_release_edge + 3;
+        source_start_edge = first_core_edge();
       end
       if (apb)
         apb_reset_release(2);
@@ -434,7 +444,7 @@ module lugworm_tb;
   // A tone presented in the first cycle after the reset ends is accepted there
   task automatic check_first_tone_after_reset(int line);
     int first_edge;
-    first_edge = core_release_edge + 3;
+    first_edge = first_core_edge();
     posedge_number(first_edge + 1);
     if (present_edge[line] != first_edge)
       fail($sformatf("testbench did not present line %0d in the first cycle after reset", line));
@@ -449,9 +459,9 @@ module lugworm_tb;
     int waits;
     apb_lock();
     @(posedge pclk);
-    while (pclk_edge < apb_release_edge + 2)
+    while (pclk_edge < first_apb_edge())
       @(posedge pclk);
-    if (pclk_edge != apb_release_edge + 2)
+    if (pclk_edge != first_apb_edge())
       fail("testbench missed the first cycle after presetn");
     apb_cycle(0, address, 0, value, error, waits);
     apb_unlock();
@@ -557,7 +567,9 @@ module lugworm_tb;
     stall_scan = 0;
     expect_range(0, expect_count, 0, osc_count, COMPARE_EXACT);
     source_jump(0);
+    source_check_drain = 1;
     present_lines(0, input_count);
+    source_check_drain = 0;
     wait_outputs();
     if (open_at_end) begin
       reset_pulse(1, 0, EXTRA_FIRST, EXTRA_FIRST);
@@ -688,21 +700,20 @@ module lugworm_tb;
     apb_write(8'h04, 32'hF);
   endtask
 
-  task automatic run_sequence(bit stalls);
+  // The loaded case packet by packet, with STATUS read and cleared after each
+  task automatic sequence_pass(bit stalls);
     int first;
     int last;
-    load_case("sequence");
     clear_marks();
     stall_scan = 0;
+    stall_midamble = 0;
+    stall_long_done = 0;
     stall_plan = stalls;
-    source_pace = stalls ? PACE_RANDOM : PACE_BACK_TO_BACK;
-    source_gap_percent = 20;
-    source_gap_max = 6;
-    sink_ready_percent = stalls ? 45 : 100;
     expect_range(0, expect_count, 0, osc_count, COMPARE_EXACT);
     apb_write(8'h04, 32'hF);
     apb_expect(8'h04, 0);
     source_jump(0);
+    source_check_drain = 1;
     first = 0;
     for (int p = 0; p <= parsed_packets; p++) begin
       last = p < parsed_packets ? packet_first_line[p] : input_count;
@@ -714,7 +725,21 @@ module lugworm_tb;
       end
       first = last;
     end
+    source_check_drain = 0;
     wait_outputs();
+    stall_plan = 0;
+    $display("%s: %0d of %0d output tones, %0d oscillator words", case_name, sink_next, expect_count, osc_next);
+  endtask
+
+  task automatic run_sequence(bit stalls);
+    source_pace = stalls ? PACE_RANDOM : PACE_BACK_TO_BACK;
+    source_gap_percent = 20;
+    source_gap_max = 6;
+    sink_ready_percent = stalls ? 45 : 100;
+    load_case("sequence");
+    sequence_pass(stalls);
+    build_zero_case();
+    sequence_pass(stalls);
   endtask
 
   // Register map, pslverr, STATUS clearing, CONFIG per packet with writes in mid-packet
@@ -851,7 +876,7 @@ module lugworm_tb;
       begin
         source_jump(0);
         core_reset_release(low_cycles);
-        source_start_edge = core_release_edge + 3;
+        source_start_edge = first_core_edge();
       end
     join
 
@@ -1018,11 +1043,77 @@ module lugworm_tb;
       end
   endtask
 
+  // With test_mode high, each reset alone and both together in the middle of a packet, then the packet
+  // again from its start. The synchronizers are bypassed, so a tone is accepted in the first cycle after
+  // rst_n rises and an APB access completes in the first cycle after presetn rises.
+  task automatic reset_bypass();
+    int p;
+    int first;
+    int last;
+    bit core;
+    bit apb;
+
+    load_case("modes");
+    source_pace = PACE_BACK_TO_BACK;
+    sink_ready_percent = 100;
+    clk_wait(2);
+    test_mode = 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      core = kind != 1;
+      apb = kind != 0;
+      p = (kind + 1) % parsed_packets;
+      first = packet_first_line[p];
+      last = packet_end_line(p);
+
+      // The reset falls in the packet's third symbol
+      clear_marks();
+      write_config(p);
+      expect_range(packet_first_output[p], packet_end_output(p), packet_first_osc[p], packet_end_osc(p),
+                   COMPARE_EXACT);
+      source_jump(first);
+      source_start_edge = 0;
+      source_end = last;
+      source_limit = last;
+      while (accept_edge[first] < 0)
+        @(posedge clk);
+      posedge_number(accept_edge[first] + 280);
+      make_junk(EXTRA_FIRST + 1, 1);
+      if (core)
+        reset_pulse(1, apb, EXTRA_FIRST + 1, EXTRA_FIRST + 2);
+      else
+        reset_pulse(0, 1, 0, -1);
+      fork
+        if (core)
+          check_first_tone_after_reset(EXTRA_FIRST + 1);
+        if (apb)
+          first_read_after_apb_reset(8'h00, CONFIG_RESET);
+      join
+      if (!core) begin
+        while (source_next < last)
+          @(posedge clk);
+        wait_outputs(50);
+      end
+
+      // After rst_n alone the core fetches the CONFIG that the register file still holds
+      clear_marks();
+      expect_range(packet_first_output[p], packet_end_output(p), packet_first_osc[p], packet_end_osc(p),
+                   COMPARE_EXACT);
+      config_skip_first = kind == 0;
+      source_jump(first);
+      source_start_edge = 0;
+      present_lines(first, last);
+      config_skip_first = 0;
+      wait_outputs(50);
+    end
+    test_mode = 0;
+  endtask
+
   task automatic run_resets();
     reset_pre_post("reset_mid_packet", 0, 2, 0);
     reset_pre_post("reset_mid_training", 2, 20, 1);
     resets_in_traffic();
     reset_sweep();
+    reset_bypass();
   endtask
 
   // The review cases of the model at their own widths
@@ -1045,6 +1136,8 @@ module lugworm_tb;
 
   // Run end
   task automatic finish_run();
+    $display("drain: at most %0d tones of earlier blocks left when a midamble or training symbol started",
+             drain_worst);
     if (mismatch_count > 0)
       $display("%0d output tones or oscillator words differed from the model", mismatch_count);
     if (error_count == 0)
@@ -1088,6 +1181,8 @@ module lugworm_tb;
     source_restart = 0;
     source_jump_line = 0;
     source_check_boundary = 0;
+    source_check_drain = 0;
+    drain_worst = 0;
     source_wait_cycles = 0;
     sink_ready_percent = 100;
     sink_stall_until = 0;
@@ -1135,6 +1230,10 @@ module lugworm_tb;
     clk_wait(8);
     pclk_wait(4);
     source_start_edge = 0;
+
+    // No tone has been presented, so no status event can have come from the start state
+    clk_wait(8);
+    apb_expect(8'h04, 0);
 
     case (test)
       "workload": run_workload();

@@ -13,6 +13,13 @@ package lugworm_tb_pkg;
   localparam logic [3:0] FLAG_MISSING = 4'b0100;
   localparam logic [3:0] FLAG_EARLY = 4'b1000;
 
+  // Pilot tones, their signs before the polarity, the training sequence L(i) on them, and the amplitude used
+  // in the cases made here
+  localparam int PILOT_TONES [4] = '{-21, -7, 7, 21};
+  localparam int PILOT_SIGN [4] = '{1, 1, 1, -1};
+  localparam int PILOT_TRAINING [4] = '{1, -1, 1, 1};
+  localparam int PILOT_AMPLITUDE = 600;
+
   localparam logic [31:0] CONFIG_MASK = 32'h001F_0773;
   localparam logic [31:0] CONFIG_RESET = 32'h000C_0240;
 
@@ -37,6 +44,10 @@ package lugworm_tb_pkg;
   bit line_boundary [MAX_INPUT];
   bit line_midamble [MAX_INPUT];
   int line_block_output [MAX_INPUT];
+
+  // On the second tone of a midamble or training symbol, the number of output tones that come before its
+  // symbol's start and that must have drained by then
+  int line_drain_output [MAX_INPUT];
   logic [3:0] line_flags [MAX_INPUT];
 
   // Parser results per data symbol, sent oscillator word and packet
@@ -72,6 +83,8 @@ package lugworm_tb_pkg;
   bit source_restart;
   int source_jump_line;
   bit source_check_boundary;
+  bit source_check_drain;
+  int drain_worst;
   int source_wait_cycles;
 
   // Sink control
@@ -219,6 +232,109 @@ package lugworm_tb_pkg;
     parse_case();
   endfunction
 
+  // Cases made here from the specification alone
+  function automatic logic [63:0] input_word(int i, int q, int antenna, int tone, int symbol_type, bit last);
+    return {30'd0, last, 2'(symbol_type), 6'(tone), 1'(antenna), 12'(q), 12'(i)};
+  endfunction
+
+  function automatic void clear_case(string name);
+    case_name = name;
+    for (int i = 0; i < MAX_INPUT; i++)
+      input_line[i] = EMPTY;
+    for (int i = 0; i < MAX_EXPECT; i++)
+      expect_line[i] = EMPTY;
+    for (int i = 0; i < MAX_OSC; i++)
+      osc_line[i] = EMPTY;
+    for (int i = 0; i < MAX_PACKETS; i++) begin
+      config_line[i] = EMPTY;
+      packet_line[i] = EMPTY;
+    end
+    input_count = 0;
+    expect_count = 0;
+    osc_count = 0;
+    packet_count = 0;
+  endfunction
+
+  // One symbol whose data tones are zero; pilot_value gives the I part of the four pilots on both
+  // antennas, 0 for none
+  function automatic void add_symbol(int symbol_type, bit last, int pilot_value [4]);
+    int tone;
+    int value;
+    for (int p = 0; p < 112; p++) begin
+      tone = position_tone(p);
+      value = 0;
+      for (int k = 0; k < 4; k++)
+        if (tone == PILOT_TONES[k])
+          value = pilot_value[k];
+      input_line[input_count] = input_word(value, 0, p & 1, tone, symbol_type, last && p == 111);
+      input_count++;
+    end
+  endfunction
+
+  // Data tones at zero give N = 0, so every output tone is zero; its weight is zero as long as
+  // P >> CSI_SHIFT is, which holds for P = 0 or CSI_SHIFT 31 with small estimates
+  function automatic void add_zero_outputs(int symbols, bit last);
+    int tone;
+    for (int n = 0; n < symbols; n++)
+      for (int p = 0; p < 112; p += 2) begin
+        tone = position_tone(p);
+        if (!is_pilot(tone)) begin
+          expect_line[expect_count] = {21'd0, 1'b0, 6'(tone), 12'd0, 12'd0, 12'd0};
+          expect_count++;
+        end
+      end
+    if (last)
+      expect_line[expect_count - 1][42] = 1'b1;
+  endfunction
+
+  function automatic void add_packet(logic [31:0] config_word);
+    packet_line[packet_count] = 64'(input_count);
+    config_line[packet_count] = 64'(config_word);
+    packet_count++;
+  endfunction
+
+  // Two packets of zero data tones. The first, at M = 4, has 36 data symbols before its midamble, so the
+  // count of data symbols since the last estimate must stop at its limit instead of wrapping to M, and the
+  // midamble sends no oscillator word. The second carries pilots alone, inverted in its data symbols
+  // against the training symbol, so that the tracker measures half a turn; it ends before a midamble.
+  function automatic void build_zero_case();
+    int none [4] = '{0, 0, 0, 0};
+    int training [4];
+    int inverted [4];
+    logic [6:0] scrambler;
+    int polarity;
+
+    clear_case("zero_built");
+
+    add_packet({11'd0, 5'd12, 5'd0, 3'd2, 1'b0, 3'd4, 2'd0, 2'd0});
+    add_symbol(2, 0, none);
+    for (int n = 0; n < 36; n++)
+      add_symbol(0, 0, none);
+    add_symbol(1, 0, none);
+    add_symbol(0, 1, none);
+    add_zero_outputs(37, 1);
+
+    add_packet({11'd0, 5'd31, 5'd0, 3'd2, 1'b0, 3'd1, 2'd0, 2'd0});
+    training = '{PILOT_AMPLITUDE, PILOT_AMPLITUDE, PILOT_AMPLITUDE, PILOT_AMPLITUDE};
+    add_symbol(2, 0, training);
+    scrambler = 7'h7F;
+    for (int n = 0; n < 3; n++) begin
+      polarity = scrambler[6] ^ scrambler[3] ? -1 : 1;
+      scrambler = {scrambler[5:0], scrambler[6] ^ scrambler[3]};
+      for (int k = 0; k < 4; k++)
+        inverted[k] = -PILOT_SIGN[k] * polarity * PILOT_TRAINING[k] * PILOT_AMPLITUDE;
+      add_symbol(0, n == 2, inverted);
+    end
+    add_zero_outputs(3, 1);
+
+    count_line[0] = 64'(input_count);
+    count_line[1] = 64'(expect_count);
+    count_line[2] = 0;
+    osc_line[0] = 0;
+    status_line[0] = {60'd0, FLAG_MISSING};
+    parse_case();
+  endfunction
+
   // Walks the input as the specification's symbol sequencing does, to find packets, blocks,
   // symbol boundaries, status events and the tones that trigger an oscillator word
   function automatic void parse_case();
@@ -231,6 +347,7 @@ package lugworm_tb_pkg;
     int block_id;
     int block_output;
     int discard_run;
+    int drain_output;
     bit osc_pending;
     logic [63:0] line;
     int tone;
@@ -248,6 +365,7 @@ package lugworm_tb_pkg;
     block_id = 0;
     block_output = 0;
     discard_run = 0;
+    drain_output = -1;
     osc_pending = 0;
     data_symbols = 0;
     parsed_osc = 0;
@@ -265,6 +383,7 @@ package lugworm_tb_pkg;
       line_boundary[i] = 0;
       line_midamble[i] = 0;
       line_block_output[i] = -1;
+      line_drain_output[i] = -1;
       start = 0;
 
       // Packet start, or an early training symbol inside a packet
@@ -308,6 +427,7 @@ package lugworm_tb_pkg;
       if (position == 0) begin
         line_chunk[i] = 1;
         symbol_type = start ? 2 : (in_type == 1 ? 1 : 0);
+        drain_output = symbol_type == 2 ? parsed_outputs : -1;
         if (symbol_type == 0) begin
           if (osc_pending && parsed_osc < MAX_OSC) begin
             osc_trigger[parsed_osc] = i;
@@ -335,6 +455,7 @@ package lugworm_tb_pkg;
           osc_pending = since_estimate == m;
           line_midamble[i] = 1;
           line_block_output[i] = held > 0 ? block_output : -1;
+          drain_output = held > 0 ? block_output : parsed_outputs;
           held = 0;
           since_estimate = 0;
           line_boundary[i] = 1;
@@ -348,6 +469,8 @@ package lugworm_tb_pkg;
         line_flags[i] |= FLAG_SEQUENCE;
       line_position[i] = position;
       line_symbol[i] = symbol_type;
+      if (position == 1)
+        line_drain_output[i] = drain_output;
 
       // Symbol end, and the packet end on in_last
       if (position == 111) begin

@@ -13,7 +13,12 @@ module lugworm_tb_source (
 
   import lugworm_tb_pkg::*;
 
+  // Once a block has drained, only the latency chain behind the data banks and the skid buffer hold its
+  // tones, about eight of them; twice that leaves room for any arrangement of those stages
+  localparam int DRAIN_PIPELINE = 16;
+
   int gap;
+  int pending;
   int chunk_edge;
   bit in_midamble;
   logic [63:0] line;
@@ -46,6 +51,17 @@ module lugworm_tb_source (
 
     if (in_valid && !in_ready)
       source_wait_cycles++;
+
+    // A midamble or training symbol starts only once the blocks before it have drained
+    if (in_valid && in_ready && source_current >= 0 && source_check_drain && source_current < EXTRA_FIRST)
+      if (line_drain_output[source_current] >= 0) begin
+        pending = line_drain_output[source_current] - sink_next;
+        if (pending > drain_worst)
+          drain_worst = pending;
+        if (pending > DRAIN_PIPELINE)
+          fail($sformatf("symbol at line %0d started with %0d tones of earlier blocks still to leave",
+                         source_current, pending));
+      end
 
     // Transfer
     if (in_valid && in_ready && source_current >= 0) begin
