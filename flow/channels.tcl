@@ -4,6 +4,7 @@
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set mouth [expr {20 * [$block getDbUnitsPerMicron]}]
 
 # Macro rows, by the bottom edge of their macros
 set rows {}
@@ -27,11 +28,12 @@ foreach bottom [lsort -integer [dict keys $rows]] {
     soft_blockage $block [$core xMin] $below [$core xMax] $bottom
 
     # Channels between the macros and to the core edges
+    # They reach 20 um past the row's top, so that no logic crowds the mouths where the buses leave the channels.
     set left [$core xMin]
     foreach box $boxes {
-        soft_blockage $block $left $bottom [$box xMin] $top
+        soft_blockage $block $left $bottom [$box xMin] [expr {$top + $mouth}]
         set left [$box xMax]
     }
-    soft_blockage $block $left $bottom [$core xMax] $top
+    soft_blockage $block $left $bottom [$core xMax] [expr {$top + $mouth}]
     set below $top
 }

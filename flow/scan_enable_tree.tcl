@@ -65,9 +65,9 @@ proc scan_enable_tree::loads {net {inverted 0}} {
         if {![$pin isInputSignal]} continue
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_} $master -> clock kind]} {
+        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|invlp)_} $master -> clock kind]} {
             set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-            lappend found {*}[loads $output [expr {$inverted ^ ($kind eq "inv")}]]
+            lappend found {*}[loads $output [expr {$inverted ^ ($kind ne "buf")}]]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
         } elseif {$inverted} {

@@ -1,16 +1,17 @@
 # SRAM clock branches
 # Read data leaves a macro after the falling edge and has half a cycle to reach the mux's capture registers, so
 # every macro clock pin must arrive no later than those registers. The pins were taken off before the tree was built
-# (flow/cts_pre.tcl). Each macro column now gets a branch of its own, with a buffer beside each of its four clock
-# pins. Each branch then hangs on
-# the register tree net that brings its pins closest to the capture registers' earliest arrival without passing it,
-# at both corners. The step fails if any pin is still later.
+# (flow/cts_pre.tcl). Each macro column now gets a branch of its own, down the channel beside it. Each branch then
+# hangs, through a tap buffer, on the clock net that brings its pins closest to the capture registers' earliest
+# arrival without passing it, at both corners. The step fails if no net does.
 
 namespace eval sram_clock {
     variable block [ord::get_db_block]
     variable db [ord::get_db]
     variable units [[ord::get_db_block] getDbUnitsPerMicron]
-    variable margin 0.05
+    variable margin 0.02
+    variable slew_limit 0.5
+    variable reach [expr {3200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 proc sram_clock::buffer {name master x y} {
@@ -25,17 +26,86 @@ proc sram_clock::buffer {name master x y} {
 }
 
 proc sram_clock::output {inst} {
-    [$inst findITerm X] getNet
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+        }
+    }
 }
 
 proc sram_clock::scenes {} {
     lmap scene [sta::scenes] { $scene name }
 }
 
+# Repeaters for the wire from a driver to a hub, one for each 700 um beyond the first
+proc sram_clock::stretch {driver hub} {
+    variable units
+    lassign [$driver getLocation] dx dy
+    lassign [$hub getLocation] hx hy
+    expr {min(3, int((abs($dx - $hx) + abs($dy - $hy)) / (700.0 * $units)))}
+}
+
+# Tap beside the driver, then the first count repeaters evenly along the way to the hub; returns those used
+proc sram_clock::chain {tap repeaters count hub} {
+    foreach repeater $repeaters {
+        [$repeater findITerm A] disconnect
+    }
+    [$hub findITerm A] disconnect
+    lassign [$hub getLocation] hx hy
+    set used [lrange $repeaters 0 [expr {$count - 1}]]
+    set previous $tap
+    set step 1
+    foreach repeater $used {
+        lassign [$tap getLocation] tx ty
+        set share [expr {double($step) / ($count + 1)}]
+        $repeater setLocation [expr {round($tx + $share * ($hx - $tx))}] [expr {round($ty + $share * ($hy - $ty))}]
+        [$repeater findITerm A] connect [output $previous]
+        set previous $repeater
+        incr step
+    }
+    [$hub findITerm A] connect [output $previous]
+    return $used
+}
+
+proc sram_clock::range {first last} {
+    set values {}
+    for {set i $first} {$i < $last} {incr i} {
+        lappend values $i
+    }
+    return $values
+}
+
+# Hang a hub's branch on a driver's net and time it: {fits, latest pin at the slow corner, most late at any corner}
+proc sram_clock::try {tap repeaters hub pins driver} {
+    variable margin
+    variable slew_limit
+    variable slow
+    set input [$tap findITerm A]
+    $input disconnect
+    $tap setLocation {*}[$driver getLocation]
+    set used [chain $tap $repeaters [stretch $driver $hub] $hub]
+    $input connect [output $driver]
+    estimate_parasitics -placement
+    set fits 1
+    foreach buffer [concat $used $hub] {
+        if {[get_property [get_pins [$buffer getName]/A] slew_max] > $slew_limit} { set fits 0 }
+    }
+    set over -1e9
+    foreach corner [scenes] {
+        set latest [latest_pin $pins $corner]
+        set first [earliest_capture $corner]
+        set over [expr {max($over, $latest - $first)}]
+        if {$latest > $first - $margin} { set fits 0 }
+        if {$corner eq $slow} { set time $latest }
+    }
+    $input disconnect
+    list $fits $time $over
+}
+
 # Arrival of clk at a pin at a corner, midway between early and late
 proc sram_clock::arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
         return ""
     }
     expr {($early + $late) / 2}
@@ -55,9 +125,10 @@ foreach {pin net} $::sram_clock_pins {
 }
 
 # Branch of each column, down the channel west of its macros
-# The hub stands at the channel's top, beside the upper row's clk1; a repeater in the channel between the rows
-# serves the upper row's clk0 and the lower row's clk1, and one in the channel under the lower row its clk0. No wire
-# of the branch is much longer than 480 um.
+# The hub stands at the channel's top and drives the upper row's clk1. A buffer in the channel between the rows
+# drives the upper row's clk0 and the lower row's clk1, and one in the channel under the lower row its clk0; the hub
+# drives both. The pins hang on these buffers directly, since every stage adds more at the fast corner than the
+# register tree's do, where the wires weigh more.
 set sram_clock::gap [expr {3 * $sram_clock::units}]
 set sram_clock::hubs {}
 set column 0
@@ -66,22 +137,15 @@ foreach x [lsort -integer [dict keys $sram_clock::columns]] {
     set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} [lsort -unique [lmap pin $pins { [$pin getInst] getBBox }]]]
     lassign $boxes lower upper
     set channel [expr {[$lower xMin] - 30 * $sram_clock::units}]
-    set hub [sram_clock::buffer sram_clock_hub_$column sky130_fd_sc_hd__clkbuf_8 $channel [expr {[$upper yMax] + 4 * $sram_clock::gap}]]
-    set middle [sram_clock::buffer sram_clock_middle_$column sky130_fd_sc_hd__clkbuf_8 $channel [expr {([$lower yMax] + [$upper yMin]) / 2}]]
-    set bottom [sram_clock::buffer sram_clock_bottom_$column sky130_fd_sc_hd__clkbuf_8 $channel [expr {[$lower yMin] / 2}]]
+    set hub [sram_clock::buffer sram_clock_hub_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {[$upper yMax] + 4 * $sram_clock::gap}]]
+    set middle [sram_clock::buffer sram_clock_middle_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+    set bottom [sram_clock::buffer sram_clock_bottom_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {[$lower yMin] / 2}]]
     [$middle findITerm A] connect [sram_clock::output $hub]
-    [$bottom findITerm A] connect [sram_clock::output $middle]
+    [$bottom findITerm A] connect [sram_clock::output $hub]
     foreach pin $pins {
         set inst [$pin getInst]
-        set box [$inst getBBox]
-        lassign [$pin getAvgXY] found px py
         set clock0 [expr {[$pin getMTerm] eq [[$inst getMaster] findMTerm clk0]}]
-        set upper_row [expr {[$box yMin] == [$upper yMin]}]
-        if {$clock0} {
-            set py [expr {[$box yMin] - $sram_clock::gap}]
-        } else {
-            set py [expr {[$box yMax] + $sram_clock::gap}]
-        }
+        set upper_row [expr {[[$inst getBBox] yMin] == [$upper yMin]}]
         if {$upper_row && !$clock0} {
             set source $hub
         } elseif {!$upper_row && $clock0} {
@@ -89,10 +153,7 @@ foreach x [lsort -integer [dict keys $sram_clock::columns]] {
         } else {
             set source $middle
         }
-        set name [string map {. _} [$inst getName]]_[[$pin getMTerm] getName]
-        set leaf [sram_clock::buffer sram_clock_$name sky130_fd_sc_hd__clkbuf_4 $px $py]
-        [$leaf findITerm A] connect [sram_clock::output $source]
-        $pin connect [sram_clock::output $leaf]
+        $pin connect [sram_clock::output $source]
     }
     dict set sram_clock::hubs $hub $pins
     incr column
@@ -122,64 +183,138 @@ proc sram_clock::latest_pin {pins corner} {
     tcl::mathfunc::max {*}[lmap pin $pins { arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner }]
 }
 
+# Capture registers later by a delay buffer
+# The trunk of the register tree starts at the clock port on the west edge, so the branch to the eastern column
+# cannot reach its pins before the capture registers at the fast corner, where the branch's wires weigh most.
+# The capture registers take only read data, whose path has half a cycle, so clocking them later costs no
+# hold and gives that path the same time again.
+set sram_clock::by_net {}
+foreach pin $sram_clock::capture {
+    dict lappend sram_clock::by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set sram_clock::delays {}
+dict for {net pins} $sram_clock::by_net {
+    set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -buffer_name capture_clock -net_name capture_clock]
+    set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -load_pins [get_pins [get_full_name $drive]/A] \
+        -buffer_name capture_delay -net_name capture_delay]
+    lappend sram_clock::delays [get_full_name $drive] [get_full_name $delay]
+}
+set_dont_touch [get_cells $sram_clock::delays]
+estimate_parasitics -placement
+utl::info FLW 948 "capture registers: [llength $sram_clock::capture] on [dict size $sram_clock::by_net] clock nets, each behind a delay"
+
 # Register tree drivers by place, with their output arrival at the slow corner
 set sram_clock::targets {}
 foreach corner [sram_clock::scenes] {
     dict set sram_clock::targets $corner [sram_clock::earliest_capture $corner]
 }
 set sram_clock::slow [lindex [sram_clock::scenes] 0]
+
+# Inverters of the tree count where the clock comes out upright, which the arrival's rising edge tells.
 set sram_clock::drivers {}
 foreach inst [$sram_clock::block getInsts] {
     if {[string match sram_clock_* [$inst getName]]} continue
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {![sta::is_clock [get_pins [$inst getName]/X]]} continue
-    set time [sram_clock::arrival [get_pins [$inst getName]/X] $sram_clock::slow]
-    if {$time eq ""} continue
-    lappend sram_clock::drivers [list $inst $time]
+    foreach name {X Y} {
+        set output [$inst findITerm $name]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/$name]
+        if {![sta::is_clock $pin]} continue
+        set time [sram_clock::arrival $pin $sram_clock::slow]
+        if {$time eq ""} continue
+        lappend sram_clock::drivers [list $inst $time]
+    }
 }
 
 # Hang each hub on the tree net that brings its latest pin closest below the capture registers
+# The hub is fed through a tap buffer beside the tree's driver, so that the long wire to the hub loads the tap and
+# not the tree, with repeaters along the way. The tree's trunk runs east from the clock port, so the eastern hubs reach
+# far; the slew into the repeater and the hub is kept well under the constraints' limit, since extraction gave
+# 0.2 ns more than the estimate.
+set column 0
 dict for {hub pins} $sram_clock::hubs {
-    set input [$hub findITerm A]
     lassign [$hub getLocation] hx hy
+    set tap [sram_clock::buffer sram_clock_tap_$column sky130_fd_sc_hd__clkbuf_16 $hx $hy]
+    set repeaters {}
+    for {set i 0} {$i < 3} {incr i} {
+        lappend repeaters [sram_clock::buffer sram_clock_repeater_${column}_$i sky130_fd_sc_hd__clkbuf_16 $hx $hy]
+    }
+    sram_clock::chain $tap $repeaters 0 $hub
+    set input [$tap findITerm A]
+
+    # Delay from the tap to the latest pin, with the tap beside the hub
+    $input connect $sram_clock::root
+    estimate_parasitics -placement
+    set branch [expr {[sram_clock::latest_pin $pins $sram_clock::slow] - [sram_clock::arrival [get_pins [$tap getName]/A] $sram_clock::slow]}]
+    $input disconnect
+
+    # Clock drivers early enough for that and the wire to the hub, ordered by that estimate
+    # The wire is guessed at 0.2 ns a millimetre behind the tap; the guess may be off by 0.6 ns, and candidates are
+    # timed.
+    set limit [expr {[dict get $sram_clock::targets $sram_clock::slow] - $sram_clock::margin - $branch}]
     set nearby {}
     foreach item $sram_clock::drivers {
         lassign $item inst time
-        if {$time > [dict get $sram_clock::targets $sram_clock::slow] - 1.0} continue
         lassign [$inst getLocation] dx dy
-        lappend nearby [list [expr {abs($dx - $hx) + abs($dy - $hy)}] $inst]
+        set distance [expr {abs($dx - $hx) + abs($dy - $hy)}]
+        set estimate [expr {$time + 0.2e-3 * $distance / $sram_clock::units}]
+        if {$estimate > $limit + 0.6 || $distance > $sram_clock::reach} continue
+        lappend nearby [list $estimate $inst]
     }
     set best ""
     set best_time -1e9
-    set earliest ""
-    set earliest_time 1e9
-    foreach item [lrange [lsort -integer -index 0 $nearby] 0 39] {
-        set net [sram_clock::output [lindex $item 1]]
-        $input connect $net
-        estimate_parasitics -placement
-        set fits 1
-        foreach corner [sram_clock::scenes] {
-            set latest [sram_clock::latest_pin $pins $corner]
-            if {$latest > [sram_clock::earliest_capture $corner] - $sram_clock::margin} { set fits 0 }
-            if {$corner eq $sram_clock::slow} { set time $latest }
+    set least_over 1e9
+    set ordered [lmap item [lsort -real -index 0 $nearby] { lindex $item 1 }]
+    set tried 0
+
+    # Binary search by the estimate for the latest driver that fits, then its next neighbours
+    set low 0
+    set high [expr {[llength $ordered] - 1}]
+    set found -1
+    while {$low <= $high} {
+        set middle_index [expr {($low + $high) / 2}]
+        lassign [sram_clock::try $tap $repeaters $hub $pins [lindex $ordered $middle_index]] fits time over
+        incr tried
+        set least_over [expr {min($least_over, $over)}]
+        if {$fits} {
+            set found $middle_index
+            set low [expr {$middle_index + 1}]
+        } else {
+            set high [expr {$middle_index - 1}]
         }
+    }
+    foreach index [concat $found [sram_clock::range [expr {$found + 1}] [expr {$found + 6}]]] {
+        if {$index < 0 || $index >= [llength $ordered]} continue
+        set driver [lindex $ordered $index]
+        lassign [sram_clock::try $tap $repeaters $hub $pins $driver] fits time over
+        incr tried
+        set least_over [expr {min($least_over, $over)}]
         if {$fits && $time > $best_time} {
-            set best $net
+            set best $driver
             set best_time $time
         }
-        if {$time < $earliest_time} {
-            set earliest $net
-            set earliest_time $time
-        }
-        $input disconnect
     }
     if {$best eq ""} {
-        set best $earliest
+        utl::error FLW 947 [format "no register tree net within reach brings %s's pins before the capture registers: branch %.3f ns, %d tree nets tried, at best %.3f ns after them" [$hub getName] $branch $tried $least_over]
     }
-    $input connect $best
-    utl::info FLW 946 "[$hub getName] on [$best getName]"
+    $tap setLocation {*}[$best getLocation]
+    set used [sram_clock::chain $tap $repeaters [sram_clock::stretch $best $hub] $hub]
+    $input connect [sram_clock::output $best]
+    foreach repeater $repeaters {
+        if {$repeater ni $used} {
+            odb::dbNet_destroy [sram_clock::output $repeater]
+            odb::dbInst_destroy $repeater
+        }
+    }
+    utl::info FLW 946 [format "%s on %s, latest pin at %.3f ns" [$hub getName] [[sram_clock::output $best] getName] $best_time]
+
+    # Later hubs may hang on this branch's tap or repeater
+    estimate_parasitics -placement
+    foreach buffer [concat $tap $used] {
+        lappend sram_clock::drivers [list $buffer [sram_clock::arrival [get_pins [$buffer getName]/X] $sram_clock::slow]]
+    }
+    incr column
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Check: every macro clock pin no later than the earliest capture register
