@@ -255,20 +255,31 @@ package lugworm_tb_pkg;
     packet_count = 0;
   endfunction
 
-  // One symbol whose data tones are zero; pilot_value gives the I part of the four pilots on both
-  // antennas, 0 for none
-  function automatic void add_symbol(int symbol_type, bit last, int pilot_value [4]);
+  // One symbol whose data tones are zero, with the given pilots on both antennas
+  function automatic void add_symbol(int symbol_type, bit last, int pilot_i [4], int pilot_q [4]);
     int tone;
-    int value;
+    int value_i;
+    int value_q;
     for (int p = 0; p < 112; p++) begin
       tone = position_tone(p);
-      value = 0;
+      value_i = 0;
+      value_q = 0;
       for (int k = 0; k < 4; k++)
-        if (tone == PILOT_TONES[k])
-          value = pilot_value[k];
-      input_line[input_count] = input_word(value, 0, p & 1, tone, symbol_type, last && p == 111);
+        if (tone == PILOT_TONES[k]) begin
+          value_i = pilot_i[k];
+          value_q = pilot_q[k];
+        end
+      input_line[input_count] = input_word(value_i, value_q, p & 1, tone, symbol_type, last && p == 111);
       input_count++;
     end
+  endfunction
+
+  // Pilot polarity q(n) of the next data symbol, from the scrambler
+  function automatic int next_polarity(ref logic [6:0] scrambler);
+    bit b;
+    b = scrambler[6] ^ scrambler[3];
+    scrambler = {scrambler[5:0], b};
+    return b ? -1 : 1;
   endfunction
 
   // Data tones at zero give N = 0, so every output tone is zero; its weight is zero as long as
@@ -293,10 +304,14 @@ package lugworm_tb_pkg;
     packet_count++;
   endfunction
 
-  // Two packets of zero data tones. The first, at M = 4, has 36 data symbols before its midamble, so the
+  // Four packets of zero data tones. The first, at M = 4, has 36 data symbols before its midamble, so the
   // count of data symbols since the last estimate must stop at its limit instead of wrapping to M, and the
-  // midamble sends no oscillator word. The second carries pilots alone, inverted in its data symbols
-  // against the training symbol, so that the tracker measures half a turn; it ends before a midamble.
+  // midamble sends no oscillator word. The second carries pilots alone, inverted in its data symbols against
+  // the training symbol, so that the tracker measures half a turn; it ends before a midamble. The third, at
+  // M = 16, puts every data symbol's pilots 0.45 of a turn ahead of the tracker's prediction, so that the
+  // phase increment runs past half a turn per symbol and the word of the second midamble saturates. The
+  // fourth, at M = 4, has pilots on its training symbol and midamble only. Every data symbol's correlation
+  // is then zero, whose angle is 0, so the tracker stays at rest and the midamble's word is 0.
   function automatic void build_zero_case();
     int none [4] = '{0, 0, 0, 0};
     int training [4];
@@ -307,32 +322,108 @@ package lugworm_tb_pkg;
     clear_case("zero_built");
 
     add_packet({11'd0, 5'd12, 5'd0, 3'd2, 1'b0, 3'd4, 2'd0, 2'd0});
-    add_symbol(2, 0, none);
+    add_symbol(2, 0, none, none);
     for (int n = 0; n < 36; n++)
-      add_symbol(0, 0, none);
-    add_symbol(1, 0, none);
-    add_symbol(0, 1, none);
+      add_symbol(0, 0, none, none);
+    add_symbol(1, 0, none, none);
+    add_symbol(0, 1, none, none);
     add_zero_outputs(37, 1);
 
     add_packet({11'd0, 5'd31, 5'd0, 3'd2, 1'b0, 3'd1, 2'd0, 2'd0});
     training = '{PILOT_AMPLITUDE, PILOT_AMPLITUDE, PILOT_AMPLITUDE, PILOT_AMPLITUDE};
-    add_symbol(2, 0, training);
+    add_symbol(2, 0, training, none);
     scrambler = 7'h7F;
     for (int n = 0; n < 3; n++) begin
-      polarity = scrambler[6] ^ scrambler[3] ? -1 : 1;
-      scrambler = {scrambler[5:0], scrambler[6] ^ scrambler[3]};
+      polarity = next_polarity(scrambler);
       for (int k = 0; k < 4; k++)
         inverted[k] = -PILOT_SIGN[k] * polarity * PILOT_TRAINING[k] * PILOT_AMPLITUDE;
-      add_symbol(0, n == 2, inverted);
+      add_symbol(0, n == 2, inverted, none);
     end
     add_zero_outputs(3, 1);
 
+    add_packet({11'd0, 5'd31, 5'd0, 3'd2, 1'b0, 3'd1, 2'd0, 2'd2});
+    add_runaway_packet();
+    add_zero_outputs(37, 1);
+
+    add_packet({11'd0, 5'd31, 5'd0, 3'd2, 1'b0, 3'd1, 2'd0, 2'd0});
+    add_symbol(2, 0, training, none);
+    for (int n = 0; n < 4; n++)
+      add_symbol(0, 0, none, none);
+    add_symbol(1, 0, training, none);
+    add_symbol(0, 1, none, none);
+    add_zero_outputs(5, 1);
+    osc_line[osc_count] = 64'h0000;
+    osc_count++;
+
     count_line[0] = 64'(input_count);
     count_line[1] = 64'(expect_count);
-    count_line[2] = 0;
-    osc_line[0] = 0;
+    count_line[2] = 64'(osc_count);
     status_line[0] = {60'd0, FLAG_MISSING};
     parse_case();
+  endfunction
+
+  // Training symbol, 20 data symbols (a missing midamble after 16), a midamble that sends no word, 16 data
+  // symbols, a midamble that sends one and a last data symbol. The tracker follows the update rules of the
+  // specification with each residual taken as intended; the true residuals differ only by rounding. The
+  // training symbol and midambles carry A exp(j P) on their pilots, so that G is A/2 times L(i), and a
+  // data symbol's pilot k carries its sign, q(n) and L(i) times A exp(j (P + lead)).
+  function automatic void add_runaway_packet();
+    localparam real LEAD = 0.45;
+    localparam int SYMBOLS = 40;
+    int phase;
+    int increment;
+    int measured;
+    int carried;
+    int error;
+    int prediction [SYMBOLS + 2];
+    int symbol_type;
+    int pilot_i [4];
+    int pilot_q [4];
+    int none [4] = '{0, 0, 0, 0};
+    logic [6:0] scrambler;
+    int polarity;
+    real turns;
+    real scale;
+
+    phase = 0;
+    increment = 0;
+    prediction[0] = 0;
+    prediction[1] = 0;
+    prediction[2] = 0;
+    scrambler = 7'h7F;
+    for (int j = 0; j < SYMBOLS; j++) begin
+      symbol_type = j == 0 ? 2 : (j == 21 || j == 38 ? 1 : 0);
+
+      // Pilots
+      turns = real'(prediction[j]) / 16777216.0 + (symbol_type == 0 ? LEAD : 0.0);
+      polarity = symbol_type == 0 ? next_polarity(scrambler) : 1;
+      for (int k = 0; k < 4; k++) begin
+        scale = PILOT_AMPLITUDE * (symbol_type == 0 ? PILOT_SIGN[k] * polarity * PILOT_TRAINING[k] : 1);
+        pilot_i[k] = int'($floor(scale * $cos(2.0 * 3.141592653589793 * turns) + 0.5));
+        pilot_q[k] = int'($floor(scale * $sin(2.0 * 3.141592653589793 * turns) + 0.5));
+      end
+      if (j == SYMBOLS - 1)
+        add_symbol(0, 1, none, none);
+      else
+        add_symbol(symbol_type, 0, pilot_i, pilot_q);
+
+      // Tracker update, predicting symbol j + 2
+      if (symbol_type == 0) begin
+        measured = prediction[j] + (int'($floor(LEAD * 65536.0 + 0.5)) <<< 8);
+        carried = phase + increment;
+        error = measured - carried;
+        phase = carried + (error >>> 1);
+        increment = increment + (error >>> 3);
+      end else if (symbol_type == 1) begin
+        phase = phase + increment;
+      end
+      if (j > 0)
+        prediction[j + 2] = phase + (increment <<< 1);
+    end
+
+    // The mean advance is far beyond half a turn per symbol, so u = sat_16(...) is the positive limit
+    osc_line[osc_count] = 64'h7FFF;
+    osc_count++;
   endfunction
 
   // Walks the input as the specification's symbol sequencing does, to find packets, blocks,
