@@ -115,14 +115,16 @@ early: $(PLACED_DB)
 
 # Whole sign-off, outside CI
 # The full flow builds in a folder of its own, so that the CI flow's folder keeps its placed design. The command and
-# the project's own checks both run on the final layout, and the target fails if either fails.
+# the project's own checks both run on the final layout, and the target fails if either fails. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_BUILD ?= build/full
+SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS = $(SIGNOFF_BUILD)/results/sky130hd/lugworm/base
 .PHONY: signoff
 signoff:
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) CHECKS_BUILD=$(SIGNOFF_BUILD)/checks \
 	    SCAN_LAYOUT=$(SIGNOFF_RESULTS)/6_final.def XPROP_NETLIST=$(SIGNOFF_RESULTS)/6_final.v \
 	    FIGURES_DEF=$(SIGNOFF_RESULTS)/6_final.def FIGURES_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
