@@ -1,0 +1,67 @@
+Runs
+====
+
+Every run is the full RTL on sky130hd at 12.5 ns, on 8 threads. Slack is at ss_100C_1v60 and hold at
+ff_n40C_1v95, both in the worst mode; the placement run's hold is with ideal clocks. Figures marked "flow" are
+the flow's own estimates, and the others are sign-off's, from extracted parasitics. Paths through the SRAMs rest
+on their typical-only view and are estimates. Overflow counts the gcell edges over the global router's reserve
+after the last global route; each was within the layer's real tracks. DRC counts the router's markers and those
+of the kit's deck. Area is the flow's design area with the macros, and its utilization.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P, CI flow
+     - detailed placement
+     - +0.399 (flow)
+     - 0
+     - +0.47 (flow)
+     - 0.099 (placer)
+     - not run
+     - 2,576,056, 47%
+     - ``ci_flow.rst``, ``placement_first.rst``
+   * - A, ``build/full``
+     - GDS, whole sign-off
+     - +1.115
+     - 0
+     - +0.089
+     - 0
+     - 0 and 0
+     - 2,615,444, 47%
+     - ``signoff_first.rst``, ``clock_tree_first.rst``, ``global_route_first.rst``
+   * - B, ``build/full2``
+     - GDS, sign-off of timing only
+     - not read
+     - not read
+     - -0.271 (shift, slow corner)
+     - 4
+     - 0 and not run
+     - 2,603,547, 47%
+     - ``clock_tree_first.rst``
+   * - C, ``build/full3``
+     - GDS, sign-off of timing, logic and routing
+     - +0.626
+     - 0
+     - +0.107
+     - 2
+     - 0 and not run
+     - 2,591,217, 47%
+     - ``clock_tree_first.rst``
+   * - D, ``make signoff``
+     - GDS, whole sign-off
+     - +0.626
+     - 0
+     - +0.107
+     - 2
+     - 0 and 0
+     - 2,591,217, 47%
+     - ``signoff_second.rst``
