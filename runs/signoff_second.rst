@@ -57,10 +57,28 @@ The record's figures were written by this run, so it compared nothing; the next 
      - 46.9%
 
 The skew includes the capture registers, which are clocked later on purpose (see the clock tree record); the
-lost setup slack is on their outputs, which now have less of the cycle. The SRAM clock pins arrived by 3.05 ns
-at the slow corner and 1.29 ns at the fast one, against 3.40 ns and 1.31 ns at the earliest capture register,
-as timed with placement parasitics at the clock tree step. Sign-off does not time that relation itself, and it
-was not measured again on the extracted layout.
+lost setup slack is on their outputs, which now have less of the cycle. Sign-off does not time the SRAM clock pins
+against the capture registers, so we read them once by hand on the final DEF with sign-off's extracted
+parasitics, midway between early and late as the clock tree step does:
+
+.. list-table:: SRAM clock pins against the capture registers, final layout
+   :header-rows: 1
+
+   * - Corner
+     - Latest SRAM clock pin
+     - Earliest capture register
+     - Same, SRAM late and capture early with the 5% derates
+   * - ss_100C_1v60
+     - 3.139 ns
+     - 3.410 ns
+     - 3.296 against 3.240 ns
+   * - ff_n40C_1v95
+     - 1.198 ns
+     - 1.263 ns
+     - 1.258 against 1.200 ns
+
+With the derates pulled apart the pins are up to 58 ps later than the earliest capture register; the read paths'
+setup checks, which carry those derates, all pass.
 
 Not done: metal density fill (the decks don't judge density here, and the flow's fill shapes need a corrected
 layer map), a copy of the pin shapes to the drawing datatype (the DRC deck passed without it), decap cells (the
