@@ -25,10 +25,10 @@ $(BUILD)/synth/synth.v: $(STAMPS)/synth.sum $(SRAM_VIEW_FILES)
 # leaves the second proof, because the synthesized netlist ties it low, as the RTL does, and the placed netlist
 # drives it from the chains. The checker wants its inputs one folder below a working folder that is not reached
 # through a link.
-EQUIVALENCE_DIR = $(realpath $(BUILD))/eqcheck
+EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 EQUIVALENCE_NETLIST_VARS = LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
     LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)"
-eqcheck: $(EQUIVALENCE_NETLIST) $(BUILD)/synth/synth.v
+equivalence: $(EQUIVALENCE_NETLIST) $(BUILD)/synth/synth.v
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(EQUIVALENCE_NETLIST_VARS) NETLIST_IN=$(BUILD)/synth/synth.v NETLIST_OUT=$(EQUIVALENCE_DIR)/in/synth.v \
