@@ -42,7 +42,7 @@ include tools/tools.mk
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(BUILD) BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
 
-.PHONY: views synth floorplan global-place place cts global-route route final gds ci-flow check-placed check-floorplan withdrawn early eqcheck
+.PHONY: views synth floorplan global-place place cts global-route route final gds ci-flow check-placed check-floorplan withdrawn early equivalence
 
 # Run-time SRAM views
 views: $(SRAM_VIEW_FILES)
@@ -139,7 +139,7 @@ ci-flow: views
 	$(MAKE) check-placed
 	$(MAKE) check-floorplan
 	$(MAKE) withdrawn
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 # Landing checks, the README's test command
