@@ -132,6 +132,60 @@ signoff:
 	    own-checks || status=1; \
 	exit $$status
 
+# Hand-off views of the signed-off layout
+# They are built from make signoff's final layout and never rebuild it. Each corner's parasitics and timing view
+# come from a session that loads that corner alone, and the timing views are written without the driving cell,
+# which the top's own drivers replace.
+HANDOFF_DIR ?= $(SIGNOFF_BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_DB = $(SIGNOFF_RESULTS)/6_final.odb
+HANDOFF_SRAM_LIB = $(SIGNOFF_BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES.ss_100C_1v60 = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES.tt_025C_1v80 = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES.ff_n40C_1v95 = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,lugworm.gds lugworm.lef lugworm.v lugworm_func.sdc lugworm_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),lugworm_$(corner).lib lugworm_$(corner).spef))
+
+.PHONY: handoff check-handoff
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory check-handoff
+
+$(HANDOFF_DIR)/lugworm.gds: $(SIGNOFF_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/lugworm.v: $(SIGNOFF_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/lugworm.lef: $(HANDOFF_DB) scripts/handoff_abstract.tcl
+	mkdir -p $(@D)/logs
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ $(LAYOUT_SCRIPT) scripts/handoff_abstract.tcl > $(@D)/logs/lef.log 2>&1 \
+	    || (tail -20 $(@D)/logs/lef.log; exit 1)
+
+# The functional constraints less the driving cell
+$(HANDOFF_DIR)/logs/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/lugworm_%.lib $(HANDOFF_DIR)/lugworm_%.spef: $(HANDOFF_DB) $(HANDOFF_DIR)/logs/views.sdc scripts/handoff_timing.tcl
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$* RC_RULES=$(RC_RULES.$*) VIEWS_SDC=$(HANDOFF_DIR)/logs/views.sdc \
+	    LIB_FILES="$(KIT_LIB)/sky130_fd_sc_hd__$*.lib $(HANDOFF_SRAM_LIB)" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(LAYOUT_SCRIPT) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1)
+	grep -E '^worst slack' $(HANDOFF_DIR)/logs/timing_$*.log
+
+# Each mode's constraints as written by the timer, at the slow corner
+$(HANDOFF_DIR)/lugworm_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/lugworm_ss_100C_1v60.spef scripts/handoff_constraints.tcl
+	HANDOFF_DB=$(HANDOFF_DB) LIB_FILES="$(SLOW_LIB) $(HANDOFF_SRAM_LIB)" HANDOFF_SPEF=$(HANDOFF_DIR)/lugworm_ss_100C_1v60.spef \
+	    MODE_SDC=$< HANDOFF_SDC=$@ $(LAYOUT_SCRIPT) scripts/handoff_constraints.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1)
+
+check-handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(SIGNOFF_RESULTS)/6_final.def HANDOFF_GDS=$(SIGNOFF_RESULTS)/6_final.gds \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" sta -no_init -no_splash -exit scripts/check_handoff.tcl
+
 include scripts/checks.mk
 
 ci-flow: views
