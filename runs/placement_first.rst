@@ -31,7 +31,7 @@ are typical-only, so every path through a macro is an estimate.
    * - Scan chains
      - 7 of 1,374 clk flops, 1 of 72 pclk flops
 
-The milestone asks for no worse than -0.625 ns (5% of the period), so placed timing meets it with 0.4 ns to
+The trial netlist had to come within 5% of the period (no worse than -0.625 ns), so placed timing meets that with 0.4 ns to
 spare. The worst paths, for the RTL:
 
 .. list-table:: Worst setup paths, ``func``
