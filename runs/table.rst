@@ -65,3 +65,12 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - 2,591,217, 47%
      - ``signoff_second.rst``
+   * - E, ``make signoff``
+     - whole sign-off again on run D's layout, with the final testbench
+     - +0.626
+     - 0
+     - +0.107
+     - 2
+     - 0 and 0
+     - 2,591,217, 47%
+     - ``signoff_third.rst``
