@@ -72,3 +72,9 @@ max = 112
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 22
+
+# Outline at the starting utilization of 44%, 3:2, from the frozen netlist's 2,459,059 um2 of cells and macros
+# at the floorplan: core 2,895 x 1,930 um, die with its 10 um core margins about 2,915 x 1,952 um
+[[goal]]
+figure = "die_area_um2"
+max = 5700000
