@@ -158,8 +158,15 @@ module lugworm_data_buffer (
   logic        issue;
   logic [9:0]  read_address;
 
+  // Slot flags by a five-bit slot number, clear past slot 17
+  logic [31:0] complete_by_slot;
+  logic [31:0] resid_ok_by_slot;
+
+  assign complete_by_slot = 32'(complete);
+  assign resid_ok_by_slot = 32'(resid_ok);
+
   assign read_address = read_base + {4'd0, read_index};
-  assign issue = complete[read_slot] && ((credit_used < 3'(Depth)) || word_pop);
+  assign issue = complete_by_slot[read_slot] && ((credit_used < 3'(Depth)) || word_pop);
   assign read_done = issue && (read_index == 6'd51) && read_ant;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -356,10 +363,20 @@ module lugworm_data_buffer (
   logic [4:0] head_slot;
 
   assign head_slot = queue_slot[queue_read];
-  assign word_valid = (queue_count != 3'd0) && resid_ok[head_slot];
+  assign word_valid = (queue_count != 3'd0) && resid_ok_by_slot[head_slot];
   assign word_data = queue_data[queue_read];
-  assign word_c = phasor_c[head_slot];
-  assign word_s = phasor_s[head_slot];
   assign freed = word_pop && queue_last[queue_read];
+
+  // Residual phasor of the head slot, zero past slot 17
+  always_comb begin
+    word_c = 12'sd0;
+    word_s = 12'sd0;
+    for (int slot = 0; slot < Slots; slot++) begin
+      if (head_slot == 5'(slot)) begin
+        word_c = phasor_c[slot];
+        word_s = phasor_s[slot];
+      end
+    end
+  end
 
 endmodule

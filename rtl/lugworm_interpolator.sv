@@ -206,6 +206,11 @@ module lugworm_interpolator (
     end
   end
 
+  // Marks by a seven-bit address, clear past data index 51
+  logic [127:0] written_by_address;
+
+  assign written_by_address = 128'(written);
+
   // Requests to E and C
   logic       request_prev;
   logic       request_next;
@@ -232,7 +237,7 @@ module lugworm_interpolator (
       request_prev_address <= {fetch_half, fetch_position, fetch_ant};
       request_next_address <= {!fetch_half, fetch_position, fetch_ant};
       request_correction_address <= {1'b0, fetch_index, fetch_ant};
-      request_marked <= written[{fetch_index, fetch_ant}] && (fetch_symbol_number != 5'd1);
+      request_marked <= written_by_address[{fetch_index, fetch_ant}] && (fetch_symbol_number != 5'd1);
     end
   end
 
