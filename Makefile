@@ -31,10 +31,10 @@ STAGE_INPUTS.synth = tools/synth.tcl constraints/func.sdc design.json $(RTL_FILE
 STAGE_INPUTS.flow = flow/config.mk flow/synth_post.tcl constraints/func.sdc
 STAGE_INPUTS.floorplan = doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl \
     flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl
-STAGE_INPUTS.global_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/global_place_post.tcl
+STAGE_INPUTS.global_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/global_place_post.tcl
 STAGE_INPUTS.place = flow/detail_place_post.tcl flow/tie_padding.tcl
 STAGE_INPUTS.cts = flow/cts_pre.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/tie_padding.tcl constraints/func.sdc
-STAGE_INPUTS.global_route = flow/global_route_pre.tcl flow/global_route_post.tcl flow/tie_padding.tcl
+STAGE_INPUTS.global_route = flow/spare_clock.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/tie_padding.tcl
 
 include tools/tools.mk
 

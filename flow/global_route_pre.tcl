@@ -1,4 +1,5 @@
 source $::env(PROJECT)/flow/tie_padding.tcl
+source $::env(PROJECT)/flow/spare_clock.tcl
 
 # Routing resources
 # The channels beside the macros hold no cells, so they keep almost every track; the channels beside E carry the
