@@ -98,9 +98,16 @@ proc clock_root {net} {
 }
 
 # Scan flops of the netlist
+# Spare flops (spare_*) hold tied inputs for a later metal-only ECO and join no chain; they are counted apart.
 set all_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { dict set all_flops [$inst getName] "" }
+    if {![is_scan_flop $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
+    dict set all_flops [$inst getName] ""
 }
 if {[dict size $all_flops] == 0} { fail "no scan flop in $source" }
 
@@ -172,4 +179,4 @@ puts $include "localparam bit ON_PCLK \[CHAINS\] = '{[join [lmap chain $chains {
 puts $include "localparam bit INVERTED \[CHAINS\] = '{[join [lmap chain $chains {lindex $chain 3}] {, }]};"
 close $include
 
-puts "chains: [llength $chains], lengths [lmap chain $chains {lindex $chain 2}], [dict size $all_flops] scan flops"
+puts "chains: [llength $chains], lengths [lmap chain $chains {lindex $chain 2}], [dict size $all_flops] scan flops, $spare_flops spare flops left out"
