@@ -35,6 +35,7 @@ STAGE_INPUTS.global_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/
 STAGE_INPUTS.place = flow/detail_place_post.tcl flow/tie_padding.tcl
 STAGE_INPUTS.cts = flow/cts_pre.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/tie_padding.tcl constraints/func.sdc
 STAGE_INPUTS.global_route = flow/spare_clock.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/tie_padding.tcl
+STAGE_INPUTS.eco = flow/eco.tcl constraints/func.sdc
 
 include tools/tools.mk
 
@@ -79,8 +80,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/global_route.sum
 	$(FLOW) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route_detailed.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# Timing ECO on the routed database, then fill
+# The ECO writes 5_2_route.odb, a copy of its input where nothing misses, and fails where a miss is left.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_detailed.odb $(STAMPS)/eco.sum
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, the router's DEF and netlist for sign-off, and the GDS
 final: $(RESULTS)/6_final.def

@@ -1,0 +1,248 @@
+# Timing ECO on the detailed-routed database
+
+set started [clock milliseconds]
+
+proc eco_fail {message} {
+    puts "ECO: FAIL $message"
+    exit 1
+}
+
+# Inputs
+foreach name {RESULTS_DIR REPORTS_DIR OBJECTS_DIR PLATFORM_DIR CONSTRAINTS_SDC SLOW_LIB_FILES FAST_LIB_FILES
+        SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        eco_fail "$name is not set"
+    }
+}
+set routed $::env(RESULTS_DIR)/5_2_route_detailed.odb
+set result $::env(RESULTS_DIR)/5_2_route.odb
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create slow $rules_dir/rules.openrcx.sky130A.max.calibre fast $rules_dir/rules.openrcx.sky130A.min.calibre]
+foreach file [list $routed $::env(CONSTRAINTS_SDC) $::env(PLATFORM_DIR)/setRC.tcl {*}[dict values $rc_rules] \
+        {*}$::env(SLOW_LIB_FILES) {*}$::env(FAST_LIB_FILES)] {
+    if {![file readable $file]} {
+        eco_fail "$file is missing"
+    }
+}
+file delete $result
+
+# Corners and database
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $routed
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Constraints as the flow times them after the tree
+# scan_en and test_mode stay free, and scan_in gets its shift-mode hold, as in the clock tree step.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay -min 0.0 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -min 0.0 -clock pclk [get_ports {scan_in[7]}]
+set_propagated_clock [all_clocks]
+if {![llength [all_clocks]]} {
+    eco_fail "$::env(CONSTRAINTS_SDC) defines no clock"
+}
+
+# Extraction at each corner
+# Slow takes the kit's maximum rules and fast its minimum, as sign-off does.
+proc extract_corners {rc_rules tag} {
+    foreach corner {slow fast} {
+        set spef $::env(OBJECTS_DIR)/5_2_eco_${tag}_$corner.spef
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+}
+
+# Router violations as the router's own check counts them
+proc routing_violations {tag} {
+    set report $::env(REPORTS_DIR)/5_2_eco_drc_$tag.rpt
+    detailed_route -check_only -output_drc $report
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+proc report_figures {block tag} {
+    set routed_nets 0
+    set wire_length 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr routed_nets
+            incr wire_length [$wire getLength]
+        }
+    }
+    set figures [dict create \
+        setup [worst_slack -max -corner slow] \
+        setup_tns [total_negative_slack -max -corner slow] \
+        hold [worst_slack -min -corner fast] \
+        hold_tns [total_negative_slack -min -corner fast] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        instances [llength [$block getInsts]] \
+        routed_nets $routed_nets \
+        wire_um [expr {double($wire_length) / [$block getDbUnitsPerMicron]}] \
+        drc [routing_violations $tag]]
+    puts [format "ECO %s: setup %.3f ns (TNS %.3f) at slow, hold %.3f ns (TNS %.3f) at fast, %d slew and %d capacitance misses, %d instances, %d routed nets, %.0f um of wire, %d routing violations" \
+        $tag {*}[dict values $figures]]
+    return $figures
+}
+
+extract_corners $rc_rules before
+set before [report_figures $block before]
+if {[dict get $before setup] > 1e6 || [dict get $before hold] > 1e6} {
+    eco_fail "no path is timed at one of the corners"
+}
+set missed {}
+if {[dict get $before setup] < $setup_margin} {
+    lappend missed "setup under $setup_margin ns"
+}
+if {[dict get $before hold] < $hold_margin} {
+    lappend missed "hold under $hold_margin ns"
+}
+if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+    lappend missed "slew or capacitance limits"
+}
+
+# Clean design: written as it came
+if {![llength $missed]} {
+    file copy $routed $result
+    puts [format "ECO: no violation, database unchanged (%.1f s)" [expr {([clock milliseconds] - $started) / 1000.0}]]
+    exit 0
+}
+puts "ECO: repairing [join $missed {, }]"
+
+# Cells and nets before repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    set nets {}
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+            lappend nets [[$pin getNet] getName]
+        }
+    }
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+# New, resized and moved cells
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        dict set changed $name $inst
+        continue
+    }
+    lassign [dict get $cells_before $name] master location
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+        dict set changed $name $inst
+    }
+}
+
+# Legal places for those cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Nets to route again
+# Every net on a changed cell, and the nets of cells that repair removed.
+set touched [dict create]
+foreach inst [dict values $changed] {
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+            dict set touched [[$pin getNet] getName] 1
+        }
+    }
+}
+set removed 0
+dict for {name cell} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        foreach net_name [lindex $cell 2] {
+            dict set touched $net_name 1
+        }
+    }
+}
+set rerouted 0
+foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: [dict size $changed] new, resized or moved cells, $removed removed, $rerouted nets routed again"
+global_route -end_incremental
+
+# Detailed route with the flow's settings
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_arguments
+set antenna_rounds 1
+if {[repair_antennas]} {
+    detailed_route {*}$route_arguments
+}
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr antenna_rounds
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log]
+
+# Figures after repair
+extract_corners $rc_rules after
+set after [report_figures $block after]
+puts "ECO after: $antennas antenna violations"
+set left {}
+if {[dict get $after setup] < 0} {
+    lappend left "setup"
+}
+if {[dict get $after hold] < 0} {
+    lappend left "hold"
+}
+if {[dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
+    lappend left "slew or capacitance"
+}
+if {[dict get $after drc] > 0 || $antennas > 0 || ![design_is_routed]} {
+    lappend left "routing"
+}
+if {[llength $left]} {
+    eco_fail "violations left after repair: [join $left {, }]"
+}
+write_db $result
+puts [format "ECO: repaired (%.1f s)" [expr {([clock milliseconds] - $started) / 1000.0}]]
