@@ -16,8 +16,10 @@ FIGURES_SDC ?= constraints/func.sdc
 FIGURES_SPEF ?=
 WITHDRAWN_NETLIST ?= $(BUILD)/synth/synth.v
 WITHDRAWN_DEF ?= $(PLACED_DEF)
+GDS_PINS_GDS ?= $(RESULTS)/6_final.gds
+GDS_PINS_DEF ?= $(RESULTS)/6_final.def
 
-OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn
+OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -66,3 +68,11 @@ check-latency:
 check-withdrawn:
 	mkdir -p $(CHECKS_BUILD)
 	timeout 300 tclsh scripts/withdrawn_macro.tcl $(CHECKS_BUILD)/withdrawn_macro.txt $(WITHDRAWN_NETLIST) $(WITHDRAWN_DEF)
+
+# Drawing metal under every pin shape of the GDS, for the top's wires
+PYTHON_EXE ?= python3
+check-gds-pins:
+	mkdir -p $(CHECKS_BUILD)
+	timeout 300 $(PYTHON_EXE) scripts/checks/gds_pins.py $(GDS_PINS_GDS) $(GDS_PINS_DEF) --signals 197 --supplies 2 \
+	    > $(CHECKS_BUILD)/gds_pins.txt 2>&1; status=$$?; \
+	    cat $(CHECKS_BUILD)/gds_pins.txt; exit $$status
