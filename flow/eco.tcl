@@ -204,8 +204,8 @@ foreach net_name [dict keys $touched] {
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
     }
+    incr rerouted
 }
 puts "ECO: [dict size $changed] new, resized or moved cells, $removed removed, $rerouted nets routed again"
 global_route -end_incremental
