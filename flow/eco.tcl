@@ -65,10 +65,10 @@ proc extract_corners {rc_rules tag} {
     }
 }
 
-# Router violations as the router's own check counts them
+# Routing violations
 proc routing_violations {tag} {
     set report $::env(REPORTS_DIR)/5_2_eco_drc_$tag.rpt
-    detailed_route -check_only -output_drc $report
+    drt::check_drc -output_file $report
     set count 0
     set file [open $report]
     foreach line [split [read $file] \n] {
@@ -146,7 +146,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+# Hold, where it misses
+# The input or the setup repair may leave it short. Where neither did, hold repair is skipped and adds no cells.
+if {[worst_slack -min -corner fast] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # New, resized and moved cells
 set changed [dict create]
