@@ -8,6 +8,9 @@ KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+KIT_COPY := $(BUILD)/kit/sky130_sram_macros
+SRAM_INPUT_SLEW_NS ?=
+export SRAM_VIEWS := $(abspath $(BUILD)/sram)
 SRAM_VIEW_FILES := $(addprefix $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8,.lef _TT_1p8V_25C.lib .gds .v)
 SRAM_LIB := $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 PLACED_DB = $(RESULTS)/3_place.odb
@@ -26,7 +29,7 @@ $(STAMPS)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-STAGE_INPUTS.views = scripts/sram_views.tcl
+STAGE_INPUTS.views = scripts/kit_copy.tcl scripts/kit_check.tcl scripts/sram_views.tcl
 STAGE_INPUTS.synth = tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
 STAGE_INPUTS.flow = flow/config.mk flow/synth_post.tcl constraints/func.sdc
 STAGE_INPUTS.floorplan = doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl \
@@ -46,15 +49,24 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 .PHONY: views synth floorplan global-place place cts global-route route final gds ci-flow check-placed check-floorplan withdrawn early equivalence
 
 # Run-time SRAM views
+# The kit's SRAM library is copied as shipped and loses every view of the withdrawn 512x32 macro, and the views
+# that every step reads are derived from that copy alone.
 views: $(SRAM_VIEW_FILES)
-$(SRAM_VIEW_FILES) &: $(STAMPS)/views.sum
-	tclsh scripts/sram_views.tcl $(BUILD)/sram
+$(SRAM_VIEW_FILES) &: $(STAMPS)/views.sum $(STAMPS)/sram_slew.txt
+	tclsh scripts/kit_copy.tcl $(KIT_COPY)
+	SRAM_INPUT_SLEW_NS=$(SRAM_INPUT_SLEW_NS) tclsh scripts/sram_views.tcl $(KIT_COPY) $(BUILD)/sram
+
+$(STAMPS)/sram_slew.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo '$(SRAM_INPUT_SLEW_NS)' > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 synth: $(BUILD)/synth/synth.v
 
 # Flow database from the synthesized netlist
 $(RESULTS)/1_synth.odb: $(BUILD)/synth/synth.v $(STAMPS)/flow.sum
 	mkdir -p $(RESULTS)
+	tclsh scripts/withdrawn_macro.tcl $(RESULTS)/withdrawn_macro.txt $(BUILD)/synth/synth.v
 	cp $(BUILD)/synth/synth.v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
@@ -211,11 +223,11 @@ test: model-test unit-test function ci-flow
 model-test:
 	python3 -m pytest -q tests/model
 
-unit-test:
+unit-test: views
 	mkdir -p $(BUILD)/unit $(BUILD)/unit_tracker $(BUILD)/unit_cases
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(BUILD)/unit
 	$(MAKE) -C tests/unit -f tracker.mk BUILD=$(CURDIR)/$(BUILD)/unit_tracker
 	BUILD=$(BUILD)/unit_cases sh tests/unit/run_cases.sh
 
-function:
+function: views
 	signoff run signoff/lugworm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
