@@ -38,7 +38,13 @@ if {[llength $gates]} {
 
 # Build
 synthesize -stages $stages_dir
-write_netlist $out_dir/synth.v
+write_netlist $out_dir/synth_unchecked.v
+
+# No withdrawn macro in the netlist
+# The check ends the run on a 512x32 instance, so that no synth.v is left for the flow to take.
+set argv [list $out_dir/withdrawn_macro.txt $out_dir/synth_unchecked.v]
+source scripts/withdrawn_macro.tcl
+file rename -force $out_dir/synth_unchecked.v $out_dir/synth.v
 write_register_record $out_dir/synth.registers.tsv
 report_cell_usage -flat > $out_dir/synth_cells.txt
 report_design_area > $out_dir/synth_area.txt
