@@ -5,13 +5,13 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/tb}
 FILES=${FILES:-rtl/files.f}
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-MACRO=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+MACRO=${SRAM_VIEWS:-build/lugworm/sram}/sky130_sram_1kbyte_1rw1r_32x256_8.v
 mkdir -p "$BUILD"
 
 # The macro model prints every access unless VERBOSE is 0
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$MACRO" > "$BUILD/sram_model.v"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 8 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j "${JOBS:-4}" -Itb \
   --top-module lugworm_tb -Mdir "$BUILD/obj" -o lugworm_tb -DFUNCTIONAL -DUNIT_DELAY= \
   "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sram_model.v" -f "$FILES" \
   tb/lugworm_tb_pkg.sv tb/lugworm_tb_source.sv tb/lugworm_tb_sink.sv tb/lugworm_tb.sv \
@@ -39,6 +39,11 @@ echo "$RUNS" | while read -r args; do
   "$BUILD/obj/lugworm_tb" $args +period_ns=12.5 > "$BUILD/$name.log" 2>&1 || true
   t1=$(date +%s.%N)
   result=$(grep -E '^BENCH (PASS|FAIL)' "$BUILD/$name.log" | tail -1)
+
+  # On the RTL every table index check must be bound and must have seen reads
+  if ! grep -Eq '^index checks: ([0-9]+) of \1 bound, [1-9][0-9]* reads' "$BUILD/$name.log"; then
+    result="BENCH FAIL (table index checks not bound)"
+  fi
   figures=$(grep '^FIGURE' "$BUILD/$name.log" | tr '\n' ' ')
   printf '%-46s %-24s %6.1f s  %s\n' "$name" "${result:-BENCH FAIL (no result)}" "$(echo "$t1 - $t0" | bc)" "$figures"
   echo "$result" | grep -q PASS || touch "$BUILD/failed"

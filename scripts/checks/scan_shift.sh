@@ -23,7 +23,7 @@ grep -E '^(chains|FAIL)' "$OUT_DIR/trace.log"
 
 # Kit models, the SRAM model without its access messages
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-macro=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+macro=${SRAM_VIEWS:-build/lugworm/sram}/sky130_sram_1kbyte_1rw1r_32x256_8.v
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$macro" > "$OUT_DIR/sram_model.v" || fail "cannot read $macro"
 grep -q 'parameter VERBOSE = 0' "$OUT_DIR/sram_model.v" || fail "the SRAM model has no VERBOSE parameter to clear"
 cat > "$OUT_DIR/files.f" <<EOF

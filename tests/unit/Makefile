@@ -3,7 +3,7 @@
 BUILD ?= ../../build/unit
 ROOT := ../..
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+MACROS := $(or $(SRAM_VIEWS),$(abspath $(ROOT)/build/lugworm/sram))
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 

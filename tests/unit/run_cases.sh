@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/unit/cases}
 FILES=${FILES:-rtl/files.f}
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-MACROS=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+MACROS=${SRAM_VIEWS:-build/lugworm/sram}
 mkdir -p "$BUILD"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
   --top-module lugworm_cases_tb -Mdir "$BUILD" -DFUNCTIONAL -DUNIT_DELAY= \

@@ -5,7 +5,7 @@ set -e
 cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/unit/datapath}
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-MACROS=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+MACROS=${SRAM_VIEWS:-build/lugworm/sram}
 VERILATOR="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2"
 mkdir -p "$BUILD"
 
