@@ -18,8 +18,9 @@ WITHDRAWN_NETLIST ?= $(BUILD)/synth/synth.v
 WITHDRAWN_DEF ?= $(PLACED_DEF)
 GDS_PINS_GDS ?= $(RESULTS)/6_final.gds
 GDS_PINS_DEF ?= $(RESULTS)/6_final.def
+SRAM_SLEW_DEF ?= $(RESULTS)/6_final.def
 
-OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins
+OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -76,3 +77,28 @@ check-gds-pins:
 	timeout 300 $(PYTHON_EXE) scripts/checks/gds_pins.py $(GDS_PINS_GDS) $(GDS_PINS_DEF) --signals 197 --supplies 2 \
 	    > $(CHECKS_BUILD)/gds_pins.txt 2>&1; status=$$?; \
 	    cat $(CHECKS_BUILD)/gds_pins.txt; exit $$status
+
+# Slew at the SRAM inputs against the specification's limit, in both modes at both corners
+# The functional session of each corner extracts the parasitics and the shift session reads them.
+SRAM_SLEW_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+check-sram-slew:
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(CHECKS_BUILD)/sram_slew.txt $(CHECKS_BUILD)/sram_slew_*.spef
+	@status=0; \
+	for corner in slow fast; do \
+	    libs="$(SLOW_LIB) $(SRAM_LIB)"; rules=$(SRAM_SLEW_RULES).max.calibre; \
+	    test $$corner = fast && libs="$(FAST_LIB) $(SRAM_LIB)" && rules=$(SRAM_SLEW_RULES).min.calibre; \
+	    for mode in func shift; do \
+	        test $$mode = shift && rules=""; \
+	        SRAM_SLEW_DEF=$(SRAM_SLEW_DEF) LEF_FILES="$(CHECK_LEF_FILES)" LIB_FILES="$$libs" \
+	            SRAM_SLEW_SDC=constraints/$$mode.sdc SRAM_SLEW_SPEF=$(CHECKS_BUILD)/sram_slew_$$corner.spef RC_RULES=$$rules \
+	            SRAM_SLEW_CORNER=$$corner SRAM_SLEW_MODE=$$mode SRAM_INPUT_SLEW_NS=$(SRAM_INPUT_SLEW_NS) SRAM_MACROS=10 \
+	            SRAM_SLEW_TABLE=$(CHECKS_BUILD)/sram_slew.txt \
+	            timeout 1200 openroad -no_splash -exit scripts/checks/sram_slew.tcl > $(CHECKS_BUILD)/sram_slew_$${corner}_$$mode.log 2>&1; \
+	        run=$$?; \
+	        grep -E '^(FAIL|PASS|worst pins|  )' $(CHECKS_BUILD)/sram_slew_$${corner}_$$mode.log; \
+	        test $$run -eq 0 && grep -q '^PASS sram slew' $(CHECKS_BUILD)/sram_slew_$${corner}_$$mode.log || status=1; \
+	    done; \
+	done; \
+	cat $(CHECKS_BUILD)/sram_slew.txt 2>/dev/null; \
+	test $$status -eq 0 || { echo "FAIL sram slew (logs in $(CHECKS_BUILD))"; exit 1; }
