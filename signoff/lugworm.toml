@@ -78,12 +78,38 @@ from = ["u_apb_reset.stable"]
 modes = ["func"]
 reason = "the register file's reset clears the core's alive flag at once and is released through a two-flop synchronizer on clk"
 
+# SRAM views, all derived from the build's copy of the kit library, which holds no view of the withdrawn 512x32
+# macro. The kit gives a typical view only, so every corner reads it.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { slow = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", typical = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Faults special to this block
+# The latency fault adds two register stages. The chain has one spare edge, so a single added stage gives 22
+# cycles, which meets the limit.
+[[fault]]
+name = "planted_512x32"
+build = "tclsh tests/faults/plant_512x32.tcl $build/synth/synth.v"
+needs = ["$build/synth/synth.v"]
+command = "tclsh scripts/withdrawn_macro.tcl $build/synth/withdrawn_fault.txt $build/synth/synth.v"
+says = "withdrawn sky130_sram_2kbyte_1rw1r_32x512_8 u_interpolator.u_sram_c.u_macro"
+
+[[fault]]
+patch = "tests/faults/latency_two_stages.patch"
+command = "make BUILD=$build CHECKS_BUILD=$build/fault_checks check-latency"
+says = "over the limit"
+
+[[fault]]
+name = "withdrawn_view_left"
+build = "cp $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef $build/kit/sky130_sram_macros/lef/spare.lef"
+command = "tclsh scripts/kit_check.tcl $build/kit/sky130_sram_macros $build/kit/check_fault.txt"
+says = "withdrawn view left: lef/spare.lef"
