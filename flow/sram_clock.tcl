@@ -125,10 +125,11 @@ foreach {pin net} $::sram_clock_pins {
 }
 
 # Branch of each column, down the channel west of its macros
-# The hub stands at the channel's top and drives the upper row's clk1. A buffer in the channel between the rows
-# drives the upper row's clk0 and the lower row's clk1, and one in the channel under the lower row its clk0; the hub
-# drives both. The pins hang on these buffers directly, since every stage adds more at the fast corner than the
-# register tree's do, where the wires weigh more.
+# The hub stands at the channel's top and drives a buffer between the rows, which drives one under the lower row.
+# Each clk0 sits at its macro's west end and hangs on the buffer below it. Each clk1 sits 450 um further east, at the
+# far end of the north face, and gets a buffer of its own beside the hub or the middle buffer. With the hub driving
+# that wire and the channel together, the upper row's clk1 read 0.64 ns of slew at the slow corner, against the
+# constraints' 0.75 ns.
 set sram_clock::gap [expr {3 * $sram_clock::units}]
 set sram_clock::hubs {}
 set column 0
@@ -137,21 +138,26 @@ foreach x [lsort -integer [dict keys $sram_clock::columns]] {
     set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} [lsort -unique [lmap pin $pins { [$pin getInst] getBBox }]]]
     lassign $boxes lower upper
     set channel [expr {[$lower xMin] - 30 * $sram_clock::units}]
-    set hub [sram_clock::buffer sram_clock_hub_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {[$upper yMax] + 4 * $sram_clock::gap}]]
-    set middle [sram_clock::buffer sram_clock_middle_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+    set east [expr {[$lower xMin] - 15 * $sram_clock::units}]
+    set top [expr {[$upper yMax] + 4 * $sram_clock::gap}]
+    set between [expr {([$lower yMax] + [$upper yMin]) / 2}]
+    set hub [sram_clock::buffer sram_clock_hub_$column sky130_fd_sc_hd__clkbuf_16 $channel $top]
+    set middle [sram_clock::buffer sram_clock_middle_$column sky130_fd_sc_hd__clkbuf_16 $channel $between]
     set bottom [sram_clock::buffer sram_clock_bottom_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {[$lower yMin] / 2}]]
+    set upper_read [sram_clock::buffer sram_clock_upper_read_$column sky130_fd_sc_hd__clkbuf_16 $east $top]
+    set lower_read [sram_clock::buffer sram_clock_lower_read_$column sky130_fd_sc_hd__clkbuf_16 $east $between]
     [$middle findITerm A] connect [sram_clock::output $hub]
-    [$bottom findITerm A] connect [sram_clock::output $hub]
+    [$upper_read findITerm A] connect [sram_clock::output $hub]
+    [$bottom findITerm A] connect [sram_clock::output $middle]
+    [$lower_read findITerm A] connect [sram_clock::output $middle]
     foreach pin $pins {
         set inst [$pin getInst]
         set clock0 [expr {[$pin getMTerm] eq [[$inst getMaster] findMTerm clk0]}]
         set upper_row [expr {[[$inst getBBox] yMin] == [$upper yMin]}]
-        if {$upper_row && !$clock0} {
-            set source $hub
-        } elseif {!$upper_row && $clock0} {
-            set source $bottom
+        if {$upper_row} {
+            set source [expr {$clock0 ? $middle : $upper_read}]
         } else {
-            set source $middle
+            set source [expr {$clock0 ? $bottom : $lower_read}]
         }
         $pin connect [sram_clock::output $source]
     }
@@ -192,12 +198,23 @@ set sram_clock::by_net {}
 foreach pin $sram_clock::capture {
     dict lappend sram_clock::by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
+
+# A delay and a clkbuf_8 drive at most 12 of them, taken in order from west to east. With all of a leaf's 22
+# registers on one, their clock pins read up to 139 ps of slew at the typical corner after extraction, against
+# sign-off's 150 ps.
+set sram_clock::group_size 12
 set sram_clock::delays {}
 dict for {net pins} $sram_clock::by_net {
-    set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -buffer_name capture_clock -net_name capture_clock]
-    set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -load_pins [get_pins [get_full_name $drive]/A] \
-        -buffer_name capture_delay -net_name capture_delay]
-    lappend sram_clock::delays [get_full_name $drive] [get_full_name $delay]
+    set pins [lsort -real -index 0 [lmap pin $pins { list [lindex [[$sram_clock::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] 0] $pin }]]
+    set pins [lmap item $pins { lindex $item 1 }]
+    set groups [expr {([llength $pins] + $sram_clock::group_size - 1) / $sram_clock::group_size}]
+    for {set i 0} {$i < $groups} {incr i} {
+        set group [lrange $pins [expr {$i * [llength $pins] / $groups}] [expr {($i + 1) * [llength $pins] / $groups - 1}]]
+        set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $group -buffer_name capture_clock -net_name capture_clock]
+        set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -load_pins [get_pins [get_full_name $drive]/A] \
+            -buffer_name capture_delay -net_name capture_delay]
+        lappend sram_clock::delays [get_full_name $drive] [get_full_name $delay]
+    }
 }
 set_dont_touch [get_cells $sram_clock::delays]
 estimate_parasitics -placement
