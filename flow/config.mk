@@ -63,5 +63,12 @@ export SETUP_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_post.tcl
 
+# Fill
+# Decap cells take every free run of three sites or more once routing and the timing ECO are done, largest first,
+# and plain fill the one- and two-site gaps. The decap cells draw only li1 and the met1 rails, which the routing
+# (met1 and up, reaching cell pins by mcon) does not use outside the cells.
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
 # Runs
 export NUM_CORES ?= 8
