@@ -111,12 +111,15 @@ set before [report_figures $block before]
 if {[dict get $before setup] > 1e6 || [dict get $before hold] > 1e6} {
     eco_fail "no path is timed at one of the corners"
 }
+# A miss is a negative slack or a broken limit. Slack between zero and the flow's margins is left as it is, since
+# the router's hold repair pads far past its margin, hundreds of cells for one end just short of it; a repair, once
+# started, aims at the margins.
 set missed {}
-if {[dict get $before setup] < $setup_margin} {
-    lappend missed "setup under $setup_margin ns"
+if {[dict get $before setup] < 0} {
+    lappend missed "setup"
 }
-if {[dict get $before hold] < $hold_margin} {
-    lappend missed "hold under $hold_margin ns"
+if {[dict get $before hold] < 0} {
+    lappend missed "hold"
 }
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
     lappend missed "slew or capacitance limits"
@@ -149,7 +152,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold, where it misses
 # The input or the setup repair may leave it short. Where neither did, hold repair is skipped and adds no cells.
-if {[worst_slack -min -corner fast] < $hold_margin} {
+if {[worst_slack -min -corner fast] < 0} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
