@@ -3,6 +3,7 @@
 # channels, where the buses leave. They are placed here, after global placement, so that detailed placement
 # legalizes them among the logic. Every input is tied low. The spare flops' clocks are tied too until the tree is
 # built, so that the tree is not stretched to reach them (flow/spare_clock.tcl then hangs each on its nearest leaf).
+# The channel mouths lie too far from any clock leaf for a flop, so their clusters take a second buffer instead.
 # Spares and their tie nets are kept from repair by the do-not-touch flag.
 
 namespace eval spare_cells {
@@ -20,6 +21,16 @@ namespace eval spare_cells {
         nor sky130_fd_sc_hd__nor2_2
         mux sky130_fd_sc_hd__mux2_2
         flop sky130_fd_sc_hd__sdfxtp_1
+    }
+    variable mouth_mix {
+        inv sky130_fd_sc_hd__inv_2
+        inv sky130_fd_sc_hd__inv_2
+        buf sky130_fd_sc_hd__buf_2
+        nand sky130_fd_sc_hd__nand2_2
+        nand sky130_fd_sc_hd__nand2_2
+        nor sky130_fd_sc_hd__nor2_2
+        mux sky130_fd_sc_hd__mux2_2
+        buf sky130_fd_sc_hd__buf_4
     }
 }
 
@@ -101,10 +112,9 @@ proc spare_cells::add {name master x y tie_net} {
 }
 
 # One cluster: a tie cell and the mix, side by side from the point given
-proc spare_cells::cluster {index x y} {
+proc spare_cells::cluster {index x y mix} {
     variable block
     variable db
-    variable mix
     set label [format c%02d $index]
     set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] spare_${label}_tie]
     set tie_net [odb::dbNet_create $block spare_${label}_low]
@@ -125,6 +135,7 @@ proc spare_cells::place {} {
     variable block
     variable share
     variable mix
+    variable mouth_mix
     set logic 0
     foreach inst [$block getInsts] {
         if {[is_logic $inst]} { incr logic }
@@ -133,7 +144,8 @@ proc spare_cells::place {} {
     set clusters [expr {int(ceil($share * $logic / $per_cluster))}]
 
     set points [mouths]
-    set wanted [expr {$clusters - [llength $points]}]
+    set mouth_count [llength $points]
+    set wanted [expr {$clusters - $mouth_count}]
     set tiles {}
     dict for {key value} [tiles] {
         lappend tiles $value
@@ -148,7 +160,7 @@ proc spare_cells::place {} {
 
     set index 0
     foreach point $points {
-        cluster $index {*}$point
+        cluster $index {*}$point [expr {$index < $mouth_count ? $mouth_mix : $mix}]
         incr index
     }
     utl::info FLW 963 "spare cells: $index clusters of $per_cluster, [expr {$index * $per_cluster}] spares for $logic logic cells"

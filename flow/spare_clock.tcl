@@ -1,18 +1,19 @@
 # Spare flops on the clock tree
-# Each spare flop leaves its tie net for the nearest leaf net of the clk tree. The leaf buffers were sized without
-# them; one more flop on a leaf is within the repair that global routing runs next.
+# Each spare flop leaves its tie net for the leaf net of the clk tree whose nearest register lies closest to it, so
+# that the leaf's wire grows by a few microns only. The leaf buffers were sized without them.
 
 namespace eval spare_clock {
     variable block [ord::get_db_block]
 }
 
+# Clock pins of the registers on the clk leaves: {x y net}
 proc spare_clock::leaves {} {
     variable block
     set found {}
     foreach net [$block getNets] {
         if {![string match clknet_leaf_*_clk [$net getName]]} continue
         foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
+            if {[[$pin getMTerm] getName] eq "CLK" && [$pin isInputSignal]} {
                 lassign [[$pin getInst] getLocation] x y
                 lappend found [list $x $y $net]
             }
@@ -28,6 +29,7 @@ proc spare_clock::hang {} {
         utl::error FLW 964 "no leaf net of the clk tree"
     }
     set count 0
+    set farthest 0
     foreach inst [$block getInsts] {
         if {![string match spare_*_flop_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
@@ -50,8 +52,9 @@ proc spare_clock::hang {} {
         $tie_net setDoNotTouch 1
         $inst setDoNotTouch 1
         incr count
+        set farthest [expr {max($farthest, $distance)}]
     }
-    utl::info FLW 965 "spare flops on clk leaves: $count"
+    utl::info FLW 965 "spare flops on clk leaves: $count, farthest [format %.1f [expr {double($farthest) / [$block getDbUnitsPerMicron]}]] um from a register of its leaf"
 }
 
 spare_clock::hang
