@@ -546,6 +546,25 @@ on the west edge (99 pins). Signals route on met1 to met4. The grid has met1 rai
 horizontal straps, and over the macros only met5 straps run, joined to each macro's met4 supply ring. The supply
 pins are the met5 straps. Static drop must stay within 3% of the supply on each rail, with 5 mW for each macro.
 
+Spare cells and decap
+---------------------
+
+The block carries spare cells for a metal-only change after release, about 1% of its logic cells. They come in
+clusters of eight: two ``inv_2``, one ``buf_2``, two ``nand2_2``, one ``nor2_2``, one ``mux2_2`` and one scan flop
+``sdfxtp_1``, each cluster with its own ``conb_1`` whose low output ties every spare input. Twelve clusters stand at
+the mouths of the SRAM channels, six above the upper macro row and six in the channel between the rows, where the
+buses to the macros leave the channels. These lie too far from any clock leaf for a flop, so they hold a ``buf_4``
+in its place. The others stand at the centres of the 150 um tiles that hold the most logic cells. The cluster count is the logic cell count at global placement divided by 100 and by eight, rounded up.
+Spares are placed after global placement and legalized with the logic, and a do-not-touch flag keeps repair from
+sizing or removing them. The spare flops' clocks are tied until the clock tree stands, so the tree is not stretched
+to reach them, and then each joins the leaf of the ``clk`` tree whose nearest register lies closest. Spares join no scan chain. Every spare is
+named ``spare_cNN_KIND_N`` (for example ``spare_c07_nand_2``), and its tie cell ``spare_cNN_tie``.
+
+After detailed routing and the timing ECO, every free run of three sites or more is filled with the kit's decap
+cells (``decap_12`` down to ``decap_3``, largest first), and the remaining one- and two-site gaps with plain fill.
+Decap cells draw only the li1 plate and the met1 rails, so they change no routing. A placement change after release
+removes decap cells where it needs sites.
+
 Clocks and modes
 ----------------
 
