@@ -130,9 +130,34 @@ Given a DEF with ``--def``, the script counts the instances of every cell with `
 their capacitance. It fails on a cell that it cannot find in the CDL (``--cells sky130_fd_sc_hd__decap_5`` gave
 ``FAIL sky130_fd_sc_hd__decap_5 has no subcircuit``) and on a decap cell in the DEF that it did not simulate (a
 DEF with ``sky130_ef_sc_hd__decap_12`` gave ``FAIL ... holds decap cells with no simulated value``). On a small DEF
-of five decaps it gave 0.154 pF, the sum of the table's values. Run D's layout holds no decap cell yet, so it gives
-0 pF. As an estimate only, its fill cells would give about 8.5 nF if every ``fill_8`` became a ``decap_8`` and
-every ``fill_4`` a ``decap_4``, and at most about 10 nF at the decap_12's 9.37 fF/um over all 1.06 m of free row.
+of five decaps it gave 0.154 pF, the sum of the table's values. Run D's layout holds no decap cell, so it gives
+0 pF. The same layout with every free run of three sites or more filled with decaps by the flow's fill step
+(``build/decap``, whose ``6_final.def`` has a SHA-256 beginning ``8b5e0b31``) gets 9.40 nF.
+
+.. list-table:: Decaps in run D's layout filled with decap cells
+   :header-rows: 1
+
+   * - Cell
+     - Instances
+     - C (pF)
+   * - ``sky130_fd_sc_hd__decap_3``
+     - 35,348
+     - 239.5
+   * - ``sky130_fd_sc_hd__decap_4``
+     - 9,104
+     - 107.2
+   * - ``sky130_fd_sc_hd__decap_6``
+     - 7,873
+     - 171.2
+   * - ``sky130_fd_sc_hd__decap_8``
+     - 38,057
+     - 1,207.8
+   * - ``sky130_fd_sc_hd__decap_12``
+     - 148,491
+     - 7,677.6
+   * - Total
+     - 238,873
+     - 9,403.3
 
 Commands
 --------
@@ -142,6 +167,9 @@ Commands
    make ir-strap-ends                                      # bench power, strap ends
    make ir-strap-ends POWER_TABLE= POWER_OUT=build/power/ir_default_activity
    python3 scripts/decap_capacitance.py --def build/full/results/sky130hd/lugworm/base/6_final.def
+   python3 scripts/decap_capacitance.py --def build/decap/results/sky130hd/lugworm/base/6_final.def
+   make ir-strap-ends POWER_LAYOUT=build/decap/results/sky130hd/lugworm/base POWER_TABLE= \
+       POWER_OUT=build/power/ir_decap_default
 
 ``make ir-strap-ends`` took about 2.5 minutes on one thread, and the decap script 22 s. The layout is
 ``build/full/results/sky130hd/lugworm/base`` (``6_final.def``, whose SHA-256 begins ``c47b601e``, and
@@ -158,5 +186,7 @@ Not checked
 - The top's own grid up to the strap ends.
 - The decap values at other corners and supplies, and any capacitance that the CDL does not carry (wells,
   junctions and wiring).
-- The power table belongs to run D's layout. A new layout needs a new sign-off power report before this target
-  means anything.
+- The drop of the layout filled with decaps on the bench's power. The power table belongs to run D's layout and
+  lists none of the new decap instances, so the target refuses that layout until sign-off's power check has run on
+  it. On the default activity it gave 25.77 mV (1.432%) on ``VDD`` and 25.19 mV (1.399%) on ``VSS``, against 25.65
+  and 25.08 mV without the decaps, the difference being their 1 mW of leakage.
