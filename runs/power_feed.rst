@@ -68,8 +68,9 @@ pins are the supply pins of C (``u_interpolator.u_sram_c``, ``vccd1`` at 1,450.6
 (``u_interpolator.u_sram_e``, ``vssd1`` at 1,450.61, 774.95 um), the two SRAMs at the centre of the rows, 1,440 um
 from either end of the straps. Nearly all of the drop is along met5. The ``VDD`` straps across the middle of the
 two rows (y = 282.88 and 772.48 um) each carry about 2 mA in from their ends and drop 6.4 to 6.5 mV along their
-length, and one strap is 51 ohm from end to end (1.6 um wide at 28.5 mohm per square). The busiest met4 to met5 via is on that strap at the east ring of
-D5 (2,764.95, 772.48 um). It carries 2.36 mA through its single cut of 0.38 ohm, which is 0.9 mV. With the
+length, and one strap is 51 ohm from end to end (1.6 um wide at 28.5 mohm per square). The busiest met4 to met5
+via is on the upper of the two, at the east ring of D5 (2,764.95, 772.48 um). It carries 2.36 mA through its
+single cut of 0.38 ohm, which is 0.9 mV. With the
 timer's default activity the logic draws about five times the bench's power, and the worst pins move to the logic
 band under the north edge, where most of the cells lie.
 
