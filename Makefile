@@ -9,7 +9,8 @@ SLOW_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 KIT_COPY := $(BUILD)/kit/sky130_sram_macros
-SRAM_INPUT_SLEW_NS ?=
+SRAM_INPUT_SLEW_NS ?= 0.15
+PYTHON_EXE ?= python3
 export SRAM_VIEWS := $(abspath $(BUILD)/sram)
 SRAM_VIEW_FILES := $(addprefix $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8,.lef _TT_1p8V_25C.lib .gds .v)
 SRAM_LIB := $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -107,9 +108,12 @@ final: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 
+# The stream writes block pins on the pin datatype alone; drawing metal is added under each, so that a top's wire
+# that ends on a pin meets metal.
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
+	$(PYTHON_EXE) scripts/gds_pins.py $@ || (rm -f $@; exit 1)
 
 # Checks on the globally placed design
 check-placed: $(PLACED_DB)
@@ -207,6 +211,7 @@ check-handoff:
 	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
 include scripts/checks.mk
+include scripts/acceptance.mk
 
 ci-flow: views
 	$(MAKE) place
