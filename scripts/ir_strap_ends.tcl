@@ -190,9 +190,9 @@ foreach rail $::env(RAILS) {
 
     set percent [expr {100.0 * $worst / $volts}]
     set status [expr {$percent <= $::env(LIMIT_PCT) ? "ok" : "over"}]
-    puts [format "rail %s: %d met5 straps, %d sources, worst drop %.2f mV (%.3f%% of %s V) at %s; busiest met4-met5 via %.2f mA at %s; %s" \
-        $rail $straps [expr {2 * $straps}] [expr {$worst * 1e3}] $percent $volts $worst_place \
-        [expr {$busiest * 1e3}] $busiest_place $status]
+    set drop_text [format "worst drop %.2f mV (%.3f%% of %s V) at %s" [expr {$worst * 1e3}] $percent $volts $worst_place]
+    set via_text [format "busiest met4-met5 via %.2f mA at %s" [expr {$busiest * 1e3}] $busiest_place]
+    puts "rail $rail: $straps met5 straps, [expr {2 * $straps}] sources, $drop_text; $via_text; $status"
     if {$status ne "ok"} { incr failures }
 }
 
