@@ -138,15 +138,17 @@ early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Whole sign-off, outside CI
-# The full flow builds in a folder of its own, so that the CI flow's folder keeps its placed design. The command and
-# the project's own checks both run on the final layout, and the target fails if either fails. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# The full flow builds in a folder of its own, so that the CI flow's folder keeps its placed design. The hand-off
+# views are built first, so that sign-off can compare the committed views with them. The command, the project's own
+# checks and the drop with the block fed at its strap ends all run on the final layout, and the target fails if any
+# of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_BUILD ?= build/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS = $(SIGNOFF_BUILD)/results/sky130hd/lugworm/base
 .PHONY: signoff
 signoff:
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
+	$(MAKE) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) CHECKS_BUILD=$(SIGNOFF_BUILD)/checks \
@@ -154,6 +156,10 @@ signoff:
 	    FIGURES_DEF=$(SIGNOFF_RESULTS)/6_final.def FIGURES_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
 	    WITHDRAWN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v WITHDRAWN_DEF=$(SIGNOFF_RESULTS)/6_final.def \
 	    own-checks || status=1; \
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) ir-strap-ends POWER_LAYOUT=$(SIGNOFF_RESULTS) \
+	    POWER_OUT=$(SIGNOFF_BUILD)/checks/ir_strap_ends POWER_TABLE=build/signoff/lugworm/power/instances.tsv || status=1; \
+	python3 scripts/decap_capacitance.py --def $(SIGNOFF_RESULTS)/6_final.def --work $(SIGNOFF_BUILD)/checks/decap \
+	    | tee $(SIGNOFF_BUILD)/checks/decap_capacitance.txt || status=1; \
 	exit $$status
 
 # Hand-off views of the signed-off layout
@@ -212,6 +218,7 @@ check-handoff:
 
 include scripts/checks.mk
 include scripts/acceptance.mk
+include scripts/power.mk
 
 ci-flow: views
 	$(MAKE) place
