@@ -159,7 +159,8 @@ signoff:
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) ir-strap-ends POWER_LAYOUT=$(SIGNOFF_RESULTS) \
 	    POWER_OUT=$(SIGNOFF_BUILD)/checks/ir_strap_ends POWER_TABLE=build/signoff/lugworm/power/instances.tsv || status=1; \
 	python3 scripts/decap_capacitance.py --def $(SIGNOFF_RESULTS)/6_final.def --work $(SIGNOFF_BUILD)/checks/decap \
-	    | tee $(SIGNOFF_BUILD)/checks/decap_capacitance.txt || status=1; \
+	    > $(SIGNOFF_BUILD)/checks/decap_capacitance.txt || status=1; \
+	cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
 	exit $$status
 
 # Hand-off views of the signed-off layout
