@@ -66,13 +66,12 @@ on every net. The specification holds the SRAM inputs to 0.1 ns, the output slew
 the slow corner, rounded up, as the specification derives it.
 
 ``make check-sram-slew`` (``scripts/checks/sram_slew.tcl``) reads the final DEF with the LEFs in OpenROAD, extracts
-it with the kit's maximum RC rules for ss_100C_1v60 and its minimum RC rules for ff_n40C_1v95, and reads each
-mode's constraints with propagated clocks. It takes the worst of the rising and falling slew at each of the 57
-input pins of each of the 10 macros. The 550 address, data, mask, select and write enable pins are held to
-``SRAM_INPUT_SLEW_NS``. The clock pins are listed for reference only, since the limit is on the
-address, data and control inputs. The check
-fails on a pin over the limit, an unset limit, an unreadable file, a macro count other than 10, a macro with other
-than 57 inputs, or a pin without a slew. The whole check takes about 2.5 minutes.
+it with the kit's maximum RC rules for ss_100C_1v60 and its minimum RC rules for ff_n40C_1v95, and reads each mode's
+constraints with propagated clocks. It takes the worst of the rising and falling slew at each of the 57 input pins
+of each of the 10 macros. The 550 address, data, mask, select and write enable pins are held to
+``SRAM_INPUT_SLEW_NS``. The clock pins are listed for reference only, since the limit is on the address, data and
+control inputs. The check fails on a pin over the limit, an unset limit, an unreadable file, a macro count other
+than 10, a macro with other than 57 inputs, or a pin without a slew. The whole check takes about 2.5 minutes.
 
 On run D's layout, with the limit at 0.1 ns, it fails at both corners in both modes. The slews do not depend on the
 mode. ``wmask0`` is tied off on every macro.
