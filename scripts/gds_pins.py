@@ -1,8 +1,4 @@
-# Drawing metal under every pin shape of the top cell, written back into the GDS
-#
-# The GDS stream puts block pins on the pin datatype alone, and the wire that the router brings to a pin may stop
-# short of the die edge, so a top's wire that ends on the pin shape would not touch drawn metal. Usage:
-#   $PYTHON_EXE scripts/gds_pins.py FILE.gds
+# Drawing metal under every pin shape of a GDS's top cell, written in place
 
 import os
 import sys
@@ -27,6 +23,8 @@ if len(layout.top_cells()) != 1:
     sys.exit(f"FAIL gds pins: {gds_path} has {len(layout.top_cells())} top cells")
 top = layout.top_cell()
 
+# The stream writes block pins on the pin datatype only, and the router's wire may stop short of the die edge, so a
+# top's wire that ends on the pin shape would miss drawn metal.
 copied = 0
 already_drawn = 0
 for metal in METAL_LAYERS:
@@ -36,7 +34,7 @@ for metal in METAL_LAYERS:
     drawing_layer = layout.layer(metal, DRAWING_DATATYPE)
     drawing_shapes = top.shapes(drawing_layer)
 
-    # A pin shape that already has an identical drawn twin is left alone, so a second run adds nothing
+    # A pin shape already drawn the same is left alone, so a second run adds nothing
     drawn_polygons = set()
     for shape in drawing_shapes.each():
         if not shape.is_text():
