@@ -164,25 +164,38 @@ signoff:
 	exit $$status
 
 # Hand-off views of the signed-off layout
-# They are built from make signoff's final layout and never rebuild it. Each corner's parasitics and timing view
-# come from a session that loads that corner alone, and the timing views are written without the driving cell,
-# which the top's own drivers replace.
+# They are built from make signoff's final layout and never rebuild it. OpenROAD extracts each corner's parasitics
+# from the final DEF with the kit's via resistances, as sign-off does, because the router's own extraction gave 7%
+# more capacitance, and the views then read the slow corner's setup 0.29 ns short of sign-off's. OpenROAD also
+# writes each mode's constraints, so that their port reference pins are the ones that sign-off finds. Each timing
+# view comes from a session that loads one corner and one mode, and is written without the driving cell, which the
+# top's own drivers replace.
 HANDOFF_DIR ?= $(SIGNOFF_BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
 HANDOFF_DB = $(SIGNOFF_RESULTS)/6_final.odb
-HANDOFF_SRAM_LIB = $(SIGNOFF_BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+HANDOFF_DEF = $(SIGNOFF_RESULTS)/6_final.def
+HANDOFF_SRAM = $(SIGNOFF_BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8
+HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEF) $(HANDOFF_SRAM).lef
 RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 RC_RULES.ss_100C_1v60 = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RC_RULES.tt_025C_1v80 = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES.ff_n40C_1v95 = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,lugworm.gds lugworm.lef lugworm.v lugworm_func.sdc lugworm_shift.sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),lugworm_$(corner).lib lugworm_$(corner).spef))
+HANDOFF_TIMING_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),lugworm_$(mode)_$(corner).lib))
+HANDOFF_PARASITICS = $(foreach corner,$(HANDOFF_CORNERS),lugworm_$(corner).spef)
+HANDOFF_TEXT_VIEWS = lugworm.lef $(HANDOFF_TIMING_VIEWS) $(foreach mode,$(HANDOFF_MODES),lugworm_$(mode).sdc) lugworm.v.gz
+HANDOFF_BINARY_VIEWS = lugworm.gds lugworm.odb $(HANDOFF_PARASITICS)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,lugworm.v $(HANDOFF_TEXT_VIEWS) $(HANDOFF_BINARY_VIEWS))
 
-.PHONY: handoff check-handoff
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff check-handoff release-views
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/release.txt
 	$(MAKE) --no-print-directory check-handoff
 
 $(HANDOFF_DIR)/lugworm.gds: $(SIGNOFF_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/lugworm.odb: $(HANDOFF_DB)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -190,32 +203,68 @@ $(HANDOFF_DIR)/lugworm.v: $(SIGNOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
+# Sign-off compares the committed netlist in this form, byte for byte, and gzip -n writes the same bytes for the
+# same netlist.
+$(HANDOFF_DIR)/lugworm.v.gz: $(HANDOFF_DIR)/lugworm.v
+	gzip -n -9 -c $< > $@
+
 $(HANDOFF_DIR)/lugworm.lef: $(HANDOFF_DB) scripts/handoff_abstract.tcl
 	mkdir -p $(@D)/logs
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ $(LAYOUT_SCRIPT) scripts/handoff_abstract.tcl > $(@D)/logs/lef.log 2>&1 \
 	    || (tail -20 $(@D)/logs/lef.log; exit 1)
 
-# The functional constraints less the driving cell
-$(HANDOFF_DIR)/logs/views.sdc: constraints/func.sdc
+# Parasitics, one corner a session
+# The date line is blanked, so that the same layout always gives the same file.
+$(HANDOFF_DIR)/lugworm_%.spef: $(HANDOFF_DEF) $(HANDOFF_SRAM).lef scripts/handoff_parasitics.tcl
+	mkdir -p $(@D)/logs
+	HANDOFF_DEF=$(HANDOFF_DEF) LEF_FILES="$(HANDOFF_LEFS)" RC_RULES=$(RC_RULES.$*) \
+	    HANDOFF_SPEF=$@.new openroad -no_splash -no_init -threads 1 -exit scripts/handoff_parasitics.tcl \
+	    > $(@D)/logs/parasitics_$*.log 2>&1 || (tail -20 $(@D)/logs/parasitics_$*.log; exit 1)
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@.new
+	mv $@.new $@
+
+# Each mode's constraints less the driving cell
+$(HANDOFF_DIR)/logs/views_%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/lugworm_%.lib $(HANDOFF_DIR)/lugworm_%.spef: $(HANDOFF_DB) $(HANDOFF_DIR)/logs/views.sdc scripts/handoff_timing.tcl
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$* RC_RULES=$(RC_RULES.$*) VIEWS_SDC=$(HANDOFF_DIR)/logs/views.sdc \
-	    LIB_FILES="$(KIT_LIB)/sky130_fd_sc_hd__$*.lib $(HANDOFF_SRAM_LIB)" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(LAYOUT_SCRIPT) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 \
-	    || (tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1)
-	grep -E '^worst slack' $(HANDOFF_DIR)/logs/timing_$*.log
+# Timing views, one mode and one corner a session
+define handoff_timing_view
+$(HANDOFF_DIR)/lugworm_$(1)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/lugworm_%.spef $(HANDOFF_DIR)/logs/views_$(1).sdc scripts/handoff_timing.tcl
+	HANDOFF_DB=$(HANDOFF_DB) LIB_FILES="$(KIT_LIB)/sky130_fd_sc_hd__$$*.lib $(HANDOFF_SRAM)_TT_1p8V_25C.lib" \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/lugworm_$$*.spef VIEWS_SDC=$(HANDOFF_DIR)/logs/views_$(1).sdc \
+	    HANDOFF_LIBRARY=lugworm_$(1)_$$* HANDOFF_LIB=$$@ $(LAYOUT_SCRIPT) scripts/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/logs/timing_$(1)_$$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/timing_$(1)_$$*.log; exit 1)
+	grep -E '^worst slack' $(HANDOFF_DIR)/logs/timing_$(1)_$$*.log | sed 's/^/$(1) $$*: /'
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing_view,$(mode))))
 
-# Each mode's constraints as written by the timer, at the slow corner
+# Each mode's constraints as the timer resolves them, at the slow corner
 $(HANDOFF_DIR)/lugworm_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/lugworm_ss_100C_1v60.spef scripts/handoff_constraints.tcl
-	HANDOFF_DB=$(HANDOFF_DB) LIB_FILES="$(SLOW_LIB) $(HANDOFF_SRAM_LIB)" HANDOFF_SPEF=$(HANDOFF_DIR)/lugworm_ss_100C_1v60.spef \
-	    MODE_SDC=$< HANDOFF_SDC=$@ $(LAYOUT_SCRIPT) scripts/handoff_constraints.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
+	HANDOFF_DEF=$(HANDOFF_DEF) LEF_FILES="$(HANDOFF_LEFS)" LIB_FILES="$(SLOW_LIB) $(HANDOFF_SRAM)_TT_1p8V_25C.lib" \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/lugworm_ss_100C_1v60.spef MODE_SDC=$< HANDOFF_SDC=$@ \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/handoff_constraints.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1)
 
+# Size and checksum of the views that are not committed
+$(HANDOFF_DIR)/release.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BINARY_VIEWS))
+	echo "# Written by make handoff: bytes and SHA-256 of each view that is built and not committed" > $@.new
+	for view in $(HANDOFF_BINARY_VIEWS); do \
+	    echo "$$view $$(stat -c %s $(HANDOFF_DIR)/$$view) $$(sha256sum < $(HANDOFF_DIR)/$$view | cut -d' ' -f1)"; \
+	done >> $@.new
+	mv $@.new $@
+
 check-handoff:
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(SIGNOFF_RESULTS)/6_final.def HANDOFF_GDS=$(SIGNOFF_RESULTS)/6_final.gds \
-	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" sta -no_init -no_splash -exit scripts/check_handoff.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_GDS=$(SIGNOFF_RESULTS)/6_final.gds \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
+	    sta -no_init -no_splash -exit scripts/check_handoff.tcl
+
+# Committed copy of the release's text views and of the record of the others
+# Sign-off compares each file with the hand-off build.
+RELEASE_VIEWS ?= views
+release-views: handoff
+	mkdir -p $(RELEASE_VIEWS)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS) release.txt) $(RELEASE_VIEWS)/
 
 include scripts/checks.mk
 include scripts/acceptance.mk

@@ -7,7 +7,7 @@ proc fail {message} {
     incr failures
 }
 
-foreach name {HANDOFF_DIR HANDOFF_DEF HANDOFF_GDS HANDOFF_CORNERS} {
+foreach name {HANDOFF_DIR HANDOFF_DEF HANDOFF_GDS HANDOFF_CORNERS HANDOFF_MODES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
         exit 1
@@ -15,9 +15,16 @@ foreach name {HANDOFF_DIR HANDOFF_DEF HANDOFF_GDS HANDOFF_CORNERS} {
 }
 set folder $::env(HANDOFF_DIR)
 set corners $::env(HANDOFF_CORNERS)
-set views [list lugworm.gds lugworm.lef lugworm.v lugworm_func.sdc lugworm_shift.sdc]
+set modes $::env(HANDOFF_MODES)
+set views [list lugworm.gds lugworm.odb lugworm.lef lugworm.v]
+foreach mode $modes {
+    lappend views lugworm_$mode.sdc
+    foreach corner $corners {
+        lappend views lugworm_${mode}_$corner.lib
+    }
+}
 foreach corner $corners {
-    lappend views lugworm_$corner.lib lugworm_$corner.spef
+    lappend views lugworm_$corner.spef
 }
 foreach view $views {
     if {![file readable [file join $folder $view]] || [file size [file join $folder $view]] == 0} {
@@ -183,15 +190,24 @@ foreach layer {met1 met2 met3 met4} {
 }
 puts "check lef: $lef_width x $lef_height um, [dict size $signal_pins] signal pins, supplies [dict keys $supply_pins]"
 
-# Liberty: one view a corner, each with the netlist's ports and both clocks
+# Liberty: one view for each mode and corner, each with the netlist's ports and both clocks
+# The two modes' views differ in their checks on the scan and reset ports, which the timer would report for every
+# pair of views it reads.
+suppress_msg 1111
 array set corner_condition {
     ss_100C_1v60 {1.60 100.0}
     tt_025C_1v80 {1.80 25.0}
     ff_n40C_1v95 {1.95 -40.0}
 }
-foreach corner $corners {
-    set path [file join $folder lugworm_$corner.lib]
-    set library lugworm_$corner
+set pairs {}
+foreach mode $modes {
+    foreach corner $corners {
+        lappend pairs $mode $corner
+    }
+}
+foreach {mode corner} $pairs {
+    set path [file join $folder lugworm_${mode}_$corner.lib]
+    set library lugworm_${mode}_$corner
 
     # Operating point in the header
     set text [slurp $path]
@@ -254,7 +270,7 @@ foreach corner $corners {
             fail "$library: $clock clocks no register"
         }
     }
-    puts "check liberty $corner: [dict size $pins] signal pins, $supplies supplies"
+    puts "check liberty $mode $corner: [dict size $pins] signal pins, $supplies supplies"
 }
 
 # Parasitics and constraints: written for this design, and without the sign-off helper
@@ -266,7 +282,7 @@ foreach corner $corners {
         fail "lugworm_$corner.spef is not of lugworm"
     }
 }
-foreach mode {func shift} {
+foreach mode $modes {
     set text [slurp [file join $folder lugworm_$mode.sdc]]
     foreach clock {clk pclk} {
         if {![regexp "create_clock -name $clock " $text]} {
@@ -277,7 +293,7 @@ foreach mode {func shift} {
         fail "lugworm_$mode.sdc sources another file"
     }
 }
-puts "check spef and sdc: [llength $corners] corners, func and shift"
+puts "check spef and sdc: [llength $corners] corners, modes $modes"
 
 if {$failures} {
     puts "FAIL hand-off views: $failures faults"
