@@ -1138,6 +1138,10 @@ module lugworm_tb;
   task automatic finish_run();
     $display("drain: at most %0d tones of earlier blocks left when a midamble or training symbol started",
              drain_worst);
+    $display("index checks: %0d of %0d bound, %0d reads checked", index_checks_bound, INDEX_CHECKS,
+             index_checks_made);
+    if (index_checks_bound != 0 && index_checks_bound != INDEX_CHECKS)
+      fail("only some of the table index checks are bound");
     if (mismatch_count > 0)
       $display("%0d output tones or oscillator words differed from the model", mismatch_count);
     if (error_count == 0)
@@ -1259,3 +1263,50 @@ module lugworm_tb;
   end
 
 endmodule
+
+// Table index checks, at the ranges of the specification. Each is bound only where its RTL module exists, so a
+// flat netlist runs without them.
+`include "lugworm_tb_index_check.sv"
+
+bind lugworm_cordic lugworm_tb_index_check #(
+  .Table ("CORDIC step"), .Width (4), .Low (0), .High (13)
+) u_step_check (
+  .clk (clk), .core_rst_n (core_rst_n), .used (state == StateIterate), .index (step)
+);
+
+bind lugworm_phase_tracker lugworm_tb_index_check #(
+  .Table ("training sign"), .Width (6), .Low (0), .High (55)
+) u_training_check (
+  .clk (clk), .core_rst_n (core_rst_n), .used (tone_valid && tone_type != 2'd0), .index (tone_pos[6:1])
+);
+
+bind lugworm_data_buffer lugworm_tb_index_check #(
+  .Table ("head slot"), .Width (5), .Low (0), .High (17)
+) u_head_slot_check (
+  .clk (clk), .core_rst_n (core_rst_n), .used (queue_count != 3'd0), .index (head_slot)
+);
+
+bind lugworm_data_buffer lugworm_tb_index_check #(
+  .Table ("residual slot"), .Width (5), .Low (0), .High (17)
+) u_residual_slot_check (
+  .clk (clk), .core_rst_n (core_rst_n), .used (resid_valid), .index (resid_slot)
+);
+
+bind lugworm_data_buffer lugworm_tb_index_check #(
+  .Table ("read slot"), .Width (5), .Low (0), .High (17)
+) u_read_slot_check (
+  .clk (clk), .core_rst_n (core_rst_n), .used (1'b1), .index (read_slot)
+);
+
+bind lugworm_interpolator lugworm_tb_index_check #(
+  .Table ("written-this-block"), .Width (6), .Low (0), .High (51)
+) u_mark_check (
+  .clk (clk), .core_rst_n (core_rst_n), .used (fetch_issue), .index (fetch_index)
+);
+
+bind lugworm_interpolator lugworm_tb_index_check #(
+  .Table ("R(k + 1)"), .Width (5), .Low (2), .High (17)
+) u_reciprocal_check (
+  .clk (clk), .core_rst_n (core_rst_n), .used (issue_have && issue_kind == KindInterpolate),
+  .index (issue_count + 5'd1)
+);

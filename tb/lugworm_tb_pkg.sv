@@ -113,6 +113,11 @@ package lugworm_tb_pkg;
   int printed_count;
   int mismatch_count;
 
+  // Table index checks bound into the RTL; a netlist has none of their modules
+  localparam int INDEX_CHECKS = 8;
+  int index_checks_bound = 0;
+  longint index_checks_made = 0;
+
   function automatic void fail(string message);
     error_count++;
     printed_count++;
