@@ -3,7 +3,8 @@
 # channels, where the buses leave. They are placed here, after global placement, so that detailed placement
 # legalizes them among the logic. Every input is tied low. The spare flops' clocks are tied too until the tree is
 # built, so that the tree is not stretched to reach them (flow/spare_clock.tcl then hangs each on its nearest leaf).
-# The channel mouths lie too far from any clock leaf for a flop, so their clusters take a second buffer instead.
+# The channel mouths lie too far from any clock leaf for a flop, so their clusters take a second buffer instead,
+# and elsewhere the flop stands beside the nearest ungated clk register rather than in its cluster.
 # Spares and their tie nets are kept from repair by the do-not-touch flag.
 
 namespace eval spare_cells {
@@ -111,7 +112,40 @@ proc spare_cells::add {name master x y tie_net} {
     return [[$inst getMaster] getWidth]
 }
 
-# One cluster: a tie cell and the mix, side by side from the point given
+# Registers on the clk root, ungated, by location, so that each spare flop can stand beside one and later share
+# its clock leaf
+proc spare_cells::registers {} {
+    variable block
+    variable registers
+    if {[info exists registers]} {
+        return $registers
+    }
+    set registers {}
+    set root [[$block findBTerm clk] getNet]
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] ne $root} continue
+        if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} continue
+        lappend registers [$inst getLocation]
+    }
+    return $registers
+}
+
+proc spare_cells::nearest_register {x y} {
+    set best [list $x $y]
+    set distance 1e18
+    foreach location [registers] {
+        lassign $location register_x register_y
+        set d [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $location
+        }
+    }
+    return $best
+}
+
+# One cluster: a tie cell and the mix, side by side from the point given, the flop beside the nearest register
 proc spare_cells::cluster {index x y mix} {
     variable block
     variable db
@@ -126,7 +160,12 @@ proc spare_cells::cluster {index x y mix} {
     set counts {}
     foreach {kind master} $mix {
         dict incr counts $kind
-        set x [expr {$x + [add spare_${label}_${kind}_[dict get $counts $kind] $master $x $y $tie_net]}]
+        set name spare_${label}_${kind}_[dict get $counts $kind]
+        if {$kind eq "flop"} {
+            add $name $master {*}[nearest_register $x $y] $tie_net
+        } else {
+            set x [expr {$x + [add $name $master $x $y $tie_net]}]
+        }
     }
     $tie_net setDoNotTouch 1
 }
