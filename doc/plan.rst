@@ -594,6 +594,45 @@ at 0, and ``shift`` has both at 1. Every flop is a scan flop, on eight chains fr
 ``scan_out[7:0]``. No chain mixes ``clk`` and ``pclk``, so no lockup latch is needed. Clock gates sit behind
 ``lugworm_clock_gate`` with their test enable on ``scan_en``.
 
+SRAM input slew
+---------------
+
+The macro's Liberty gives setup and hold only for input slews up to 0.04 ns, which no cell of the kit can drive,
+while the constraints hold every net to 0.75 ns. The address, data, mask, select and write enable inputs of every
+SRAM (``addr0``, ``addr1``, ``din0``, ``wmask0``, ``csb0``, ``csb1``, ``web0``) are therefore held to 0.1 ns at
+both corners and in both modes. That is the slew that a strong buffer placed beside the pin gives at the slow
+corner.
+
+The load on such a buffer is the pin's 6.89 fF from the macro's Liberty and about 20 um of wire. At 0.215 fF/um,
+met3's figure and the highest of met1 to met4 in the platform's wire model, the wire adds 4.3 fF, so the load is
+11.2 fF. We take the slowest input edge that the constraints allow, 0.75 ns, and read the ss_100C_1v60 tables.
+
+.. list-table:: Output slew at 11.2 fF with a 0.75 ns input edge, ss_100C_1v60
+   :header-rows: 1
+
+   * - Cell
+     - Input capacitance (fF)
+     - Rising (ps)
+     - Falling (ps)
+   * - ``buf_4``
+     - 2.4
+     - 88
+     - 69
+   * - ``buf_8``
+     - 6.9
+     - 67
+     - 55
+   * - ``buf_16``
+     - 13.3
+     - 64
+     - 55
+
+We take ``buf_8``. At this load ``buf_16`` is only 3 ps faster, at twice the input capacitance and area, so its
+own driver sees a slower edge. The 67 ps of ``buf_8`` is rounded up to 0.1 ns. A ``buf_8`` reaches 0.1 ns only at
+26.8 fF, so the limit leaves about 15 fF, some 70 um of met3, for a longer wire beside the pin and for the maximum
+RC of extraction. The run-time Liberty of the macro carries this limit on each of those pins, so that every repair
+step holds them to it.
+
 Size
 ----
 
