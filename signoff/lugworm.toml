@@ -28,10 +28,6 @@ name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns, which no cell meets; the constraints hold them, like every net, to 0.75 ns"
-
 # Structure
 [[allow]]
 what = "unread_input"
@@ -78,8 +74,11 @@ from = ["u_apb_reset.stable"]
 modes = ["func"]
 reason = "the register file's reset clears the core's alive flag at once and is released through a two-flop synchronizer on clk"
 
-# SRAM views, all derived from the build's copy of the kit library, which holds no view of the withdrawn 512x32
-# macro. The kit gives a typical view only, so every corner reads it.
+# SRAM views
+# Every view comes from the build's copy of the kit's SRAM library, which holds no 512x32 view. The run-time LEF
+# adds antenna gate areas, and the run-time Liberty holds every address, data, mask, select and write enable input
+# to the specification's SRAM input slew in place of the kit's 0.04 ns, which no cell meets. The kit gives a
+# typical view only, so every corner reads it.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
