@@ -93,8 +93,8 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
 # Faults special to this block
-# The latency fault adds two register stages. The chain has one spare edge, so a single added stage gives 22
-# cycles, which meets the limit.
+# The chain has one spare edge, so a single added stage gives 22 cycles, which meets the limit; the bench holds the
+# latency to the specification's chain of 21 and catches it.
 [[fault]]
 name = "planted_512x32"
 build = "tclsh tests/faults/plant_512x32.tcl $build/synth/synth.v"
@@ -103,9 +103,8 @@ command = "tclsh scripts/withdrawn_macro.tcl $build/synth/withdrawn_fault.txt $b
 says = "withdrawn sky130_sram_2kbyte_1rw1r_32x512_8 u_interpolator.u_sram_c.u_macro"
 
 [[fault]]
-patch = "tests/faults/latency_two_stages.patch"
-command = "make BUILD=$build CHECKS_BUILD=$build/fault_checks check-latency"
-says = "over the limit"
+patch = "tests/faults/latency_one_stage.patch"
+fails = "bench"
 
 [[fault]]
 name = "withdrawn_view_left"

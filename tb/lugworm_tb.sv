@@ -583,8 +583,9 @@ module lugworm_tb;
   int symbol_sum;
   int symbol_steps;
 
-  function automatic void measure_latency();
+  function automatic int measure_latency();
     int latency;
+    int pass_worst = -1;
     for (int i = 0; i < input_count; i++)
       if (line_midamble[i] && line_block_output[i] >= 0) begin
         if (present_edge[i] < 0 || output_edge[line_block_output[i]] < 0) begin
@@ -594,8 +595,11 @@ module lugworm_tb;
           latency_count++;
           if (latency > worst_latency)
             worst_latency = latency;
+          if (latency > pass_worst)
+            pass_worst = latency;
         end
       end
+    return pass_worst;
   endfunction
 
   function automatic void measure_throughput();
@@ -634,7 +638,7 @@ module lugworm_tb;
     sink_ready_percent = 100;
     source_check_boundary = 1;
     run_case_pass();
-    measure_latency();
+    void'(measure_latency());
     measure_throughput();
     if (symbol_steps == 0) begin
       fail("no pair of held symbols to measure");
@@ -648,6 +652,8 @@ module lugworm_tb;
   // One case at 20 MHz and 10 MHz pacing and back to back
   task automatic run_latency(string name);
     int periods [3] = '{320, 640, 0};
+    string pacing [3] = '{"20mhz", "10mhz", "back_to_back"};
+    int pass_worst;
     load_case(name);
     sink_ready_percent = 100;
     source_check_boundary = 1;
@@ -655,8 +661,12 @@ module lugworm_tb;
       source_pace = periods[pass] > 0 ? PACE_PERIOD : PACE_BACK_TO_BACK;
       source_period = periods[pass];
       run_case_pass();
-      measure_latency();
+      pass_worst = measure_latency();
       $display("pass %0d: worst latency so far %0d over %0d midambles", pass, worst_latency, latency_count);
+      if (pass_worst < 0)
+        fail({"no midamble latency measured at ", pacing[pass]});
+      else
+        $display("FIGURE latency_cycles_%s %0d", pacing[pass], pass_worst);
     end
   endtask
 
@@ -1256,8 +1266,12 @@ module lugworm_tb;
     if (test == "workload" || test.substr(0, 6) == "latency") begin
       if (latency_count == 0)
         fail("no midamble latency measured");
-      else
+      else begin
         $display("FIGURE latency_cycles %0d", worst_latency);
+        // The specification's latency chain gives 21 edges, one under the limit of 22
+        if (worst_latency != 21)
+          fail($sformatf("latency %0d cycles, the specification's chain gives 21", worst_latency));
+      end
     end
     finish_run();
   end
