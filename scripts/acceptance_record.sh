@@ -121,14 +121,14 @@ git diff --quiet HEAD 2>/dev/null || commit="$commit with uncommitted changes"
   echo "Latency counts clock edges from the first midamble tone presented to the demapper's acceptance of the first"
   echo "held tone, with the demapper ready. Each latency run of the testbench measures every midamble of its case"
   echo "three times, with the FFT paced as a 20 MHz channel, as a 10 MHz channel and back to back, and prints the worst"
-  echo "as its \`\`FIGURE latency_cycles\`\` line. The limit is the specification's $limit cycles."
+  echo "of each pass as its \`\`FIGURE latency_cycles_PACING\`\` line. The limit is the specification's $limit cycles."
   echo
-  echo ".. list-table:: Latency at each midamble spacing"
+  echo ".. list-table:: Latency at each midamble spacing and pacing"
   echo "   :header-rows: 1"
   echo
   echo "   * - M"
-  echo "     - Worst after 20 MHz, then 10 MHz, then back to back"
-  echo "     - Midambles"
+  echo "     - Pacing"
+  echo "     - Midambles in the run"
   echo "     - Latency (cycles)"
   echo "     - Limit"
   echo "     - Result"
@@ -136,29 +136,34 @@ git diff --quiet HEAD 2>/dev/null || commit="$commit with uncommitted changes"
 
 for spacing in 4 8 16; do
   log="$WORK/tb/test=latency_m$spacing.log"
-  cycles=$(sed -n 's/^FIGURE latency_cycles \([0-9][0-9]*\)$/\1/p' "$log" 2>/dev/null | tail -1)
-  passes=$(sed -n 's/^pass [0-9]*: worst latency so far \([0-9]*\) over [0-9]* midambles$/\1/p' "$log" 2>/dev/null \
-    | paste -s -d ' ' -)
   midambles=$(sed -n 's/^pass [0-9]*: worst latency so far [0-9]* over \([0-9]*\) midambles$/\1/p' "$log" 2>/dev/null \
     | tail -1)
-  if ! grep -q '^BENCH PASS' "$log" 2>/dev/null; then
-    result="bench failed"
-  elif [ -z "$cycles" ]; then
-    result="no figure"
-  elif [ "$cycles" -gt $limit ]; then
-    result="over the limit"
-  else
-    result="met"
-  fi
-  [ "$result" = met ] || echo "latency at M = $spacing: $result" >> "$problems"
-  {
-    echo "   * - $spacing"
-    echo "     - ${passes:-none}"
-    echo "     - ${midambles:-none}"
-    echo "     - ${cycles:-none}"
-    echo "     - $limit"
-    echo "     - $result"
-  } >> "$RECORD.new"
+  for pacing in 20mhz 10mhz back_to_back; do
+    cycles=$(sed -n "s/^FIGURE latency_cycles_$pacing \([0-9][0-9]*\)\$/\1/p" "$log" 2>/dev/null | tail -1)
+    if ! grep -q '^BENCH PASS' "$log" 2>/dev/null; then
+      result="bench failed"
+    elif [ -z "$cycles" ]; then
+      result="no figure"
+    elif [ "$cycles" -gt $limit ]; then
+      result="over the limit"
+    else
+      result="met"
+    fi
+    [ "$result" = met ] || echo "latency at M = $spacing, $pacing: $result" >> "$problems"
+    case $pacing in
+      20mhz) label="20 MHz" ;;
+      10mhz) label="10 MHz" ;;
+      *) label="back to back" ;;
+    esac
+    {
+      echo "   * - $spacing"
+      echo "     - $label"
+      echo "     - ${midambles:-none}"
+      echo "     - ${cycles:-none}"
+      echo "     - $limit"
+      echo "     - $result"
+    } >> "$RECORD.new"
+  done
 done
 
 # Instance counts that are not zero and ten
