@@ -54,28 +54,119 @@ Tests added
 
 Every new check was seen to fail on a broken copy of the RTL kept outside the repository.
 
-Survivors left
---------------
+Survivors
+---------
 
-These survive, and we found no test at the ports that can reach them. Each is listed as a weakness of the bench.
+After every table of the RTL was given a defined value at every index, both draws were run again with
+``signoff run signoff/lugworm.toml --only mutants -j 4 --seed N``, each into its own output folder. The survivors
+are the same five as before, and none of them changes what a port shows under the specification's use. No test was
+added for them, because each one needs an input that the specification forbids or a value that the arithmetic
+cannot reach. The bench's only changes in this round are the table index checks below, which the sign-off runs do
+not compile, and both draws run again after them gave the same figures. That last run of the default draw was part
+of ``signoff run signoff/lugworm.toml --only design,bench,coverage,mutants -j 4``, which passed every check with no
+line or branch left uncovered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - Default, before
+     - 29 of 30 (two more set aside by rule)
+     - 19 of 20
+     - 14, 90
+   * - Default, after
+     - 29 of 30
+     - 19 of 20
+     - 14, 90
+   * - Second, before
+     - 28 of 30 (one more proved equivalent)
+     - 19 of 20 (one more proved equivalent)
+     - 2, 8, 90
+   * - Second, after
+     - 28 of 30
+     - 19 of 20
+     - 2, 8, 90
+
+We tried to prove each survivor equal to the RTL with the equivalence checker, sequentially from a reset of both
+domains. ``make -f tools/mutants.mk mutant-proofs`` repeats the attempts. Each applies one mutant as a patch to a
+copy of the RTL and wraps both designs in a shell that stretches every reset to the specification's minimum length,
+two edges of its own clock. Without the shell, the inputs after the first reset are free and a reset pulse shorter
+than a clock period tells the unreset flops apart. That is a real difference, but not one the specification
+allows. Units that the mutant cannot reach were left out as black boxes with free outputs, which makes the proofs
+smaller and only widens what they cover. The checker's own listing of what the reset sets shows the unreset flop
+of mutant 14 as set to 0, because it loads its reset sources at every edge of the reset.
+
+None of the attempts ended in a proof, so all five stay listed as misses. The checker pairs the registers of the two
+designs by name and requires paired registers to agree in every reachable frame. Each flop without its reset
+differs from its partner between the assertion of a reset and the next clock edge, so the pairing is dropped, and
+no other relation was found within the budget. The checker cannot express that the two agree outside the reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
+     - Change
      - Why no test reaches it
-   * - Default draw 14, ``status_event`` never reset
-     - The flop reloads at every ``clk`` edge from a flop that is reset, and every reset the specification allows
-       spans at least two ``clk`` edges, so a random start value is gone before the register file leaves reset.
-       A copy with the reset removed passes every run from zero, random and all-ones starts.
-   * - Default draw 90, ``u_refiner.valid_model`` never reset
-     - The same reload at every edge. A stray value could at most make one write to C, which the next block start
-       makes invisible.
-   * - Second draw 90, ``scaled_part_valid`` never reset
-     - The same reload at every edge.
-   * - Second draw 2, tracker ``engine[2]`` stuck
-     - It starts one extra CORDIC rotation after a training update, which ends more than 100 cycles before the next
-       request and never changes an angle. We believe no input can observe it, but this was not proved.
-   * - Second draw 8, the refiner's -32768 saturation constant
-     - It needs the running correction to pass -32768. A rough bound with 12-bit inputs keeps it below about
-       15,000, and no generated scenario came near. This is an argument, not a proof.
+     - Proof attempt
+   * - Default draw 14
+     - ``status_event`` is never reset
+     - It reloads at every ``clk`` edge from flops that are reset, and every reset of the specification spans at
+       least two edges, so a stray value is gone before the register file can take an event.
+     - no answer
+   * - Default draw 90
+     - ``valid_model`` of the refiner is never reset
+     - The same reload from a reset flop at every edge.
+     - no answer
+   * - Second draw 90
+     - ``scaled_part_valid`` of the frequency estimator is never reset
+     - The same reload from a reset flop at every edge.
+     - no answer
+   * - Second draw 2
+     - In the tracker's training update, the CORDIC is started again when it finishes
+     - The extra run is a rotation by phase 0, which gives the phasor that the training update has just taken,
+       and ends about 16 cycles later. The next request to the tracker comes from the pilots or position 97 of the
+       symbol after the training symbol, more than 100 cycles later, and a training update is only taken while
+       no request is waiting and the pilot correlation is idle.
+     - no answer within the budget, with the estimator, buffer, interpolator and combiner boxed
+   * - Second draw 8
+     - The refiner's I correction saturates at 0x8800 instead of 0x8000
+     - It needs ``c + step`` below -32768. A correction is cleared at every block start and takes at most 15
+       updates. A corner decision, the only kind that lets the update grow, needs an estimate below about 2,900,
+       which keeps the correction within about 17,000. A small decision moves the estimate towards the held tone
+       over the decision, at most about 26,600 from a tone of about 2,900, but by only about 1% of the way at each
+       update. This is a bound worked by hand, not a proof.
+     - no answer within the budget on the whole design; with the combiner's inputs free the value is reachable,
+       so no unit can be boxed
+
+Table index checks
+------------------
+
+The bench now holds every table index of the RTL in the range that the specification gives, through checks bound
+into the RTL modules (the testbench's description lists them). All eleven runs of ``tb/run.sh`` pass with the eight
+checks bound. The sign-off bench is not allowed to reach inside the design and failed its design check on the
+first version, which bound the checks from the bench's own file, so the checks now sit in two files that only
+``tb/run.sh`` compiles, and the sign-off runs print that none was bound.
+Each kind of check was seen to fail on a broken copy of the RTL kept outside the repository, in the ``latency_m16``
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Check that failed
+   * - The CORDIC applies a fifteenth step
+     - CORDIC step 14, in the tracker
+   * - The tracker sees every position 16 higher
+     - training sign 56 and up
+   * - Residual phasors and the read walk wrap after 19 slots
+     - residual slot 18, read slot 18
+   * - The mark fetch runs to data index 52
+     - written-this-block index 52
+   * - Each block is recorded one symbol longer
+     - ``R(k + 1)`` index 18
+
+The bench prints only its first 40 errors, so two checks were not seen to fail on their own: the step check of the
+estimator's CORDIC, behind the tracker's, and the head-slot check, behind the residual and read slot checks.
