@@ -279,8 +279,8 @@ ci-flow: views
 	$(MAKE) early
 
 # Landing checks, the README's test command
-.PHONY: test model-test unit-test function
-test: model-test unit-test function ci-flow
+.PHONY: test model-test unit-test bench-checks function
+test: model-test unit-test bench-checks function ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -290,6 +290,10 @@ unit-test: views
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(BUILD)/unit
 	$(MAKE) -C tests/unit -f tracker.mk BUILD=$(CURDIR)/$(BUILD)/unit_tracker
 	BUILD=$(BUILD)/unit_cases sh tests/unit/run_cases.sh
+
+# Every bench run with the table index checks bound into the RTL, which sign-off's bench may not reach
+bench-checks: views
+	SRAM_VIEWS=$(abspath $(BUILD)/sram) BUILD=$(BUILD)/tb sh tb/run.sh
 
 function: views
 	signoff run signoff/lugworm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
