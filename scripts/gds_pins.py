@@ -53,6 +53,8 @@ for metal in METAL_LAYERS:
 temporary_path = gds_path + ".pins"
 options = db.SaveLayoutOptions()
 options.format = "GDS2"
+# No time stamps, so that the same layout always streams to the same bytes
+options.gds2_write_timestamps = False
 layout.write(temporary_path, options)
 os.replace(temporary_path, gds_path)
 print(f"gds pins: {copied} pin shapes copied to drawing, {already_drawn} already drawn, in {top.name} of {gds_path}")
