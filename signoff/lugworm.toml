@@ -111,3 +111,26 @@ name = "withdrawn_view_left"
 build = "cp $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef $build/kit/sky130_sram_macros/lef/spare.lef"
 command = "tclsh scripts/kit_check.tcl $build/kit/sky130_sram_macros $build/kit/check_fault.txt"
 says = "withdrawn view left: lef/spare.lef"
+
+# Committed release views against the ones that make handoff has just built
+# The netlist is compared in its compressed form, which gzip -n writes byte for byte the same. release.txt holds the
+# checksums of the GDS, the routed database and the SPEFs, so a layout that is not rebuilt exactly fails here.
+[[rebuilt]]
+committed = "views/lugworm.lef"
+built = "$build/handoff/lugworm.lef"
+
+[[rebuilt]]
+committed = "views/lugworm_*.lib"
+built = "$build/handoff/lugworm_*.lib"
+
+[[rebuilt]]
+committed = "views/lugworm_*.sdc"
+built = "$build/handoff/lugworm_*.sdc"
+
+[[rebuilt]]
+committed = "views/lugworm.v.gz"
+built = "$build/handoff/lugworm.v.gz"
+
+[[rebuilt]]
+committed = "views/release.txt"
+built = "$build/handoff/release.txt"
