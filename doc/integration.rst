@@ -3,16 +3,18 @@ Lugworm-CE integration notes
 
 Lugworm-CE is one flat hard block, ``lugworm``, on sky130hd, with ten 256x32 SRAM macros inside it. It sits once on
 the chip, on the baseband spine, between the FFT and the soft demapper. These notes give what a chip team needs to
-place it, feed it and time it. The function and the ports are in the Lugworm-CE specification and the Lugworm-CE
-interface.
+place it, feed it, time it and change it after release. The function and the ports are in the Lugworm-CE
+specification and the Lugworm-CE interface. Every figure below is from release 1.0, run F in the runs folder's table
+of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout of ``make signoff`` into ``build/full/handoff`` and checks
-them. It reads that layout and does not rebuild it, so ``make signoff`` must have run first. The views described
-here were built from a layout that a later ``make signoff`` rebuilt and passed with the same figures as run D in the
-table of runs (slack, wire length, cell area and power), so we take it to be run D's layout.
+them, and ``make release-views`` copies the text views into ``views/``, where sign-off compares them with the ones
+that its own run has just built. The GDS, the routed database and the parasitics are not committed;
+``views/release.txt`` gives the size and SHA-256 of each. A rebuild from a clean checkout at 8 threads gave the same
+bytes in every view, the GDS, the database and the SPEFs included (the run record Release 1.0).
 
 .. list-table:: Views
    :header-rows: 1
@@ -20,40 +22,45 @@ table of runs (slack, wire length, cell area and power), so we take it to be run
    * - File
      - Contents
    * - ``lugworm.gds``
-     - the final layout, with the SRAMs' layout merged in
+     - the final layout, with the SRAMs' layout merged in and drawing metal under every pin shape
+   * - ``lugworm.odb``
+     - the routed database, in the router's own format; OpenROAD reads the final DEF instead
    * - ``lugworm.lef``
      - the abstract: outline, pins with their antenna values, and obstructions
-   * - ``lugworm_ss_100C_1v60.lib``, ``lugworm_tt_025C_1v80.lib``, ``lugworm_ff_n40C_1v95.lib``
-     - one timing view for each corner, as one cell ``lugworm``
-   * - ``lugworm_ss_100C_1v60.spef``, ``lugworm_tt_025C_1v80.spef``, ``lugworm_ff_n40C_1v95.spef``
-     - the parasitics of the final layout, one file for each corner
-   * - ``lugworm.v``
-     - the final netlist, with scan and the clock trees
+   * - ``lugworm_func_CORNER.lib``, ``lugworm_shift_CORNER.lib``
+     - one timing view for each mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, as one cell ``lugworm``
+   * - ``lugworm_CORNER.spef``
+     - the parasitics of the final layout at each corner
+   * - ``lugworm.v``, ``lugworm.v.gz``
+     - the final netlist, with scan, the clock trees and the spare cells (compressed in ``views/``)
    * - ``lugworm_func.sdc``, ``lugworm_shift.sdc``
-     - the constraints of both modes as the final layout resolves them
+     - each mode's constraints as the final layout resolves them, without the helper script
 
-Each corner's parasitics are extracted with the kit's rules for that corner (maximum RC at ss, nominal at tt and
-minimum at ff), as sign-off does. Each timing view is written in a session that loads that corner's libraries and
-no other. With a second corner loaded, the fast view would take the slow clock-to-output delay, which would hide
-hold misses at the top. The views are of the functional mode, with ``scan_en`` and ``test_mode`` at 0, and they are
-written without the boundary's driving cell, so that the top's own drivers take its place. The constraint files
-name a register clock pin as the reference of each port delay, chosen at the slow corner, and need no helper
-script.
+The parasitics are extracted by OpenROAD from the final DEF with the kit's rules for each corner (maximum RC at ss,
+nominal at tt, minimum at ff) and its via resistances, as sign-off extracts them. Each timing view comes from a
+session that loads one corner and one mode only, because with a second corner loaded the fast view would take the
+slow clock-to-output and hide hold misses at the top. The views are written without the boundary's driving cell, so
+that the top's own drivers take its place. With that driver in place, the sessions that write the views read the
+same worst slack as sign-off to within 1 ps at every corner in both modes; without it, setup reads up to 0.077 ns
+and hold up to 0.035 ns worse. That is the one modelling difference between the views and sign-off (the run record
+Hand-off timing against sign-off, on run D's layout). The router's own extraction, which the views used before, read
+7% more capacitance and 0.29 ns less setup slack at the slow corner.
 
-The check after the build compares the views with the final netlist and layout. The LEF must be the size of the
-die, have one pin for each of the netlist's 197 signal ports with the same direction, each on met1 to met4 at its
-edge, one power and one ground pin on met5, and obstructions on met1 to met4. Each timing view must be readable by
-OpenSTA, carry the corner's voltage and temperature, and have the netlist's ports with both clocks on registers.
-It was seen to fail on a LEF one pin short and 42 um too low, on a pin moved off its edge, on a timing view cut
-short and on one with the wrong voltage.
+Load one view per corner, of the mode being timed. Each arc with an ``sdf_cond`` holds the early time, so the timer
+takes it for hold. The clock-to-output arcs carry no on-chip variation of their own while the input checks do, so
+the top applies the same 5% derates on cell and net delays that sign-off uses. Read so at a small top, the
+functional views at ss and ff gave each port's slack within 10 ps of flat timing of the block, or more pessimistic,
+and never more than 0.5 ps better. The views hold the clock insertion delay from each clock port to the registers. A
+top timed flat instead reads ``lugworm.v`` with a SPEF and the mode's SDC file, whose port delays count from a named
+register clock pin.
 
 Outline and pins
 ----------------
 
 The die is 2,900.30 by 1,942.08 um, with its origin at the lower left, and the LEF has the same size. The core lies
-10.12 um inside the die at the west and east and 10.88 um inside at the south and north. Signal pins are 0.28 by
-2.0 um on met2 at the north edge, 9.2 um apart, and 2.0 by 0.3 um on met3 at the west edge, 6.8 um apart. There are
-98 pins on the north edge and 99 on the west edge, and none on the south or east edges.
+10.12 um inside the die at the west and east and 10.88 um inside at the south and north. Signal pins are 0.28 by 2.0
+um on met2 at the north edge, 9.2 um apart, and 2.0 by 0.3 um on met3 at the west edge, 6.8 um apart. There are 98
+pins on the north edge and 99 on the west edge, and none on the south or east edges.
 
 .. list-table:: North edge, west to east, each bus LSB first
    :header-rows: 1
@@ -92,16 +99,78 @@ Supplies
 --------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, which are the net names in the layout and the pin names
-in the LEF. The SRAMs' own supply pins, ``vccd1`` and ``vssd1``, are joined to these nets inside the block. Both
-supply pins are the grid's horizontal met5 straps, 1.6 um wide, which run from x = 10.12 to x = 2,890.18 um. Each
-net has a strap every 27.2 um, and the two nets alternate 13.6 um apart, with 70 straps of ``VDD`` and 71 of
-``VSS``. met5 is the kit's top metal, so the top joins the block on met5 over these straps.
+in the LEF. The standard cells' ``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` are joined to these
+nets inside the block. Both supply pins are the grid's horizontal met5 straps, 1.6 um wide, which run from x = 10.12
+to x = 2,890.18 um. Each net has a strap every 27.2 um, and the two nets alternate 13.6 um apart, with 70 straps of
+``VDD`` and 71 of ``VSS``. met5 is the kit's top metal, so a top reaches the straps only at their ends, on the
+block's west and east core edges.
 
-The static IR drop of the block alone is 0.04% of the supply on each rail, with every met5 supply pin taken as a
-feed point and 5 mW for each SRAM (run D, the run record Whole sign-off from make signoff). The top's own drop up to
-those pins adds to it. The specification's limit of 3% per rail is shared between the two levels, so the top's
-grid may drop the remainder. On the bench's workload the block takes 124.6 mW in the same run, an estimate since
-each SRAM is taken at 5 mW.
+.. list-table:: Static drop per rail, 5 mW for each SRAM
+   :header-rows: 1
+
+   * - Feed
+     - Load
+     - ``VDD``
+     - ``VSS``
+   * - Every met5 strap along its whole length (sign-off)
+     - 125.1 mW, bench workload
+     - at most 0.72 mV, 0.04%
+     - at most 0.72 mV, 0.04%
+   * - Both ends of each met5 strap only
+     - 125.1 mW, bench workload
+     - 6.98 mV, 0.39%
+     - 7.22 mV, 0.40%
+
+The second row is what a top sees: 140 sources on ``VDD`` and 142 on ``VSS``, one at each strap end, at the typical
+corner with each instance at the power that sign-off's power check found on the bench's workload. The worst points
+are the supply pins of the two SRAMs at the centre of the rows, furthest from either end; most of the drop is along
+the met5 straps themselves. On the timer's default activity (317.5 mW on run D's layout) the end-fed drop was 1.43%
+on ``VDD`` and 1.39% on ``VSS`` (the run record Supply feed at the strap ends and decap capacitance). The top's own
+drop up to the strap ends adds to the block's, within the specification's 3% per rail. ``make ir-strap-ends
+POWER_LAYOUT=FOLDER`` repeats the analysis on a final layout. The SRAMs have typical views only, so the power and
+both drops are estimates.
+
+Decap cells
+-----------
+
+After routing, every free run of three sites or more holds one of the kit's decap cells, largest first, and the one-
+and two-site gaps plain fill. The release holds 237,616 decap cells, 9.36 nF between ``VDD`` and
+``VSS``, at the capacitance below, which was simulated at 1.8 V, tt and 25 C from the kit's netlists and models
+(``scripts/decap_capacitance.py``). A placement change after release removes decap cells where it needs sites.
+
+.. list-table:: Decap cells
+   :header-rows: 1
+
+   * - Cell
+     - Width (um)
+     - C (fF)
+     - C per width (fF/um)
+     - In the release
+   * - ``sky130_fd_sc_hd__decap_3``
+     - 1.38
+     - 6.77
+     - 4.91
+     - 34,988
+   * - ``sky130_fd_sc_hd__decap_4``
+     - 1.84
+     - 11.78
+     - 6.40
+     - 8,887
+   * - ``sky130_fd_sc_hd__decap_6``
+     - 2.76
+     - 21.75
+     - 7.88
+     - 7,937
+   * - ``sky130_fd_sc_hd__decap_8``
+     - 3.68
+     - 31.74
+     - 8.62
+     - 37,857
+   * - ``sky130_fd_sc_hd__decap_12``
+     - 5.52
+     - 51.70
+     - 9.37
+     - 147,947
 
 Clocks and resets
 -----------------
@@ -138,47 +207,54 @@ domain, so its minimum low time is set by that synchronizer (specification, Rese
      - 2 cycles of ``pclk`` (40 ns)
      - register file
 
-Each tree starts at its port on the west edge. Sign-off measures the mean clock arrival at the registers at each
-corner, midway between early and late, with the ``buf_4`` driver at the port. The timing views carry the insertion
-delay from the clock port to the earliest and the latest register, given here for a sharp rising edge at the port,
-and a top that is timed on them allows for it. The latest ``clk`` registers are the read mux's capture registers,
-which are clocked later on purpose, because the SRAMs' read data arrives after the falling edge (specification,
-Clocks and modes).
+Each tree starts at its port on the west edge. The table gives the insertion delay from a sharp edge at the port,
+with extracted parasitics, to the earliest and latest register, the spread between them, and the SRAM clock pins
+(the project's figures check), and sign-off's mean arrival at the registers with the ``buf_4`` driver at the port.
+The latest ``clk`` registers are the read mux's capture registers, each group behind a delay cell, which are clocked
+later on purpose because the SRAMs' read data arrives after the falling edge (specification, Clocks and modes); they
+make most of the spread. Every SRAM clock pin arrives before the earliest capture register.
 
-.. list-table:: Clock arrival at the registers
+.. list-table:: Clock insertion delay and skew
    :header-rows: 1
 
    * - Corner
+     - ``clk`` registers
+     - ``clk`` spread
+     - SRAM clock pins
      - ``clk`` mean (sign-off)
-     - ``clk`` in the views
+     - ``pclk`` registers
      - ``pclk`` mean (sign-off)
-     - ``pclk`` in the views
    * - ss_100C_1v60
-     - 2.38 ns
-     - 2.02 to 3.35 ns
-     - 1.10 ns
-     - 0.99 to 1.01 ns
+     - 2.90 to 4.58 ns
+     - 1.68 ns
+     - 2.82 to 3.94 ns
+     - 3.34 ns
+     - 1.12 to 1.26 ns
+     - 1.23 ns
    * - tt_025C_1v80
-     - 1.34 ns
-     - 1.12 to 1.87 ns
-     - 0.61 ns
-     - 0.54 to 0.56 ns
+     - not measured
+     - not measured
+     - not measured
+     - 1.84 ns
+     - not measured
+     - 0.69 ns
    * - ff_n40C_1v95
-     - 0.91 ns
-     - 0.75 to 1.26 ns
-     - 0.41 ns
-     - 0.36 to 0.38 ns
+     - 1.13 to 1.75 ns
+     - 0.62 ns
+     - 1.15 to 1.55 ns
+     - 1.22 ns
+     - 0.43 to 0.50 ns
+     - 0.46 ns
 
-The slow corner's 2.38 ns for ``clk`` is the clock latency of run D (the run record Whole sign-off from make
-signoff). The other means come from the sign-off report of the later ``make signoff`` that rebuilt the same layout
-for the views. A top that balances its own registers against the block's should aim its ``clk`` tree at these
-means, and its flat timing shows what remains.
+A top that balances its own registers against the block's aims its ``clk`` tree at the sign-off means, and its flat
+timing shows what remains. The worst clock pin slew at the typical corner is 111.7 ps against sign-off's 150 ps (the
+run record Clock pin slew and a trial of a clock trunk gives the causes that were cured).
 
 Port budgets
 ------------
 
 Every port delay counts from the mean clock arrival at the block's registers, and the minimum delay is 0 on every
-port. The block meets these budgets at every corner in run D.
+port. The block meets these budgets at every corner in run F.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -208,9 +284,9 @@ In shift mode every port has 16 ns each way, 40% of the shift period, on ``clk``
 interface. In the functional mode, where the scan ports carry nothing, ``scan_in`` and ``scan_out`` are each bound
 to one ``clk`` period, and ``rst_n`` and ``presetn`` reach their synchronizers within one period of their clock.
 
-The budgets assume that the spine drives each input from a ``sky130_fd_sc_hd__buf_4`` and loads each output with
-10 fF beside the edge. Both the constraint files and sign-off use these, and the timing views leave the driver out,
-so the top must supply its own and keep the load on each output near 10 fF or time the difference.
+The budgets assume that the spine drives each input from a ``sky130_fd_sc_hd__buf_4`` and loads each output with 10
+fF beside the edge. Both the constraint files and sign-off use these, and the timing views leave the driver out, so
+the top must supply its own and keep the load on each output near 10 fF or time the difference.
 
 Scan
 ----
@@ -223,6 +299,75 @@ Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` both at 1. ``scan_en`` s
 and is also the test enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and
 ``presetn`` reach their flops directly. In functional use both are held at 0.
 
+The shift mode has its own timing views. They carry the ``scan_in`` setup and hold checks and the ``scan_out``
+clock-to-output arcs of each chain on its clock, ``clk`` for chains 0 to 6 and ``pclk`` for chain 7, and no
+exception applies to the scan ports in that mode. The top times shift on them with both clocks at 40 ns and
+``scan_en`` and ``test_mode`` held at 1.
+
+In the functional views the ``scan_in``, ``rst_n`` and ``presetn`` bounds are kept, with no hold check. The timing
+model cannot carry the bound on ``scan_out`` and its waived hold, since they name an endpoint, so in the functional
+mode the top adds, for the block's instance:
+
+.. code-block:: tcl
+
+   set_max_delay 12.5 -ignore_clock_latency -through [get_pins {INSTANCE/scan_out[*]}]
+   set_false_path -hold -through [get_pins {INSTANCE/scan_out[*]}]
+
+Spare flops join no chain.
+
+Spare cells
+-----------
+
+The block holds 576 spare cells for a metal-only change after release, 1.0% of the 57,355 logic cells at global
+placement, in 72 clusters of eight, each with its own tie cell whose low output ties every spare input
+(specification, Spare cells and decap). Twelve clusters stand at the mouths of the SRAM channels, six above the
+upper macro row and six in the channel between the rows; the others stand where the logic is densest. The spares
+carry a do-not-touch flag through every repair step, and all of them are in the final netlist and layout.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter
+     - ``sky130_fd_sc_hd__inv_2``
+     - 144
+   * - Buffer
+     - ``sky130_fd_sc_hd__buf_2``, ``sky130_fd_sc_hd__buf_4``
+     - 84 (72 and 12)
+   * - NAND
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 144
+   * - NOR
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 72
+   * - Multiplexer
+     - ``sky130_fd_sc_hd__mux2_2``
+     - 72
+   * - Scan flop
+     - ``sky130_fd_sc_hd__sdfxtp_1``
+     - 60
+   * - Tie cell
+     - ``sky130_fd_sc_hd__conb_1``
+     - 72
+
+Every spare is named ``spare_cNN_KIND_N``, its cluster's tie cell ``spare_cNN_tie`` and the tie net
+``spare_cNN_low``. Clusters ``c00`` to ``c11`` are those at the channel mouths; they hold a ``buf_4`` in place of a
+flop. For example, to find the spares nearest a point in OpenROAD on the final DEF:
+
+.. code-block:: tcl
+
+   foreach inst [[ord::get_db_block] getInsts] {
+       if {[string match spare_* [$inst getName]]} {
+           puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+       }
+   }
+
+A spare input is freed by disconnecting it from its tie net. Each spare flop's clock is already on a leaf of the
+``clk`` tree, the leaf of the ungated register beside it, so a change that uses it needs only its data and output
+wired; its ``D``, ``SCD`` and ``SCE`` are tied low.
+
 SRAM timing
 -----------
 
@@ -230,17 +375,24 @@ The SRAM macro has only a typical timing view (tt, 1.8 V, 25 C). Every corner, s
 alike, times the macros with that view and twice the cells' derate, 10% early and late. Figures that pass through
 the SRAMs, and the power and IR drop, are therefore estimates.
 
+The macro's setup and hold are characterized for input slews up to 0.04 ns, which no cell of the kit can drive. The
+block holds every SRAM address, data, mask, select and write enable input to 0.1 ns at both corners and in both
+modes (specification, SRAM input slew); the run-time Liberty carries that limit, so every repair step and sign-off
+hold the pins to it, and the project's own check reads it at each corner and mode. The worst of these pins in the
+release reads 0.080 ns (``addr1``) at ss_100C_1v60 and 0.035 ns at ff_n40C_1v95. The timing still reads the macro's
+tables up to 2.5 times past their last point. Those tables hold one value throughout, 0.103 ns of setup and
+-0.056 ns of hold against the rising clock, so the lookup at 0.1 ns is the same as at 0.04 ns. Whether the real
+macro's setup grows with a slower edge cannot be told from its view, and the 10% derate on its arcs is the only
+margin for it. The SRAM clock pins are not held to this limit; they read up to 0.31 ns at the slow corner
+(``clk0``), also past the table's 0.04 ns.
+
 Open items
 ----------
 
-- The pin shapes in the GDS are on the pin datatype only and have not been copied to the drawing datatype (the run
-  record Whole sign-off from make signoff). A top's wires can stop short of such shapes, so the copy should be made
-  at the top or in a later hand-off.
-- No metal density fill is drawn.
-- The timing views are of the functional mode. The shift mode is timed at the top on the netlist and its SPEF with
-  ``lugworm_shift.sdc``.
-- The timing model leaves out the exceptions on paths to ``scan_out``, so its checks there can be tighter than the
-  block's own.
-- The sessions that write the views read the worst functional setup slack at the slow corner as +0.336 ns and
-  the worst hold slack at the fast corner as +0.094 ns, against sign-off's +0.626 ns and +0.107 ns in run D. The
-  views are therefore the more pessimistic. We have not traced the difference.
+- No metal density fill is drawn, and sign-off's deck does not judge density.
+- The ECO stage times with the router's extraction, which reads setup about 0.29 ns worse than sign-off's; it errs
+  on the safe side and repairs more than sign-off would need.
+- Five mutants of the testbench's draws survive, and their proofs of equivalence ended without an answer (the
+  run record Mutants and coverage of the testbench).
+- The table index checks run in every bench run of ``make test`` and ``tb/run.sh``, but not in sign-off's own
+  bench runs, which may not reach inside the design.
