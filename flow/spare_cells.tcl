@@ -202,6 +202,7 @@ proc spare_cells::place {} {
         cluster $index {*}$point [expr {$index < $mouth_count ? $mouth_mix : $mix}]
         incr index
     }
+    global_connect
     utl::info FLW 963 "spare cells: $index clusters of $per_cluster, [expr {$index * $per_cluster}] spares for $logic logic cells"
 }
 
