@@ -135,7 +135,7 @@ withdrawn: $(PLACED_DB)
 
 SIGNOFF_CONFIG ?= signoff/lugworm.toml
 early: $(PLACED_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED_DEF)
 
 # Whole sign-off, outside CI
 # The full flow builds in a folder of its own, so that the CI flow's folder keeps its placed design. The hand-off

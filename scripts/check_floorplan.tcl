@@ -328,12 +328,19 @@ proc clock_root {net} {
 proc is_scan_flop {inst} { regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName] }
 proc is_flop {inst} { regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName] }
 
+# Spare flops (spare_*) hold tied inputs for a later metal-only change and join no chain; they are counted apart.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_flop $inst] && ![is_scan_flop $inst]} {
         fail "flop [$inst getName] is no scan flop"
     }
-    if {[is_scan_flop $inst]} { dict set flops [$inst getName] 0 }
+    if {![is_scan_flop $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
+    dict set flops [$inst getName] 0
 }
 set chain_clocks {}
 foreach {clock count} [dict get $settings SCAN_CLOCK_CHAINS] {
@@ -396,7 +403,7 @@ set missing [llength [lmap {name on} $flops { expr {$on ? [continue] : $name} }]
 if {$missing} {
     fail "$missing scan flops are on no chain"
 }
-puts "check chains: [llength $lengths] chains of $lengths flops, [dict size $flops] scan flops"
+puts "check chains: [llength $lengths] chains of $lengths flops, [dict size $flops] scan flops, $spare_flops spare flops apart"
 
 # scan_en reaches every scan enable through buffers alone
 set enables [reached [[$block findBTerm scan_en] getNet]]
