@@ -173,3 +173,11 @@ What went unchecked
 - The table index checks run in ``tb/run.sh`` and ``make test``, not in sign-off's bench runs.
 - No metal density fill is drawn, and the deck as run does not judge density.
 - The SRAMs have typical views only, so paths through them, the power and both drops are estimates.
+
+After run F
+-----------
+
+The test command on a clean checkout of ``8223490`` then failed in the placed-design check, on the spare cells'
+supply pins, which were joined to the grid only after placement. The fix left the routed layout unchanged, and run G
+signed off the corrected commit ``d2c1ab3`` again from the start, with the same figures; the run record Release 1.0
+gives the details.

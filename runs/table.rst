@@ -74,7 +74,7 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - 2,591,217, 47%
      - ``signoff_third.rst``
-   * - F, ``make signoff`` from a clean checkout of ``8223490``, release 1.0
+   * - F, ``make signoff`` from a clean checkout of ``8223490``
      - GDS, whole sign-off with ``--record``, then ``--release``
      - +0.990
      - 0
@@ -82,4 +82,13 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 2
      - 0 and 0
      - cells 635,872 and macros, 47.1% (sign-off)
-     - ``signoff_fourth.rst``, ``release_1_0.rst``, ``acceptance.rst``
+     - ``signoff_fourth.rst``, ``release_1_0.rst``
+   * - G, ``make signoff`` from a clean checkout of ``d2c1ab3``, release 1.0
+     - GDS, whole sign-off with ``--record``, then ``--release``; the same layout as run F (DEF, GDS, netlist, SPEF)
+     - +0.990
+     - 0
+     - +0.095
+     - 2
+     - 0 and 0
+     - cells 635,872 and macros, 47.1% (sign-off)
+     - ``release_1_0.rst``, ``acceptance.rst``
