@@ -4,7 +4,7 @@ Lugworm-CE integration notes
 Lugworm-CE is one flat hard block, ``lugworm``, on sky130hd, with ten 256x32 SRAM macros inside it. It sits once on
 the chip, on the baseband spine, between the FFT and the soft demapper. These notes give what a chip team needs to
 place it, feed it, time it and change it after release. The function and the ports are in the Lugworm-CE
-specification and the Lugworm-CE interface. Every figure below is from release 1.0, run F in the runs folder's table
+specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
 Hand-off views
@@ -254,7 +254,7 @@ Port budgets
 ------------
 
 Every port delay counts from the mean clock arrival at the block's registers, and the minimum delay is 0 on every
-port. The block meets these budgets at every corner in run F.
+port. The block meets these budgets at every corner in run G.
 
 .. list-table:: Functional mode
    :header-rows: 1
