@@ -32,7 +32,7 @@ Runs on the release commit
      - SIGNOFF PASS, 31 passed, every figure equal to run F's; the project's own checks, the strap-end drop and the decap report passed
    * - Release bars on the same build
      - ``signoff run signoff/lugworm.toml -D build=build/full --release -j 8``
-     - running when this record was written; see the table of runs
+     - SIGNOFF PASS, 32 passed, nothing open, the record within its 2%
    * - Acceptance record on the same build
      - ``make acceptance``
      - PASS (the run record Acceptance record)
