@@ -355,6 +355,9 @@ if {$slews > 0 || $capacitances > 0} {
 if {$violations > 0 || $antennas > 0 || ![design_is_routed]} {
     lappend left "routing"
 }
+if {[llength $outside]} {
+    lappend left "[llength $outside] nets rerouted beyond the touched ones"
+}
 if {[llength $changed]} {
     lappend left "cells: [join [lrange $changed 0 10] {, }]"
 }
