@@ -183,9 +183,9 @@ RC_RULES.tt_025C_1v80 = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES.ff_n40C_1v95 = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 HANDOFF_TIMING_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),lugworm_$(mode)_$(corner).lib))
 HANDOFF_PARASITICS = $(foreach corner,$(HANDOFF_CORNERS),lugworm_$(corner).spef)
-HANDOFF_TEXT_VIEWS = lugworm.lef $(HANDOFF_TIMING_VIEWS) $(foreach mode,$(HANDOFF_MODES),lugworm_$(mode).sdc) lugworm.v.gz
-HANDOFF_BINARY_VIEWS = lugworm.gds lugworm.odb $(HANDOFF_PARASITICS)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,lugworm.v $(HANDOFF_TEXT_VIEWS) $(HANDOFF_BINARY_VIEWS))
+HANDOFF_TEXT_VIEWS = lugworm.lef $(HANDOFF_TIMING_VIEWS) $(foreach mode,$(HANDOFF_MODES),lugworm_$(mode).sdc)
+HANDOFF_BUILT_VIEWS = lugworm.gds lugworm.odb lugworm.v $(HANDOFF_PARASITICS)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS) $(HANDOFF_BUILT_VIEWS))
 
 .PHONY: handoff check-handoff release-views
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/release.txt
@@ -202,11 +202,6 @@ $(HANDOFF_DIR)/lugworm.odb: $(HANDOFF_DB)
 $(HANDOFF_DIR)/lugworm.v: $(SIGNOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
-
-# Sign-off compares the committed netlist in this form, byte for byte, and gzip -n writes the same bytes for the
-# same netlist.
-$(HANDOFF_DIR)/lugworm.v.gz: $(HANDOFF_DIR)/lugworm.v
-	gzip -n -9 -c $< > $@
 
 $(HANDOFF_DIR)/lugworm.lef: $(HANDOFF_DB) scripts/handoff_abstract.tcl
 	mkdir -p $(@D)/logs
@@ -247,9 +242,9 @@ $(HANDOFF_DIR)/lugworm_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/lugworm_ss_100C_1
 	    || (tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1)
 
 # Size and checksum of the views that are not committed
-$(HANDOFF_DIR)/release.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BINARY_VIEWS))
+$(HANDOFF_DIR)/release.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT_VIEWS))
 	echo "# Written by make handoff: bytes and SHA-256 of each view that is built and not committed" > $@.new
-	for view in $(HANDOFF_BINARY_VIEWS); do \
+	for view in $(HANDOFF_BUILT_VIEWS); do \
 	    echo "$$view $$(stat -c %s $(HANDOFF_DIR)/$$view) $$(sha256sum < $(HANDOFF_DIR)/$$view | cut -d' ' -f1)"; \
 	done >> $@.new
 	mv $@.new $@

@@ -12,9 +12,9 @@ Hand-off views
 
 ``make handoff`` builds the views from the final layout of ``make signoff`` into ``build/full/handoff`` and checks
 them, and ``make release-views`` copies the text views into ``views/``, where sign-off compares them with the ones
-that its own run has just built. The GDS, the routed database and the parasitics are not committed;
-``views/release.txt`` gives the size and SHA-256 of each. A rebuild from a clean checkout at 8 threads gave the same
-bytes in every view, the GDS, the database and the SPEFs included (the run record Release 1.0).
+that its own run has just built. The GDS, the routed database, the final netlist and the parasitics are not
+committed; ``views/release.txt`` gives the size and SHA-256 of each. A rebuild from a clean checkout at 8 threads
+gave the same bytes in every view, the GDS, the database and the SPEFs included (the run record Release 1.0).
 
 .. list-table:: Views
    :header-rows: 1
@@ -31,8 +31,8 @@ bytes in every view, the GDS, the database and the SPEFs included (the run recor
      - one timing view for each mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, as one cell ``lugworm``
    * - ``lugworm_CORNER.spef``
      - the parasitics of the final layout at each corner
-   * - ``lugworm.v``, ``lugworm.v.gz``
-     - the final netlist, with scan, the clock trees and the spare cells (compressed in ``views/``)
+   * - ``lugworm.v``
+     - the final netlist, with scan, the clock trees and the spare cells
    * - ``lugworm_func.sdc``, ``lugworm_shift.sdc``
      - each mode's constraints as the final layout resolves them, without the helper script
 

@@ -113,8 +113,8 @@ command = "tclsh scripts/kit_check.tcl $build/kit/sky130_sram_macros $build/kit/
 says = "withdrawn view left: lef/spare.lef"
 
 # Committed release views against the ones that make handoff has just built
-# The netlist is compared in its compressed form, which gzip -n writes byte for byte the same. release.txt holds the
-# checksums of the GDS, the routed database and the SPEFs, so a layout that is not rebuilt exactly fails here.
+# release.txt holds the sizes and checksums of the GDS, the routed database, the netlist and the SPEFs, so a layout
+# that is not rebuilt exactly fails here.
 [[rebuilt]]
 committed = "views/lugworm.lef"
 built = "$build/handoff/lugworm.lef"
@@ -126,10 +126,6 @@ built = "$build/handoff/lugworm_*.lib"
 [[rebuilt]]
 committed = "views/lugworm_*.sdc"
 built = "$build/handoff/lugworm_*.sdc"
-
-[[rebuilt]]
-committed = "views/lugworm.v.gz"
-built = "$build/handoff/lugworm.v.gz"
 
 [[rebuilt]]
 committed = "views/release.txt"
