@@ -251,7 +251,7 @@ $(HANDOFF_DIR)/release.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT_VIEWS))
 
 check-handoff:
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_GDS=$(SIGNOFF_RESULTS)/6_final.gds \
-	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_SAME_LEF=$(HANDOFF_SAME_LEF) \
 	    sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
 # Committed copy of the release's text views and of the record of the others
@@ -260,6 +260,19 @@ RELEASE_VIEWS ?= views
 release-views: handoff
 	mkdir -p $(RELEASE_VIEWS)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS) release.txt) $(RELEASE_VIEWS)/
+
+# Views of release 1.1
+# The same rules and scripts take the ECO's final layout, the eco variant of the build, in place of the signed-off
+# one, and views_1_1 holds the committed copy. The metal-only ECO moves no pin and keeps the outline, so the check
+# fails unless the abstract equals release 1.0's byte for byte.
+ECO_HANDOFF = SIGNOFF_BUILD=$(BUILD) SIGNOFF_RESULTS=$(BUILD)/results/sky130hd/lugworm/eco \
+    HANDOFF_DIR=$(BUILD)/eco/handoff HANDOFF_SAME_LEF=views/lugworm.lef RELEASE_VIEWS=views_1_1
+.PHONY: handoff-eco release-views-eco
+handoff-eco:
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff
+
+release-views-eco:
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) release-views
 
 include scripts/checks.mk
 include scripts/acceptance.mk

@@ -16,6 +16,13 @@ that its own run has just built. The GDS, the routed database, the final netlist
 committed; ``views/release.txt`` gives the size and SHA-256 of each. A rebuild from a clean checkout at 8 threads
 gave the same bytes in every view, the GDS, the database and the SPEFs included (the run record Release 1.0).
 
+Release 1.1 has the same set of views. ``make handoff-eco`` builds them with the same rules and scripts from the
+ECO's final layout, the eco variant of the build, into the build folder's ``eco/handoff``. Then
+``make release-views-eco`` copies the text views and ``release.txt`` into ``views_1_1/``. The ECO changes metal
+only, so its abstract must equal release 1.0's byte for byte, and ``make handoff-eco`` fails if it does not. A top
+that already holds release 1.0's abstract keeps it and takes release 1.1's timing views, constraints, netlist,
+parasitics and GDS.
+
 .. list-table:: Views
    :header-rows: 1
 

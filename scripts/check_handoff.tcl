@@ -190,6 +190,38 @@ foreach layer {met1 met2 met3 met4} {
 }
 puts "check lef: $lef_width x $lef_height um, [dict size $signal_pins] signal pins, supplies [dict keys $supply_pins]"
 
+# Abstract of a change that keeps the pins and the outline
+# A metal-only change must leave the released abstract exactly as it was, antenna values included.
+if {[info exists ::env(HANDOFF_SAME_LEF)] && $::env(HANDOFF_SAME_LEF) ne ""} {
+    set released $::env(HANDOFF_SAME_LEF)
+    if {![file readable $released]} {
+        fail "released abstract $released cannot be read"
+    } else {
+        set channel [open $released r]
+        fconfigure $channel -translation binary
+        set expected [read $channel]
+        close $channel
+        set channel [open [file join $folder lugworm.lef] r]
+        fconfigure $channel -translation binary
+        set built [read $channel]
+        close $channel
+        if {$built ne $expected} {
+            set expected_lines [split $expected \n]
+            set built_lines [split $built \n]
+            set line 0
+            while {$line < max([llength $expected_lines], [llength $built_lines])
+                   && [lindex $expected_lines $line] eq [lindex $built_lines $line]} {
+                incr line
+            }
+            set built_line [string trim [lindex $built_lines $line]]
+            set expected_line [string trim [lindex $expected_lines $line]]
+            fail "lugworm.lef differs from $released at line [expr {$line + 1}]: \"$built_line\" where it has \"$expected_line\""
+        } else {
+            puts "check lef: equals $released, [string length $built] bytes"
+        }
+    }
+}
+
 # Liberty: one view for each mode and corner, each with the netlist's ports and both clocks
 # The two modes' views differ in their checks on the scan and reset ports, which the timer would report for every
 # pair of views it reads.
