@@ -12,9 +12,16 @@ Hand-off views
 
 ``make handoff`` builds the views from the final layout of ``make signoff`` into ``build/full/handoff`` and checks
 them, and ``make release-views`` copies the text views into ``views/``, where sign-off compares them with the ones
-that its own run has just built. The GDS, the routed database and the parasitics are not committed;
-``views/release.txt`` gives the size and SHA-256 of each. A rebuild from a clean checkout at 8 threads gave the same
-bytes in every view, the GDS, the database and the SPEFs included (the run record Release 1.0).
+that its own run has just built. The GDS, the routed database, the final netlist and the parasitics are not
+committed; ``views/release.txt`` gives the size and SHA-256 of each. A rebuild from a clean checkout at 8 threads
+gave the same bytes in every view, the GDS, the database and the SPEFs included (the run record Release 1.0).
+
+Release 1.1 has the same set of views. ``make handoff-eco`` builds them with the same rules and scripts from the
+ECO's final layout, the eco variant of the build, into the build folder's ``eco/handoff``. Then
+``make release-views-eco`` copies the text views and ``release.txt`` into ``views_1_1/``. The ECO changes metal
+only, so its abstract must equal release 1.0's byte for byte, and ``make handoff-eco`` fails if it does not. A top
+that already holds release 1.0's abstract keeps it and takes release 1.1's timing views, constraints, netlist,
+parasitics and GDS.
 
 .. list-table:: Views
    :header-rows: 1
@@ -31,8 +38,8 @@ bytes in every view, the GDS, the database and the SPEFs included (the run recor
      - one timing view for each mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, as one cell ``lugworm``
    * - ``lugworm_CORNER.spef``
      - the parasitics of the final layout at each corner
-   * - ``lugworm.v``, ``lugworm.v.gz``
-     - the final netlist, with scan, the clock trees and the spare cells (compressed in ``views/``)
+   * - ``lugworm.v``
+     - the final netlist, with scan, the clock trees and the spare cells
    * - ``lugworm_func.sdc``, ``lugworm_shift.sdc``
      - each mode's constraints as the final layout resolves them, without the helper script
 
