@@ -266,6 +266,19 @@ release-views: handoff
 	mkdir -p $(RELEASE_VIEWS)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS) release.txt) $(RELEASE_VIEWS)/
 
+# Layout pictures of make signoff's layouts
+# The ECO picture draws the nets that the ECO rerouted on top. It fails where the ECO layout or its list of nets is
+# missing.
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(SIGNOFF_BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+PICTURE_ECO_DEF ?= $(SIGNOFF_BUILD)/results/sky130hd/lugworm/eco/6_final.def
+PICTURE_ECO_NETS ?= $(SIGNOFF_BUILD)/results/sky130hd/lugworm/eco/eco_nets.txt
+PICTURE := LEF_FILES="$(PICTURE_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py
+.PHONY: pictures
+pictures:
+	DEF=$(SIGNOFF_RESULTS)/6_final.def IMAGE=runs/layout_final.png $(PICTURE)
+	DEF=$(SIGNOFF_RESULTS)/3_5_place_dp.def IMAGE=runs/layout_placed.png $(PICTURE)
+	DEF=$(PICTURE_ECO_DEF) HIGHLIGHT_NETS=$(PICTURE_ECO_NETS) IMAGE=runs/layout_eco.png $(PICTURE)
+
 include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
