@@ -10,7 +10,8 @@ fail() {
 BUILD=${ACCEPTANCE_BUILD:-build/full}
 RECORD=${ACCEPTANCE_RECORD:-runs/acceptance.rst}
 WORK=${ACCEPTANCE_WORK:-$BUILD/acceptance}
-RESULTS=$BUILD/results/sky130hd/lugworm/base
+RESULTS=${ACCEPTANCE_RESULTS:-$BUILD/results/sky130hd/lugworm/base}
+SOURCE=${ACCEPTANCE_SOURCE:-.}
 KIT=$BUILD/kit
 rm -rf "$WORK"
 mkdir -p "$WORK" "$(dirname "$RECORD")"
@@ -35,13 +36,14 @@ files=$(sed -n 's/^files //p' "$WORK/kit_check.txt" 2>/dev/null)
 # Instances in the four views
 synthesized=$RESULTS/1_2_yosys.v
 [ -r "$synthesized" ] || synthesized=$BUILD/synth/synth.v
+synthesized=${ACCEPTANCE_NETLIST:-$synthesized}
 views="$synthesized $RESULTS/6_final.v $RESULTS/6_final.def $RESULTS/6_final.gds"
 # shellcheck disable=SC2086
 tclsh scripts/withdrawn_macro.tcl "$WORK/instances.txt" $views > "$WORK/instances.log" 2>&1 \
   || echo "the instance count failed: $(tail -1 "$WORK/instances.log")" >> "$problems"
 
 # Latency runs of the testbench, on the build's SRAM model
-SRAM_VIEWS=$BUILD/sram BUILD="$WORK/tb" timeout 900 sh tb/run.sh latency_m4 latency_m8 latency_m16 \
+SRAM_VIEWS=$BUILD/sram BUILD="$WORK/tb" timeout 900 sh "$SOURCE/tb/run.sh" latency_m4 latency_m8 latency_m16 \
   > "$WORK/latency_runs.log" 2>&1 || echo "the latency runs ended with an error" >> "$problems"
 
 # Record
@@ -56,6 +58,11 @@ git diff --quiet HEAD 2>/dev/null || commit="$commit with uncommitted changes"
   echo "This record was made on commit $commit from the build folder \`\`$BUILD\`\`. It covers the two acceptance"
   echo "items of the statement of work that no sign-off check measures: the withdrawn 512x32 macro and the frozen latency."
   echo
+  if [ "$SOURCE" != . ]; then
+    echo "The layout is the one in \`\`$RESULTS\`\`, and the latency runs build the RTL and testbench of the checkout"
+    echo "in \`\`$SOURCE\`\`."
+    echo
+  fi
   echo "Kit copy"
   echo "--------"
   echo

@@ -20,6 +20,11 @@ GDS_PINS_GDS ?= $(RESULTS)/6_final.gds
 GDS_PINS_DEF ?= $(RESULTS)/6_final.def
 SRAM_SLEW_DEF ?= $(RESULTS)/6_final.def
 
+# Checkout of the simulating checks
+# Scan shift, x propagation and latency run the scripts and benches of this checkout from its root, so with a
+# copy such as the ECO's every path handed to them must be absolute.
+CHECKS_SOURCE ?= .
+
 OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -36,12 +41,12 @@ own-checks:
 # Scan shift through every chain; a netlist given as SCAN_NETLIST is taken in place of the layout
 check-scan-shift:
 	SCAN_LAYOUT="$(if $(SCAN_NETLIST),,$(SCAN_LAYOUT))" SCAN_NETLIST="$(SCAN_NETLIST)" LEF_FILES="$(CHECK_LEF_FILES)" \
-	    OUT_DIR=$(CHECKS_BUILD)/scan_shift SIMULATE=$(SIMULATE) SEED=1 sh scripts/checks/scan_shift.sh
+	    OUT_DIR=$(CHECKS_BUILD)/scan_shift SIMULATE=$(SIMULATE) SEED=1 sh $(CHECKS_SOURCE)/scripts/checks/scan_shift.sh
 
 # Control outputs after reset, from X
 check-xprop:
 	XPROP_NETLIST=$(XPROP_NETLIST) OUT_DIR=$(CHECKS_BUILD)/xprop SIMULATE=$(SIMULATE) SEEDS="1 2 3" \
-	    sh scripts/checks/xprop.sh
+	    sh $(CHECKS_SOURCE)/scripts/checks/xprop.sh
 
 # Utilization and clock tree figures, one corner a run
 check-figures:
@@ -63,7 +68,7 @@ check-figures:
 
 # Latency at each midamble spacing, from the testbench's latency runs
 check-latency:
-	OUT_DIR=$(CHECKS_BUILD)/latency sh scripts/checks/latency_record.sh
+	OUT_DIR=$(CHECKS_BUILD)/latency sh $(CHECKS_SOURCE)/scripts/checks/latency_record.sh
 
 # 512x32 instances in the netlist and the layout
 check-withdrawn:
