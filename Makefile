@@ -269,6 +269,7 @@ release-views: handoff
 include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
+include eco/checks.mk
 
 ci-flow: views
 	$(MAKE) place
