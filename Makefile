@@ -290,6 +290,7 @@ pictures:
 include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
+include eco/checks.mk
 
 ci-flow: views
 	$(MAKE) place
