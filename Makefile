@@ -140,8 +140,9 @@ early: $(PLACED_DB)
 # Whole sign-off, outside CI
 # The full flow builds in a folder of its own, so that the CI flow's folder keeps its placed design. The hand-off
 # views are built first, so that sign-off can compare the committed views with them. The command, the project's own
-# checks and the drop with the block fed at its strap ends all run on the final layout, and the target fails if any
-# of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# checks and the drop with the block fed at its strap ends all run on the final layout. The ECO is then built on that
+# layout and gets its own sign-off and checks. The target fails if any of them fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_BUILD ?= build/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS = $(SIGNOFF_BUILD)/results/sky130hd/lugworm/base
@@ -161,6 +162,12 @@ signoff:
 	python3 scripts/decap_capacitance.py --def $(SIGNOFF_RESULTS)/6_final.def --work $(SIGNOFF_BUILD)/checks/decap \
 	    > $(SIGNOFF_BUILD)/checks/decap_capacitance.txt || status=1; \
 	cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
+	if $(MAKE) BUILD=$(SIGNOFF_BUILD) eco; then \
+	    signoff run $(ECO_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) eco-checks || status=1; \
 	exit $$status
 
 # Hand-off views of the signed-off layout
@@ -269,6 +276,7 @@ release-views: handoff
 include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
+include eco/eco.mk
 
 ci-flow: views
 	$(MAKE) place
@@ -280,7 +288,7 @@ ci-flow: views
 
 # Landing checks, the README's test command
 .PHONY: test model-test unit-test bench-checks function
-test: model-test unit-test bench-checks function ci-flow
+test: model-test unit-test bench-checks function eco-function ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
