@@ -162,7 +162,7 @@ signoff:
 	python3 scripts/decap_capacitance.py --def $(SIGNOFF_RESULTS)/6_final.def --work $(SIGNOFF_BUILD)/checks/decap \
 	    > $(SIGNOFF_BUILD)/checks/decap_capacitance.txt || status=1; \
 	cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
-	if $(MAKE) BUILD=$(SIGNOFF_BUILD) eco; then \
+	if $(MAKE) BUILD=$(SIGNOFF_BUILD) eco && $(MAKE) BUILD=$(SIGNOFF_BUILD) handoff-eco; then \
 	    signoff run $(ECO_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	else \
 	    status=1; \

@@ -8,7 +8,7 @@ proc eco_fail {message} {
 }
 
 # Inputs
-foreach name {ECO_START_DB RESULTS_DIR REPORTS_DIR OBJECTS_DIR PLATFORM_DIR CONSTRAINTS_SDC SLOW_LIB_FILES FAST_LIB_FILES
+foreach name {ECO_START_DB ECO_START_SDC RESULTS_DIR REPORTS_DIR OBJECTS_DIR PLATFORM_DIR CONSTRAINTS_SDC SLOW_LIB_FILES FAST_LIB_FILES
         DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         eco_fail "$name is not set"
@@ -17,14 +17,14 @@ foreach name {ECO_START_DB RESULTS_DIR REPORTS_DIR OBJECTS_DIR PLATFORM_DIR CONS
 set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)}]
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rc_rules [dict create slow $rules_dir/rules.openrcx.sky130A.max.calibre fast $rules_dir/rules.openrcx.sky130A.min.calibre]
-foreach file [list $::env(ECO_START_DB) $::env(CONSTRAINTS_SDC) $::env(PLATFORM_DIR)/setRC.tcl {*}[dict values $rc_rules] \
+foreach file [list $::env(ECO_START_DB) $::env(ECO_START_SDC) $::env(CONSTRAINTS_SDC) $::env(PLATFORM_DIR)/setRC.tcl {*}[dict values $rc_rules] \
         {*}$::env(SLOW_LIB_FILES) {*}$::env(FAST_LIB_FILES)] {
     if {![file readable $file]} {
         eco_fail "$file is missing"
     }
 }
 set result $::env(RESULTS_DIR)/6_1_fill.odb
-file delete $result
+file delete $result $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Corners and database
 define_corners slow fast
@@ -365,4 +365,5 @@ if {[llength $left]} {
     eco_fail "left after the ECO: [join $left {; }]"
 }
 write_db $result
+file copy $::env(ECO_START_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
 puts [format "ECO: done (%.1f s)" [expr {([clock milliseconds] - $started) / 1000.0}]]

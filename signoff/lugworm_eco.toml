@@ -13,13 +13,14 @@ def = "$build/results/sky130hd/lugworm/eco/6_final.def"
 gds = "$build/results/sky130hd/lugworm/eco/6_final.gds"
 
 # Metal-only change
-# Release 1.0's final layout is the start. Only spare cells are joined, so no cell may be added, moved, removed or
-# resized, and the base layers, ports, pins and outline stay as released.
+# Release 1.0's final layout is the start. Only placed spare cells are joined, so no cell may be added, moved,
+# removed or resized, and the base layers, ports, pins and outline stay as released. The new wiring reaches the
+# spares' pins on li1 and runs on met1 to met4, as the gate-level plan of release 1.1 derives.
 [frozen]
 start = "$build/results/sky130hd/lugworm/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["met1", "met2", "met3", "met4", "mcon", "via", "via2", "via3"]
-reason = "release 1.1 limits the oscillator word by rewiring spare cells on metal, so that the base layers of release 1.0 are reused"
+layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
+reason = "release 1.1 limits the oscillator word by rewiring spare cells on li1 to met4, so that every other mask of release 1.0 is reused"
 
 [[goal]]
 figure = "cells_added"
@@ -39,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 26
 
 # The entries below repeat lugworm.toml's, with each mode's constraints taken from the patched copy
 
@@ -122,3 +123,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Faults special to the ECO
+# The new osc_limit cases must fail on release 1.0's logic: its RTL in the patched copy fails the bench, and its
+# final layout in place of the ECO's fails the gate-level simulation.
+[[fault]]
+name = "release_1_0_rtl"
+build = "cp rtl/lugworm_midamble_estimator.sv $build/eco/src/rtl/lugworm_midamble_estimator.sv"
+fails = "bench"
+
+[[fault]]
+name = "release_1_0_layout"
+build = "cp $build/results/sky130hd/lugworm/base/6_final.def $build/results/sky130hd/lugworm/eco/6_final.def"
+fails = "gatesim"
+
+# Committed views of release 1.1 against the ones that make handoff-eco has just built
+# release.txt holds the sizes and checksums of the ECO's GDS, routed database, netlist and SPEFs. The metal-only ECO
+# keeps every pin and the outline, so its abstract must also be release 1.0's.
+[[rebuilt]]
+committed = "views_1_1/lugworm.lef"
+built = "$build/eco/handoff/lugworm.lef"
+
+[[rebuilt]]
+committed = "views/lugworm.lef"
+built = "$build/eco/handoff/lugworm.lef"
+
+[[rebuilt]]
+committed = "views_1_1/lugworm_*.lib"
+built = "$build/eco/handoff/lugworm_*.lib"
+
+[[rebuilt]]
+committed = "views_1_1/lugworm_*.sdc"
+built = "$build/eco/handoff/lugworm_*.sdc"
+
+[[rebuilt]]
+committed = "views_1_1/release.txt"
+built = "$build/eco/handoff/release.txt"
