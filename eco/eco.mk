@@ -98,6 +98,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 # Landing checks of the ECO's function, beside release 1.0's
 eco-function: views $(ECO_DESIGN)
+	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/model
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -D build=$(BUILD) -j $(NUM_CORES) \
 	    --out $(BUILD)/signoff_eco_function
 
