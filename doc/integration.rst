@@ -7,6 +7,23 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 limits the oscillator correction word to the 12-bit signed range. ``osc_word`` still carries 16 bits,
+sign-extended from bit 11, so its value lies between -2,048 and +2,047 units of 2^-16 turn per symbol (about
++-7.8 kHz at 20 MHz and +-3.9 kHz at 10 MHz), where release 1.0 sent up to +-32,767. A front end that takes a step
+of at most 12 bits can take every word as it comes. Within the specification's offsets every word lies inside the
+new range, so both releases send the same words there. Ports, pins, outline, registers, latency and throughput are
+those of release 1.0.
+
+The change was made on release 1.0's routed layout with spare cells, so only wiring on li1 to met4 and their cuts
+changed, and every cell stands where it stood (the run record Release 1.1 ECO). A top that holds release 1.0 keeps
+its abstract LEF, which is the same file, and reads again the GDS, the final netlist, the timing views of both
+modes and the SPEF of each corner. The port budgets and each mode's constraints are unchanged in content; the
+reference register that the written constraints name for the port delays may differ, so take them from
+``views_1_1/``.
+
 Hand-off views
 --------------
 

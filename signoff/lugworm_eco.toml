@@ -15,12 +15,14 @@ gds = "$build/results/sky130hd/lugworm/eco/6_final.gds"
 # Metal-only change
 # Release 1.0's final layout is the start. Only placed spare cells are joined, so no cell may be added, moved,
 # removed or resized, and the base layers, ports, pins and outline stay as released. The new wiring reaches the
-# spares' pins on li1 and runs on met1 to met4, as the gate-level plan of release 1.1 derives.
+# spares' pins on li1 and runs on met1 to met4 with their cuts, as the gate-level plan of release 1.1 derives, so
+# via4 and met5 are held unchanged too. The check keeps the layers that it names; the changed ones are those not
+# named.
 [frozen]
 start = "$build/results/sky130hd/lugworm/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "release 1.1 limits the oscillator word by rewiring spare cells on li1 to met4, so that every other mask of release 1.0 is reused"
+layers = ["via4", "met5"]
+reason = "release 1.1 limits the oscillator word by rewiring spare cells on li1 to met4, so that the base layers, via4 and met5 of release 1.0 are reused"
 
 [[goal]]
 figure = "cells_added"
