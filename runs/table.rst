@@ -92,3 +92,12 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cells 635,872 and macros, 47.1% (sign-off)
      - ``release_1_0.rst``, ``acceptance.rst``
+   * - E1, release 1.1 ECO on a copy of run G's build, ``db63e1c``
+     - metal-only ECO to GDS, the ECO's sign-off by group without DRC and LVS
+     - +0.990
+     - 0
+     - +0.095
+     - none (incremental route of 26 nets)
+     - router 0, deck not run
+     - cells 635,872 and macros, 47.1% (sign-off)
+     - ``eco_plan.rst``, ``eco_release_1_1.rst``
