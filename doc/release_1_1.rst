@@ -51,7 +51,8 @@ Figures
 
 Release 1.0's figures come from run G (``make signoff`` on a clean checkout of ``d2c1ab3``). Release 1.1's come
 from run E1, the ECO on a copy of run G's build signed off by group without DRC and LVS (run record Release 1.1
-ECO). Paths through the SRAMs rest on their typical-only view, so those figures, the power and the drop are
+ECO), and run H, ``make signoff`` from a clean checkout of ``256a45a``, gave the same figures with SIGNOFF PASS for
+both configurations, DRC and LVS clean (run record Release 1.1). The ECO's ``--release`` run was not made. Paths through the SRAMs rest on their typical-only view, so those figures, the power and the drop are
 estimates.
 
 .. list-table::
@@ -104,7 +105,7 @@ estimates.
    * - DRC and LVS
      - clean
      - clean
-     - not run on E1
+     - clean in run H
 
 Views
 -----

@@ -101,3 +101,12 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - router 0, deck not run
      - cells 635,872 and macros, 47.1% (sign-off)
      - ``eco_plan.rst``, ``eco_release_1_1.rst``
+   * - H, ``make signoff`` from a clean checkout of ``256a45a``, release 1.1
+     - release 1.0 to GDS and whole sign-off, then the ECO and its whole sign-off, both with ``--record``
+     - +0.990
+     - 0
+     - +0.095
+     - 0 (release 1.0), none (ECO)
+     - 0 and 0, both configurations
+     - cells 635,872 and macros, 47.1% (sign-off)
+     - ``release_1_1.rst``, ``eco_release_1_1.rst``
