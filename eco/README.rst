@@ -42,7 +42,9 @@ Each target works in the build folder given by ``BUILD``, as the rest of the Mak
    * - ``eco``
      - all of the above
    * - ``eco-function``
-     - the sign-off command's lock, design, bench and mutant checks on the copy
+     - the copy's model tests, its ``tb/run.sh`` with the table index and word settling checks bound into the RTL,
+       its unit bench of the tracker and estimator, and the sign-off command's lock, design, bench and mutant
+       checks on the copy
    * - ``eco-checks``
      - the ECO's own checks on its final layout
 

@@ -97,8 +97,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(PYTHON_EXE) scripts/gds_pins.py $@ || (rm -f $@; exit 1)
 
 # Landing checks of the ECO's function, beside release 1.0's
+# The copy's bench runs with its table index and word settling checks bound into the RTL, and the copy's unit
+# bench of the tracker and estimator runs on the limited word.
 eco-function: views $(ECO_DESIGN)
 	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/model
+	mkdir -p $(ECO_DIR)/tb $(ECO_DIR)/unit_tracker
+	SRAM_VIEWS=$(abspath $(BUILD)/sram) BUILD=$(abspath $(ECO_DIR)/tb) sh $(ECO_SOURCE)/tb/run.sh
+	$(MAKE) -C $(ECO_SOURCE)/tests/unit -f tracker.mk BUILD=$(abspath $(ECO_DIR)/unit_tracker)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -D build=$(BUILD) -j $(NUM_CORES) \
 	    --out $(BUILD)/signoff_eco_function
 

@@ -265,7 +265,7 @@ index 2a3a9a9..8e056e1 100644
      end
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index 0d0ba3c..99846d7 100644
+index 0d0ba3c..9d81463 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -3,22 +3,25 @@ Testbench
@@ -299,7 +299,20 @@ index 0d0ba3c..99846d7 100644
  
  ``tb/run.sh`` also binds checks into the RTL that hold every table index in the range that the specification
  gives: the CORDIC step applied (0 to 13), the training-sign position of a midamble or training tone (0 to 55), the
-@@ -56,3 +59,6 @@ checked. A partial binding fails the run, and ``tb/run.sh`` fails a run that did
+@@ -28,6 +31,12 @@ slot of the head word, of a residual phasor write and of the read walk (0 to 17)
+ it may not reach inside the design. Each run prints how many of the eight checks were bound and how many reads they
+ checked. A partial binding fails the run, and ``tb/run.sh`` fails a run that did not bind all eight.
+ 
++The word's lower bits are limited from its upper bits as they were registered one edge earlier, so a word is
++settled only from the cycle after ``word_done``. ``tb/run.sh`` binds a check into the midamble estimator, in
++``tb/lugworm_tb_word_check.sv`` and ``tb/lugworm_tb_word_binds.sv``, that fails the run if ``osc_word`` and
++``sent_word`` load a word whose upper five bits changed at the edge before the load. Each run prints how many loads
++it checked, a run without that line fails, and ``tb/run.sh`` fails if no run checked any load.
++
+ .. list-table::
+    :header-rows: 1
+ 
+@@ -56,3 +65,6 @@ checked. A partial binding fails the run, and ``tb/run.sh`` fails a run that did
         cycle after the reset pin rises
     * - ``+test=review +seed=4``
       - ``cfo_10mhz`` at 10 MHz pacing, ``delay_200ns`` at 20 MHz, ``osc_step`` with random gaps and stalls
@@ -458,11 +471,71 @@ index 172e601..539cc5a 100644
      osc_count++;
    endfunction
  
+diff --git a/tb/lugworm_tb_word_binds.sv b/tb/lugworm_tb_word_binds.sv
+new file mode 100644
+index 0000000..ff8f2c0
+--- /dev/null
++++ b/tb/lugworm_tb_word_binds.sv
+@@ -0,0 +1,6 @@
++// Settling check of the limited oscillator word, bound into the RTL. The sign-off bench may not reach inside the
++// design, so only tb/run.sh compiles this file.
++
++bind lugworm_midamble_estimator lugworm_tb_word_check u_word_check (
++  .clk (clk), .core_rst_n (core_rst_n), .osc_valid (osc_valid), .upper (word[15:11])
++);
+diff --git a/tb/lugworm_tb_word_check.sv b/tb/lugworm_tb_word_check.sv
+new file mode 100644
+index 0000000..3f3bfe4
+--- /dev/null
++++ b/tb/lugworm_tb_word_check.sv
+@@ -0,0 +1,33 @@
++// Settling check of the oscillator word, bound into the midamble estimator
++module lugworm_tb_word_check (
++  input logic       clk,
++  input logic       core_rst_n,
++  input logic       osc_valid,
++  input logic [4:0] upper
++);
++
++  import lugworm_tb_pkg::*;
++
++  logic [4:0] upper_at_load;
++  logic [4:0] upper_before_load;
++  longint     loads_checked = 0;
++
++  // Limit from the registered upper bits
++  // The word's lower bits are limited from its upper bits as they stood one edge earlier, so a word is settled only
++  // if its upper bits did not change at the edge before the one that loads osc_word and sent_word. osc_valid rises
++  // at that load, so the check runs one edge later on the two samples taken before it.
++  always @(posedge clk) begin
++    if (core_rst_n === 1'b1 && osc_valid === 1'b1) begin
++      loads_checked++;
++      if ($isunknown(upper_at_load) || upper_at_load !== upper_before_load)
++        fail($sformatf("oscillator word loaded with its upper bits %b changed from %b at the edge before in %m",
++                       upper_at_load, upper_before_load));
++    end
++    upper_before_load <= upper_at_load;
++    upper_at_load <= upper;
++  end
++
++  final
++    $display("word settling check: %0d loads checked", loads_checked);
++
++endmodule
 diff --git a/tb/run.sh b/tb/run.sh
-index 6c73b6d..5308c33 100755
+index 6c73b6d..43be9f9 100755
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -28,7 +28,8 @@ RUNS="+test=workload
+@@ -15,7 +15,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+   --top-module lugworm_tb -Mdir "$BUILD/obj" -o lugworm_tb -DFUNCTIONAL -DUNIT_DELAY= \
+   "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sram_model.v" -f "$FILES" \
+   tb/lugworm_tb_pkg.sv tb/lugworm_tb_source.sv tb/lugworm_tb_sink.sv tb/lugworm_tb.sv \
+-  tb/lugworm_tb_index_check.sv tb/lugworm_tb_index_binds.sv \
++  tb/lugworm_tb_index_check.sv tb/lugworm_tb_index_binds.sv tb/lugworm_tb_word_check.sv tb/lugworm_tb_word_binds.sv \
+   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
+ 
+ RUNS="+test=workload
+@@ -28,9 +28,10 @@ RUNS="+test=workload
  +test=apb +seed=2
  +test=resets +seed=3 +verilator+rand+reset+2
  +test=review +seed=4
@@ -470,8 +543,37 @@ index 6c73b6d..5308c33 100755
 ++test=stalls +seed=6
 ++test=osc_limit +seed=7"
  
- rm -f "$BUILD/failed"
+-rm -f "$BUILD/failed"
++rm -f "$BUILD/failed" "$BUILD/loads"
  start=$(date +%s)
+ echo "$RUNS" | while read -r args; do
+   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+@@ -45,11 +46,25 @@ echo "$RUNS" | while read -r args; do
+   if ! grep -Eq '^index checks: ([0-9]+) of \1 bound, [1-9][0-9]* reads' "$BUILD/$name.log"; then
+     result="BENCH FAIL (table index checks not bound)"
+   fi
++
++  # And the oscillator word's settling check must be bound
++  if ! grep -Eq '^word settling check: [0-9]+ loads checked' "$BUILD/$name.log"; then
++    result="BENCH FAIL (word settling check not bound)"
++  fi
++  grep -Eo '^word settling check: [0-9]+' "$BUILD/$name.log" | grep -Eo '[0-9]+$' >> "$BUILD/loads" || true
+   figures=$(grep '^FIGURE' "$BUILD/$name.log" | tr '\n' ' ')
+   printf '%-46s %-24s %6.1f s  %s\n' "$name" "${result:-BENCH FAIL (no result)}" "$(echo "$t1 - $t0" | bc)" "$figures"
+   echo "$result" | grep -q PASS || touch "$BUILD/failed"
+ done
+ echo "total $(( $(date +%s) - start )) s"
++
++# Words must have been released for the settling check to have judged any
++loads=$(awk '{ total += $1 } END { print total + 0 }' "$BUILD/loads" 2>/dev/null || echo 0)
++echo "word settling check: $loads loads checked in all"
++if [ "$loads" -eq 0 ]; then
++  echo "no oscillator word was released, so the word settling check judged nothing"
++  touch "$BUILD/failed"
++fi
+ if [ -e "$BUILD/failed" ]; then
+   rm -f "$BUILD/failed"
+   exit 1
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index 85a3bd4..be99db9 100644
 --- a/tests/cases/README.rst
@@ -669,9 +771,10 @@ index 1a2cef8..46bcae0 100644
  
  def lines_of(path):
 diff --git a/tests/unit/run_cases.sh b/tests/unit/run_cases.sh
+index d65cd0b..301429a 100755
 --- a/tests/unit/run_cases.sh
 +++ b/tests/unit/run_cases.sh
-@@ -13,8 +13,7 @@
+@@ -13,8 +13,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
    "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$MACROS/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
    -f "$FILES" tests/unit/lugworm_cases_tb.sv > "$BUILD/build.log" 2>&1 || { tail -20 "$BUILD/build.log"; exit 1; }
  
@@ -681,3 +784,51 @@ diff --git a/tests/unit/run_cases.sh b/tests/unit/run_cases.sh
  status=0
  for name in $CASES; do
    # The macro models print every access
+diff --git a/tests/unit/tracker_vectors.py b/tests/unit/tracker_vectors.py
+index ff668c4..50fee7a 100644
+--- a/tests/unit/tracker_vectors.py
++++ b/tests/unit/tracker_vectors.py
+@@ -23,6 +23,7 @@ TRAINING = (
+ PILOTS = (7, 21, 34, 48)
+ OUTER = (0, 27, 28, 55)
+ DATA, MIDAMBLE, TRAINING_TYPE = 0, 1, 2
++WORD_LOW, WORD_HIGH = -2048, 2047
+ 
+ 
+ def wrap(value, bits):
+@@ -189,12 +190,12 @@ class Reference:
+         advance = wrap(round_shift(wrap(prediction - self.estimate_prediction, 32), 8), 24)
+         total = angle(total_i, total_q) + advance - 2 * self.previous_word
+         reciprocal = (2 * 65536 + spacing + 1) // (2 * (spacing + 1))
+-        return max(-32768, min(32767, round_shift(total * reciprocal, 16)))
++        return max(WORD_LOW, min(WORD_HIGH, round_shift(total * reciprocal, 16)))
+ 
+ 
+ def scenario_streams():
+     """Packets covering full blocks, an early midamble, back-to-back midambles, a missing midamble, early
+-    training and a packet that ends on a midamble."""
++    training, a packet that ends on a midamble and a turned midamble whose words stop at both limits."""
+     settings = ChannelSettings(bandwidth=20, delays_ns=(0.0, 150.0), powers_db=(0.0, -6.0), doppler_hz=300.0,
+                                offset_hz=2000.0, snr_db=30.0)
+     builder = StreamBuilder(11, settings)
+@@ -211,6 +212,11 @@ def scenario_streams():
+     plan += [SymbolPlan(DATA) for _ in range(3)]
+     builder.packet(Config(2, 4, 2, 12), plan)
+     builder.packet(Config(0, 4, 2, 12), packet_plan(4, 2, 0))
++
++    # The second midamble turned by 0.3 of a turn
++    plan = packet_plan(4, 3, 2)
++    plan[10].turns = 0.3
++    builder.packet(Config(0, 4, 2, 12), plan)
+     return builder.build()
+ 
+ 
+@@ -260,6 +266,8 @@ def main():
+             sys.exit(f"reference and model disagree on {what}")
+     if len(reference.osc) < 3:
+         sys.exit("the scenario sends fewer than three oscillator words")
++    if WORD_LOW not in reference.osc or WORD_HIGH not in reference.osc:
++        sys.exit("no oscillator word of the scenario stops at each limit")
+ 
+     with open(os.path.join(folder, "stimulus.hex"), "w") as file:
+         for packet_start, kind, position, since, spacing, i, q in stimulus:
