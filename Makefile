@@ -146,29 +146,46 @@ early: $(PLACED_DB)
 SIGNOFF_BUILD ?= build/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS = $(SIGNOFF_BUILD)/results/sky130hd/lugworm/base
-.PHONY: signoff
+SIGNOFF_STEPS := signoff-base signoff-own-checks signoff-strap-ends signoff-decap signoff-eco signoff-eco-checks
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+# Each step runs after a failed one (-k), one at a time. A line that calls make does nothing else, so that
+# make -n signoff prints every command and runs none.
 signoff:
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
 	$(MAKE) handoff
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_STEPS)
+
+signoff-base:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-own-checks:
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) CHECKS_BUILD=$(SIGNOFF_BUILD)/checks \
 	    SCAN_LAYOUT=$(SIGNOFF_RESULTS)/6_final.def XPROP_NETLIST=$(SIGNOFF_RESULTS)/6_final.v \
 	    FIGURES_DEF=$(SIGNOFF_RESULTS)/6_final.def FIGURES_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
 	    WITHDRAWN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v WITHDRAWN_DEF=$(SIGNOFF_RESULTS)/6_final.def \
-	    own-checks || status=1; \
+	    own-checks
+
+signoff-strap-ends:
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) ir-strap-ends POWER_LAYOUT=$(SIGNOFF_RESULTS) \
-	    POWER_OUT=$(SIGNOFF_BUILD)/checks/ir_strap_ends POWER_TABLE=build/signoff/lugworm/power/instances.tsv || status=1; \
+	    POWER_OUT=$(SIGNOFF_BUILD)/checks/ir_strap_ends POWER_TABLE=build/signoff/lugworm/power/instances.tsv
+
+signoff-decap:
+	mkdir -p $(SIGNOFF_BUILD)/checks
 	python3 scripts/decap_capacitance.py --def $(SIGNOFF_RESULTS)/6_final.def --work $(SIGNOFF_BUILD)/checks/decap \
-	    > $(SIGNOFF_BUILD)/checks/decap_capacitance.txt || status=1; \
-	cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
-	if $(MAKE) BUILD=$(SIGNOFF_BUILD) eco && $(MAKE) BUILD=$(SIGNOFF_BUILD) handoff-eco; then \
-	    signoff run $(ECO_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	else \
-	    status=1; \
-	fi; \
-	$(MAKE) BUILD=$(SIGNOFF_BUILD) eco-checks || status=1; \
-	exit $$status
+	    > $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
+	    status=$$?; \
+	    cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
+	    exit $$status
+
+# The ECO's sign-off runs only on a built ECO and its views
+signoff-eco:
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) eco
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) handoff-eco
+	signoff run $(ECO_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-eco-checks:
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) eco-checks
 
 # Hand-off views of the signed-off layout
 # They are built from make signoff's final layout and never rebuild it. OpenROAD extracts each corner's parasitics

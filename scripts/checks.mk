@@ -31,12 +31,8 @@ OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-wit
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
-	echo "PASS own checks"
+	$(MAKE) --no-print-directory -k -j1 -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS)
+	@echo "PASS own checks"
 
 # Scan shift through every chain; a netlist given as SCAN_NETLIST is taken in place of the layout
 check-scan-shift:
