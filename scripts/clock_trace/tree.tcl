@@ -174,6 +174,8 @@ while {1} {
     set net $upper
     set edge $input_edge
 }
+lassign $latest pin
+puts "latest [[$pin getInst] getName] [[[$pin getInst] getMaster] getName]"
 puts "stage cell master cell_ns wire_ns reach_um net_um fanout arrival_ns"
 set index 0
 foreach stage [lreverse $stages] {
