@@ -4,7 +4,7 @@ Power baseline of release 1.1
 Release 1.1 keeps release 1.0's layout and changes only metal, and sign-off puts both at the same power (125.14 mW
 for run H's base layout and for its ECO). The next release recovers power at the same 80 MHz, outline and pins, so
 its targets need the power of the signed-off layout split by where it goes, on more than the bench's workload.
-This record gives that split for run H's final layout (commit 256a45a, ``build_relH/full`` and its sign-off output),
+This record gives that split for run H's final layout (``make signoff`` of a clean checkout of commit 256a45a),
 made by ``make power-report`` from commit 9a2d340, on four runs:
 
 * run H, sign-off's own power figures on the bench's workload (20 MHz pacing, about a third of the cycles busy),
@@ -17,10 +17,9 @@ Method
 
 ``make power-report`` reads sign-off's ``report.json`` and ``power/instances.tsv`` of a layout (``POWER_SIGNOFF``),
 the final netlist ``6_final.v`` (``POWER_REPORT_LAYOUT``) and the SRAM views (``POWER_REPORT_SRAM``), and writes
-``runs/power_table.rst``. We ran it as::
-
-    make power-report NUM_CORES=3 POWER_SIGNOFF=build_relH/signoff/lugworm \
-        POWER_REPORT_LAYOUT=build_relH/full/results/sky130hd/lugworm/base POWER_REPORT_SRAM=build_relH/full/sram
+``runs/power_table.rst``. Their defaults are ``build/signoff/lugworm``, ``build/full/results/sky130hd/lugworm/base``
+and ``build/full/sram``, the folders that ``make signoff`` leaves, and we set them to run H's copies of those
+folders, with ``NUM_CORES=3``.
 
 Our own activity comes from a Verilator run of the final netlist with the kit's functional cell models and the
 SRAM model, driven by ``scripts/power/lugworm_power_tb.sv``. That top reuses the testbench's package, stream source
