@@ -50,7 +50,8 @@ cycles busy), run P2 the input stream idle with both clocks running, and run P3 
      - 0.10
      - 0.10
 
-Three further measurements were made for this plan on the same layout and runs, by scripts committed with it:
+Three further measurements were made for this plan on the same layout and runs (run record Measurements for the
+power plan):
 
 - Run S1: the share of cycles in which each SRAM port is selected, from the activity of runs P1 to P3
   (``scripts/power/sram_select.tcl``). Each data bank is selected in 4.1% of the cycles of P1 (2.6% for D3 and
