@@ -52,8 +52,11 @@ Figures
 Release 1.0's figures come from run G (``make signoff`` on a clean checkout of ``d2c1ab3``). Release 1.1's come
 from run E1, the ECO on a copy of run G's build signed off by group without DRC and LVS (run record Release 1.1
 ECO), and run H, ``make signoff`` from a clean checkout of ``256a45a``, gave the same figures with SIGNOFF PASS for
-both configurations, DRC and LVS clean (run record Release 1.1). The ECO's ``--release`` run was not made. Paths through the SRAMs rest on their typical-only view, so those figures, the power and the drop are
-estimates.
+both configurations, DRC and LVS clean (run record Release 1.1). Run I, ``make signoff`` from a clean checkout of
+``1bcd251`` followed by ``signoff run signoff/lugworm_eco.toml --release`` on the same build, gave them again with
+SIGNOFF PASS for both configurations and passed the release bars with nothing open (run record Release 1.1, Run I
+and the release bars). Paths through the SRAMs rest on their typical-only view, so those figures, the power and the
+drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +108,7 @@ estimates.
    * - DRC and LVS
      - clean
      - clean
-     - clean in run H
+     - clean in runs H and I
 
 Views
 -----
@@ -119,6 +122,7 @@ What is known to be missing or unchecked
 ----------------------------------------
 
 - Release 1.0's open points stand (the release note of release 1.0).
-- ``tests/unit/tracker_vectors.py``, the tracker's unit reference, still saturates the word at 16 bits; its inputs
-  stay inside the 12-bit range, so its results do not change.
+- The lower word bits are final only from the cycle after ``word_done``. A check bound into the patched estimator
+  judges that in every run of ``tb/run.sh`` and ``make test``, but sign-off's bench runs do not compile it (run
+  record Review findings on release 1.1).
 - The ECO stage times with the router's extraction.

@@ -110,3 +110,12 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0, both configurations
      - cells 635,872 and macros, 47.1% (sign-off)
      - ``release_1_1.rst``, ``eco_release_1_1.rst``
+   * - I, ``make signoff`` from a clean checkout of ``1bcd251`` on a copy of run H's build, release 1.1
+     - both sign-offs and own checks again, stages with unchanged inputs kept, then the ECO's ``--release``
+     - +0.990
+     - 0
+     - +0.095
+     - 0 (release 1.0), none (ECO)
+     - 0 and 0, both configurations
+     - cells 635,872 and macros, 47.1% (sign-off)
+     - ``release_1_1.rst``, ``release_1_1_review.rst``
