@@ -62,8 +62,8 @@ The first netlist run stalled. ``in_ready`` fell at the 15th tone of the first m
 the RTL passed. A four-flop test showed the cause: the kit's models of the scan flops with an asynchronous reset or
 set (``sdfrtp``, ``sdfstp``) captured data that an ordinary flop had loaded on the same clock edge, one cycle early,
 in our simulator. The flops without reset, the clock gate and the SRAM model behaved. ``activity.sh`` therefore
-names our own models (``scripts/power/flop_models.v``) in place of those 764 cells in its copy of the netlist,
-after which both runs with traffic matched the model tone for tone.
+names our own models (``scripts/power/flop_reset.v`` and ``flop_set.v``, then one file) in place of those 764 cells
+in its copy of the netlist, after which both runs with traffic matched the model tone for tone.
 
 The clock tree is traced from ``clk`` and ``pclk`` through every cell until a register's or an SRAM's clock pin.
 Clock gates are the integrated gating cells, delay cells the ``clkdlybuf`` and ``dlygate`` cells, and the rest are

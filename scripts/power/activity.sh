@@ -27,7 +27,8 @@ sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$SRAM_VIEWS/sky130_sram_1k
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j "${JOBS:-3}" \
   --trace-saif --trace-underscore scripts/power/trace.vlt \
   --top-module lugworm_power_tb -Mdir "$OUT/obj" -o lugworm_power_tb -DFUNCTIONAL -DUNIT_DELAY= \
-  "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" scripts/power/flop_models.v "$OUT/sram_model.v" "$OUT/netlist.v" \
+  "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" scripts/power/flop_reset.v scripts/power/flop_set.v \
+  "$OUT/sram_model.v" "$OUT/netlist.v" \
   tb/lugworm_tb_pkg.sv tb/lugworm_tb_source.sv tb/lugworm_tb_sink.sv scripts/power/lugworm_power_tb.sv \
   > "$OUT/build.log" 2>&1 || { tail -30 "$OUT/build.log"; exit 1; }
 
