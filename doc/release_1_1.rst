@@ -64,7 +64,7 @@ drop are estimates.
    * - Target
      - Required
      - 1.0, run G
-     - 1.1, run E1
+     - 1.1, runs E1 and I
    * - Setup at ss_100C_1v60 (``func``, ``shift``)
      - no negative slack
      - +0.990 ns, +14.92 ns
