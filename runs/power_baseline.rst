@@ -118,6 +118,12 @@ no table:
     FAIL power report: build/power_bad/figure/report.json: figure clock_power_mw is missing or not a number
     FAIL power report: cannot read build/power_bad/missing/report.json: No such file or directory
 
+Repeat
+------
+
+``make power-report`` on a clean checkout of ``f44e2f7``, after the two flop models had been put in files of their
+own, with the same inputs and 3 threads, wrote ``runs/power_table.rst`` again byte for byte.
+
 Not done
 --------
 
