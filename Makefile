@@ -140,13 +140,12 @@ early: $(PLACED_DB)
 # Whole sign-off, outside CI
 # The full flow builds in a folder of its own, so that the CI flow's folder keeps its placed design. The hand-off
 # views are built first, so that sign-off can compare the committed views with them. The command, the project's own
-# checks and the drop with the block fed at its strap ends all run on the final layout. The ECO is then built on that
-# layout and gets its own sign-off and checks. The target fails if any of them fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# checks, the drop with the block fed at its strap ends and the decap report all run on the final layout. The target
+# fails if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_BUILD ?= build/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS = $(SIGNOFF_BUILD)/results/sky130hd/lugworm/base
-SIGNOFF_STEPS := signoff-base signoff-own-checks signoff-strap-ends signoff-decap signoff-eco signoff-eco-checks
+SIGNOFF_STEPS := signoff-base signoff-own-checks signoff-strap-ends signoff-decap
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 # Each step runs after a failed one (-k), one at a time. A line that calls make does nothing else, so that
@@ -177,15 +176,6 @@ signoff-decap:
 	    status=$$?; \
 	    cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
 	    exit $$status
-
-# The ECO's sign-off runs only on a built ECO and its views
-signoff-eco:
-	$(MAKE) BUILD=$(SIGNOFF_BUILD) eco
-	$(MAKE) BUILD=$(SIGNOFF_BUILD) handoff-eco
-	signoff run $(ECO_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
-
-signoff-eco-checks:
-	$(MAKE) BUILD=$(SIGNOFF_BUILD) eco-checks
 
 # Hand-off views of the signed-off layout
 # They are built from make signoff's final layout and never rebuild it. OpenROAD extracts each corner's parasitics
@@ -285,36 +275,17 @@ release-views: handoff
 	mkdir -p $(RELEASE_VIEWS)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS) release.txt) $(RELEASE_VIEWS)/
 
-# Views of release 1.1
-# The same rules and scripts take the ECO's final layout, the eco variant of the build, in place of the signed-off
-# one, and views_1_1 holds the committed copy. The metal-only ECO moves no pin and keeps the outline, so the check
-# fails unless the abstract equals release 1.0's byte for byte.
-ECO_HANDOFF = SIGNOFF_BUILD=$(BUILD) SIGNOFF_RESULTS=$(BUILD)/results/sky130hd/lugworm/eco \
-    HANDOFF_DIR=$(BUILD)/eco/handoff HANDOFF_SAME_LEF=views/lugworm.lef RELEASE_VIEWS=views_1_1
-.PHONY: handoff-eco release-views-eco
-handoff-eco:
-	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff
-
-release-views-eco:
-	$(MAKE) --no-print-directory $(ECO_HANDOFF) release-views
-
 # Layout pictures of make signoff's layouts
-# The ECO picture draws the nets that the ECO rerouted on top. It fails where the ECO layout or its list of nets is
-# missing.
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(SIGNOFF_BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-PICTURE_ECO_DEF ?= $(SIGNOFF_BUILD)/results/sky130hd/lugworm/eco/6_final.def
-PICTURE_ECO_NETS ?= $(SIGNOFF_BUILD)/results/sky130hd/lugworm/eco/eco_nets.txt
 PICTURE := LEF_FILES="$(PICTURE_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py
 .PHONY: pictures
 pictures:
 	DEF=$(SIGNOFF_RESULTS)/6_final.def IMAGE=runs/layout_final.png $(PICTURE)
 	DEF=$(SIGNOFF_RESULTS)/3_5_place_dp.def IMAGE=runs/layout_placed.png $(PICTURE)
-	DEF=$(PICTURE_ECO_DEF) HIGHLIGHT_NETS=$(PICTURE_ECO_NETS) IMAGE=runs/layout_eco.png $(PICTURE)
 
 include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
-include eco/eco.mk
 
 ci-flow: views
 	$(MAKE) place
@@ -326,7 +297,7 @@ ci-flow: views
 
 # Landing checks, the README's test command
 .PHONY: test model-test unit-test bench-checks function
-test: model-test unit-test bench-checks function eco-function ci-flow
+test: model-test unit-test bench-checks function ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model

@@ -67,7 +67,8 @@
       "+test=apb +seed=2",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=review +seed=4",
-      "+test=stalls +seed=6"
+      "+test=stalls +seed=6",
+      "+test=osc_limit +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

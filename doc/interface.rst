@@ -125,7 +125,8 @@ All stream ports belong to ``clk``, and all APB ports to ``pclk``. A transfer ta
    * - ``osc_word``
      - out
      - 16
-     - frequency change, signed, ``2^-16`` turn per symbol; held between pulses
+     - frequency change, signed, ``2^-16`` turn per symbol, from -2,048 to +2,047 and sign-extended; held
+       between pulses
 
 .. list-table:: APB
    :header-rows: 1

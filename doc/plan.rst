@@ -60,7 +60,7 @@ tracker keeps 32-bit phases with ``2^24`` units to the turn, which wrap at 256 t
      - 12-bit unsigned
      - ``P >> CSI_SHIFT``, clamped at 4095
    * - Oscillator word (``osc_word``)
-     - 16-bit signed
+     - 12-bit signed, sign-extended to 16 bits
      - ``2^-16`` turn per symbol duration
 
 A transmitted data point of unit average energy equalizes to about 1024 times its value. At 20 MHz one LSB of the
@@ -213,7 +213,7 @@ previous midamble), the estimator computes
     r     = sum over all 56 tones and both antennas of H_next * conj(H_prev)     exact
     D     = Pm - Pprev                          entry phases of the two estimates, 32-bit wrap
     T     = angle(r) + round_8(D) - 2 uprev     exact signed sum
-    u     = sat_16(round_16(T * R(M + 1)))
+    u     = sat_12(round_16(T * R(M + 1)))
 
 ``Pm`` and ``Pprev`` are the predictions with which midamble ``m`` and the previous estimate were de-rotated, and
 ``round_8(D)`` is taken as a 24-bit signed number. ``uprev`` is the word sent at the previous estimate, or 0 if none
@@ -224,10 +224,35 @@ the reciprocal table shared with the interpolator (``R(5) = 13107``, ``R(9) = 72
 
 ``u`` is the mean phase advance per symbol that remains, in units of ``2^-16`` turn per symbol. It leaves on
 ``osc_word`` with a one-cycle ``osc_valid`` pulse once it is ready and the first antenna-tone of the next data symbol
-has been accepted, at the latest 64 cycles after that tone, and becomes ``uprev`` for the next estimate. The front end adds it to its own frequency correction and
-applies the change from the third symbol after the midamble on. If the block held fewer or more than M data symbols
-(an early midamble or a missing one), or the next symbol is not a data symbol of the same packet, no word is sent
-and ``uprev`` becomes 0.
+has been accepted, at the latest 64 cycles after that tone, and becomes ``uprev`` for the next estimate. The front
+end adds it to its own frequency correction and applies the change from the third symbol after the midamble on. If
+the block held fewer or more than M data symbols (an early midamble or a missing one), or the next symbol is not a
+data symbol of the same packet, no word is sent and ``uprev`` becomes 0.
+
+The word is limited to the 12-bit signed range, -2,048 to +2,047, because the front end's synthesizer takes a step
+of at most 12 bits per word. A larger word must never reach it. An offset beyond the range below can give one, and
+so can a midamble corrupted by interference, whose ``angle(r)`` alone can reach half a turn. The limited word is the
+one that is sent (sign-extended to 16 bits on ``osc_word``), the one that the tracker folds in, and the one that
+becomes ``uprev``. An offset beyond the range is then removed over several estimates, each word at most the limit.
+
+.. list-table:: Range of the correction word
+   :header-rows: 1
+
+   * - Width
+     - One unit
+     - +2,047 units
+     - -2,048 units
+   * - 20 MHz
+     - 3.815 Hz
+     - +7.809 kHz
+     - -7.813 kHz
+   * - 10 MHz
+     - 1.907 Hz
+     - +3.904 kHz
+     - -3.906 kHz
+
+The offsets that the block is specified for, up to 3 kHz at either width, give about 786 units at 20 MHz and 1,573
+at 10 MHz, well inside the range. Every test case at these offsets gives the same words as with the 16-bit range.
 
 Data buffer
 -----------

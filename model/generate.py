@@ -150,8 +150,67 @@ def reset_mid_training():
                 builder.build())
 
 
+# Oscillator words past the 12-bit limit
+def osc_limit(name, description, bandwidth, offset_hz, spacing, blocks, seed):
+    settings = ChannelSettings(bandwidth=bandwidth, offset_hz=offset_hz, snr_db=30.0, **VEHICULAR)
+    builder = StreamBuilder(seed, settings)
+    builder.packet(config(spacing, 4), packet_plan((4, 8, 16)[spacing], blocks, 2))
+    return Case(name, description, bandwidth, builder.build())
+
+
+def osc_limit_20mhz_high():
+    return osc_limit("osc_limit_20mhz_high", "12 kHz offset at M = 4, first word held at +2047", 20, 12000.0, 0, 2, 1)
+
+
+def osc_limit_20mhz_low():
+    return osc_limit("osc_limit_20mhz_low", "-20 kHz offset at M = 4, two words held at -2048", 20, -20000.0, 0, 3, 2)
+
+
+def osc_limit_10mhz_high():
+    return osc_limit("osc_limit_10mhz_high", "5.5 kHz offset at M = 8, first word held at +2047", 10, 5500.0, 1, 2, 3)
+
+
+def osc_limit_10mhz_low():
+    return osc_limit("osc_limit_10mhz_low", "-7 kHz offset at M = 8, first word held at -2048", 10, -7000.0, 1, 2, 4)
+
+
+def osc_limit_far(sign):
+    settings = ChannelSettings(bandwidth=20, offset_hz=sign * 49000.0, snr_db=30.0, **VEHICULAR)
+    builder = StreamBuilder(11, settings)
+    plan = packet_plan(4, 3, 2)
+
+    # The first midamble turned as well, so that the words pass the range by bits 12, 14 and 13 of 16
+    plan[5].turns = sign * 0.45
+    builder.packet(config(0, 4), plan)
+    return builder.build()
+
+
+def osc_limit_20mhz_far_high():
+    return Case("osc_limit_20mhz_far_high", "49 kHz offset at M = 4, first midamble turned by 0.45 turn, three words "
+                "held at +2047", 20, osc_limit_far(1))
+
+
+def osc_limit_20mhz_far_low():
+    return Case("osc_limit_20mhz_far_low", "-49 kHz offset at M = 4, first midamble turned by -0.45 turn, three words "
+                "held at -2048", 20, osc_limit_far(-1))
+
+
+def osc_limit_corrupt_midamble():
+    settings = ChannelSettings(bandwidth=20, offset_hz=1000.0, snr_db=30.0, **VEHICULAR)
+    builder = StreamBuilder(5, settings)
+    plan = packet_plan(4, 3, 2)
+
+    # The second midamble arrives turned by 0.3 of a turn
+    plan[10].turns = 0.3
+    builder.packet(config(0, 4), plan)
+    return Case("osc_limit_corrupt_midamble", "M = 4, second midamble turned by 0.3 turn, words held at +2047 then "
+                "-2048", 20, builder.build())
+
+
 CASES = (workload_m16, latency_m4, latency_m8, latency_m16, stall_m8, sequence, modes, cfo_10mhz, delay_200ns,
-         osc_step, reset_mid_packet, reset_mid_training)
+         osc_step, reset_mid_packet, reset_mid_training, osc_limit_20mhz_high, osc_limit_20mhz_low,
+         osc_limit_10mhz_high, osc_limit_10mhz_low, osc_limit_20mhz_far_high, osc_limit_20mhz_far_low,
+         osc_limit_corrupt_midamble)
 
 
 def case_runs(case):

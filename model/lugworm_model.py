@@ -33,6 +33,7 @@ from model.tones import (
 )
 
 CONFIG_RESET = 0x000C0240
+WORD_BITS = 12
 DATA_SLOTS = 2 * len(DATA_POSITIONS)
 
 
@@ -388,7 +389,9 @@ class LugwormModel:
         # The previous word reached only M - 1 of the M + 1 symbol steps
         total = cordic_angle(sum_i, sum_q) + advance - 2 * self.previous_word
         steps = self.config.midamble_spacing + 1
-        return saturate(round_shift(total * SYMBOL_RECIPROCAL[steps], 16), 16)
+
+        # The front end's synthesizer takes a step of at most 12 bits
+        return saturate(round_shift(total * SYMBOL_RECIPROCAL[steps], 16), WORD_BITS)
 
     # Interpolation, combining and refinement of one block
     def _drain_block(self, next_estimate, last):

@@ -99,6 +99,7 @@ class SymbolPlan:
     antenna_error_at: int = None
     early_last_at: int = None
     last: bool = False
+    turns: float = 0.0
 
 
 def packet_plan(spacing, blocks, tail, last=True):
@@ -170,7 +171,7 @@ class StreamBuilder:
         self._advance_time()
         duration = SYMBOL_DURATION[self.settings.bandwidth]
         response = self.channel.response(self.symbol_clock * duration)
-        rotation = cmath.exp(2j * math.pi * self.carrier_phase)
+        rotation = cmath.exp(2j * math.pi * (self.carrier_phase + plan.turns))
 
         points = self._points(plan.kind, modulation, polarity)
         noise = 0.0

@@ -5,7 +5,7 @@
 // tone two positions later arrives, writes it into the estimate store E, hands the pilot estimates to the tracker
 // and, for a midamble, queues each data tone's new estimate together with the previous one read from E. At a
 // midamble that closes a full block the products of new and previous estimates are summed, and their angle,
-// with the tracker's phase advance, gives the oscillator correction word.
+// with the tracker's phase advance, gives the oscillator correction word, limited to the 12-bit signed range.
 
 module lugworm_midamble_estimator (
   input  logic               clk,
@@ -435,7 +435,10 @@ module lugworm_midamble_estimator (
   logic signed [TotalWidth+14:0] scaled;
   logic signed [TotalWidth-2:0] rounded;
   logic                         overflow;
+  logic signed [15:0]           saturated;
   logic signed [15:0]           word;
+  logic                         limit;
+  logic signed [15:0]           limited_word;
   logic                         total_valid;
   logic                         scaled_part_valid;
   logic                         scaled_valid;
@@ -451,6 +454,13 @@ module lugworm_midamble_estimator (
 
   assign rounded = (TotalWidth-1)'((scaled + (TotalWidth+15)'(32768)) >>> 16);
   assign overflow = (rounded[TotalWidth-2:15] != {(TotalWidth-16){rounded[15]}});
+  assign saturated = overflow ? {rounded[TotalWidth-2], {15{!rounded[TotalWidth-2]}}} : 16'(rounded);
+
+  // Limit to 12 bits
+  // The upper five bits of the word keep the 16-bit saturation, and the limit is taken from them as registered,
+  // so the lower bits are final from the cycle after word_done, the earliest cycle in which a word is released.
+  assign limit = (word[14:11] != {4{word[15]}});
+  assign limited_word = {{5{word[15]}}, word[10:0]};
 
   always_ff @(posedge clk) begin
     if (frequency_start) begin
@@ -463,7 +473,8 @@ module lugworm_midamble_estimator (
     scaled_low <= total * $signed({1'b0, reciprocal[6:0]});
     scaled_high <= total * $signed({1'b0, reciprocal[13:7]});
     scaled <= (($bits(scaled))'(scaled_high) <<< 7) + ($bits(scaled))'(scaled_low);
-    word <= overflow ? {rounded[TotalWidth-2], {15{!rounded[TotalWidth-2]}}} : 16'(rounded);
+    word[15:11] <= saturated[15:11];
+    word[10:0] <= limit ? {11{!word[15]}} : saturated[10:0];
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -522,8 +533,8 @@ module lugworm_midamble_estimator (
         osc_state <= OscIdle;
         word_ready <= 1'b0;
         osc_valid <= 1'b1;
-        osc_word <= word;
-        sent_word <= word;
+        osc_word <= limited_word;
+        sent_word <= limited_word;
       end
     end
   end

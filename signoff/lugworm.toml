@@ -106,6 +106,11 @@ says = "withdrawn sky130_sram_2kbyte_1rw1r_32x512_8 u_interpolator.u_sram_c.u_ma
 patch = "tests/faults/latency_one_stage.patch"
 fails = "bench"
 
+# Release 1.0's midamble estimator, whose oscillator word is not limited to 12 bits: the osc_limit run fails on it.
+[[fault]]
+patch = "tests/faults/release_1_0_estimator.patch"
+fails = "bench"
+
 [[fault]]
 name = "withdrawn_view_left"
 build = "cp $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef $build/kit/sky130_sram_macros/lef/spare.lef"

@@ -175,6 +175,8 @@ module lugworm_tb;
   always @(posedge clk) begin
     if (osc_valid) begin
       progress_edge = edge_count;
+      if (osc_word[15:11] != {5{osc_word[11]}})
+        fail($sformatf("oscillator word %0d is outside the 12-bit range", $signed(osc_word)));
       if (osc_check) begin
         if (osc_next >= osc_end) begin
           fail($sformatf("oscillator word %0d with none expected", $signed(osc_word)));
@@ -1144,6 +1146,46 @@ module lugworm_tb;
     run_case_pass();
   endtask
 
+  // Words past the 12-bit range at either width, each followed by the next estimate
+  task automatic run_osc_limit();
+    string names [7] = '{"osc_limit_20mhz_high", "osc_limit_20mhz_low", "osc_limit_10mhz_high",
+                         "osc_limit_10mhz_low", "osc_limit_20mhz_far_high", "osc_limit_20mhz_far_low",
+                         "osc_limit_corrupt_midamble"};
+    int periods [7] = '{320, 320, 640, 640, 320, 320, 320};
+    int held;
+    int followed;
+    int mismatches;
+    for (int c = 0; c < 7; c++) begin
+      load_case(names[c]);
+      mismatches = mismatch_count;
+
+      // A case whose words all stay inside the range tests nothing here
+      held = 0;
+      followed = 0;
+      for (int k = 0; k < osc_count; k++)
+        if (osc_line[k][15:0] == 16'h07FF || osc_line[k][15:0] == 16'hF800) begin
+          held++;
+          if (k + 1 < osc_count)
+            followed++;
+        end
+      if (followed == 0)
+        fail({names[c], " has no word at the limit with a word after it"});
+
+      source_pace = PACE_PERIOD;
+      source_period = periods[c];
+      sink_ready_percent = 100;
+      if (c == 6) begin
+        source_pace = PACE_RANDOM;
+        source_gap_percent = 20;
+        source_gap_max = 6;
+        sink_ready_percent = 80;
+      end
+      run_case_pass();
+      $display("%s: %0d of %0d output tones, %0d of %0d oscillator words, %0d at the limit, %0d differed",
+               names[c], sink_next, expect_count, osc_next, osc_count, held, mismatch_count - mismatches);
+    end
+  endtask
+
   // Run end
   task automatic finish_run();
     $display("drain: at most %0d tones of earlier blocks left when a midamble or training symbol started",
@@ -1260,6 +1302,7 @@ module lugworm_tb;
       "apb": run_apb();
       "resets": run_resets();
       "review": run_review();
+      "osc_limit": run_osc_limit();
       default: fail({"unknown test ", test});
     endcase
 

@@ -309,14 +309,15 @@ package lugworm_tb_pkg;
     packet_count++;
   endfunction
 
-  // Four packets of zero data tones. The first, at M = 4, has 36 data symbols before its midamble, so the
+  // Five packets of zero data tones. The first, at M = 4, has 36 data symbols before its midamble, so the
   // count of data symbols since the last estimate must stop at its limit instead of wrapping to M, and the
   // midamble sends no oscillator word. The second carries pilots alone, inverted in its data symbols against
   // the training symbol, so that the tracker measures half a turn; it ends before a midamble. The third, at
   // M = 16, puts every data symbol's pilots 0.45 of a turn ahead of the tracker's prediction, so that the
-  // phase increment runs past half a turn per symbol and the word of the second midamble saturates. The
+  // phase increment runs past half a turn per symbol and the word of the second midamble stops at +2047. The
   // fourth, at M = 4, has pilots on its training symbol and midamble only. Every data symbol's correlation
-  // is then zero, whose angle is 0, so the tracker stays at rest and the midamble's word is 0.
+  // is then zero, whose angle is 0, so the tracker stays at rest and the midamble's word is 0. The fifth is
+  // the third with the pilots 0.35 of a turn behind, whose word stops at -2048.
   function automatic void build_zero_case();
     int none [4] = '{0, 0, 0, 0};
     int training [4];
@@ -347,7 +348,7 @@ package lugworm_tb_pkg;
     add_zero_outputs(3, 1);
 
     add_packet({11'd0, 5'd31, 5'd0, 3'd2, 1'b0, 3'd1, 2'd0, 2'd2});
-    add_runaway_packet();
+    add_runaway_packet(0.45);
     add_zero_outputs(37, 1);
 
     add_packet({11'd0, 5'd31, 5'd0, 3'd2, 1'b0, 3'd1, 2'd0, 2'd0});
@@ -359,6 +360,12 @@ package lugworm_tb_pkg;
     add_zero_outputs(5, 1);
     osc_line[osc_count] = 64'h0000;
     osc_count++;
+
+    // Here round_16(T R(17)) is about -57,540, which wraps to +7,996 in 16 bits, so the word also shows that
+    // the value is clamped at 16 bits before the limit
+    add_packet({11'd0, 5'd31, 5'd0, 3'd2, 1'b0, 3'd1, 2'd0, 2'd2});
+    add_runaway_packet(-0.35);
+    add_zero_outputs(37, 1);
 
     count_line[0] = 64'(input_count);
     count_line[1] = 64'(expect_count);
@@ -372,8 +379,7 @@ package lugworm_tb_pkg;
   // specification with each residual taken as intended; the true residuals differ only by rounding. The
   // training symbol and midambles carry A exp(j P) on their pilots, so that G is A/2 times L(i), and a
   // data symbol's pilot k carries its sign, q(n) and L(i) times A exp(j (P + lead)).
-  function automatic void add_runaway_packet();
-    localparam real LEAD = 0.45;
+  function automatic void add_runaway_packet(real lead);
     localparam int SYMBOLS = 40;
     int phase;
     int increment;
@@ -400,7 +406,7 @@ package lugworm_tb_pkg;
       symbol_type = j == 0 ? 2 : (j == 21 || j == 38 ? 1 : 0);
 
       // Pilots
-      turns = real'(prediction[j]) / 16777216.0 + (symbol_type == 0 ? LEAD : 0.0);
+      turns = real'(prediction[j]) / 16777216.0 + (symbol_type == 0 ? lead : 0.0);
       polarity = symbol_type == 0 ? next_polarity(scrambler) : 1;
       for (int k = 0; k < 4; k++) begin
         scale = PILOT_AMPLITUDE * (symbol_type == 0 ? PILOT_SIGN[k] * polarity * PILOT_TRAINING[k] : 1);
@@ -414,7 +420,7 @@ package lugworm_tb_pkg;
 
       // Tracker update, predicting symbol j + 2
       if (symbol_type == 0) begin
-        measured = prediction[j] + (int'($floor(LEAD * 65536.0 + 0.5)) <<< 8);
+        measured = prediction[j] + (int'($floor(lead * 65536.0 + 0.5)) <<< 8);
         carried = phase + increment;
         error = measured - carried;
         phase = carried + (error >>> 1);
@@ -426,8 +432,8 @@ package lugworm_tb_pkg;
         prediction[j + 2] = phase + (increment <<< 1);
     end
 
-    // The mean advance is far beyond half a turn per symbol, so u = sat_16(...) is the positive limit
-    osc_line[osc_count] = 64'h7FFF;
+    // The mean advance is far beyond half a turn per symbol, so u = sat_12(...) is the limit of the lead's sign
+    osc_line[osc_count] = lead > 0.0 ? 64'h07FF : 64'hF800;
     osc_count++;
   endfunction
 

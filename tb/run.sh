@@ -15,7 +15,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
   --top-module lugworm_tb -Mdir "$BUILD/obj" -o lugworm_tb -DFUNCTIONAL -DUNIT_DELAY= \
   "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sram_model.v" -f "$FILES" \
   tb/lugworm_tb_pkg.sv tb/lugworm_tb_source.sv tb/lugworm_tb_sink.sv tb/lugworm_tb.sv \
-  tb/lugworm_tb_index_check.sv tb/lugworm_tb_index_binds.sv \
+  tb/lugworm_tb_index_check.sv tb/lugworm_tb_index_binds.sv tb/lugworm_tb_word_check.sv tb/lugworm_tb_word_binds.sv \
   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 
 RUNS="+test=workload
@@ -28,9 +28,10 @@ RUNS="+test=workload
 +test=apb +seed=2
 +test=resets +seed=3 +verilator+rand+reset+2
 +test=review +seed=4
-+test=stalls +seed=6"
++test=stalls +seed=6
++test=osc_limit +seed=7"
 
-rm -f "$BUILD/failed"
+rm -f "$BUILD/failed" "$BUILD/loads"
 start=$(date +%s)
 echo "$RUNS" | while read -r args; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
@@ -45,11 +46,25 @@ echo "$RUNS" | while read -r args; do
   if ! grep -Eq '^index checks: ([0-9]+) of \1 bound, [1-9][0-9]* reads' "$BUILD/$name.log"; then
     result="BENCH FAIL (table index checks not bound)"
   fi
+
+  # And the oscillator word's settling check must be bound
+  if ! grep -Eq '^word settling check: [0-9]+ loads checked' "$BUILD/$name.log"; then
+    result="BENCH FAIL (word settling check not bound)"
+  fi
+  grep -Eo '^word settling check: [0-9]+' "$BUILD/$name.log" | grep -Eo '[0-9]+$' >> "$BUILD/loads" || true
   figures=$(grep '^FIGURE' "$BUILD/$name.log" | tr '\n' ' ')
   printf '%-46s %-24s %6.1f s  %s\n' "$name" "${result:-BENCH FAIL (no result)}" "$(echo "$t1 - $t0" | bc)" "$figures"
   echo "$result" | grep -q PASS || touch "$BUILD/failed"
 done
 echo "total $(( $(date +%s) - start )) s"
+
+# Words must have been released for the settling check to have judged any
+loads=$(awk '{ total += $1 } END { print total + 0 }' "$BUILD/loads" 2>/dev/null || echo 0)
+echo "word settling check: $loads loads checked in all"
+if [ "$loads" -eq 0 ]; then
+  echo "no oscillator word was released, so the word settling check judged nothing"
+  touch "$BUILD/failed"
+fi
 if [ -e "$BUILD/failed" ]; then
   rm -f "$BUILD/failed"
   exit 1

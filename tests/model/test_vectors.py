@@ -7,7 +7,8 @@ from model.vectors import CASE_FILES, read_case
 CASES = Path(__file__).resolve().parents[1] / "cases"
 NAMES = ("workload_m16", "latency_m4", "latency_m8", "latency_m16", "stall_m8", "sequence", "modes", "cfo_10mhz",
          "delay_200ns", "osc_step", "reset_mid_packet_pre", "reset_mid_packet_post", "reset_mid_training_pre",
-         "reset_mid_training_post")
+         "reset_mid_training_post", "osc_limit_20mhz_high", "osc_limit_20mhz_low", "osc_limit_10mhz_high",
+         "osc_limit_10mhz_low", "osc_limit_20mhz_far_high", "osc_limit_20mhz_far_low", "osc_limit_corrupt_midamble")
 
 
 def lines_of(path):

@@ -13,8 +13,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
   "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$MACROS/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   -f "$FILES" tests/unit/lugworm_cases_tb.sv > "$BUILD/build.log" 2>&1 || { tail -20 "$BUILD/build.log"; exit 1; }
 
-# The osc_limit cases belong to release 1.1, whose patch lets them in; release 1.0's RTL sends the unlimited word.
-CASES=${*:-$(ls tests/cases | grep -v README | grep -v '_post$' | grep -v '^osc_limit_' | sed 's/_pre$//')}
+CASES=${*:-$(ls tests/cases | grep -v README | grep -v '_post$' | sed 's/_pre$//')}
 status=0
 for name in $CASES; do
   # The macro models print every access

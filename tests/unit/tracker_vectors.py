@@ -23,6 +23,7 @@ TRAINING = (
 PILOTS = (7, 21, 34, 48)
 OUTER = (0, 27, 28, 55)
 DATA, MIDAMBLE, TRAINING_TYPE = 0, 1, 2
+WORD_LOW, WORD_HIGH = -2048, 2047
 
 
 def wrap(value, bits):
@@ -189,12 +190,12 @@ class Reference:
         advance = wrap(round_shift(wrap(prediction - self.estimate_prediction, 32), 8), 24)
         total = angle(total_i, total_q) + advance - 2 * self.previous_word
         reciprocal = (2 * 65536 + spacing + 1) // (2 * (spacing + 1))
-        return max(-32768, min(32767, round_shift(total * reciprocal, 16)))
+        return max(WORD_LOW, min(WORD_HIGH, round_shift(total * reciprocal, 16)))
 
 
 def scenario_streams():
     """Packets covering full blocks, an early midamble, back-to-back midambles, a missing midamble, early
-    training and a packet that ends on a midamble."""
+    training, a packet that ends on a midamble and a turned midamble whose words stop at both limits."""
     settings = ChannelSettings(bandwidth=20, delays_ns=(0.0, 150.0), powers_db=(0.0, -6.0), doppler_hz=300.0,
                                offset_hz=2000.0, snr_db=30.0)
     builder = StreamBuilder(11, settings)
@@ -211,6 +212,11 @@ def scenario_streams():
     plan += [SymbolPlan(DATA) for _ in range(3)]
     builder.packet(Config(2, 4, 2, 12), plan)
     builder.packet(Config(0, 4, 2, 12), packet_plan(4, 2, 0))
+
+    # The second midamble turned by 0.3 of a turn
+    plan = packet_plan(4, 3, 2)
+    plan[10].turns = 0.3
+    builder.packet(Config(0, 4, 2, 12), plan)
     return builder.build()
 
 
@@ -260,6 +266,8 @@ def main():
             sys.exit(f"reference and model disagree on {what}")
     if len(reference.osc) < 3:
         sys.exit("the scenario sends fewer than three oscillator words")
+    if WORD_LOW not in reference.osc or WORD_HIGH not in reference.osc:
+        sys.exit("no oscillator word of the scenario stops at each limit")
 
     with open(os.path.join(folder, "stimulus.hex"), "w") as file:
         for packet_start, kind, position, since, spacing, i, q in stimulus:
