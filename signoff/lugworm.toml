@@ -20,6 +20,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power goals of release 1.2, on the bench's workload at the typical corner
+# The macro figure holds the specification's 5 mW for each of the ten macros and the macros' own power from their
+# view; release 1.1 gave 125.14 mW in all and 80.83 mW for the macros (run H).
+[[goal]]
+figure = "power_mw"
+max = 85
+
+[[goal]]
+figure = "macro_power_mw"
+max = 56
+
 # Boundary
 # The specification's port budgets give no drive or load. The block faces the baseband spine, which drives each
 # input from a buf_4 and puts about 10 fF beside the edge on each output, as the constraints assume.
