@@ -616,8 +616,60 @@ register file, each through a two-flop synchronizer, with the data held stable w
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in every mode. ``func`` has ``scan_en`` and ``test_mode``
 at 0, and ``shift`` has both at 1. Every flop is a scan flop, on eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``. No chain mixes ``clk`` and ``pclk``, so no lockup latch is needed. Clock gates sit behind
-``lugworm_clock_gate`` with their test enable on ``scan_en``.
+``scan_out[7:0]``. No chain mixes ``clk`` and ``pclk``, so no lockup latch is needed. Every clock gate has its
+test enable on ``scan_en``, so that it is open in ``shift`` and every flop and SRAM port sees every shift clock.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 gates the clock wherever a register or an SRAM port does not load, at the same 80 MHz. There are three
+kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Made by
+   * - The 26 unit gates of release 1.1 (APB snapshot, combiner, CORDIC, data buffer capture, interpolator, phase
+       tracker loop, refiner)
+     - as before
+     - ``lugworm_clock_gate`` in the RTL
+   * - One gate for each SRAM port, 20 in all, in ``lugworm_sram``
+     - the port's select, ``p0_en`` for ``clk0`` and ``p1_en`` for ``clk1``
+     - ``lugworm_clock_gate`` in the RTL, placed by the SRAM clock step
+   * - Register gates, one for each set of at least eight register bits that load on the same enable
+     - the registers' load enable
+     - synthesis, which turns the enable's multiplexer into a gate
+
+An unselected SRAM port gets no clock edge and keeps the read data of its last selected cycle. The design reads a
+port's data only in the cycle after it was selected, so it never reads held data. A gate's enable is latched while
+the clock is low, so each enable must meet the gate's setup before the rising edge, which the constraints time as a
+clock gating check.
+
+The wide pipeline registers of the midamble estimator and the phase tracker load only when their stage's valid bit
+says that new data arrive, so that synthesis gates them too. The estimator's ``word`` is the exception. Its lower
+eleven bits are limited from its upper bits as registered one edge earlier, so it settles over two edges. It loads
+on ``scaled_valid`` or ``word_done``, never on its valid bit alone. Gated on the valid bit alone, an estimate of +100
+after a word held at -32,768 would leave as 0.
+
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is driven by its own gate, which stands beside the pin, so that the gate drives one pin and a
+few micrometres of wire. The gates' clock inputs hang on the branch buffers in the channel west of each macro
+column, as the pins did before, and the branch is hung on the register tree at the net that brings every pin,
+through its gate, no later than the earliest capture register of the read mux at both ss_100C_1v60 and
+ff_n40C_1v95, with 0.02 ns to spare. The gate's delay is thereby taken out of the branch ahead of it, so that the
+pins arrive as before and hold at the macro inputs keeps its margin. The enable of each gate has a driver of its
+own beside the gate. It is never the net that drives the macro's ``csb`` pin, since a gate in the channel would put
+up to 500 um of wire on that net and break the SRAM input slew limit.
+
+Register tree
+~~~~~~~~~~~~~
+
+The register tree is built from buffers and inverters. A tree of one buffer family costs about 0.9 ns more insertion
+delay at the slow corner for the same skew (run record Trace of the register tree's insertion delay).
 
 SRAM input slew
 ---------------
