@@ -145,7 +145,7 @@ early: $(PLACED_DB)
 SIGNOFF_BUILD ?= build/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS = $(SIGNOFF_BUILD)/results/sky130hd/lugworm/base
-SIGNOFF_STEPS := signoff-base signoff-own-checks signoff-strap-ends signoff-decap
+SIGNOFF_STEPS := signoff-base signoff-own-checks signoff-strap-ends signoff-decap signoff-abstract
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 # Each step runs after a failed one (-k), one at a time. A line that calls make does nothing else, so that
@@ -176,6 +176,11 @@ signoff-decap:
 	    status=$$?; \
 	    cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
 	    exit $$status
+
+# Outline and pins against release 1.1's abstract, which the power release keeps
+ABSTRACT_REFERENCE ?= views_1_1/lugworm.lef
+signoff-abstract:
+	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(SIGNOFF_BUILD)/handoff/lugworm.lef
 
 # Hand-off views of the signed-off layout
 # They are built from make signoff's final layout and never rebuild it. OpenROAD extracts each corner's parasitics
