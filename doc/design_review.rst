@@ -150,3 +150,140 @@ These cases were worked through the plan as corrected above.
 
 Looked for and not found: buffer overflow at M = 16 in either width, a write and a read of one data-bank address in
 the same cycle, a read of C racing the refiner within a block, and area against the outline.
+
+Findings on the clocking changes of release 1.2
+-----------------------------------------------
+
+The specification's Clocks and modes section was changed for the power release, with SRAM port gates, register
+gates, load enables on the wide pipelines and a register tree of buffers and inverters. R13 to R17 were found while
+the power plan was measured. R18 to R27 come from a review of the changed specification against the statement of
+work alone, by a reviewer who had not worked on the design, reading figures from the kit's Liberty and LEF files and
+the SRAM's model. Where a finding is not taken, the fix column says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A gate cannot simply replace a buffer in the SRAM clock branches. The upper row's ``clk0`` hangs on the
+       middle ``clkbuf_16``, which also drives the bottom and lower-read buffers. Where a swap is possible,
+       ``sdlclkp_4`` at about 0.1 pF is 0.28 ns slower at ss and 0.094 ns at ff, while the pins lead their capture
+       registers by only 0.271 ns at ss and 0.065 ns at ff on release 1.1's layout (0.022 ns at ff at the tree
+       stage). Hold at the macro inputs is +0.095 ns and the shift port skew 1.149 of 1.2 ns, and the SRAM clock step
+       stops at its one-root-net check with 20 gated nets.
+     - serious
+     - Each gate stands beside the pin it drives and the branch buffers drive the gates. The SRAM clock step hangs
+       the branch where the pins, through their gates, arrive no later than the capture registers at both corners,
+       and its root check takes the gated nets.
+     - The SRAM clock step on a placement with the gates, the pins' arrivals at ss and ff, then sign-off's
+       read-path setup, hold at ff and shift port skew.
+   * - R14
+     - ``word`` settles its lower bits from its upper bits registered one edge earlier. Gated on its valid bit alone,
+       an estimate of +100 after a word saturated at -32,768 leaves as 0.
+     - serious
+     - ``word`` loads on ``scaled_valid`` or ``word_done``.
+     - The locked ``osc_limit`` run and the word settling check of the bench runs.
+   * - R15
+     - The ``clk1`` gates' enables cannot be the ``csb1`` nets. A gate in the west channel stands 465 to 495 um from
+       the pin, about 100 fF against the 26.8 fF that meets the 0.1 ns SRAM input slew.
+     - minor
+     - Each gate's enable has a driver of its own beside the gate.
+     - The SRAM input slew check on the gated layout.
+   * - R16
+     - Part of the leaf-driver power counted in B and C of the power plan stays with leaves that also drive other
+       loads, about 0.8 mW of B's 15 mW.
+     - minor
+     - Leaf drivers that also drive other loads are split out of the estimate.
+     - The power plan's measurements of release 1.2.
+   * - R17
+     - Sign-off replaces a mutant that a proof shows changes no output, so a widened enable is not by itself a
+       survivor. The risk is a new survivor that the locked testbench cannot answer.
+     - minor
+     - A survivor gets a test of the project's own outside the locked bench that fails on the mutant, shown failing
+       once. If sign-off's mutant bar still fails, the item is listed as pending with its reason.
+     - Sign-off's mutant check and the project's own tests of the changed logic.
+   * - R18
+     - A core reset at its minimum length during a configuration fetch could leave the register file's acknowledge
+       high while the core, out of reset, raises its request again, so that the core takes the old acknowledge and
+       captures CONFIG while the register file no longer holds it stable. The status transfer has the same form.
+     - serious
+     - Judged on the RTL by a test of the project's own (run record Tests of the review findings).
+     - A test with ``rst_n`` at its minimum length in each cycle of a configuration fetch and of a status transfer,
+       with an APB write to CONFIG right after the reset.
+   * - R19
+     - Register gates made by synthesis replace each enable's multiplexer with a gate on the clock, so an
+       equivalence check that pairs flops and compares next-state functions must model the gates, or it either
+       fails or skips those flops.
+     - moderate
+     - Sign-off's equivalence check and the project's placed-netlist proof take the gates with ``scan_en`` at 0.
+       A netlist with one gate's enable tied high must be found unequal.
+     - Sign-off's equivalence check, and the check run once on a netlist with one gate held open.
+   * - R20
+     - Register gates are made by synthesis before scan, and nothing named connects their test enable. A gate whose
+       SCE stays low lets its flops miss shift edges while their enable is computed from shifting state.
+     - moderate
+     - The scan step connects the SCE of every ``sdlclkp`` to ``scan_en``, and the placed check fails on any gate
+       whose SCE is on another net.
+     - The placed check in CI, seen to fail once, and the scan shift simulation through all eight chains.
+   * - R21
+     - With the port clocks gated, an unselected port keeps its read data, where the kit's model turned it to X
+       after every unselected edge. A unit that captured read data a cycle late would read the right word and pass.
+       Port 0 keeps X, not data, after a write.
+     - moderate
+     - A run of the bench of the project's own with a model of ``lugworm_sram`` that drives X on a port's read data
+       in every cycle that does not follow a selected read. The specification's sentence on held data is corrected.
+     - That run passing, and failing on a copy that captures one port a cycle late (run record Tests of the review
+       findings).
+   * - R22
+     - A mutant that loads ``word`` on ``scaled_valid`` alone would survive unless a case saturates the word and
+       follows it with a small one.
+     - moderate
+     - Checked against the locked ``osc_limit`` cases and the word settling check, with a test of the project's own
+       if the mutant survives them.
+     - Run record Tests of the review findings.
+   * - R23
+     - Spare flops join the nearest clock leaf. Behind a register gate, a spare flop used by a later metal fix would
+       miss every load while the gate is shut.
+     - moderate
+     - Spare flops join only leaves with no clock gate between them and ``clk``.
+     - The placed check, which fails on a spare flop behind a gate.
+   * - R24
+     - In ``shift`` the 20 SRAM port gates are open, so the macros are clocked while their selects and write enables
+       follow shifting state, and may write random words.
+     - minor
+     - Not taken. Every gate opens in ``shift`` as the power release requires, and release 1.1 clocked the macros
+       in ``shift`` the same way. The macros are on no chain, and their contents after a scan test are not used,
+       since the block is reset before function.
+     - None.
+   * - R25
+     - The step balances the pins' rising edges, but the read path starts at the falling edge, and the gate's fall
+       delay exceeds its rise by up to 0.045 ns at ss and 0.129 ns at ff.
+     - minor
+     - The read path's slack at ss with OCV from every ``dout`` pin decides, as sign-off times it. The step reports
+       the falling-edge arrivals beside the rising ones.
+     - Sign-off's setup at ss, and the step's arrival table.
+   * - R26
+     - The SRAM clock pins, now driven by the gates, have no slew limit, though the macro's tables end at 0.04 ns
+       there too. ``sdlclkp_1`` beside the pin gives 0.150 ns at ss, ``sdlclkp_2`` 0.103 ns and ``sdlclkp_4``
+       0.086 ns. The reason given for the gates' own enable drivers counted the distance from a gate in the channel,
+       not from one beside the pin.
+     - minor
+     - The gate's size is chosen by its slew at the pin, and the project's SRAM slew check also reports the clock
+       pins. The reason in the specification is corrected.
+     - The SRAM slew check on the final layout.
+   * - R27
+     - With inverters in the register tree, a tree net after an odd number of inversions could meet the arrival
+       rule, and a gate fed from it would clock the macro on the falling edge of ``clk``.
+     - minor
+     - The SRAM clock step takes only tree nets whose arrival is a rising edge of ``clk``, as it does since the tree
+       first held inverters.
+     - Sign-off's clock checks, which report each SRAM clock pin's edge.
+
+Looked for and not found in this review: a change in latency, IR drop beyond the limit, hold at the macro inputs
+and at the gates' enables, the SRAM input slew table, pulse width, asynchronous resets against gated clocks,
+``presetn`` alone during a transfer, and area.
