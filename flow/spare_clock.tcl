@@ -1,17 +1,56 @@
 # Spare flops on the clock tree
 # Each spare flop leaves its tie net for the leaf net of the clk tree whose nearest register lies closest to it, so
-# that the leaf's wire grows by a few microns only. The leaf buffers were sized without them.
+# that the leaf's wire grows by a few microns only. The leaf buffers were sized without them. Only leaves with no
+# clock gate between them and the clk port count, since a spare flop behind a gate would miss every load while the
+# gate is shut.
 
 namespace eval spare_clock {
     variable block [ord::get_db_block]
 }
 
-# Clock pins of the registers on the clk leaves: {x y net}
+# Driver of a net's clock: the port's name or the driving instance
+proc spare_clock::driver {net} {
+    foreach pin [$net getBTerms] {
+        return [list port [$pin getName]]
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [list cell [$pin getInst]]
+        }
+    }
+    return [list none ""]
+}
+
+# Whether a net's clock comes from the clk port through buffers and inverters alone
+proc spare_clock::ungated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver $net] kind driver
+        if {$kind eq "port"} {
+            return [expr {$driver eq "clk"}]
+        }
+        if {$kind ne "cell"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|clkinv)} $master]} {
+            return 0
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Clock pins of the registers on the ungated clk leaves: {x y net}
 proc spare_clock::leaves {} {
     variable block
     set found {}
     foreach net [$block getNets] {
-        if {![string match clknet_leaf_*_clk [$net getName]]} continue
+        if {![string match clknet_leaf_* [$net getName]]} continue
+        if {![ungated $net]} continue
         foreach pin [$net getITerms] {
             if {[[$pin getMTerm] getName] eq "CLK" && [$pin isInputSignal]} {
                 lassign [[$pin getInst] getLocation] x y
@@ -57,4 +96,16 @@ proc spare_clock::hang {} {
     utl::info FLW 965 "spare flops on clk leaves: $count, farthest [format %.1f [expr {double($farthest) / [$block getDbUnitsPerMicron]}]] um from a register of its leaf"
 }
 
+# Check: no spare flop behind a clock gate
+proc spare_clock::check {} {
+    variable block
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_flop_* [$inst getName]]} continue
+        if {![ungated [[$inst findITerm CLK] getNet]]} {
+            utl::error FLW 966 "spare flop [$inst getName] is not on an ungated leaf of clk"
+        }
+    }
+}
+
 spare_clock::hang
+spare_clock::check
