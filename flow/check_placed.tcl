@@ -66,6 +66,39 @@ foreach net [$block getNets] {
 }
 puts "check supplies: $open pins unconnected"
 
+# Clock gates: every gate's test enable from scan_en, through buffers alone, so that it opens in shift
+proc scan_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach pin [$net getBTerms] {
+            return [$pin getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sky130_fd_sc_hd__*buf_* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || [scan_source $net] ne "scan_en"} {
+        fail "clock gate [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not scan_en"
+    }
+}
+puts "check clock gates: $gates with their test enable from scan_en unless listed"
+
 # Constraints: every query in the SDC must match something
 set unmatched 0
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
