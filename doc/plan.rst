@@ -642,8 +642,10 @@ kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
      - the registers' load enable
      - synthesis, which turns the enable's multiplexer into a gate
 
-An unselected SRAM port gets no clock edge and keeps the read data of its last selected cycle. The design reads a
-port's data only in the cycle after it was selected, so it never reads held data. A gate's enable is latched while
+An unselected SRAM port gets no clock edge, so its read data stay as its last selected cycle left them: the word
+read, or unknown after a write on port 0. The design reads a port's data only in the cycle after a selected read,
+so it never reads held data. A run of the project's own replaces the macro wrapper by a model that makes the read
+data unknown in every other cycle, so that a read in any other cycle fails the bench. A gate's enable is latched while
 the clock is low, so each enable must meet the gate's setup before the rising edge, which the constraints time as a
 clock gating check.
 
@@ -657,13 +659,16 @@ SRAM clock branches
 ~~~~~~~~~~~~~~~~~~~
 
 Each SRAM clock pin is driven by its own gate, which stands beside the pin, so that the gate drives one pin and a
-few micrometres of wire. The gates' clock inputs hang on the branch buffers in the channel west of each macro
+few micrometres of wire. The macro's timing tables end at 0.04 ns of clock slew, as they do on the other inputs, so
+the gate is sized for the slew at the pin, and the project's SRAM slew check reports the clock pins too. The gates' clock inputs hang on the branch buffers in the channel west of each macro
 column, as the pins did before, and the branch is hung on the register tree at the net that brings every pin,
 through its gate, no later than the earliest capture register of the read mux at both ss_100C_1v60 and
-ff_n40C_1v95, with 0.02 ns to spare. The gate's delay is thereby taken out of the branch ahead of it, so that the
+ff_n40C_1v95, with 0.02 ns to spare. The read path starts at the falling edge, which the gate delays a little more
+than the rising one, so the read path's slack at the slow corner with OCV is what decides, and the step reports
+both edges. The gate's delay is thereby taken out of the branch ahead of it, so that the
 pins arrive as before and hold at the macro inputs keeps its margin. The enable of each gate has a driver of its
-own beside the gate. It is never the net that drives the macro's ``csb`` pin, since a gate in the channel would put
-up to 500 um of wire on that net and break the SRAM input slew limit.
+own beside the gate. It is never the net that drives the macro's ``csb`` pin, which must stay within the SRAM input
+slew limit with its buffer beside the pin, and whose load a second branch to the gate would raise.
 
 Register tree
 ~~~~~~~~~~~~~
