@@ -223,48 +223,56 @@ module lugworm_data_buffer (
 
   lugworm_sram u_sram_d0 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[0]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[0]),
     .p1_en(request_enable[0]), .p1_addr(request_row), .p1_rdata(bank_data[0])
   );
 
   lugworm_sram u_sram_d1 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[1]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[1]),
     .p1_en(request_enable[1]), .p1_addr(request_row), .p1_rdata(bank_data[1])
   );
 
   lugworm_sram u_sram_d2 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[2]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[2]),
     .p1_en(request_enable[2]), .p1_addr(request_row), .p1_rdata(bank_data[2])
   );
 
   lugworm_sram u_sram_d3 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[3]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[3]),
     .p1_en(request_enable[3]), .p1_addr(request_row), .p1_rdata(bank_data[3])
   );
 
   lugworm_sram u_sram_d4 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[4]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[4]),
     .p1_en(request_enable[4]), .p1_addr(request_row), .p1_rdata(bank_data[4])
   );
 
   lugworm_sram u_sram_d5 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[5]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[5]),
     .p1_en(request_enable[5]), .p1_addr(request_row), .p1_rdata(bank_data[5])
   );
 
   lugworm_sram u_sram_d6 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[6]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[6]),
     .p1_en(request_enable[6]), .p1_addr(request_row), .p1_rdata(bank_data[6])
   );
 
   lugworm_sram u_sram_d7 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(write_enable[7]), .p0_we(1'b1), .p0_addr(write_row), .p0_wdata(write_data), .p0_rdata(bank_port0[7]),
     .p1_en(request_enable[7]), .p1_addr(request_row), .p1_rdata(bank_data[7])
   );

@@ -259,6 +259,7 @@ module lugworm_interpolator (
 
   lugworm_sram u_sram_e (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(e_port0_en), .p0_we(e_port0_we), .p0_addr(e_port0_addr), .p0_wdata(e_p0_wdata), .p0_rdata(e_port0_rdata),
     .p1_en(e_port1_en), .p1_addr(e_port1_addr), .p1_rdata(e_port1_rdata)
   );
@@ -285,6 +286,7 @@ module lugworm_interpolator (
 
   lugworm_sram u_sram_c (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(c_write), .p0_we(1'b1), .p0_addr({1'b0, c_addr}), .p0_wdata(c_data), .p0_rdata(c_port0_rdata),
     .p1_en(request_correction), .p1_addr(request_correction_address), .p1_rdata(c_port1_rdata)
   );
