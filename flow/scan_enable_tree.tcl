@@ -65,13 +65,14 @@ proc scan_enable_tree::loads {net {inverted 0}} {
         if {![$pin isInputSignal]} continue
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|invlp)_} $master -> clock kind]} {
-            set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-            lappend found {*}[loads $output [expr {$inverted ^ ($kind ne "buf")}]]
+        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|bufbuf|inv|bufinv|invlp)_} $master -> clock kind]} {
+            set upright [expr {$kind in {buf bufbuf}}]
+            set output [[$inst findITerm [expr {$upright ? "X" : "Y"}]] getNet]
+            lappend found {*}[loads $output [expr {$inverted ^ !$upright}]]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
         } elseif {$inverted} {
-            utl::error FLW 930 "scan_en reaches [$inst getName] inverted"
+            utl::error FLW 930 "scan_en reaches [$inst getName] ($master) inverted"
         } else {
             lappend found [list {*}[pin_location $pin] $pin]
         }
