@@ -1,8 +1,9 @@
 # SRAM clock branches
 # Read data leaves a macro after the falling edge and has half a cycle to reach the mux's capture registers, so
-# every macro clock pin must arrive no later than those registers. The pins were taken off before the tree was built
-# (flow/cts_pre.tcl). Each macro column now gets a branch of its own, down the channel beside it. Each branch then
-# hangs, through a tap buffer, on the clock net that brings its pins closest to the capture registers' earliest
+# every macro clock pin must arrive no later than those registers. Each pin hangs on its port's clock gate, whose
+# clock input was taken off before the tree was built (flow/cts_pre.tcl). Each macro column now gets a branch of its
+# own, down the channel beside it, which drives the gates' clock inputs. Each branch then hangs, through a tap
+# buffer, on the clock net that brings its pins, through the gates, closest to the capture registers' earliest
 # arrival without passing it, at both corners. The step fails if no net does.
 
 namespace eval sram_clock {
@@ -111,25 +112,27 @@ proc sram_clock::arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
-# Macros by column, and the root net that the pins were on
+# Macros by column, and the root net that the gates were on
 set sram_clock::columns {}
+set sram_clock::gates {}
 set sram_clock::root ""
-foreach {pin net} $::sram_clock_pins {
+foreach {pin gate net} $::sram_clock_pins {
     if {$sram_clock::root eq ""} {
         set sram_clock::root $net
     } elseif {$net ne $sram_clock::root} {
-        utl::error FLW 942 "SRAM clock pins were on [$sram_clock::root getName] and [$net getName]"
+        utl::error FLW 942 "SRAM clock gates were on [$sram_clock::root getName] and [$net getName]"
     }
+    dict set sram_clock::gates $pin $gate
     set box [[$pin getInst] getBBox]
     dict lappend sram_clock::columns [expr {([$box xMin] + [$box xMax]) / 2}] $pin
 }
 
 # Branch of each column, down the channel west of its macros
 # The hub stands at the channel's top and drives a buffer between the rows, which drives one under the lower row.
-# Each clk0 sits at its macro's west end and hangs on the buffer below it. Each clk1 sits 450 um further east, at the
-# far end of the north face, and gets a buffer of its own beside the hub or the middle buffer. With the hub driving
-# that wire and the channel together, the upper row's clk1 read 0.64 ns of slew at the slow corner, against the
-# constraints' 0.75 ns.
+# Each clk0 sits at its macro's west end, and its gate hangs on the buffer below it. Each clk1 sits 450 um further
+# east, at the far end of the north face, and its gate gets a buffer of its own beside the hub or the middle buffer.
+# With the hub driving that wire and the channel together, the upper row's clk1 read 0.64 ns of slew at the slow
+# corner, against the constraints' 0.75 ns.
 set sram_clock::gap [expr {3 * $sram_clock::units}]
 set sram_clock::hubs {}
 set column 0
@@ -159,7 +162,7 @@ foreach x [lsort -integer [dict keys $sram_clock::columns]] {
         } else {
             set source [expr {$clock0 ? $bottom : $lower_read}]
         }
-        $pin connect [sram_clock::output $source]
+        [[dict get $sram_clock::gates $pin] findITerm CLK] connect [sram_clock::output $source]
     }
     dict set sram_clock::hubs $hub $pins
     incr column
@@ -170,7 +173,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Capture registers: every register that an SRAM's read data reaches
-set sram_clock::macros [get_cells [lsort -unique [lmap {pin net} $::sram_clock_pins { [$pin getInst] getName }]]]
+set sram_clock::macros [get_cells [lsort -unique [lmap {pin gate net} $::sram_clock_pins { [$pin getInst] getName }]]]
 set sram_clock::macro_cell [get_property [lindex $sram_clock::macros 0] ref_name]
 set sram_clock::capture {}
 foreach endpoint [get_fanout -from [get_pins -of_objects $sram_clock::macros -filter "name =~ dout*"] -endpoints_only -flat] {
@@ -247,6 +250,7 @@ foreach inst [$sram_clock::block getInsts] {
 # not the tree, with repeaters along the way. The tree's trunk runs east from the clock port, so the eastern hubs reach
 # far; the slew into the repeater and the hub is kept well under the constraints' limit, since extraction gave
 # 0.2 ns more than the estimate.
+set sram_clock::taps {}
 set column 0
 dict for {hub pins} $sram_clock::hubs {
     lassign [$hub getLocation] hx hy
@@ -323,6 +327,9 @@ dict for {hub pins} $sram_clock::hubs {
         }
     }
     utl::info FLW 946 [format "%s on %s, latest pin at %.3f ns" [$hub getName] [[sram_clock::output $best] getName] $best_time]
+    foreach pin $pins {
+        dict set sram_clock::taps $pin $tap
+    }
 
     # Later hubs may hang on this branch's tap or repeater
     estimate_parasitics -placement
@@ -345,6 +352,40 @@ foreach corner [sram_clock::scenes] {
         incr sram_clock::late
     }
 }
+
+# Each pin's way at both corners: the tap's input on the tree, the gate's clock input, its output and the pin
+foreach pin [concat {*}[dict values $sram_clock::hubs]] {
+    set gate [[dict get $sram_clock::gates $pin] getName]
+    set points [list [get_pins [[dict get $sram_clock::taps $pin] getName]/A] [get_pins $gate/CLK] [get_pins $gate/GCLK] \
+        [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+    set times {}
+    foreach corner [sram_clock::scenes] {
+        lappend times [join [lmap point $points { format %.3f [sram_clock::arrival $point $corner] }] /]
+    }
+    utl::info FLW 943 "[[$pin getInst] getName]/[[$pin getMTerm] getName] tap, gate in, gate out, pin: [join $times {, }] ns"
+}
 if {$sram_clock::late} {
     utl::error FLW 945 "SRAM clock pins arrive after the capture registers"
+}
+
+# Check: each gate's enable has a driver of its own, and no chip select shares that driver's input
+foreach {pin gate net} $::sram_clock_pins {
+    set enable [[$gate findITerm GATE] getNet]
+    set driver ""
+    foreach term [$enable getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "" || [llength [$enable getITerms]] != 2} {
+        utl::error FLW 949 "[$gate getName]: the enable [$enable getName] has no driver of its own"
+    }
+    foreach input [$driver getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach term [[$input getNet] getITerms] {
+            if {[string match csb* [[$term getMTerm] getName]]} {
+                utl::error FLW 949 "[$gate getName]: the enable's driver [$driver getName] takes a chip select's net"
+            }
+        }
+    }
 }
