@@ -10,7 +10,7 @@ CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_
 BENCHES := sync clock_gate sram apb_regs combiner
 
 clock_gate_SOURCES := $(CELL_MODELS) $(ROOT)/rtl/lugworm_clock_gate.sv
-sram_SOURCES := $(MACROS)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(ROOT)/rtl/lugworm_sram.sv
+sram_SOURCES := $(CELL_MODELS) $(MACROS)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(ROOT)/rtl/lugworm_clock_gate.sv $(ROOT)/rtl/lugworm_sram.sv
 apb_regs_SOURCES := $(CELL_MODELS) $(ROOT)/rtl/lugworm_clock_gate.sv $(ROOT)/rtl/lugworm_sync.sv $(ROOT)/rtl/lugworm_reset_sync.sv $(ROOT)/rtl/lugworm_apb_regs.sv
 combiner_SOURCES := $(CELL_MODELS) $(ROOT)/rtl/lugworm_pkg.sv $(ROOT)/rtl/lugworm_clock_gate.sv $(ROOT)/rtl/lugworm_refiner.sv $(ROOT)/rtl/lugworm_combiner.sv
 combiner_ARGS = +vectors=$(BUILD)/combiner_vectors

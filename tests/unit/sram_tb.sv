@@ -3,6 +3,7 @@
 module sram_tb;
 
   logic        clk = 1'b0;
+  logic        scan_en = 1'b0;
   logic        p0_en = 1'b0;
   logic        p0_we = 1'b0;
   logic [7:0]  p0_addr = '0;
@@ -18,6 +19,7 @@ module sram_tb;
 
   lugworm_sram dut (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (p0_en),
     .p0_we    (p0_we),
     .p0_addr  (p0_addr),
@@ -108,6 +110,22 @@ module sram_tb;
       @(posedge clk);
       #1;
       check(p1_captured, expected[a], "port 1 read back");
+    end
+
+    // An unselected port takes no clock edge and keeps its last read data
+    @(negedge clk);
+    p0_en = 1'b1;
+    p0_addr = 8'd7;
+    p1_en = 1'b1;
+    p1_addr = 8'd9;
+    @(negedge clk);
+    p0_en = 1'b0;
+    p1_en = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      @(posedge clk);
+      #1;
+      check(p0_captured, expected[7], "port 0 held while unselected");
+      check(p1_captured, expected[9], "port 1 held while unselected");
     end
 
     if (errors == 0) $display("BENCH PASS");
