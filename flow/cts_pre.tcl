@@ -24,10 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 941 "SRAM clock gates off the tree: [expr {[llength $::sram_clock_pins] / 3}]"
 
 # Gates beside their pins
-# The gate drives only its pin through a few microns, so a small gate serves, and the branch's long wire ends at
-# the gate's clock input. At the slow corner sdlclkp_2 there gave the lower delay (the run record SRAM port clock
-# gates has the figures). Each gate's enable gets a buffer of its own beside it, so that the wire to the gate does
-# not load the net that reaches the chip select (review R13 and R15).
+# The gate drives only its pin through a few microns, and the branch's long wire ends at the gate's clock input.
+# With that load sdlclkp_4 was at most 5 ps faster than sdlclkp_2 at the slow corner and 8 ps at the fast one, so
+# the smaller gate is kept. Each gate's enable gets a buffer of its own beside it, so that the wire to the gate
+# does not load the net that reaches the chip select (review R15).
 set sram_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2]
 set sram_enable_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
