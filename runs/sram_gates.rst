@@ -318,7 +318,7 @@ Not checked
 -----------
 
 Nothing after the clock tree stage was run: routing, the final layout, extracted timing, the SRAM input slew check
-and sign-off's shift mode on the gated layout, the scan shift simulation, the gate-level bench and the power
-figures. The fast corner's lead of 0.033 ns rests on placement estimates. Release 1.1's lead, 0.025 ns at the tree
-stage by the same measure, was 0.065 ns on its final layout. All SRAM figures rest on the typical-only SRAM view and are
+and sign-off's shift mode on the gated layout, the scan shift simulation, the gate-level bench and the power figures.
+The fast corner's lead of 0.033 ns rests on placement estimates. Release 1.1's lead, 0.025 ns at the tree stage by
+the same measure, was 0.065 ns on its final layout. All SRAM figures rest on the typical-only SRAM view and are
 estimates.
