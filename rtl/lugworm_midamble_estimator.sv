@@ -105,7 +105,9 @@ module lugworm_midamble_estimator (
   end
 
   always_ff @(posedge clk) begin
-    e_p1_addr <= {tone_first ? write_half : !write_half, tone_pos};
+    if (tone_midamble) begin
+      e_p1_addr <= {tone_first ? write_half : !write_half, tone_pos};
+    end
   end
 
   logic        read_pending;
@@ -122,9 +124,11 @@ module lugworm_midamble_estimator (
     end
   end
 
-  // The macro's read data arrives late in the cycle, so it goes straight into a flop
+  // Read data capture
   always_ff @(posedge clk) begin
-    capture_word <= e_p1_rdata;
+    if (read_pending) begin
+      capture_word <= e_p1_rdata;
+    end
   end
 
   // Previous estimates waiting for their new estimate
@@ -259,11 +263,15 @@ module lugworm_midamble_estimator (
   assign e_p0_we = e_p0_en;
 
   always_ff @(posedge clk) begin
-    e_p0_addr <= {window_half[2], window_pos[2]};
-    e_p0_wdata <= {estimate_i, estimate_q};
-    pilot_index <= {pilot_number(centre_tone), window_pos[2][0]};
-    pilot_i <= estimate_i;
-    pilot_q <= estimate_q;
+    if (emit) begin
+      e_p0_addr <= {window_half[2], window_pos[2]};
+      e_p0_wdata <= {estimate_i, estimate_q};
+    end
+    if (emit && centre_pilot) begin
+      pilot_index <= {pilot_number(centre_tone), window_pos[2][0]};
+      pilot_i <= estimate_i;
+      pilot_q <= estimate_q;
+    end
   end
 
   // Hand-off queue
@@ -330,6 +338,7 @@ module lugworm_midamble_estimator (
   end
 
   // Products of new and previous estimates
+  logic               product_load;
   logic               product_enable;
   logic signed [15:0] next_i;
   logic signed [15:0] next_q;
@@ -338,21 +347,25 @@ module lugworm_midamble_estimator (
   logic               product_first;
   logic               product_last;
 
+  assign product_load = emit && window_frequency[2];
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       product_enable <= 1'b0;
     end else begin
-      product_enable <= emit && window_frequency[2];
+      product_enable <= product_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    next_i <= estimate_i;
-    next_q <= estimate_q;
-    previous_i <= previous_word[31:16];
-    previous_q <= previous_word[15:0];
-    product_first <= (window_pos[2] == 7'd0);
-    product_last <= (window_pos[2] == 7'd111);
+    if (product_load) begin
+      next_i <= estimate_i;
+      next_q <= estimate_q;
+      previous_i <= previous_word[31:16];
+      previous_q <= previous_word[15:0];
+      product_first <= (window_pos[2] == 7'd0);
+      product_last <= (window_pos[2] == 7'd111);
+    end
   end
 
   // Products, off the latency chain and so in one stage
@@ -370,12 +383,14 @@ module lugworm_midamble_estimator (
   end
 
   always_ff @(posedge clk) begin
-    term_first <= product_first;
-    term_last <= product_last;
-    term[0] <= next_i * previous_i;
-    term[1] <= next_q * previous_q;
-    term[2] <= next_q * previous_i;
-    term[3] <= next_i * previous_q;
+    if (product_enable) begin
+      term_first <= product_first;
+      term_last <= product_last;
+      term[0] <= next_i * previous_i;
+      term[1] <= next_q * previous_q;
+      term[2] <= next_q * previous_i;
+      term[3] <= next_i * previous_q;
+    end
   end
 
   // Sum over the midamble, H_next conj(H_prev)
@@ -459,6 +474,8 @@ module lugworm_midamble_estimator (
   // Limit to 12 bits
   // The upper five bits of the word keep the 16-bit saturation, and the limit is taken from them as registered,
   // so the lower bits are final from the cycle after word_done, the earliest cycle in which a word is released.
+  // The word therefore loads at scaled_valid and again at word_done. Loaded at scaled_valid alone, its lower bits
+  // would keep the limit of the previous word (a word of +100 after one saturated at -32,768 would leave as 0).
   assign limit = (word[14:11] != {4{word[15]}});
   assign limited_word = {{5{word[15]}}, word[10:0]};
 
@@ -470,11 +487,17 @@ module lugworm_midamble_estimator (
       total <= TotalWidth'(signed'(cordic_angle)) + TotalWidth'(advance)
              - (TotalWidth'(sent_word) <<< 1);
     end
-    scaled_low <= total * $signed({1'b0, reciprocal[6:0]});
-    scaled_high <= total * $signed({1'b0, reciprocal[13:7]});
-    scaled <= (($bits(scaled))'(scaled_high) <<< 7) + ($bits(scaled))'(scaled_low);
-    word[15:11] <= saturated[15:11];
-    word[10:0] <= limit ? {11{!word[15]}} : saturated[10:0];
+    if (total_valid) begin
+      scaled_low <= total * $signed({1'b0, reciprocal[6:0]});
+      scaled_high <= total * $signed({1'b0, reciprocal[13:7]});
+    end
+    if (scaled_part_valid) begin
+      scaled <= (($bits(scaled))'(scaled_high) <<< 7) + ($bits(scaled))'(scaled_low);
+    end
+    if (scaled_valid || word_done) begin
+      word[15:11] <= saturated[15:11];
+      word[10:0] <= limit ? {11{!word[15]}} : saturated[10:0];
+    end
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin

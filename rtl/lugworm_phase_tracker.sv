@@ -91,17 +91,19 @@ module lugworm_phase_tracker (
   end
 
   always_ff @(posedge clk) begin
-    stage_pos <= tone_pos;
-    stage_type <= tone_type;
-    stage_negate <= (tone_type != TypeData) && TrainingNegative[tone_pos[6:1]];
-    ic_high <= tone_i * c_high;
-    ic_low <= tone_i * c_low;
-    qs_high <= tone_q * s_high;
-    qs_low <= tone_q * s_low;
-    qc_high <= tone_q * c_high;
-    qc_low <= tone_q * c_low;
-    is_high <= tone_i * s_high;
-    is_low <= tone_i * s_low;
+    if (tone_valid) begin
+      stage_pos <= tone_pos;
+      stage_type <= tone_type;
+      stage_negate <= (tone_type != TypeData) && TrainingNegative[tone_pos[6:1]];
+      ic_high <= tone_i * c_high;
+      ic_low <= tone_i * c_low;
+      qs_high <= tone_q * s_high;
+      qs_low <= tone_q * s_low;
+      qc_high <= tone_q * c_high;
+      qc_low <= tone_q * c_low;
+      is_high <= tone_i * s_high;
+      is_low <= tone_i * s_low;
+    end
   end
 
   // De-rotation, second stage: sums with rounding
@@ -132,10 +134,12 @@ module lugworm_phase_tracker (
   end
 
   always_ff @(posedge clk) begin
-    rot_pos <= stage_pos;
-    rot_type <= stage_type;
-    rot_i <= 16'(sum_i >>> 10);
-    rot_q <= 16'(sum_q >>> 10);
+    if (stage_valid) begin
+      rot_pos <= stage_pos;
+      rot_type <= stage_type;
+      rot_i <= 16'(sum_i >>> 10);
+      rot_q <= 16'(sum_q >>> 10);
+    end
   end
 
   // Pilot estimates of the last midamble
@@ -241,12 +245,14 @@ module lugworm_phase_tracker (
   end
 
   always_ff @(posedge clk) begin
-    operand_y <= (step_term == 2'd0 || step_term == 2'd3) ? pair_i[step_antenna] : pair_q[step_antenna];
-    operand_g <= step_term[0] ? pilot_estimate_q[step_estimate] : pilot_estimate_i[step_estimate];
-    operand_imaginary <= step_term[1];
-    operand_negative <= pair_negative ^ (step_term == 2'd3);
-    operand_first <= (pair_index == 2'd0) && !step_antenna && !step_term[0];
-    operand_last <= (pair_index == 2'd3) && (sequence_step == 3'd7);
+    if (sequence_active) begin
+      operand_y <= (step_term == 2'd0 || step_term == 2'd3) ? pair_i[step_antenna] : pair_q[step_antenna];
+      operand_g <= step_term[0] ? pilot_estimate_q[step_estimate] : pilot_estimate_i[step_estimate];
+      operand_imaginary <= step_term[1];
+      operand_negative <= pair_negative ^ (step_term == 2'd3);
+      operand_first <= (pair_index == 2'd0) && !step_antenna && !step_term[0];
+      operand_last <= (pair_index == 2'd3) && (sequence_step == 3'd7);
+    end
   end
 
   // Correlation multiply in two stages
@@ -276,18 +282,22 @@ module lugworm_phase_tracker (
   end
 
   always_ff @(posedge clk) begin
-    partial_low <= operand_y * $signed({1'b0, operand_g[7:0]});
-    partial_high <= operand_y * $signed(operand_g[15:8]);
-    partial_imaginary <= operand_imaginary;
-    partial_negative <= operand_negative;
-    partial_first <= operand_first;
-    partial_last <= operand_last;
+    if (operand_valid) begin
+      partial_low <= operand_y * $signed({1'b0, operand_g[7:0]});
+      partial_high <= operand_y * $signed(operand_g[15:8]);
+      partial_imaginary <= operand_imaginary;
+      partial_negative <= operand_negative;
+      partial_first <= operand_first;
+      partial_last <= operand_last;
+    end
 
-    product <= (32'(partial_high) <<< 8) + 32'(partial_low);
-    product_imaginary <= partial_imaginary;
-    product_negative <= partial_negative;
-    product_first <= partial_first;
-    product_last <= partial_last;
+    if (partial_valid) begin
+      product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+      product_imaginary <= partial_imaginary;
+      product_negative <= partial_negative;
+      product_first <= partial_first;
+      product_last <= partial_last;
+    end
   end
 
   // Correlation sums
