@@ -90,6 +90,42 @@ smoothing window also moves in the cycle after an estimate's last tone and takes
 unloaded values before. That entry never reaches an estimate, because the two tail tones are outer tones, which
 take their own least-squares value.
 
+Enable duty
+-----------
+
+We counted the cycles in which each enable is high in the bench's ``workload`` run (118,063 cycles out of reset,
+the workload of run P1), with a counting module bound into the RTL for this measurement only. Weighted by their
+bits, the 734 registers load in 11.5% of the cycles (1.4% in the estimator, 24.6% in the tracker), so a gate on
+each enable would be closed in about 88% of them. The power plan's central estimate took 20%.
+
+.. list-table:: Share of the workload's cycles with the enable high
+   :header-rows: 1
+
+   * - Enable
+     - Cycles
+     - Share
+   * - ``tone_valid``, ``stage_valid``
+     - 40,656
+     - 34.4%
+   * - ``sequence_active``, ``operand_valid``, ``partial_valid``
+     - 10,880
+     - 9.2%
+   * - ``emit``
+     - 2,576
+     - 2.2%
+   * - ``tone_midamble``, ``read_pending``, ``product_load``, ``product_enable``
+     - 2,352
+     - 2.0%
+   * - ``emit`` and ``centre_pilot``
+     - 184
+     - 0.16%
+   * - ``scaled_valid`` or ``word_done``
+     - 42
+     - 0.04%
+   * - ``total_valid``, ``scaled_part_valid``
+     - 21
+     - 0.02%
+
 Checks
 ------
 
