@@ -94,7 +94,7 @@ Enable duty
 -----------
 
 We counted the cycles in which each enable is high in the bench's ``workload`` run (118,063 cycles out of reset,
-the workload of run P1), with a counting module bound into the RTL for this measurement only. Weighted by their
+the same workload as run P1), with a counting module bound into the RTL for this measurement only. Weighted by their
 bits, the 734 registers load in 11.5% of the cycles (1.4% in the estimator, 24.6% in the tracker), so a gate on
 each enable would be closed in about 88% of them. The power plan's central estimate took 20%.
 
