@@ -28,7 +28,31 @@ set_keep_registers
 
 # Design
 read_rtl -top lugworm {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Constraints for synthesis
+# gatesyn keeps the multiplexer of every enable that a path from rst_n or presetn reaches through a register's
+# clear, where that path is an exception or starts at an untimed port, and it does not follow the case analysis on
+# test_mode through the reset synchronizers' bypass. It would then gate no register of either clock. Its copy of
+# the constraints therefore times the two resets and test_mode as inputs at their clock's edge in place of the
+# resets' bounds. The layout and sign-off read constraints/func.sdc as it stands.
+set constraints [open constraints/func.sdc]
+set lines [split [read $constraints] \n]
+close $constraints
+set synthesis_constraints [open $out_dir/synth.sdc w]
+foreach line $lines {
+    if {![regexp {get_ports (rst_n|presetn)\]} $line]} {
+        puts $synthesis_constraints $line
+    }
+}
+puts $synthesis_constraints "set_input_delay 0 -clock clk \[get_ports {rst_n test_mode}\]"
+puts $synthesis_constraints "set_input_delay 0 -clock pclk \[get_ports presetn\]"
+close $synthesis_constraints
+read_sdc -read_dir /opt/signoff $out_dir/synth.sdc
+
+# Clock gates for registers that load on an enable
+# Groups under four bits stay behind their multiplexers: the gate's own clock pin costs about as much as one
+# register's, and the branch that the tree builds before and behind it about as much again (runs/register_gates.rst).
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 4
 
 # Instantiated clock gates stay, enabled always or not
 set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
