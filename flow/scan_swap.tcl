@@ -35,3 +35,22 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 utl::info FLW 913 "scan flops: $swapped swapped"
+
+# Test enables of the clock gates
+# Synthesis ties the test enable of every clock gate that it infers to a low tie cell. Each moves to scan_en, so
+# that every gate opens in shift and its registers shift with the rest of their chain.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [$driver getMTerm] ne [[$db findMaster sky130_fd_sc_hd__conb_1] findMTerm LO]} {
+        utl::error FLW 914 "clock gate [$inst getName] has its test enable on neither scan_en nor a low tie cell"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr moved
+}
+utl::info FLW 915 "clock gates: $moved test enables moved to scan_en"
