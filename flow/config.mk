@@ -55,6 +55,10 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/tie_padding.tcl
 export PRE_CTS_TCL = $(PROJECT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Left to choose, the tree builder took one buffer family on some placements, about 0.9 ns later than a tree of
+# buffers and inverters, so it gets the four families.
+export CTS_BUF_LIST = $(foreach cell,buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 \
+    clkbuf_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_1 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16,sky130_fd_sc_hd__$(cell))
 export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
