@@ -51,8 +51,10 @@ read_sdc -read_dir /opt/signoff $out_dir/synth.sdc
 
 # Clock gates for registers that load on an enable
 # Groups under four bits stay behind their multiplexers: the gate's own clock pin costs about as much as one
-# register's, and the branch that the tree builds before and behind it about as much again (runs/register_gates.rst).
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 4
+# register's, and the branch that the tree builds before and behind it about as much again. Registers behind an
+# instantiated gate get no second one, whose delay in series the tree builder left unbalanced (run record Clock
+# gates for registers with an enable).
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 4 -not_behind_gates
 
 # Instantiated clock gates stay, enabled always or not
 set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
