@@ -73,15 +73,34 @@ proc scan_stitch::buffer {name input output near} {
     return $inst
 }
 
-# A flop whose output feeds exactly one data pin of another flop, as a synchronizer's first stage does
+# Input pins that a net reaches through buffers and inverters, scan data inputs left out
+proc scan_stitch::data_loads {net} {
+    set found {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_} \
+                [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[data_loads [$output getNet]]
+                }
+            }
+        } elseif {[[$pin getMTerm] getName] ne "SCD"} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# A flop whose output reaches exactly one data pin of another flop, as a synchronizer's first stage does
+# Placement puts buffers behind some flops before the chains are stitched, so the loads are followed through them.
+# A port beside that one pin does not count, as in the chain check on the placed design.
 proc scan_stitch::feeds_one_flop {flop} {
     set net [[$flop findITerm Q] getNet]
     if {$net eq "NULL"} { return 0 }
-    set loads {}
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal]} { lappend loads $pin }
-    }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return 0 }
+    set loads [data_loads $net]
+    if {[llength $loads] != 1} { return 0 }
     set load [lindex $loads 0]
     expr {[[$load getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__*df* [[[$load getInst] getMaster] getName]]}
 }
