@@ -2,10 +2,10 @@ Clock gates for registers with an enable
 ========================================
 
 Release 1.1 kept 3,914 registers with a load enable behind their enable multiplexers, because synthesis inferred
-no clock gates (Power plan for the next release, candidate B). Synthesis now turns those enables into gates of the kit's ``sdlclkp``,
-and the tree builder gets the mixed cell list of run D's tree (candidate D). Both changes are in the flow alone.
-The build ran from synthesis to the clock tree stage (``make BUILD=build/B NUM_CORES=4 cts``) and is judged there
-against release 1.1's build of run I.
+no clock gates (Power plan for the next release, candidate B). Synthesis now turns those enables into gates of the
+kit's ``sdlclkp``, and the tree builder gets the mixed cell list of run D's tree (candidate D). Both changes are in
+the flow alone. The build ran from synthesis to the clock tree stage (``make BUILD=build/B NUM_CORES=4 cts``) and is
+judged there against release 1.1's build of run I.
 
 Why synthesis gated nothing
 ---------------------------
@@ -25,20 +25,22 @@ and sign-off read ``constraints/func.sdc`` unchanged.
 Group size
 ----------
 
-A register's clock pin draws about 3.4 uW (Power plan for the next release, B). The gate's own clock pin, from the typical Liberty,
-takes about 0.028 pJ a cycle and 3.6 fF, about 3.1 uW at 80 MHz, which is one register's worth. The drivers that the
-tree adds in front of the gate and behind it cost about as much again, so a gate costs about 6.2 uW. A closed gate saves each of its n registers 3.4 uW, and an open
-one nothing. At the duty measured on the existing gates (open 20% of the cycles on the bench's workload and 54%
-back to back), n registers save 2.7 n and 1.6 n uW. A gate then pays from three registers on the bench's
-workload and from four back to back. In area the gate (20.0 um2) replaces n multiplexers
-(``mux2_1``, 11.3 um2), which pays from two. We took ``-min_bits 4``. The netlist is the same at 3 and 4, and 2
-adds three gates for ten bits.
+A register's clock pin draws about 3.4 uW (Power plan for the next release, B). The gate's own clock pin, from the
+typical Liberty, takes about 0.028 pJ a cycle and 3.6 fF, about 3.1 uW at 80 MHz, which is one register's worth.
+The drivers that the tree adds in front of the gate and behind it cost about as much again, so a gate costs about
+6.2 uW. A closed gate saves each of its n registers 3.4 uW, and an open one nothing. At the duty measured on the
+existing gates (open 20% of the cycles on the bench's workload and 54% back to back), n registers save 2.7 n and
+1.6 n uW. A gate then pays from three registers on the bench's workload and from four back to back. In area the
+gate (20.0 um2) replaces n multiplexers (``mux2_1``, 11.3 um2), which pays from two. We set the least group to four
+bits. In trials on the first build below, the netlist was the same at three and four bits, and two bits added three
+gates for ten bits.
 
 A first build also gated 433 registers that already sit behind an instantiated gate. Their clock then passed two
 gates in series, which the tree builder did not balance. The worst setup path at the tree stage launched from
 ``u_combiner.u_refiner.decision_q[2]`` behind both gates at 3.28 ns and was captured behind one at 2.92 ns, and
-setup read 0.48 ns. Such registers now get no second gate (``-not_behind_gates``), which costs little power, since
-their instantiated gate already stops them.
+setup read 0.48 ns. The same netlist on the placement before the chain end fix below read 0.958 ns, so the
+placement moves this figure too. Such registers now get no second gate, which costs little power, since their
+instantiated gate already stops them.
 
 .. list-table:: Synthesis against release 1.1
    :header-rows: 1
