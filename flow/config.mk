@@ -59,6 +59,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # buffers and inverters, so it gets the four families.
 export CTS_BUF_LIST = $(foreach cell,buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 \
     clkbuf_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_1 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16,sky130_fd_sc_hd__$(cell))
+# The SRAM capture registers' clock runs through these delay cells. With the faster tree and the SRAM port gates,
+# the western branch came 0.027 ns short of the capture registers at the fast corner with clkdlybuf4s50_2 alone;
+# clkdlybuf4s15_2 adds about 0.11 ns there and 0.31 ns at the slow corner.
+export SRAM_CAPTURE_DELAYS = clkdlybuf4s50_2 clkdlybuf4s15_2
 export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05

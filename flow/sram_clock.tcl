@@ -192,11 +192,12 @@ proc sram_clock::latest_pin {pins corner} {
     tcl::mathfunc::max {*}[lmap pin $pins { arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner }]
 }
 
-# Capture registers later by a delay buffer
+# Capture registers later by delay buffers
 # The trunk of the register tree starts at the clock port on the west edge, so the branch to the eastern column
 # cannot reach its pins before the capture registers at the fast corner, where the branch's wires weigh most.
 # The capture registers take only read data, whose path has half a cycle, so clocking them later costs no
-# hold and gives that path the same time again.
+# hold and gives that path the same time again. The flow's configuration names the delay cells, in order from the
+# registers' buffer back towards the tree.
 set sram_clock::by_net {}
 foreach pin $sram_clock::capture {
     dict lappend sram_clock::by_net [get_full_name [get_nets -of_objects $pin]] $pin
@@ -214,9 +215,14 @@ dict for {net pins} $sram_clock::by_net {
     for {set i 0} {$i < $groups} {incr i} {
         set group [lrange $pins [expr {$i * [llength $pins] / $groups}] [expr {($i + 1) * [llength $pins] / $groups - 1}]]
         set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $group -buffer_name capture_clock -net_name capture_clock]
-        set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -load_pins [get_pins [get_full_name $drive]/A] \
-            -buffer_name capture_delay -net_name capture_delay]
-        lappend sram_clock::delays [get_full_name $drive] [get_full_name $delay]
+        lappend sram_clock::delays [get_full_name $drive]
+        set load [get_pins [get_full_name $drive]/A]
+        foreach cell $::env(SRAM_CAPTURE_DELAYS) {
+            set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins $load -buffer_name capture_delay \
+                -net_name capture_delay]
+            lappend sram_clock::delays [get_full_name $delay]
+            set load [get_pins [get_full_name $delay]/A]
+        }
     }
 }
 set_dont_touch [get_cells $sram_clock::delays]
