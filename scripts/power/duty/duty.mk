@@ -1,5 +1,5 @@
-# Enable duty of the clock gates that synthesis would add (runs D1 to D3), and the leaf shares of run U1 split by
-# what a new gate would remove. Run with the project's Makefile first, so that its tools and views are defined:
+# Duty of the load enables and valid bits, and the leaf shares of run U1 split by what a new gate would remove.
+# Run with the project's Makefile first, so that its tools and views are defined:
 #   make -f Makefile -f scripts/power/duty/duty.mk BUILD=build/duty NUM_CORES=3 duty-report
 
 DUTY_BUILD ?= $(BUILD)/enable_duty
@@ -13,7 +13,7 @@ DUTY_BASELINE_RUNS := $(foreach pace,$(DUTY_PACES),$(DUTY_BASELINE)/$(pace)/inst
 DUTY_LIB := $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib
 DUTY_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: duty-report duty-activity
+.PHONY: duty-report duty-activity duty-gates
 
 # The RTL with inferred clock gates
 $(DUTY_NETLIST): tools/duty_synth.tcl $(RTL_FILES) $(SRAM_VIEW_FILES)
@@ -30,13 +30,19 @@ $(DUTY_SAIFS) &: $(DUTY_NETLIST) scripts/power/duty/activity.sh scripts/power/du
 	NETLIST=$(DUTY_NETLIST) SRAM_VIEWS=$(BUILD)/sram OUT=$(DUTY_BUILD)/activity PACES="$(DUTY_PACES)" \
 	    JOBS=$(NUM_CORES) sh scripts/power/duty/activity.sh
 
-# Duty of each gate's enable and of the pipelines' valid bits, and the split leaf shares
-duty-report: $(DUTY_SAIFS)
-	python3 scripts/power/duty/enable_duty.py --netlist $(DUTY_NETLIST) --cell-lib $(DUTY_LIB) \
-	    --sram-lib $(DUTY_SRAM_LIB) $(foreach pace,$(DUTY_PACES),--saif $(DUTY_BUILD)/activity/$(pace).saif) \
-	    --out $(DUTY_BUILD)/gates.tsv
-	python3 scripts/power/duty/valid_duty.py $(foreach pace,$(DUTY_PACES),--saif $(DUTY_BASELINE)/activity/$(pace).saif) \
+# Duty of the hold selects and of the pipelines' valid bits in the baseline's own activity, and the split leaf
+# shares with the savings at that duty
+duty-report: $(DUTY_BASELINE_SAIFS) $(DUTY_BASELINE_RUNS)
+	mkdir -p $(DUTY_BUILD)
+	python3 scripts/power/duty/hold_duty.py --netlist $(DUTY_BASELINE_LAYOUT)/6_final.v --cell-lib $(DUTY_LIB) \
+	    --sram-lib $(DUTY_SRAM_LIB) $(foreach saif,$(DUTY_BASELINE_SAIFS),--saif $(saif)) --out $(DUTY_BUILD)/hold.tsv
+	python3 scripts/power/duty/valid_duty.py $(foreach saif,$(DUTY_BASELINE_SAIFS),--saif $(saif)) \
 	    --out $(DUTY_BUILD)/valid.tsv
 	python3 scripts/power/duty/leaf_shares.py --netlist $(DUTY_BASELINE_LAYOUT)/6_final.v --cell-lib $(DUTY_LIB) \
 	    --sram-lib $(DUTY_SRAM_LIB) $(foreach run,$(DUTY_BASELINE_RUNS),--instances $(run)) \
-	    --gates $(DUTY_BUILD)/gates.tsv --valid $(DUTY_BUILD)/valid.tsv --out $(DUTY_BUILD)/savings.tsv
+	    --gates $(DUTY_BUILD)/hold.tsv --valid $(DUTY_BUILD)/valid.tsv --out $(DUTY_BUILD)/savings.tsv
+
+# Duty of each inferred gate, from a simulation of the netlist with inferred gates
+duty-gates: $(DUTY_SAIFS)
+	python3 scripts/power/duty/enable_duty.py --netlist $(DUTY_NETLIST) --cell-lib $(DUTY_LIB) \
+	    --sram-lib $(DUTY_SRAM_LIB) $(foreach saif,$(DUTY_SAIFS),--saif $(saif)) --out $(DUTY_BUILD)/gates.tsv

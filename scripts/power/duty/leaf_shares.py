@@ -60,8 +60,8 @@ def main():
         sys.exit(f"FAIL leaf shares: {error}")
 
     # Duty by register name
-    # B takes each register's duty from the inferred gate on the free clock that took it. Registers of C take the
-    # duty of their pipeline's valid bit.
+    # B takes each register group's duty from the duty table, and a register whose duty was not read takes the
+    # mean of those that were, weighted by registers. Registers of C take the duty of their pipeline's valid bit.
     duty_b = {}
     for row in read_table(args.gates):
         if row["clock"] not in ("clk", "pclk"):
@@ -72,6 +72,8 @@ def main():
             total = duty_b.setdefault(name, [0, [0.0] * runs])
             total[0] += int(count)
             total[1] = [value + int(count) * duty for value, duty in zip(total[1], duties)]
+    read_count = sum(count for count, _ in duty_b.values())
+    duty_b_mean = [sum(values[index] for _, values in duty_b.values()) / read_count for index in range(runs)]
     duty_b = {name: [value / count for value in values] for name, (count, values) in duty_b.items()}
     duty_c = {}
     for row in read_table(args.valid):
@@ -89,7 +91,7 @@ def main():
         if entry[2] != "ungated":
             classes[name] = entry[2]
         elif has_enable(name):
-            classes[name] = "B" if base_name(name) in duty_b else "B without a gate"
+            classes[name] = "B" if base_name(name) in duty_b else "B, duty not read"
         elif base_name(name) in duty_c:
             classes[name] = "C"
             found_c.add(base_name(name))
@@ -107,7 +109,8 @@ def main():
     # Registers by class
     registers = collections.defaultdict(lambda: [0, [0.0] * runs, [0.0] * runs])
     for name, kind in classes.items():
-        duty = duty_b.get(base_name(name)) if kind == "B" else duty_c.get(base_name(name)) if kind == "C" else None
+        duty = duty_b.get(base_name(name)) if kind == "B" else duty_c.get(base_name(name)) if kind == "C" else \
+            duty_b_mean if kind == "B, duty not read" else None
         registers[kind][0] += 1
         for index in range(runs):
             value = power_mw(name, index)
@@ -138,11 +141,11 @@ def main():
         leaves[key][0] += 1
         leaves[key][1] += len(sinks)
         duties = [duty_b.get(base_name(sink)) if classes.get(sink) == "B" else duty_c.get(base_name(sink))
-                  for sink in sinks]
+                  if classes.get(sink) == "C" else duty_b_mean for sink in sinks]
         for index in range(runs):
             value = power_mw(name, index)
             leaves[key][2][index] += value
-            if kinds in ({"B"}, {"C"}):
+            if kinds in ({"B"}, {"C"}, {"B, duty not read"}, {"B", "B, duty not read"}):
                 mean = sum(duty[index] for duty in duties) / len(duties)
                 leaves[key][3][index] += value * (1.0 - mean)
 
