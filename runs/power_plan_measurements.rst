@@ -168,8 +168,8 @@ D2, registers with a load enable
 In run H's netlist the hold multiplexer of 2,803 of the 3,914 registers with an enable is an AND-OR cell with the
 register's output in one product term (mostly ``a22o``). The other input of that term is the hold select, so the
 register loads in the cycles in which it is low, and its T1 in the SAIF of runs P1 to P3 gives the duty. The other
-1,111 registers hold through inverting cells (``o21ai``, ``o22ai`` and others), whose select was not read. In P2 every
-group shows 0.002, which is the reset and configuration before the idle window.
+1,111 registers hold through inverting cells (``o21ai``, ``o22ai`` and others), whose select was not read. In P2
+every group shows 0.002, which is the reset and configuration before the idle window.
 
 .. list-table:: D2, share of cycles in which the registers load, weighted by registers
    :header-rows: 1
@@ -293,8 +293,8 @@ D4, leaf shares and savings
 Run U1 shared each leaf driver that serves only registers among all its registers, gated or not, so a leaf that
 drives registers of B beside registers of C or others counted towards B. A new gate removes a leaf's clock edges
 only where every sink of the leaf goes behind it, so D4 counts a leaf towards B or C only where all its sinks belong
-to that candidate, and lists the others apart. Registers of B whose hold select was not read (296 in groups with no
-read register) take the mean duty of those that were.
+to that candidate, and lists the others apart. A register of B whose hold select was not read takes the duty of
+its group, and the 296 in groups with none read take the mean of all that were.
 
 .. list-table:: D4, leaf drivers by their sinks (mW, the same in each run)
    :header-rows: 1
