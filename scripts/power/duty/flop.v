@@ -1,6 +1,4 @@
-// Flop without reset, in place of the kit's model in the duty simulation
-// With the flops on the clock port itself, as in a netlist before the clock tree, the kit's models captured data
-// that other flops loaded on the same edge, in our simulator runs.
+// Flop without reset, in place of the kit's model in the duty simulation, so that every flop has a model of one form
 
 module lugworm_duty_flop (
   output reg Q,

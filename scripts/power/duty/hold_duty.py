@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Load duty of the registers that hold on an enable, read from a final netlist's own activity. Synthesis builds
-most of their hold multiplexers as an AND-OR cell with the register's output in one product term, so the other
-input of that term is the hold select, and the register loads in the cycles in which it is low."""
+"""Load duty of the registers that hold on an enable, read from a final netlist's own activity"""
 
 import argparse
 import collections
@@ -49,6 +47,8 @@ def main():
         sys.exit(f"FAIL hold duty: {error}")
 
     # Hold select of each register with an enable
+    # Synthesis builds most hold multiplexers as an AND-OR cell with the register's output in one product term. The
+    # other input of that term is the hold select, and the register loads in the cycles in which it is low.
     selects = {}
     unread = collections.Counter()
     for name, entry in category.items():

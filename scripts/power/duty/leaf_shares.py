@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Savings of candidates B and C from run U1's attribution with the measured duty. Leaf drivers of the clock tree
-count towards a candidate only where every one of their sinks is a register of that candidate, and leaves that also
-drive other loads are listed apart."""
+"""Savings of candidates B and C from run U1's attribution at the measured duty"""
 
 import argparse
 import collections
@@ -119,7 +117,8 @@ def main():
                 registers[kind][2][index] += value * (1.0 - duty[index])
 
     # Leaf drivers by the classes of their sinks
-    # A leaf that also drives an SRAM clock pin, a clock gate or another buffer stays whatever gates are added.
+    # A leaf counts towards B or C only where every sink belongs to it. A leaf that also drives other registers, an
+    # SRAM clock pin, a clock gate or another buffer keeps its edges whatever gates are added.
     leaves = collections.defaultdict(lambda: [0, 0, [0.0] * runs, [0.0] * runs])
     for name, entry in category.items():
         if entry[0] != "clock" or entry[1] == "gate":

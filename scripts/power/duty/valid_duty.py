@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Duty of the valid bits that would load the estimator's and tracker's pipeline registers (candidate C), from the
-SAIF of each workload. Each pipeline group is listed with the register whose value is its load enable, or which
-carries that enable one cycle later with the same count of cycles."""
+"""Duty of the valid bits that would load the estimator's and tracker's pipeline registers"""
 
 import argparse
 import os
@@ -14,6 +12,8 @@ from saif import SaifError, read_saif  # noqa: E402
 SCOPE = ["lugworm_power_tb", "dut"]
 
 # Pipeline groups of the RTL: unit, instance, registers, the enable, and the valid registers whose duty is summed
+# Where the enable is not itself a register, the valid register that carries it one cycle later stands in, with the
+# same count of cycles.
 # The estimator's word keeps loading at word_done as well as at scaled_valid, because its lower bits settle from
 # its upper bits as registered one edge earlier.
 GROUPS = [
