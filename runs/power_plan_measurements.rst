@@ -155,12 +155,14 @@ The direct way to the duty of new gates is to let synthesis put them in and to s
 constraints, synthesis gave only one gate, for 13 bits, and left 1,697 bits ungated with an enable that it found
 late or untimed. Without them and at a 40 ns period it put 296 gates on 4,078 bits (265 on the free clocks with
 3,647 registers, 31 behind the RTL's own gates), with 231 bits left in sets too small to gate. The simulation of
-that netlist never passed the testbench's comparison. With the kit's flop models the block took all 40,656 tones
-of P1 and sent none, and with our own models of every flop and clock gate it stalled after 1,920 tones. The flow's
-own synthesized netlist of release 1.1, which has no inferred gates, gave wrong output tones in the same
-simulation (``output 0 is ... tone -27, expected ... tone -28``), so the fault lies in our simulation of a netlist
-whose flops hang on the clock port without a tree, and not in the gates themselves. We did not find it in the time
-given, and the duty came from run H's activity instead (D2).
+that netlist never passed the testbench's comparison. With the kit's flop models the block took all 40,656 tones of
+P1 and sent none, and with our own models of every flop and clock gate it stalled after 1,920 tones. A clock buffer
+between the clock port and the flops, as the tree would place, stalled it at the same tone. The flow's own
+synthesized netlist of release 1.1, which has no inferred gates, gave wrong output tones with our models of the
+flops with reset (``output 0 is ... tone -27, expected ... tone -28``), while run H's final netlist passes the same
+testbench. The fault therefore lies in our simulation of synthesized netlists, or in both netlists alike, and not in
+the inferred gates alone. We did not find it in the time given, and the duty came from run H's activity instead
+(D2).
 
 D2, registers with a load enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
