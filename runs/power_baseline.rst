@@ -59,10 +59,12 @@ Every one of the 227,112 pins took its activity from the SAIF. The SAIF counts f
 holds the 406 ns (32 cycles) of reset and configuration before it. Sign-off's workload lasted 1,475,831 ns.
 
 The first netlist run stalled. ``in_ready`` fell at the 15th tone of the first midamble and no tone came out, while
-the RTL passed. A four-flop test showed the cause: the kit's models of the scan flops with an asynchronous reset or
-set (``sdfrtp``, ``sdfstp``) captured data that an ordinary flop had loaded on the same clock edge, one cycle early,
-in our simulator. The flops without reset, the clock gate and the SRAM model behaved. ``activity.sh`` therefore
-names our own models (``scripts/power/flop_reset.v`` and ``flop_set.v``, then one file) in place of those 764 cells
+the RTL passed. In the whole netlist, the kit's models of the scan flops with an asynchronous reset or set
+(``sdfrtp``, ``sdfstp``) take data that another flop loads on the same clock edge, one cycle early, in Verilator,
+which builds them from the kit's primitives as processes with blocking assignments. Two copies of the netlist run
+side by side, one with our models, show it with the resets released in the low phase of the clock, first in the
+core's reset synchronizer and then in the phase tracker, while benches of a few cells do not (run record Kit flop
+models in the power runs). The power top's stimulus is not the cause. ``activity.sh`` therefore names our own models (``scripts/power/flop_reset.v`` and ``flop_set.v``, then one file) in place of those 764 cells
 in its copy of the netlist, after which both runs with traffic matched the model tone for tone.
 
 The clock tree is traced from ``clk`` and ``pclk`` through every cell until a register's or an SRAM's clock pin.

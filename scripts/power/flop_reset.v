@@ -1,7 +1,8 @@
 // Scan flop with an asynchronous reset, for the activity simulation of a netlist
 //
-// In our simulator runs the kit's models of these cells were evaluated a step late, so that they captured data
-// that other flops loaded on the same clock edge. The netlist copy names this module in their place.
+// In Verilator the kit's model of this cell is built with blocking assignments, and in the whole netlist some
+// of them took data that other flops loaded on the same clock edge. The netlist copy names this module in their
+// place, with nonblocking assignments.
 
 module lugworm_power_flop_reset (
   output reg Q,

@@ -1,0 +1,132 @@
+Kit flop models in the power runs
+=================================
+
+The power runs of the run record Power baseline of release 1.1 simulate the final netlist in Verilator. With the
+kit's functional models of every cell, run P1 stalled at the first midamble, so the power top names our own models
+of the scan flops with an asynchronous reset or set (``sdfrtp``, ``sdfstp``, 764 cells). This record finds which of
+the two was at fault, the power top's stimulus and reset timing or the kit's models as Verilator builds them. We
+keep our own models, because the fault follows the kit's models with the stimulus made clean.
+
+Suspects
+--------
+
+The power top drives the stream from the testbench's source with nonblocking assignments on the rising edge of
+``clk``, and writes ``CONFIG`` on the falling edge of ``pclk``. It released ``rst_n`` and ``presetn`` with a
+blocking assignment on a rising edge of ``clk`` (after ``clk_wait(4)``), which is a race at the reset synchronizer.
+Every clock pin of the netlist hangs on a buffer tree eleven levels deep, with no delay in the models
+(``-DFUNCTIONAL -DUNIT_DELAY=``).
+
+The kit's flops are a multiplexer primitive and a flop primitive (``udp_dff$P``, ``udp_dff$PR``, ``udp_dff$PS`` in
+``primitives.v``). Verilator 5.046 turns each flop primitive into processes with blocking assignments. We read
+this from its syntax tree (``--json-only``) of a one-cell bench:
+
+.. list-table:: The flop primitives as Verilator builds them
+   :header-rows: 1
+
+   * - Primitive
+     - Processes
+   * - ``udp_dff$P`` (``sdfxtp``)
+     - ``@(edge CLK) if (D && CLK) Q = 1`` and ``@(edge CLK) if (!D && CLK) Q = 0``
+   * - ``udp_dff$PR`` (``sdfrtp``)
+     - the same two, the first also gated by ``!RESET``, and a combinational ``always if (RESET) Q = 0``
+
+So the output of a flop with a reset is written by clocked processes and by a combinational one, always with
+blocking assignments. Whether another flop's clocked process reads its old or its new value on the same edge is
+left to the order in which Verilator places the processes, since no nonblocking update separates them. Our own
+models are ``always @(posedge CLK or negedge RESET_B)`` with nonblocking assignments, like the flops that sign-off
+builds from the Liberty.
+
+Small benches
+-------------
+
+We built one-cell and few-cell benches in Verilator with the kit's models and ours side by side: an ``sdfxtp``
+feeding ``sdfxtp``, ``sdfrtp`` and ``sdfstp``; the same behind separate clock buffers; a two-flop ring of each kind;
+a clock gate (``sdlclkp_4``) in front; stimulus with nonblocking assignments on the rising edge; the netlist's own
+two-flop reset synchronizer with its two eleven-level clock paths, its tie cell and reset buffers; and ``rst_n``
+released on the rising edge and in the low phase. In every one the kit's cells and ours loaded the same value on the
+same edge. The early capture therefore needs the netlist's size, where Verilator splits and orders its processes
+differently, and we could not show it on one cell.
+
+Two copies of the netlist
+-------------------------
+
+``scripts/power/model_compare.py`` writes two copies of a final netlist, one with the kit's models and one with
+ours, and a power top that drives both from the same stimulus and compares all 9,732 scan flops at every falling
+edge of ``clk``. The first copy stays ``dut``, so the top's sink checks its output tones. The plusarg
+``+release_at_fall`` ends both resets in the low phase of ``clk`` instead of on the rising edge. We built it on
+release 1.0's final netlist (run I's base layout) with the kit's ``primitives.v`` and cell models, our two models and
+the SRAM model, with the options of ``activity.sh`` and ``--timing``, and ran the back to back workload.
+
+.. code-block:: text
+
+    DIFF edge 6 t=75000 rst_n=1 in_ready=1/0 sdfrtp_2 u_input.ready_q$_DFF_PP0_ kit=1 own=0
+    DIFF edge 6 t=75000 rst_n=1 in_ready=1/0 sdfrtp_1 u_control.configured$_DFF_PP0_ kit=1 own=0
+    ...
+    DIFF edge 35 t=438000 rst_n=1 in_ready=1/1 sdfrtp_4 u_phase_tracker.u_cordic.state[1]$_DFFE_PP0P_ kit=1 own=0
+    DIFF edge 36 t=450000 rst_n=1 in_ready=1/1 sdfrtp_1 u_phase_tracker.u_cordic.busy$_DFFE_PP0P_ kit=0 own=1
+
+With ``rst_n`` released in the low phase, the kit's copy leaves reset one edge before ours (edge 6 against 7):
+the second flop of the core's reset synchronizer, an ``sdfrtp`` on clock leaf 234, takes the value that the first,
+on leaf 235, loads on the same edge. That is one stage of a two-stage synchronizer lost, with clean stimulus. From
+edge 9 to edge 34 every flop agrees again. With the stream running, at edge 35 the phase tracker's CORDIC state
+flop, an ``sdfrtp_4``, moves one edge ahead in the kit's copy while every other flop still agrees. From there the tracker
+runs ahead, and the kit's copy stalls at input line 1,919, the 15th tone of the first midamble, as it did in the
+first power run and with the reset released on the rising edge:
+
+.. code-block:: text
+
+    POWER RUN FAIL (run limit of 400000 cycles reached at input line 1919, output tone 0 of 17680)
+
+.. list-table:: Runs of the two copies, back to back workload
+   :header-rows: 1
+
+   * - Reset release
+     - First flop ahead in the kit's copy
+     - Kit's copy
+   * - rising edge of ``clk`` (the power top as it was)
+     - edge 5, reset synchronizer
+     - stalls at input line 1,919
+   * - low phase of ``clk``
+     - edge 6, reset synchronizer; edge 35, CORDIC state
+     - stalls at input line 1,919
+
+The cause is therefore in the kit's models as Verilator builds them, not in the power top, and ``activity.sh``
+keeps naming our own models for the 764 cells. The flops without reset share the blocking assignments, but in
+these runs none of them moved ahead of ours. The release of the resets on a rising edge in the power top is a race
+of its own at the synchronizer, although it is not this fault, and moving it would shift P1 to P3 by one cycle of
+reset. We left the top and the power table as they are.
+
+Other gate-level runs
+---------------------
+
+.. list-table:: How each run drives the netlist
+   :header-rows: 1
+
+   * - Run
+     - Simulator and cell models
+     - Stimulus
+     - Release 1.0's final netlist
+   * - Sign-off's gatesim
+     - Verilator, with flops and latches that sign-off builds from the Liberty as nonblocking processes (read in
+       run I's gatesim build folder); the kit's Verilog models are not read
+     - the locked testbench
+     - 44 runs of BENCH PASS in run I's sign-off output
+   * - Scan shift (``check-scan-shift``)
+     - the simulator, event driven and four-state, with the kit's models
+     - ``scan_in`` set after each falling edge, ``scan_out`` sampled 1 ns before the rising edge, resets held off
+     - SCAN PASS, eight chains, 256 bits each, no mismatch
+   * - Four-state after reset (``check-xprop``)
+     - as above
+     - resets released in the low phase
+     - XPROP PASS, seed 1, 400 core and 250 APB cycles, no unknown output
+
+None of them uses the kit's models in Verilator, so none meets this fault. We ran the scan shift and four-state
+checks ourselves on run I's base layout and netlist, the scan shift on its DEF for the chains.
+
+Not done
+--------
+
+The early capture was not reduced to one cell or a short netlist, and we did not look inside Verilator's ordering
+for the reason that these flops and not others are placed after their readers. The runs of the two copies print
+only the first 60 differing flops. ``make power-report`` was not run again, since the models and the
+top are unchanged. The four-state check ran with one seed only.
