@@ -92,7 +92,7 @@ first power run and with the reset released on the rising edge:
 
 The cause is therefore in the kit's models as Verilator builds them, not in the power top, and ``activity.sh``
 keeps naming our own models for the 764 cells. The flops without reset share the blocking assignments, but in
-these runs none of them moved ahead of ours. The release of the resets on a rising edge in the power top is a race
+these runs none of them was the first to move ahead. The release of the resets on a rising edge in the power top is a race
 of its own at the synchronizer, although it is not this fault, and moving it would shift P1 to P3 by one cycle of
 reset. We left the top and the power table as they are.
 
