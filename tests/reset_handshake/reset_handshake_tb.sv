@@ -370,9 +370,9 @@ module reset_handshake_tb;
         foreach (offsets[index])
           trial(kind, cycle, offsets[index]);
 
-    $display({"reset handshake: %0d trials, fetch of %0d clk cycles swept over cycles 0 to %0d, %0d captures, ",
-              "%0d on an old acknowledge, closest %.2f ns after a change, first CONFIG %h"},
-             trials, fetch_cycles, LastCycle, captures, stale, closest_capture, first_config);
+    $display("reset handshake: %0d trials, fetch of %0d clk cycles swept over cycles 0 to %0d, %s", trials,
+             fetch_cycles, LastCycle, $sformatf("%0d captures, %0d on an old acknowledge, %s", captures, stale,
+             $sformatf("closest %.2f ns after a change, first CONFIG %h", closest_capture, first_config)));
     if (errors == 0 && trials == 2 * (LastCycle + 1) * 4)
       $display("BENCH PASS");
     else
