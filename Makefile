@@ -291,6 +291,7 @@ pictures:
 include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
+include scripts/review_tests.mk
 
 ci-flow: views
 	$(MAKE) place
@@ -302,7 +303,7 @@ ci-flow: views
 
 # Landing checks, the README's test command
 .PHONY: test model-test unit-test bench-checks function
-test: model-test unit-test bench-checks function ci-flow
+test: model-test unit-test bench-checks review-tests function ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
