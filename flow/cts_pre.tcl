@@ -49,7 +49,7 @@ foreach {pin gate net} $::sram_clock_pins {
 
     set enable [$gate findITerm GATE]
     set source [$enable getNet]
-    set buffer [odb::dbInst_create [ord::get_db_block] $sram_enable_master sram_gate_enable_$index]
+    set buffer [odb::dbInst_create [ord::get_db_block] $sram_enable_master sram_gate_enable_buffer_$index]
     set own [odb::dbNet_create [ord::get_db_block] sram_gate_enable_$index]
     $enable disconnect
     $enable connect $own

@@ -148,6 +148,17 @@ foreach inst [$block getInsts] {
 # Repair
 global_route -start_incremental
 repair_design
+
+# SRAM inputs still over their limit
+# Resizing the cell beside the pin does not help where its own input edge is slow, so the pin gets a buf_8 beside
+# it, the cell from which the specification derives the SRAM input slew limit.
+with_output_to_variable report { report_check_types -max_slew -violators }
+foreach line [split $report \n] {
+    if {![regexp {^(\S+/(?:addr0|addr1|din0|wmask0|csb0|csb1|web0)(?:\[\d+\])?)\s.*VIOLATED} $line -> name]} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -buffer_name sram_input -net_name sram_input]
+    puts "ECO: buf_8 [get_full_name $buffer] beside $name"
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold, where it misses

@@ -118,6 +118,22 @@ foreach inst [$scan_stitch::block getInsts] {
     dict lappend scan_stitch::flops $root $inst
 }
 
+# Registers that SRAM read data reach
+# The SRAM clock step clocks them later by delay cells, so a chain that started on one would take scan_in on the
+# latest clock pin of the block and break the shift port skew.
+set scan_stitch::delayed {}
+set macros {}
+foreach inst [$scan_stitch::block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros [$inst getName]
+    }
+}
+if {[llength $macros]} {
+    foreach endpoint [get_fanout -from [get_pins -of_objects [get_cells $macros] -filter "name =~ dout*"] -endpoints_only -flat] {
+        dict set scan_stitch::delayed [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getName] 1
+    }
+}
+
 # Chains for each clock
 set clocks {}
 set shares {}
@@ -156,6 +172,14 @@ foreach clock $clocks count $shares {
             utl::error FLW 923 "every flop of a $clock chain feeds a single data pin"
         }
         set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
+
+        # Start on a flop that the SRAM clock step does not delay
+        set last [expr {[llength $order] - 1}]
+        for {set j 0} {$j < $last && [dict exists $scan_stitch::delayed [[lindex $order $j] getName]]} {incr j} {}
+        if {$j == $last} {
+            utl::error FLW 926 "every flop of a $clock chain takes SRAM read data"
+        }
+        set order [concat [list [lindex $order $j]] [lreplace $order $j $j]]
         lappend chains [list $clock $order]
     }
 }
@@ -221,4 +245,5 @@ foreach chain $chains {
 }
 close $report
 global_connect
+utl::info FLW 927 "flops that take SRAM read data, kept off the chains' first place: [dict size $scan_stitch::delayed]"
 utl::info FLW 924 "scan chains: [llength $chains], lengths [lmap chain $chains { llength [lindex $chain 1] }]"

@@ -1,6 +1,8 @@
 # Spare flops on the clock tree
 # Each spare flop leaves its tie net for the leaf net of the clk tree whose nearest register lies closest to it, so
-# that the leaf's wire grows by a few microns only. The leaf buffers were sized without them. Only leaves with no
+# that the leaf's wire grows by a few microns only. The leaf buffers were sized without them, so a leaf driver that
+# takes two spare flops or more grows one size for each two: six on one clkbuf_2 leaf gave its four registers 184 ps
+# of clock slew at the typical corner. Sending spares to leaves further away instead stretched wires to 240 um. Only leaves with no
 # clock gate between them and the clk port count, since a spare flop behind a gate would miss every load while the
 # gate is shut.
 
@@ -69,6 +71,7 @@ proc spare_clock::hang {} {
     }
     set count 0
     set farthest 0
+    set taken {}
     foreach inst [$block getInsts] {
         if {![string match spare_*_flop_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
@@ -88,12 +91,46 @@ proc spare_clock::hang {} {
         $tie_net setDoNotTouch 0
         $pin disconnect
         $pin connect $best
+        dict incr taken [$best getName]
         $tie_net setDoNotTouch 1
         $inst setDoNotTouch 1
         incr count
         set farthest [expr {max($farthest, $distance)}]
     }
+    upsize $taken
     utl::info FLW 965 "spare flops on clk leaves: $count, farthest [format %.1f [expr {double($farthest) / [$block getDbUnitsPerMicron]}]] um from a register of its leaf"
+}
+
+# Leaf drivers one size larger for each two spare flops they took, then legalized
+proc spare_clock::upsize {taken} {
+    variable block
+    set sizes {1 2 4 8 16}
+    set grown 0
+    dict for {name spares} $taken {
+        set steps [expr {$spares / 2}]
+        if {$steps == 0} continue
+        set driver [lindex [driver [$block findNet $name]] 1]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|clkinv|buf|inv)_)(\d+)$} $master -> family size]} {
+            utl::error FLW 967 "leaf $name is driven by $master, which has no larger size here"
+        }
+        set index [lsearch -exact $sizes $size]
+        if {$index < 0} {
+            set index [llength [lmap value $sizes { if {$value < $size} { set value } else { continue } }]]
+        }
+        set larger [lindex $sizes [expr {min($index + $steps, [llength $sizes] - 1)}]]
+        set new [[ord::get_db] findMaster $family$larger]
+        if {$new eq "NULL"} {
+            utl::error FLW 967 "no cell $family$larger for leaf $name"
+        }
+        $driver setDoNotTouch 0
+        $driver swapMaster $new
+        incr grown
+    }
+    if {$grown} {
+        detailed_placement
+    }
+    utl::info FLW 968 "leaf drivers grown for spare flops: $grown"
 }
 
 # Check: no spare flop behind a clock gate
