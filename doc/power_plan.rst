@@ -199,8 +199,10 @@ on ``scaled_valid`` or ``word_done``, as its limit needs. The bound takes every 
 leaves that B and C share, which goes only where the registers of both come under one gate. The estimator's changed
 logic of release 1.1 had 1.56 ns of slack at ss, and the slack of the other pipelines' enable paths was not read.
 The testbench compares every output with the model and its lines and branches must stay covered, so a load enable
-that is too narrow fails it. An enable that is too wide changes only the power, and a mutant that widens it would
-survive.
+that is too narrow fails it. An enable that is too wide changes only the power. Sign-off replaces a mutant that a
+proof shows changes no output, so such a mutant is not by itself a survivor. The risk is a new survivor that the
+locked testbench cannot answer, and each one gets a test of the project's own outside the locked bench that fails on
+it, shown failing once (design review, R17).
 
 D. The tree's cell family
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,8 +219,8 @@ E. Data gating
 The logic draws nothing in P2, so operands are already still when the stream is idle. In P1 the estimator and
 tracker, whose pipelines reload every cycle, spend 1.82 mW in logic, which bounds what isolation of their operands
 could save, and the other units' logic follows work that the block must do. Isolation gates cost a gate level on
-the operands, and like C they change nothing that the testbench can see except through a wrong value, so mutants of
-them would survive.
+the operands, and like C they change nothing that the testbench can see except through a wrong value. Mutants of
+them that change no output are replaced by sign-off, and any other survivor would need a test of its own.
 
 F. Leakage
 ~~~~~~~~~~
