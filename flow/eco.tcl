@@ -103,6 +103,9 @@ proc report_figures {block tag} {
         drc [routing_violations $tag]]
     puts [format "ECO %s: setup %.3f ns (TNS %.3f) at slow, hold %.3f ns (TNS %.3f) at fast, %d slew and %d capacitance misses, %d instances, %d routed nets, %.0f um of wire, %d routing violations" \
         $tag {*}[dict values $figures]]
+    if {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0} {
+        report_check_types -max_slew -max_capacitance -violators
+    }
     return $figures
 }
 
@@ -133,120 +136,132 @@ if {![llength $missed]} {
 }
 puts "ECO: repairing [join $missed {, }]"
 
-# Cells and nets before repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    set nets {}
-    foreach pin [$inst getITerms] {
-        if {[$pin getNet] ne "NULL"} {
-            lappend nets [[$pin getNet] getName]
+# Repair rounds
+# Wires that repair adds are timed by estimate until they are routed, and extraction has read a few of them up to
+# 0.09 ns over the slew limit, so repair aims 10% inside the limits and a round is repeated while misses are left,
+# three rounds at most.
+set round 0
+while {1} {
+    incr round
+    # Cells and nets before repair
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL"} {
+                lappend nets [[$pin getNet] getName]
+            }
+        }
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
+
+    # Repair
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+
+    # SRAM inputs still over their limit
+    # Resizing the cell beside the pin does not help where its own input edge is slow, so the pin gets a buf_8 beside
+    # it, the cell from which the specification derives the SRAM input slew limit.
+    with_output_to_variable report { report_check_types -max_slew -violators }
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+/(?:addr0|addr1|din0|wmask0|csb0|csb1|web0)(?:\[\d+\])?)\s.*VIOLATED} $line -> name]} continue
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -buffer_name sram_input -net_name sram_input]
+        puts "ECO: buf_8 [get_full_name $buffer] beside $name"
+    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+    # Hold, where it misses
+    # The input or the setup repair may leave it short. Where neither did, hold repair is skipped and adds no cells.
+    if {[worst_slack -min -corner fast] < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+
+    # New, resized and moved cells
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            dict set changed $name $inst
+            continue
+        }
+        lassign [dict get $cells_before $name] master location
+        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+            dict set changed $name $inst
         }
     }
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
 
-# Repair
-global_route -start_incremental
-repair_design
-
-# SRAM inputs still over their limit
-# Resizing the cell beside the pin does not help where its own input edge is slow, so the pin gets a buf_8 beside
-# it, the cell from which the specification derives the SRAM input slew limit.
-with_output_to_variable report { report_check_types -max_slew -violators }
-foreach line [split $report \n] {
-    if {![regexp {^(\S+/(?:addr0|addr1|din0|wmask0|csb0|csb1|web0)(?:\[\d+\])?)\s.*VIOLATED} $line -> name]} continue
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -buffer_name sram_input -net_name sram_input]
-    puts "ECO: buf_8 [get_full_name $buffer] beside $name"
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-# Hold, where it misses
-# The input or the setup repair may leave it short. Where neither did, hold repair is skipped and adds no cells.
-if {[worst_slack -min -corner fast] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
-}
-
-# New, resized and moved cells
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        dict set changed $name $inst
-        continue
-    }
-    lassign [dict get $cells_before $name] master location
-    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-        dict set changed $name $inst
-    }
-}
-
-# Legal places for those cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Nets to route again
-# Every net on a changed cell, and the nets of cells that repair removed.
-set touched [dict create]
-foreach inst [dict values $changed] {
-    foreach pin [$inst getITerms] {
-        if {[$pin getNet] ne "NULL"} {
-            dict set touched [[$pin getNet] getName] 1
+    # Legal places for those cells alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-set removed 0
-dict for {name cell} $cells_before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-        foreach net_name [lindex $cell 2] {
-            dict set touched $net_name 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Nets to route again
+    # Every net on a changed cell, and the nets of cells that repair removed.
+    set touched [dict create]
+    foreach inst [dict values $changed] {
+        foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL"} {
+                dict set touched [[$pin getNet] getName] 1
+            }
         }
     }
-}
-set rerouted 0
-foreach net_name [dict keys $touched] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
+    set removed 0
+    dict for {name cell} $cells_before {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+            foreach net_name [lindex $cell 2] {
+                dict set touched $net_name 1
+            }
+        }
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set rerouted 0
+    foreach net_name [dict keys $touched] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
     }
-    incr rerouted
-}
-puts "ECO: [dict size $changed] new, resized or moved cells, $removed removed, $rerouted nets routed again"
-global_route -end_incremental
+    puts "ECO: [dict size $changed] new, resized or moved cells, $removed removed, $rerouted nets routed again"
+    global_route -end_incremental
 
-# Detailed route with the flow's settings
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_arguments
-set antenna_rounds 1
-if {[repair_antennas]} {
+    # Detailed route with the flow's settings
+    set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     detailed_route {*}$route_arguments
-}
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_arguments
-    incr antenna_rounds
-}
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log]
+    set antenna_rounds 1
+    if {[repair_antennas]} {
+        detailed_route {*}$route_arguments
+    }
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_arguments
+        incr antenna_rounds
+    }
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log]
 
-# Figures after repair
-extract_corners $rc_rules after
-set after [report_figures $block after]
-puts "ECO after: $antennas antenna violations"
+    # Figures after repair
+    extract_corners $rc_rules after
+    set after [report_figures $block after]
+    puts "ECO after: $antennas antenna violations"
+    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0)} {
+        break
+    }
+    puts "ECO: round $round left misses, another round"
+}
 set left {}
 if {[dict get $after setup] < 0} {
     lappend left "setup"

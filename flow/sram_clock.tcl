@@ -203,10 +203,10 @@ foreach pin $sram_clock::capture {
     dict lappend sram_clock::by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
 
-# A delay and a clkbuf_8 drive at most 12 of them, taken in order from west to east. With all of a leaf's 22
+# A delay and a clkbuf_8 drive at most 8 of them, taken in order from west to east. With all of a leaf's 22
 # registers on one, their clock pins read up to 139 ps of slew at the typical corner after extraction, against
-# sign-off's 150 ps.
-set sram_clock::group_size 12
+# sign-off's 150 ps, and with 12 a group up to 148 ps on the first layout of the gated design.
+set sram_clock::group_size 8
 set sram_clock::delays {}
 dict for {net pins} $sram_clock::by_net {
     set pins [lsort -real -index 0 [lmap pin $pins { list [lindex [[$sram_clock::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] 0] $pin }]]

@@ -8,6 +8,7 @@ POWER_REPORT_LAYOUT ?= build/full/results/sky130hd/lugworm/base
 POWER_REPORT_SRAM ?= build/full/sram
 POWER_REPORT_BUILD ?= build/power_report
 POWER_REPORT_TABLE ?= runs/power_table.rst
+POWER_REPORT_SIGNOFF_NAME ?= Run H (sign-off)
 POWER_REPORT_PACES := period idle back_to_back
 POWER_REPORT_NAME.period := Run P1 (bench workload)
 POWER_REPORT_NAME.idle := Run P2 (idle)
@@ -21,7 +22,7 @@ KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(POWER_REPO
 power-report: $(POWER_REPORT_RUNS)
 	python3 scripts/power_report.py --netlist $(POWER_REPORT_LAYOUT)/6_final.v \
 	    --cell-lib $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib --kit-sram-lib $(KIT_SRAM_LIB) \
-	    --limits signoff/lugworm.limits.toml --signoff $(POWER_SIGNOFF) --signoff-name "Run H (sign-off)" \
+	    --limits signoff/lugworm.limits.toml --signoff $(POWER_SIGNOFF) --signoff-name "$(POWER_REPORT_SIGNOFF_NAME)" \
 	    $(foreach pace,$(POWER_REPORT_PACES),--own "$(POWER_REPORT_NAME.$(pace))=$(POWER_REPORT_BUILD)/$(pace)") \
 	    --out $(POWER_REPORT_TABLE)
 
