@@ -64,8 +64,12 @@ export CTS_BUF_LIST = $(foreach cell,buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 clkbu
 # clkdlybuf4s15_2 adds about 0.11 ns there and 0.31 ns at the slow corner.
 export SRAM_CAPTURE_DELAYS = clkdlybuf4s50_2 clkdlybuf4s15_2
 export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+# Hold is repaired to 0.12 ns at the flow's estimate: at 0.1 sign-off read 0.088 ns on a shift register of the
+# estimator between two gated branches, against release 1.1's 0.095 ns.
+export HOLD_SLACK_MARGIN = 0.12
+# Repair aims 0.6 ns inside the clock: with the gated branches balanced only coarsely by the tree builder, two
+# layouts of the same gated netlist ended 1.28 and 0.38 ns from it at 0.05.
+export SETUP_SLACK_MARGIN = 0.6
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_pre.tcl

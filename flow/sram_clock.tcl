@@ -203,17 +203,33 @@ foreach pin $sram_clock::capture {
     dict lappend sram_clock::by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
 
-# A delay and a clkbuf_8 drive at most 8 of them, taken in order from west to east. With all of a leaf's 22
-# registers on one, their clock pins read up to 139 ps of slew at the typical corner after extraction, against
-# sign-off's 150 ps, and with 12 a group up to 148 ps on the first layout of the gated design.
+# A delay and a clkbuf_8 drive at most 8 of them, split by place. With all of a leaf's 22 registers on one, their
+# clock pins read up to 139 ps of slew at the typical corner after extraction, against sign-off's 150 ps. Groups taken
+# in order from west to east put a register 300 um south of its group on the first layout of the gated design, which
+# read 154 ps, so each clock net's registers are split at the median of their wider spread until a group is small
+# enough and lies within 100 um.
 set sram_clock::group_size 8
 set sram_clock::delays {}
+
+# Items are {x y pin}
+proc sram_clock::groups {items size} {
+    variable units
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= 100 * $units)} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [groups [lrange $sorted 0 [expr {$half - 1}]] $size] [groups [lrange $sorted $half end] $size]
+}
+
 dict for {net pins} $sram_clock::by_net {
-    set pins [lsort -real -index 0 [lmap pin $pins { list [lindex [[$sram_clock::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] 0] $pin }]]
-    set pins [lmap item $pins { lindex $item 1 }]
-    set groups [expr {([llength $pins] + $sram_clock::group_size - 1) / $sram_clock::group_size}]
-    for {set i 0} {$i < $groups} {incr i} {
-        set group [lrange $pins [expr {$i * [llength $pins] / $groups}] [expr {($i + 1) * [llength $pins] / $groups - 1}]]
+    set items [lmap pin $pins { concat [[$sram_clock::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] [list $pin] }]
+    foreach items [sram_clock::groups $items $sram_clock::group_size] {
+        set group [lmap item $items { lindex $item 2 }]
         set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $group -buffer_name capture_clock -net_name capture_clock]
         lappend sram_clock::delays [get_full_name $drive]
         set load [get_pins [get_full_name $drive]/A]
