@@ -281,7 +281,8 @@ release-views: handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS) release.txt) $(RELEASE_VIEWS)/
 
 # Layout pictures of make signoff's layouts
-PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(SIGNOFF_BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+# KLayout reads a relative LEF path from the DEF's folder, so every path is absolute.
+PICTURE_LEFS = $(abspath $(TECH_LEF) $(CELL_LEF) $(SIGNOFF_BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef)
 PICTURE := LEF_FILES="$(PICTURE_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py
 .PHONY: pictures
 pictures:
