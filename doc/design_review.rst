@@ -212,9 +212,13 @@ the SRAM's model. Where a finding is not taken, the fix column says why.
        high while the core, out of reset, raises its request again, so that the core takes the old acknowledge and
        captures CONFIG while the register file no longer holds it stable. The status transfer has the same form.
      - serious
-     - Judged on the RTL by a test of the project's own (run record Tests of the review findings).
-     - A test with ``rst_n`` at its minimum length in each cycle of a configuration fetch and of a status transfer,
-       with an APB write to CONFIG right after the reset.
+     - Not a fault of this RTL. The acknowledge reaches the core as an active-low free flag, which ``rst_n``
+       clears to busy, so after a reset the core sends no request until the register file shows free, and the
+       core loads a held copy of CONFIG that changes only when a new request starts.
+     - The reset handshake bench of the project's own: ``rst_n`` at its minimum length at four points of each of
+       the first 16 cycles of a configuration fetch and of a status transfer, with CONFIG written right after, 384
+       trials passing; it fails on an active-high acknowledge and on a status merged at every edge (run record
+       Tests of the review findings).
    * - R19
      - Register gates made by synthesis replace each enable's multiplexer with a gate on the clock, so an
        equivalence check that pairs flops and compares next-state functions must model the gates, or it either
@@ -237,15 +241,17 @@ the SRAM's model. Where a finding is not taken, the fix column says why.
      - moderate
      - A run of the bench of the project's own with a model of ``lugworm_sram`` that drives X on a port's read data
        in every cycle that does not follow a selected read. The specification's sentence on held data is corrected.
-     - That run passing, and failing on a copy that captures one port a cycle late (run record Tests of the review
-       findings).
+     - The stale SRAM read check of the project's own, which passes all twelve bench runs on the gated wrapper
+       and fails all twelve on a copy that captures a bank's read data a cycle late, of which the plain bench
+       fails only two, on latency (run record Tests of the review findings).
    * - R22
      - A mutant that loads ``word`` on ``scaled_valid`` alone would survive unless a case saturates the word and
        follows it with a small one.
      - moderate
-     - Checked against the locked ``osc_limit`` cases and the word settling check, with a test of the project's own
-       if the mutant survives them.
-     - Run record Tests of the review findings.
+     - None needed. A mutant loading ``word`` on ``scaled_valid`` alone fails 4 of the 12 bench runs and one
+       loading on ``word_done`` alone 8, since one of the locked packets holds a word at 2,047 followed by one
+       that must be 0.
+     - The locked ``osc_limit`` run and the word settling check (run record Tests of the review findings).
    * - R23
      - Spare flops join the nearest clock leaf. Behind a register gate, a spare flop used by a later metal fix would
        miss every load while the gate is shut.
