@@ -7,6 +7,23 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, ports, pins and outline, implemented anew from the RTL with clock gating
+to save power (specification, Clock gating). Its abstract LEF has the same outline and the same pin shapes on the
+same layers as release 1.1's; only the antenna figures and the obstructions inside the block differ, so a top
+reads the new abstract, GDS, netlist, timing views and SPEFs from ``views/`` and the build. Figures of release 1.2
+are from run K in the runs folder's table of runs (run record Release 1.2).
+
+- The ``clk`` tree is built from buffers and inverters and reaches the registers about 0.8 ns sooner at the slow
+  corner than in release 1.1. The timing views carry the new latencies, so a top's own budgets to the block's
+  ports change with them.
+- Each SRAM port's clock is gated on its select. In ``shift`` every gate is open, as before, so the macros are
+  clocked in shift as in release 1.1.
+- The block holds 528 spare cells in 66 clusters of eight, 1.0% of its 52,773 logic cells at global placement.
+  Spare flops hang only on leaves of the ``clk`` tree with no clock gate above them.
+
 Release 1.1
 -----------
 

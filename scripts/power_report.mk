@@ -29,7 +29,7 @@ power-report: $(POWER_REPORT_RUNS)
 # Activity of the final netlist, one simulation build for all workloads
 power-activity: $(POWER_REPORT_SAIFS)
 $(POWER_REPORT_SAIFS) &: $(POWER_REPORT_LAYOUT)/6_final.v scripts/power/activity.sh scripts/power/lugworm_power_tb.sv \
-    scripts/power/trace.vlt scripts/power/flop_reset.v scripts/power/flop_set.v
+    scripts/power/trace.vlt scripts/power/flop_reset.v scripts/power/flop_set.v scripts/power/flop.v scripts/power/clock_gate.v
 	NETLIST=$(POWER_REPORT_LAYOUT)/6_final.v SRAM_VIEWS=$(POWER_REPORT_SRAM) OUT=$(POWER_REPORT_BUILD)/activity \
 	    PACES="$(POWER_REPORT_PACES)" JOBS=$(NUM_CORES) sh scripts/power/activity.sh
 

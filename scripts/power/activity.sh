@@ -14,12 +14,13 @@ for file in "$NETLIST" "$SRAM_VIEWS/sky130_sram_1kbyte_1rw1r_32x256_8.v"; do
   test -s "$file" || { echo "FAIL missing $file"; exit 1; }
 done
 
-# Decap and fill cells have no ports, and leaving them out saves most of the build. Flops with an asynchronous
-# reset or set take our own models.
+# Decap and fill cells have no ports, and leaving them out saves most of the build. Flops and clock gates take our
+# own models.
 grep -Ev '^ *sky130_fd_sc_hd__(decap|fill)_[0-9]+ [^ ]+ \(\);$' "$NETLIST" |
-  sed -E 's/^( *)sky130_fd_sc_hd__sdfrtp_[0-9]+ /\1lugworm_power_flop_reset /; s/^( *)sky130_fd_sc_hd__sdfstp_[0-9]+ /\1lugworm_power_flop_set /' \
+  sed -E -e 's/^( *)sky130_fd_sc_hd__sdfrtp_[0-9]+ /\1lugworm_power_flop_reset /; s/^( *)sky130_fd_sc_hd__sdfstp_[0-9]+ /\1lugworm_power_flop_set /' \
+      -e 's/^( *)sky130_fd_sc_hd__sdfxtp_[0-9]+ /\1lugworm_power_flop /; s/^( *)sky130_fd_sc_hd__sdlclkp_[0-9]+ /\1lugworm_power_clock_gate /' \
   > "$OUT/netlist.v"
-grep -q 'sky130_fd_sc_hd__sdf[rs]tp' "$OUT/netlist.v" && { echo "FAIL a flop with reset or set was left to the kit's model"; exit 1; }
+grep -Eq 'sky130_fd_sc_hd__(sdf|df|sdlclkp|dlclkp)' "$OUT/netlist.v" && { echo "FAIL a flop or clock gate was left to the kit's model"; exit 1; }
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$SRAM_VIEWS/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   > "$OUT/sram_model.v"
 
@@ -27,7 +28,7 @@ sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$SRAM_VIEWS/sky130_sram_1k
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j "${JOBS:-3}" \
   --trace-saif --trace-underscore scripts/power/trace.vlt \
   --top-module lugworm_power_tb -Mdir "$OUT/obj" -o lugworm_power_tb -DFUNCTIONAL -DUNIT_DELAY= \
-  "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" scripts/power/flop_reset.v scripts/power/flop_set.v \
+  "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" scripts/power/flop_reset.v scripts/power/flop_set.v scripts/power/flop.v scripts/power/clock_gate.v \
   "$OUT/sram_model.v" "$OUT/netlist.v" \
   tb/lugworm_tb_pkg.sv tb/lugworm_tb_source.sv tb/lugworm_tb_sink.sv scripts/power/lugworm_power_tb.sv \
   > "$OUT/build.log" 2>&1 || { tail -30 "$OUT/build.log"; exit 1; }
