@@ -262,3 +262,10 @@ limits' 50 mW and the SRAM edges of selected cycles.
 A and C touch the RTL (the SRAM wrapper and the estimator and tracker), and A also the SRAM clock step. B and D
 touch only the flow (synthesis and the tree's cell list). E touches the RTL. A and B hold nearly all of the saving,
 and B needs synthesis to gate the enables that it now finds late or untimed under the project's constraints.
+Outcome
+-------
+
+Release 1.2 made A to D. Sign-off's power on the bench's workload is 77.86 mW, against the central estimate of about
+79 mW, with 52.83 mW for the macros and 8.16 mW for the clock network (run K, run record Release 1.2). The project's
+own run with the stream idle gave 57.88 mW against the estimate of about 60 mW (run Q2); the own runs on the bench's
+workload and back to back did not complete on release 1.2's netlist, so the split by share was not remade.

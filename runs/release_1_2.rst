@@ -81,3 +81,130 @@ fault, whose fix went into the next.
 
 Builds J1 to J10 ran in the same folder, each redoing the stages whose inputs changed, on 8 threads. J10 is the
 layout of commit ``d284dd7``.
+
+The register tree
+-----------------
+
+The tree builder's own report at the clock tree stage, and ``scripts/clock_trace/tree.tcl`` on the tree stage
+database of build J10 with placement estimates, over the 9,500 ``clk`` registers outside the SRAM capture groups.
+The fast figures use the tree stage constraints with the fast library named for the driving cells. Release 1.1's
+are from run H's database (run record Clock gates for registers with an enable).
+
+.. list-table:: The ``clk`` tree (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2, build J10
+   * - Tree builder's latency and skew, ss
+     - 3.322 to 3.417, 0.095
+     - 2.510 to 2.656, 0.146
+   * - Mean and latest register, ss
+     - 3.524, 3.598
+     - 2.708, 2.844
+   * - Mean and latest register, ff
+     - 1.366, 1.395
+     - 1.101, 1.151
+   * - Latest SRAM capture register, ss and ff
+     - 4.752, 1.802
+     - 4.269, 1.670
+   * - SRAM pins at most, and capture registers from, ss (SRAM clock step)
+     - 4.101, 4.412
+     - 3.901, 4.188
+   * - The same at ff
+     - 1.641, 1.666
+     - 1.605, 1.629
+
+By the script, the ``clk`` tree of build J10 holds 1,229 buffers and inverters of four families, 54 delay cells of
+the SRAM capture groups and 361 clock gates; each gated branch gets a tree of its own. Its skew is larger than
+release 1.1's, the gated branches being balanced coarsely, and every clock check of sign-off passes.
+
+Run K: sign-off
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` from a clean checkout of ``d284dd7``, with build J10's folder
+copied in, so that only the hand-off views (rebuilt byte for byte) and the sign-off steps ran.
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  goals        5 of 5 items passed
+   ERROR faults       3 of 4 items passed
+           error release_1_0_estimator: patch exited with 1: 2 out of 5 hunks FAILED
+   figures: power_mw=77.859 setup_slack_ns=1.3544 hold_slack_ns=0.10179
+   SIGNOFF FAIL lugworm (not signed off): 30 passed; failed: faults; not applicable: frozen, levels, record
+
+The fault patch of release 1.0's estimator had been made against the estimator before its pipeline enables. It was
+made anew at ``650fbcd``, as a change of the word to release 1.0's 16-bit saturation, and sign-off's fault check
+passed on build J10's layout, the bench failing on it (``oscillator word 32767 is outside the 12-bit range``).
+Every other step of run K passed:
+
+.. code-block:: text
+
+   PASS own checks
+   PASS sram slew: every SRAM input within 0.1 ns at slow in func
+   rail VDD: 70 met5 straps, 140 sources, worst drop 4.73 mV (0.263% of 1.8 V)
+   rail VSS: 71 met5 straps, 142 sources, worst drop 4.73 mV (0.263% of 1.8 V)
+   PASS static drop at the strap ends, every rail within 3%
+   decap total: 238620 instances, 9440.540 pF
+   PASS abstract comparison: outline 2900.3 x 1942.08 um, 199 pins with 338 shapes equal to views_1_1/lugworm.lef
+
+The worst setup path at ss in ``func`` runs from ``u_interpolator.stage0_y_i[1]`` to
+``u_interpolator.stage1_ic_high[19]``, +1.354 ns (data arrival 12.925 ns, required 14.279 ns). The worst hold path
+at ff runs from ``pwdata[5]`` to ``u_apb_regs.modulation[1]``, whose clock comes through the inferred gate
+``clockgate$_317``, +0.102 ns. The worst hold between registers is in ``shift``, from the estimator's
+``window_i[3][13]`` to ``window_i[4][13]``, +0.105 ns. Sign-off's rtl check proved 8,530 of 9,752 registers' next
+states and settled the others by 64 random runs of 20,000 cycles with no difference.
+
+Run L: the release bars
+-----------------------
+
+``signoff run signoff/lugworm.toml -D build=build/full --release -j 8`` from a clean checkout of ``31db459``, which
+adds the remade fault patch and run K's record to ``d284dd7``, on a copy of run K's build folder.
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS lugworm: 32 passed; not applicable: frozen, levels
+
+The own power runs
+------------------
+
+``make power-report`` on build J10's layout, with the typical corner's parasitics of sign-off's power check
+(``POWER_SIGNOFF`` set to that run's output folder), simulates the final netlist on three workloads. Run Q2, the
+stream idle with both clocks running for 20,000 cycles, passed, and the timer gave 7.884 mW for the cells and macros
+with its activity, 57.88 mW with the limits' 50 mW for the macros (release 1.1, run P2: 108.48 mW). Runs Q1, the
+bench's workload, and Q3, back to back, stalled at the first held symbol (``run limit of 400000 cycles reached at
+input line 1920``), with the kit's models, and again with models of our own for every flop and clock gate. Sign-off's
+gate-level simulation of the same netlist passed all 24 bench runs, so the netlist is taken to be right. The power
+table of release 1.2 was therefore not written, and runs Q1 and Q3 gave no figure (run record Trace of the kit's
+scan flop models in the power runs).
+
+.. code-block:: text
+
+   make power-report POWER_SIGNOFF=build/full/so_quick8 POWER_REPORT_BUILD=build/power_report_12 \
+       POWER_REPORT_TABLE=runs/power_table_1_2.rst "POWER_REPORT_SIGNOFF_NAME=Run J10 (sign-off power check)" \
+       NUM_CORES=4
+   make build/power_report_12/idle/instances.tsv POWER_SIGNOFF=build/full/so_quick8 \
+       POWER_REPORT_BUILD=build/power_report_12 -o build/power_report_12/activity/idle.saif
+   Total                4.792086e-03 2.995885e-03 9.617768e-05 7.884148e-03 100.0%
+
+What was not checked
+--------------------
+
+Release 1.2's figures of the SRAM paths, the power and the drop rest on the SRAMs' typical-only view and are
+estimates. The SRAM input slew reads 0.097 ns at ss against release 1.1's 0.080 ns, within the 0.1 ns limit: the
+flow's repair holds the pins to the limit itself, and the timing ECO's 10% margin applies only when it has a miss to
+repair. Builds J1 to J10 were judged by sign-off's groups named above, not by its whole run; only run K and run L
+are whole runs.

@@ -119,3 +119,30 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0, both configurations
      - cells 635,872 and macros, 47.1% (sign-off)
      - ``release_1_1.rst``, ``release_1_1_review.rst``
+   * - J10, build of ``d284dd7`` in ``build/full``, release 1.2
+     - GDS, sign-off's clocks, slack, electrical and power groups
+     - +1.354
+     - 0
+     - +0.102
+     - 1
+     - 0 (router)
+     - cells 617,280 and macros (sign-off)
+     - ``release_1_2.rst``
+   * - K, ``make signoff`` from a clean checkout of ``d284dd7`` on a copy of build J10, release 1.2
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison
+     - +1.354
+     - 0
+     - +0.102
+     - 1
+     - 0 and 0
+     - cells 617,280 and macros (sign-off)
+     - ``release_1_2.rst``
+   * - L, ``signoff run --release`` from a clean checkout of ``31db459`` on a copy of run K's build, release 1.2
+     - whole sign-off with the release bars
+     - +1.354
+     - 0
+     - +0.102
+     - 1
+     - 0 and 0
+     - cells 617,280 and macros (sign-off)
+     - ``release_1_2.rst``
