@@ -130,3 +130,52 @@ The early capture was not reduced to one cell or a short netlist, and we did not
 for the reason that these flops and not others are placed after their readers. The runs of the two copies print
 only the first 60 differing flops. ``make power-report`` was not run again, since the models and the
 top are unchanged. The four-state check ran with one seed only.
+
+
+Release 1.2's final netlist
+---------------------------
+
+On release 1.2's final netlist (the gated layout) the bench and back to back runs stall at the first midamble with
+our own models of every flop and clock gate, as with the kit's models, while the idle run passes. The power top
+itself is sound: built on release 1.2's RTL with the kit's SRAM and clock gate models, it passes the bench workload
+(118,029 cycles, all 17,680 output tones compared). The fault is therefore in the simulation of the netlist, and we
+ruled out the following in turn, each on the bench workload.
+
+.. list-table:: Runs of release 1.2's final netlist, bench workload
+   :header-rows: 1
+
+   * - Models changed against the power top's
+     - What it showed
+     - Result
+   * - SRAM model that takes every input as it stood 1 ps before the clock edge, with a count of edges at which
+       an input had already changed
+     - no input of any of the ten macros changed at its own clock edge
+     - stalls at input line 1,920
+   * - as above, and clock gates whose latch takes the enable as it stood 1 ps earlier, with a count of edges at
+       which the old latch differed
+     - no clock gate differed
+     - stalls at input line 1,920
+   * - none; the 19 cell types that are new in release 1.2 (``xor3``, ``xnor3``, ``dlygate4sd1`` and others)
+       driven through every input combination against their Liberty functions
+     - all 240 combinations agree
+     - not a netlist run
+   * - RTL and netlist side by side on the same stimulus, compared every cycle
+     - see below
+     - netlist stalls
+
+The side by side run puts the first difference at cycle 5,480, the first read request of the held block
+(``u_data_buffer.request_enable[0]`` stays low in the netlist). Both copies have used the data buffer's four read
+credits there, and the RTL issues the next request because the interpolator pops a word. In the netlist the four
+words are read, captured and queued with the same data, slot and ``resid_ok`` as in the RTL, so the data buffer
+offers a valid word, but the interpolator never takes it. The stall is therefore downstream of the data buffer, in
+the interpolator's side of the first held symbol (the hand-off queue from the estimator or the estimate store's
+reads), and not in the SRAM model or the clock gate latch.
+
+Not done
+--------
+
+The interpolator's state was not compared, so the register that first differs is not yet known, and no fix was
+made. A run with a 1 ps clock-to-output delay in our three flop models (so that no clock edge, however late
+Verilator places it, sees data loaded on the same edge) was built but had not finished, so whether the fault is an
+ordering race at all is open. The power top, the models and ``make power-report`` are unchanged, and no power
+table of release 1.2 was made. Release 1.1's netlist was not run again.
