@@ -155,6 +155,10 @@ ruled out the following in turn, each on the bench workload.
        which the old latch differed
      - no clock gate differed
      - stalls at input line 1,920
+   * - as above, and our three flop models with a 1 ps clock-to-output delay, so that no clock edge, however late
+       Verilator places it, sees data loaded on the same edge
+     - ordering between flops on clock paths of different depth is not the cause
+     - stalls at input line 1,920
    * - none; the 19 cell types that are new in release 1.2 (``xor3``, ``xnor3``, ``dlygate4sd1`` and others)
        driven through every input combination against their Liberty functions
      - all 240 combinations agree
@@ -169,13 +173,13 @@ credits there, and the RTL issues the next request because the interpolator pops
 words are read, captured and queued with the same data, slot and ``resid_ok`` as in the RTL, so the data buffer
 offers a valid word, but the interpolator never takes it. The stall is therefore downstream of the data buffer, in
 the interpolator's side of the first held symbol (the hand-off queue from the estimator or the estimate store's
-reads), and not in the SRAM model or the clock gate latch.
+reads), and not in the SRAM model, the clock gate latch or the order in which flops load.
 
 Not done
 --------
 
 The interpolator's state was not compared, so the register that first differs is not yet known, and no fix was
-made. A run with a 1 ps clock-to-output delay in our three flop models (so that no clock edge, however late
-Verilator places it, sees data loaded on the same edge) was built but had not finished, so whether the fault is an
-ordering race at all is open. The power top, the models and ``make power-report`` are unchanged, and no power
+made. Since the stall survives race-free flops, clock gates and SRAMs, it is not the delta-cycle ordering of
+zero-delay simulation, and the next step is to compare the interpolator and the estimator's hand-off queue in the
+side by side run. The power top, the models and ``make power-report`` are unchanged, and no power
 table of release 1.2 was made. Release 1.1's netlist was not run again.
