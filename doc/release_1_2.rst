@@ -5,7 +5,7 @@ Release 1.2 recovers power at the same 80 MHz, on release 1.1's outline and pins
 locked testbench. Release 1.1's oscillator word limit, which release 1.1 made as a metal-only ECO, is now part of the
 RTL, and the block is implemented anew from the RTL. Sign-off's power on the bench's workload falls from 125.14 mW to
 77.86 mW, of which the macros take 52.83 mW against 80.83 mW, and every other target of the specification is met
-with at least release 1.1's margin, but for the SRAM input slew (below).
+with at least release 1.1's margin, but for the SRAM input slew and the clock pin slew (below).
 
 What changed
 ------------
@@ -116,7 +116,9 @@ The worst setup path at ss runs from the interpolator's ``stage0_y_i[1]`` into i
 ``stage1_ic_high[19]``, and the worst hold path at ff from ``pwdata[5]`` into ``u_apb_regs.modulation[1]``, a
 register behind an inferred gate of the APB clock.
 
-The SRAM input slew has less margin than in release 1.1. The flow's repair holds the pins to the 0.1 ns limit
+The clock pin slew, 116.9 ps against 111.7 ps, is worst at a spare flop, which now hangs only on a leaf with no
+gate above it (design review, R23), so that such leaves take more spares. The SRAM input slew has less margin than
+in release 1.1. The flow's repair holds the pins to the 0.1 ns limit
 itself, and the timing ECO, which aims 10% inside the limits, runs only where it finds a miss; it found none on this
 layout.
 
