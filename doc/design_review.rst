@@ -226,7 +226,8 @@ the SRAM's model. Where a finding is not taken, the fix column says why.
      - moderate
      - Sign-off's equivalence check and the project's placed-netlist proof take the gates with ``scan_en`` at 0.
        A netlist with one gate's enable tied high must be found unequal.
-     - Sign-off's equivalence check, and the check run once on a netlist with one gate held open.
+     - Sign-off's equivalence check, which proved every register's clock and next state against the synthesized
+       netlist in run K. The run on a netlist with one gate held open was not made.
    * - R20
      - Register gates are made by synthesis before scan, and nothing named connects their test enable. A gate whose
        SCE stays low lets its flops miss shift edges while their enable is computed from shifting state.
@@ -270,18 +271,18 @@ the SRAM's model. Where a finding is not taken, the fix column says why.
      - The step balances the pins' rising edges, but the read path starts at the falling edge, and the gate's fall
        delay exceeds its rise by up to 0.045 ns at ss and 0.129 ns at ff.
      - minor
-     - The read path's slack at ss with OCV from every ``dout`` pin decides, as sign-off times it. The step reports
-       the falling-edge arrivals beside the rising ones.
-     - Sign-off's setup at ss, and the step's arrival table.
+     - The read path's slack at ss with OCV from every ``dout`` pin decides, as sign-off times it. The step's
+       arrival table gives the rising edges only.
+     - Sign-off's setup at ss, which passed in run K.
    * - R26
      - The SRAM clock pins, now driven by the gates, have no slew limit, though the macro's tables end at 0.04 ns
        there too. ``sdlclkp_1`` beside the pin gives 0.150 ns at ss, ``sdlclkp_2`` 0.103 ns and ``sdlclkp_4``
        0.086 ns. The reason given for the gates' own enable drivers counted the distance from a gate in the channel,
        not from one beside the pin.
      - minor
-     - The gate's size is chosen by its slew at the pin, and the project's SRAM slew check also reports the clock
-       pins. The reason in the specification is corrected.
-     - The SRAM slew check on the final layout.
+     - ``sdlclkp_2`` is kept beside each pin, since ``sdlclkp_4`` was at most 5 ps faster there, and the project's
+       SRAM slew check reports the clock pins. The reason in the specification is corrected.
+     - The SRAM slew check on run K's layout: the clock pins read at most 0.155 ns at ss (release 1.1: 0.308 ns).
    * - R27
      - With inverters in the register tree, a tree net after an odd number of inversions could meet the arrival
        rule, and a gate fed from it would clock the macro on the falling edge of ``clk``.

@@ -660,12 +660,11 @@ SRAM clock branches
 
 Each SRAM clock pin is driven by its own gate, which stands beside the pin, so that the gate drives one pin and a
 few micrometres of wire. The macro's timing tables end at 0.04 ns of clock slew, as they do on the other inputs, so
-the gate is sized for the slew at the pin, and the project's SRAM slew check reports the clock pins too. The gates' clock inputs hang on the branch buffers in the channel west of each macro
+the gate's slew at the pin is reported by the project's SRAM slew check beside the other inputs. The gates' clock inputs hang on the branch buffers in the channel west of each macro
 column, as the pins did before, and the branch is hung on the register tree at the net that brings every pin,
 through its gate, no later than the earliest capture register of the read mux at both ss_100C_1v60 and
 ff_n40C_1v95, with 0.02 ns to spare. The read path starts at the falling edge, which the gate delays a little more
-than the rising one, so the read path's slack at the slow corner with OCV is what decides, and the step reports
-both edges. The gate's delay is thereby taken out of the branch ahead of it, so that the
+than the rising one, so the read path's slack at the slow corner with OCV is what decides. The gate's delay is thereby taken out of the branch ahead of it, so that the
 pins arrive as before and hold at the macro inputs keeps its margin. The enable of each gate has a driver of its
 own beside the gate. It is never the net that drives the macro's ``csb`` pin, which must stay within the SRAM input
 slew limit with its buffer beside the pin, and whose load a second branch to the gate would raise.
