@@ -294,3 +294,75 @@ the SRAM's model. Where a finding is not taken, the fix column says why.
 Looked for and not found in this review: a change in latency, IR drop beyond the limit, hold at the macro inputs
 and at the gates' enables, the SRAM input slew table, pulse width, asynchronous resets against gated clocks,
 ``presetn`` alone during a transfer, and area.
+
+Findings on the SRAM timing basis of release 1.3
+------------------------------------------------
+
+Releases 1.0 to 1.2 timed every path through the ten macros on the kit's one Liberty view of the macro, which is
+typical (1.8 V, 25 C), comes from the memory compiler's model and is read at every corner with a 10% derate. These
+findings come from reading that view and the kit's SPICE netlist of the macro against the specification's SRAM
+sections and release 1.2's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - Read data are lost after the next selected rising edge of the same port. In the macro's netlist ``clk1``
+       reaches the sense enable through eleven stages, and the sense amplifier is then joined to precharging bit
+       lines and pulls ``dout`` low. E and C are read on consecutive cycles, and E's ``clk1`` pin leads its capture
+       registers by 0.216 ns at ff and 0.717 ns at ss. The view has only a ``falling_edge`` arc, so sign-off checks
+       that capture's hold against the launching falling edge, about 6 ns away, and passes it whatever the macro
+       does. More delay on the capture registers' clock, the first remedy for the read path, makes it worse.
+     - serious
+     - Measure how long ``dout0`` and ``dout1`` stay valid after a selected rising edge at ss and ff, at the fastest
+       bit with the layout's clock slew and load. Carry it as a ``rising_edge`` arc on ``dout`` in the corner views,
+       and make the SRAM clock step stop where a capture register clocks later than its macro's pin by more than
+       that time less the register's hold and 0.05 ns.
+     - The characterization record; sign-off's hold on the new arc at ff and ss; the SRAM clock step's check, seen
+       to stop once on a capture register planted late.
+   * - R29
+     - A derate cannot carry a measured setup or hold. The constraints derate only cell delays, one positive factor
+       each, so the view's hold of -0.056 ns stays negative at every corner. Should ff measure +0.05 ns, release
+       1.1's worst hold at a macro input, +0.095 ns against the view, would be about -0.011 ns, and the derated view
+       would still pass it.
+     - serious
+     - One Liberty view per corner, written at build time from the kit's view and a committed table of measured
+       figures, read by role in the flow and in sign-off. The 10% derate on the macro's delays stays for what the
+       unextracted netlist leaves out. Sign-off's models check of the views is run if it can finish, and otherwise
+       listed with its cause.
+     - Sign-off's setup and hold at every macro input at ss and ff on the corner views.
+   * - R30
+     - The fallback for the read path, a register beside each bank, costs throughput and not latency. The data
+       buffer's and the interpolator's credit loops are exactly four cycles and both queues are four deep, so one
+       more stage gives four words in five cycles, 130 cycles a symbol against the limit of 112. On E's path the
+       stage would take the latency to 22 cycles with no margin.
+     - moderate
+     - If the fallback is taken, both queues go to a depth of five, and E's capture word is written straight into
+       the hand-off queue.
+     - The bench's cycles per symbol and latency, if the fallback is taken.
+   * - R31
+     - Release 1.2's repair aimed at the specification's 0.1 ns at the SRAM inputs and ended at 0.097 ns, over the
+       0.09 ns that the floorplan was meant to leave.
+     - minor
+     - The run-time views put 0.09 ns on those pins, so that repair aims there. Sign-off's SRAM slew check keeps
+       the specification's 0.1 ns.
+     - The SRAM slew report at ss.
+   * - R32
+     - The gated SRAM clock pins read 0.155 ns of slew at ss, 3.9 times the view's last table point, and access,
+       setup and hold are looked up by clock slew.
+     - minor
+     - Characterize clock slew to at least 0.2 ns at every corner, or drive the pins with ``sdlclkp_4``, which gives
+       about 0.086 ns at ss and is at most 5 ps slower.
+     - The characterization table and the clock pin slew at ss.
+
+Looked for and not found in this review: R28 on the data banks, since ``read_ant`` alternates and no data bank is
+selected on two edges in a row; the minimum pulse width, 0.8955 ns at tt in the kit's view against a high phase of
+about 6.25 ns; the shift port skew; and the half-cycle read budget on release 1.2's layout, where the access can grow
+to about 1.9 ns before a read path fails. The rows' last column names runs of release 1.3; the README lists what is
+still open.
