@@ -9,11 +9,20 @@ SLOW_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 KIT_COPY := $(BUILD)/kit/sky130_sram_macros
+# The specification's slew at the SRAM inputs, which the own check holds at sign-off
 SRAM_INPUT_SLEW_NS ?= 0.1
 PYTHON_EXE ?= python3
 export SRAM_VIEWS := $(abspath $(BUILD)/sram)
-SRAM_VIEW_FILES := $(addprefix $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8,.lef _TT_1p8V_25C.lib .gds .v)
-SRAM_LIB := $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# SRAM views: layout, model and one timing view for each sign-off corner
+SRAM_TIMING_TABLE ?= char/sram_timing.csv
+KIT_SRAM_TYPICAL := sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SRAM_VIEW := $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_VIEW_FILES := $(addprefix $(SRAM_VIEW),.lef .gds .v $(foreach corner,$(SRAM_CORNERS),_$(corner).lib))
+SRAM_LIB := $(SRAM_VIEW)_ss_100C_1v60.lib
+SRAM_TYPICAL_LIB := $(SRAM_VIEW)_tt_025C_1v80.lib
+SRAM_FAST_LIB := $(SRAM_VIEW)_ff_n40C_1v95.lib
 PLACED_DB = $(RESULTS)/3_place.odb
 PLACED_DEF = $(RESULTS)/3_5_place_dp.def
 EQUIVALENCE_NETLIST = $(realpath $(PLACED_DB))
@@ -30,7 +39,8 @@ $(STAMPS)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-STAGE_INPUTS.views = scripts/kit_copy.tcl scripts/kit_check.tcl scripts/sram_views.tcl
+STAGE_INPUTS.views = scripts/kit_copy.tcl scripts/kit_check.tcl scripts/sram_views.tcl scripts/sram_corner_views.py \
+    $(SRAM_TIMING_TABLE) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(KIT_SRAM_TYPICAL)
 STAGE_INPUTS.synth = tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
 STAGE_INPUTS.flow = flow/config.mk flow/synth_post.tcl constraints/func.sdc
 STAGE_INPUTS.floorplan = doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl \
@@ -51,16 +61,18 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 # Run-time SRAM views
 # The kit's SRAM library is copied as shipped and loses every view of the withdrawn 512x32 macro, and the views
-# that every step reads are derived from that copy alone.
+# that every step reads are derived from that copy alone. Each corner's timing view joins the copy's typical view
+# with the measured table. Without the table the views are not built, since no corner may fall back to the kit's.
 views: $(SRAM_VIEW_FILES)
-$(SRAM_VIEW_FILES) &: $(STAMPS)/views.sum $(STAMPS)/sram_slew.txt
+$(SRAM_VIEW_FILES) &: $(STAMPS)/views.sum | $(SRAM_TIMING_TABLE)
 	tclsh scripts/kit_copy.tcl $(KIT_COPY)
-	SRAM_INPUT_SLEW_NS=$(SRAM_INPUT_SLEW_NS) tclsh scripts/sram_views.tcl $(KIT_COPY) $(BUILD)/sram
+	tclsh scripts/sram_views.tcl $(KIT_COPY) $(BUILD)/sram
+	$(PYTHON_EXE) scripts/sram_corner_views.py $(KIT_COPY)/lib/$(KIT_SRAM_TYPICAL) $(SRAM_TIMING_TABLE) \
+	    $(BUILD)/sram
 
-$(STAMPS)/sram_slew.txt: FORCE
-	@mkdir -p $(STAMPS)
-	@echo '$(SRAM_INPUT_SLEW_NS)' > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/views.sum: | $(SRAM_TIMING_TABLE)
+$(SRAM_TIMING_TABLE):
+	@echo "FAIL no measured SRAM table at $@"; exit 1
 
 synth: $(BUILD)/synth/synth.v
 
@@ -245,7 +257,7 @@ $(HANDOFF_DIR)/logs/views_%.sdc: constraints/%.sdc
 # Timing views, one mode and one corner a session
 define handoff_timing_view
 $(HANDOFF_DIR)/lugworm_$(1)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/lugworm_%.spef $(HANDOFF_DIR)/logs/views_$(1).sdc scripts/handoff_timing.tcl
-	HANDOFF_DB=$(HANDOFF_DB) LIB_FILES="$(KIT_LIB)/sky130_fd_sc_hd__$$*.lib $(HANDOFF_SRAM)_TT_1p8V_25C.lib" \
+	HANDOFF_DB=$(HANDOFF_DB) LIB_FILES="$(KIT_LIB)/sky130_fd_sc_hd__$$*.lib $(HANDOFF_SRAM)_$$*.lib" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/lugworm_$$*.spef VIEWS_SDC=$(HANDOFF_DIR)/logs/views_$(1).sdc \
 	    HANDOFF_LIBRARY=lugworm_$(1)_$$* HANDOFF_LIB=$$@ $(LAYOUT_SCRIPT) scripts/handoff_timing.tcl \
 	    > $(HANDOFF_DIR)/logs/timing_$(1)_$$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/timing_$(1)_$$*.log; exit 1)
@@ -255,7 +267,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing_view,$(mode))))
 
 # Each mode's constraints as the timer resolves them, at the slow corner
 $(HANDOFF_DIR)/lugworm_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/lugworm_ss_100C_1v60.spef scripts/handoff_constraints.tcl
-	HANDOFF_DEF=$(HANDOFF_DEF) LEF_FILES="$(HANDOFF_LEFS)" LIB_FILES="$(SLOW_LIB) $(HANDOFF_SRAM)_TT_1p8V_25C.lib" \
+	HANDOFF_DEF=$(HANDOFF_DEF) LEF_FILES="$(HANDOFF_LEFS)" LIB_FILES="$(SLOW_LIB) $(HANDOFF_SRAM)_ss_100C_1v60.lib" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/lugworm_ss_100C_1v60.spef MODE_SDC=$< HANDOFF_SDC=$@ \
 	    openroad -no_splash -no_init -threads 1 -exit scripts/handoff_constraints.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1)
@@ -303,11 +315,14 @@ ci-flow: views
 	$(MAKE) early
 
 # Landing checks, the README's test command
-.PHONY: test model-test unit-test bench-checks function
-test: model-test unit-test bench-checks review-tests function ci-flow
+.PHONY: test model-test sram-views-test unit-test bench-checks function
+test: model-test sram-views-test unit-test bench-checks review-tests function ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
+
+sram-views-test:
+	python3 -m pytest -q tests/sram_views
 
 unit-test: views
 	mkdir -p $(BUILD)/unit $(BUILD)/unit_tracker $(BUILD)/unit_cases

@@ -18,13 +18,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its arcs get twice the derate of the cells.
+# The SRAM's corner views are measured on the kit's netlist without the layout's parasitics, so its read arcs keep
+# twice the cells' derate. Its setup and hold are measured in the views and take none, since the derate is on cell
+# delays only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # Slew
-# The SRAM's Liberty limits its address and mask pins to 0.04 ns, which no cell can drive. Those pins, and every
-# other net, are held to this design-wide limit, half the cells' own 1.5 ns.
+# Every net is held to half the cells' own 1.5 ns. The SRAM views hold the macro inputs tighter themselves.
 set_max_transition 0.75 [current_design]
 
 # Boundary

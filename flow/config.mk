@@ -17,11 +17,12 @@ KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export SRAM_VIEWS = $(BUILD)/sram
 SRAM = $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8
 export ADDITIONAL_LEFS = $(SRAM).lef
-export ADDITIONAL_LIBS = $(SRAM)_TT_1p8V_25C.lib
+# Each corner reads the SRAM's view of that corner.
+export ADDITIONAL_LIBS = $(SRAM)_tt_025C_1v80.lib
 export ADDITIONAL_GDS = $(SRAM).gds
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM)_TT_1p8V_25C.lib
-export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM)_TT_1p8V_25C.lib
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM)_ss_100C_1v60.lib
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM)_ff_n40C_1v95.lib
 
 # Floorplan
 # Core of 6,261 sites by 706 rows (2,880.06 x 1,920.32 um), 44% utilization at 3:2 for the planned size.

@@ -51,7 +51,7 @@ check-figures:
 	@status=0; \
 	for corner in slow fast; do \
 	    libs="$(SLOW_LIB) $(SRAM_LIB)"; \
-	    test $$corner = fast && libs="$(FAST_LIB) $(SRAM_LIB)"; \
+	    test $$corner = fast && libs="$(FAST_LIB) $(SRAM_FAST_LIB)"; \
 	    FIGURES_DEF=$(FIGURES_DEF) FIGURES_CORNER=$$corner LIB_FILES="$$libs" LEF_FILES="$(CHECK_LEF_FILES)" \
 	        FIGURES_SDC=$(FIGURES_SDC) FIGURES_SPEF="$(FIGURES_SPEF)" FIGURES_TABLE=$(CHECKS_BUILD)/figures.txt \
 	        timeout 600 openroad -no_splash -exit scripts/checks/figures.tcl > $(CHECKS_BUILD)/figures_$$corner.log 2>&1; \
@@ -88,7 +88,7 @@ check-sram-slew:
 	@status=0; \
 	for corner in slow fast; do \
 	    libs="$(SLOW_LIB) $(SRAM_LIB)"; rules=$(SRAM_SLEW_RULES).max.calibre; \
-	    test $$corner = fast && libs="$(FAST_LIB) $(SRAM_LIB)" && rules=$(SRAM_SLEW_RULES).min.calibre; \
+	    test $$corner = fast && libs="$(FAST_LIB) $(SRAM_FAST_LIB)" && rules=$(SRAM_SLEW_RULES).min.calibre; \
 	    for mode in func shift; do \
 	        test $$mode = shift && rules=""; \
 	        SRAM_SLEW_DEF=$(SRAM_SLEW_DEF) LEF_FILES="$(CHECK_LEF_FILES)" LIB_FILES="$$libs" \

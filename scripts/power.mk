@@ -17,7 +17,7 @@ ir-strap-ends:
 	mkdir -p $(POWER_OUT)
 	LAYOUT_DIR=$(POWER_LAYOUT) POWER_TABLE=$(POWER_TABLE) OUT_DIR=$(POWER_OUT) RAILS="$(POWER_RAILS)" \
 	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(POWER_SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
-	    LIB_FILES="$(TYPICAL_LIB) $(POWER_SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+	    LIB_FILES="$(TYPICAL_LIB) $(POWER_SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib" \
 	    KIT_TECH_LEF=$(KIT_TECH_LEF) POWER_SDC=constraints/func.sdc SUPPLY_VOLTS=1.8 MACRO_MW=5 \
 	    LIMIT_PCT=$(POWER_LIMIT_PCT) \
 	    timeout 1800 openroad -no_splash -exit scripts/ir_strap_ends.tcl > $(POWER_OUT)/ir_strap_ends.log 2>&1; \

@@ -37,7 +37,7 @@ $(POWER_REPORT_SAIFS) &: $(POWER_REPORT_LAYOUT)/6_final.v scripts/power/activity
 $(POWER_REPORT_BUILD)/%/instances.tsv: $(POWER_REPORT_BUILD)/activity/%.saif scripts/power/instance_power.tcl
 	mkdir -p $(@D)
 	CELL_LIB=$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	    SRAM_LIB=$(POWER_REPORT_SRAM)/$(POWER_REPORT_SRAM_VIEW)_TT_1p8V_25C.lib \
+	    SRAM_LIB=$(POWER_REPORT_SRAM)/$(POWER_REPORT_SRAM_VIEW)_tt_025C_1v80.lib \
 	    NETLIST=$(POWER_REPORT_LAYOUT)/6_final.v SPEF=$(POWER_SIGNOFF)/parasitics/tt_025C_1v80.spef \
 	    SDC=constraints/func.sdc SAIF=$< SAIF_SCOPE=lugworm_power_tb/dut OUT_DIR=$(@D) \
 	    sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/power/instance_power.tcl > $(@D)/power.log 2>&1; \

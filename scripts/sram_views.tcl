@@ -10,14 +10,6 @@ if {$library eq "" || $target eq ""} {
     exit 2
 }
 
-# Input slew limit for the Liberty, in ns
-if {![info exists env(SRAM_INPUT_SLEW_NS)] || ![string is double -strict $env(SRAM_INPUT_SLEW_NS)]
-        || $env(SRAM_INPUT_SLEW_NS) <= 0} {
-    puts stderr "sram_views: SRAM_INPUT_SLEW_NS must give the SRAM input slew limit in ns"
-    exit 1
-}
-set slew $env(SRAM_INPUT_SLEW_NS)
-
 proc slurp {path} {
     set channel [open $path r]
     set text [read $channel]
@@ -59,32 +51,7 @@ foreach line [split [slurp [file join $library lef $macro.lef]] \n] {
 }
 spill [file join $target $macro.lef] [join $lef \n]
 
-# Liberty with one slew limit on every input but the clocks
-# The kit puts 0.04 ns on addr0, addr1 and wmask0, below anything a cell can drive, and none on the other inputs.
-# Each input bus or pin gets the limit that the build gives instead.
-set limited {addr0 addr1 din0 wmask0 csb0 csb1 web0}
-set edited {}
-set dropped 0
-set inside ""
-set lib {}
-foreach line [split [slurp [file join $library lib ${macro}_TT_1p8V_25C.lib]] \n] {
-    if {[regexp {^\s*(bus|pin)\s*\(\s*([A-Za-z0-9_]+)\s*\)\s*\{} $line -> kind name] && $name in $limited} {
-        lappend lib $line
-        lappend lib "        max_transition : $slew ;"
-        lappend edited $name
-        set inside $name
-        continue
-    }
-    if {$inside ne "" && [regexp {^\s*max_transition\s*:} $line]} {
-        incr dropped
-        continue
-    }
-    if {[string first "\{" $line] >= 0 || [string first "\}" $line] >= 0} {
-        set inside ""
-    }
-    lappend lib $line
-}
-spill [file join $target ${macro}_TT_1p8V_25C.lib] [join $lib \n]
+# Timing views come from scripts/sram_corner_views.py, one for each corner.
 
 # Layout and model as shipped
 file copy [file join $library gds $macro.gds] $target
@@ -95,10 +62,9 @@ foreach path [glob -directory $target *] {
     file mtime $path [clock seconds]
 }
 
-# Expected edits: 57 input pins, and the seven inputs once each, three of them with the kit's limit
-if {$added != 57 || [lsort $edited] ne [lsort $limited] || $dropped != 3} {
-    puts stderr "sram_views: expected 57 input pins, the inputs $limited once each and 3 kit limits;\
-        found $added, {$edited} and $dropped"
+# Expected edits: 57 input pins
+if {$added != 57} {
+    puts stderr "sram_views: expected 57 input pins, found $added"
     exit 1
 }
-puts "sram_views: $macro from $library into $target ($added antenna areas, $slew ns on [llength $edited] inputs)"
+puts "sram_views: $macro from $library into $target ($added antenna areas)"

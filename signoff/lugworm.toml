@@ -87,14 +87,14 @@ reason = "the register file's reset clears the core's alive flag at once and is 
 
 # SRAM views
 # Every view comes from the build's copy of the kit's SRAM library, which holds no 512x32 view. The run-time LEF
-# adds antenna gate areas, and the run-time Liberty holds every address, data, mask, select and write enable input
-# to the specification's SRAM input slew in place of the kit's 0.04 ns, which no cell meets. The kit gives a
-# typical view only, so every corner reads it.
+# adds antenna gate areas. Each corner reads a Liberty of its own, written from the kit's typical view and the
+# measured table, whose address, data, mask, select and write enable inputs are held to 0.09 ns of slew in place of
+# the kit's 0.04 ns, which no cell meets.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-lib = { slow = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", typical = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+lib = { slow = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 model = ["$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
