@@ -10,7 +10,7 @@ MUTANT_BUDGET_S ?= 900
 MUTANTS ?= default_14 default_90 seed2_90 seed2_2 seed2_8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SLOW_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-MUTANT_SRAM_LIB ?= $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+MUTANT_SRAM_LIB ?= $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib
 MUTANT_HARNESS = tools/eqcheck_mutants/lugworm_proof.sv
 
 # Units boxed for each proof

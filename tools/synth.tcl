@@ -9,7 +9,7 @@ set sram $env(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8
 
 # Libraries, cells first
 read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty ${sram}_TT_1p8V_25C.lib
+read_liberty ${sram}_ss_100C_1v60.lib
 read_lef $env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 read_lef $env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 read_lef $sram.lef
