@@ -47,7 +47,8 @@ STAGE_INPUTS.floorplan = doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_s
     flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl
 STAGE_INPUTS.global_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/global_place_post.tcl
 STAGE_INPUTS.place = flow/detail_place_post.tcl flow/tie_padding.tcl
-STAGE_INPUTS.cts = flow/cts_pre.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/tie_padding.tcl constraints/func.sdc
+STAGE_INPUTS.cts = flow/cts_pre.tcl flow/sram_clock.tcl flow/sram_valid.tcl flow/cts_post.tcl flow/tie_padding.tcl \
+    constraints/func.sdc
 STAGE_INPUTS.global_route = flow/spare_clock.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/tie_padding.tcl
 STAGE_INPUTS.eco = flow/eco.tcl constraints/func.sdc
 
@@ -144,6 +145,14 @@ check-floorplan: $(PLACED_DB)
 
 withdrawn: $(PLACED_DB)
 	tclsh scripts/withdrawn_macro.tcl $(BUILD)/withdrawn_macro.txt $(BUILD)/synth/synth.v $(PLACED_DEF)
+
+# The SRAM clock step's valid time check, seen to fail on a capture register clocked late in a copy of a database
+# after the tree. The database is only read.
+LATE_CAPTURE_DB ?= $(RESULTS)/4_cts.odb
+.PHONY: late-capture-fault
+late-capture-fault:
+	CTS_DB=$(LATE_CAPTURE_DB) SRAM_SLOW_LIB=$(SRAM_LIB) SRAM_FAST_LIB=$(SRAM_FAST_LIB) \
+	    $(LAYOUT_SCRIPT) tests/faults/late_capture.tcl
 
 SIGNOFF_CONFIG ?= signoff/lugworm.toml
 early: $(PLACED_DB)

@@ -4,7 +4,9 @@
 # clock input was taken off before the tree was built (flow/cts_pre.tcl). Each macro column now gets a branch of its
 # own, down the channel beside it, which drives the gates' clock inputs. Each branch then hangs, through a tap
 # buffer, on the clock net that brings its pins, through the gates, closest to the capture registers' earliest
-# arrival without passing it, at both corners. The step fails if no net does.
+# arrival without passing it, at both corners. The step fails if no net does. It also fails where a capture register
+# clocks so long after its macro's pin that the next read's change of dout reaches it within its hold
+# (flow/sram_valid.tcl).
 
 namespace eval sram_clock {
     variable block [ord::get_db_block]
@@ -411,3 +413,6 @@ foreach {pin gate net} $::sram_clock_pins {
         }
     }
 }
+
+# Check: read data still valid at each capture register
+source $::env(PROJECT)/flow/sram_valid.tcl
