@@ -69,7 +69,7 @@ set sram_valid::macros [get_cells -hierarchical -filter "ref_name == sky130_sram
 if {[llength $sram_valid::macros] == 0} {
     utl::error FLW 951 "no SRAM macro to check"
 }
-set sram_valid::late 0
+set sram_valid::late {}
 set sram_valid::worst 1e9
 set sram_valid::worst_text ""
 foreach macro $sram_valid::macros {
@@ -102,11 +102,11 @@ foreach macro $sram_valid::macros {
                     set least_after $after
                 }
             }
-            set text [format "%s/clk%d at %s: valid %.3f ns, latest capture %s %.3f ns after the pin, %.3f ns to spare" \
+            set text [format "%s/clk%d at %s: valid %.3f ns, tightest capture register %s %.3f ns after the pin, %.3f ns to spare" \
                 $name $port $scene $valid $least_register $least_after $least]
             utl::info FLW 952 $text
-            if {$least < 0} {
-                incr sram_valid::late
+            if {$least < 0 && "$name/clk$port" ni $sram_valid::late} {
+                lappend sram_valid::late $name/clk$port
             }
             if {$least < $sram_valid::worst} {
                 set sram_valid::worst $least
@@ -115,6 +115,6 @@ foreach macro $sram_valid::macros {
         }
     }
 }
-if {$sram_valid::late} {
-    utl::error FLW 950 "$sram_valid::late SRAM clock pins lead a capture register by more than the read data's valid time less its hold and 0.05 ns; worst $sram_valid::worst_text"
+if {[llength $sram_valid::late]} {
+    utl::error FLW 950 "[llength $sram_valid::late] SRAM clock pins lead a capture register by more than the read data's valid time less its hold and 0.05 ns; worst $sram_valid::worst_text"
 }
