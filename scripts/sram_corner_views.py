@@ -377,7 +377,8 @@ def corner_view(kit, corner, series, grids):
     ]
 
     cell = library.find("cell", MACRO)
-    largest_clock_slew = max(grids[key][0][-1] for key in grids if key[0] == corner)
+    # Every table of the corner reaches this clock slew
+    largest_clock_slew = min(grids[key][0][-1] for key in grids if key[0] == corner)
 
     # Read data: access and slew after the falling edge, and how long the last word stays after a rising edge
     for output, clock in OUTPUTS.items():
