@@ -145,3 +145,22 @@ def test_variant_fails(name, tmp_path):
     assert result.returncode == 1, result.stdout
     assert message in result.stderr, result.stderr
     assert not folder.exists() or not any(folder.iterdir())
+
+
+# A table with both directions of the valid time and their own slews
+def test_both_valid_directions(tmp_path):
+    lines = fixture_lines()
+    extra = []
+    for line in lines:
+        if ",valid_fall," in line:
+            extra.append(line.replace(",valid_fall,", ",valid_rise,"))
+            extra.append(with_value("0.0200")(line.replace(",valid_fall,", ",valid_slew_fall,")))
+    folder = tmp_path / "views"
+    result = generate(write_variant(tmp_path, lines + extra), folder)
+    assert result.returncode == 0, result.stderr
+    text = (folder / f"{MACRO}_ff_n40C_1v95.lib").read_text()
+    arcs = re.findall(r"timing_type : rising_edge ;(.*?)\n                \}\n            \}", text, re.S)
+    assert len(arcs) == 2
+    for arc in arcs:
+        assert "cell_rise" in arc and "cell_fall" in arc
+        assert '"0.0200, 0.0200, 0.0200, 0.0200"' in arc.split("fall_transition")[1]
