@@ -291,14 +291,10 @@ def parse_liberty(text):
                 raise TableError(f"the kit's view does not parse near {name!r}")
         return items
 
-    if stream[position] != "library":
+    if stream[:2] != ["library", "("] or stream[3:5] != [")", "{"]:
         raise TableError("the kit's view does not start with a library group")
-    position += 2
-    name = stream[position]
-    position += 2
-    position += 1
-    library = Group("library", name, group_body())
-    return library
+    position = 5
+    return Group("library", stream[2], group_body())
 
 
 def write_liberty(group, depth=0):
