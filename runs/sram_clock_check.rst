@@ -70,4 +70,14 @@ fast corner. Whether release 1.2's layout passes is for the measured table to sa
 found that no data bank is selected on two rising edges in a row, so the banks cannot lose data this way, yet the
 check holds them to the same rule as the estimate store, as sign-off's hold on the new arc will.
 
-Not run: the check inside a whole flow run, which waits for the measured table.
+The check also ran inside the flow. This checkout's flow, built from synthesis to the tree on the same test table's
+views (``make cts SRAM_TIMING_TABLE=tests/sram_views/fixture.csv``), stopped in the SRAM clock step with::
+
+    [ERROR FLW-0950] 9 SRAM clock pins lead a capture register by more than the read data's valid time less its
+    hold and 0.05 ns; worst u_data_buffer.u_sram_d4.u_macro/clk1 at slow: valid 0.347 ns, tightest capture
+    register u_data_buffer.captured[5]$_DFF_P_/CLK 0.944 ns after the pin, -0.488 ns to spare
+
+The check's arrivals are estimates from placement and midway between early and late, so it is looser than
+sign-off's hold on the same arc, which takes the late capture clock, the early macro clock, the 10% SRAM derate and
+extracted wires. A timing run of release 1.2's layout on the same views read 0.550 ns short at ss on
+``u_interpolator.capture_prev[3]``, where this check read 0.397 ns.
