@@ -79,5 +79,6 @@ views (``make cts SRAM_TIMING_TABLE=tests/sram_views/fixture.csv``), stopped in 
 
 The check's arrivals are estimates from placement and midway between early and late, so it is looser than
 sign-off's hold on the same arc, which takes the late capture clock, the early macro clock, the 10% SRAM derate and
-extracted wires. A timing run of release 1.2's layout on the same views read 0.550 ns short at ss on
-``u_interpolator.capture_prev[3]``, where this check read 0.397 ns.
+extracted wires. Sign-off's timing of release 1.2's final layout on the same views read that hold 0.550 ns short at
+ss on ``u_interpolator.capture_prev[3]``, where this check read the estimate store's port 1 0.397 ns short on the
+database after the tree.
