@@ -711,8 +711,10 @@ met3's figure and the highest of met1 to met4 in the platform's wire model, the 
 We take ``buf_8``. At this load ``buf_16`` is only 3 ps faster, at twice the input capacitance and area, so its
 own driver sees a slower edge. The 67 ps of ``buf_8`` is rounded up to 0.1 ns. A ``buf_8`` reaches 0.1 ns only at
 26.8 fF, so the limit leaves about 15 fF, some 70 um of met3, for a longer wire beside the pin and for the maximum
-RC of extraction. The run-time Liberty of the macro carries this limit on each of those pins, so that every repair
-step holds them to it.
+RC of extraction. Release 1.2's repair aimed at the limit itself and ended at 0.097 ns. From release 1.3 the corner
+views of the macro carry 0.09 ns on each of those pins, so that every repair step aims 10% inside the limit, and
+sign-off's electrical check reads the same 0.09 ns from the views. The project's own SRAM slew check keeps the
+limit of 0.1 ns.
 
 Size
 ----
