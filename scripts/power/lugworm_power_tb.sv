@@ -179,6 +179,7 @@ module lugworm_power_tb;
     string case_file;
     string saif;
     int idle_cycles;
+    int window_ps;
     int window_start_edge;
     realtime window_start;
 
@@ -226,7 +227,9 @@ module lugworm_power_tb;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles))
       idle_cycles = 20000;
     if (!$value$plusargs("saif=%s", saif))
-      saif = "activity.saif";
+      saif = "";
+    if (!$value$plusargs("window_ps=%d", window_ps))
+      window_ps = 0;
 
     load_case(case_file);
     if (error_count != 0 || packet_count == 0) begin
@@ -235,10 +238,13 @@ module lugworm_power_tb;
     end
 
     // Both resets, then the first packet's configuration
+    // The resets end a quarter period after a rising edge of clk, and at least 3 ns from every edge of pclk, so
+    // that no reset synchronizer sees its reset end on its own clock edge.
     #(1ns);
     rst_n = 0;
     presetn = 0;
     clk_wait(4);
+    #(PERIOD_NS / 4.0 * 1ns);
     rst_n = 1;
     presetn = 1;
     clk_wait(8);
@@ -253,11 +259,28 @@ module lugworm_power_tb;
       end
 
     // Window
-    @(posedge clk);
+    // With window_ps the window opens at that time, where the simulator's own activity record is told to start.
+    // It must be a rising edge of clk after the configuration.
+    if (window_ps != 0) begin
+      if (window_ps * 1ps <= $realtime) begin
+        $display("POWER RUN FAIL (window at %0d ps, but the configuration ended at %0.3f ns)", window_ps, $realtime);
+        $finish;
+      end
+      #(window_ps * 1ps - 1ps - $realtime);
+      @(posedge clk);
+      if ($rtoi($realtime * 1000.0 + 0.5) != window_ps) begin
+        $display("POWER RUN FAIL (window at %0d ps is not a rising edge of clk)", window_ps);
+        $finish;
+      end
+    end else begin
+      @(posedge clk);
+    end
     window_start = $realtime;
     window_start_edge = edge_count;
-    $dumpfile(saif);
-    $dumpvars(0, dut);
+    if (saif != "") begin
+      $dumpfile(saif);
+      $dumpvars(0, dut);
+    end
 
     if (pace == "idle") begin
       clk_wait(idle_cycles);

@@ -74,13 +74,7 @@ top = (root / 'scripts/power/lugworm_power_tb.sv').read_text()
 top = top.replace('module lugworm_power_tb;', 'module lugworm_power_tb;\n  `include "compare.svh"', 1)
 top = top.replace('  lugworm_tb_source source (', second + '\n  lugworm_tb_source source (', 1)
 
-# +release_at_fall ends both resets in the low phase of clk instead of on its rising edge
-top = top.replace('''    clk_wait(4);
-    rst_n = 1;''', '''    clk_wait(4);
-    if ($test$plusargs("release_at_fall"))
-      @(negedge clk);
-    rst_n = 1;''', 1)
-if 'dut_own' not in top or 'release_at_fall' not in top:
+if 'dut_own' not in top:
     sys.exit('FAIL the power top no longer has the lines that this script edits')
 (out / 'model_compare_tb.sv').write_text(top)
 print(f'{len(flops)} flops compared')
