@@ -26,12 +26,14 @@ power-report: $(POWER_REPORT_RUNS)
 	    $(foreach pace,$(POWER_REPORT_PACES),--own "$(POWER_REPORT_NAME.$(pace))=$(POWER_REPORT_BUILD)/$(pace)") \
 	    --out $(POWER_REPORT_TABLE)
 
-# Activity of the final netlist, one simulation build for all workloads
+# Activity of the final netlist in the four-state simulator, one run for each workload
+# A run keeps two cores busy, one simulating and one recording activity, so NUM_CORES allows half as many runs.
+POWER_REPORT_JOBS := $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
 power-activity: $(POWER_REPORT_SAIFS)
 $(POWER_REPORT_SAIFS) &: $(POWER_REPORT_LAYOUT)/6_final.v scripts/power/activity.sh scripts/power/lugworm_power_tb.sv \
-    scripts/power/trace.vlt scripts/power/flop_reset.v scripts/power/flop_set.v scripts/power/flop.v scripts/power/clock_gate.v
+    scripts/power/saif_pins.py $(SIMULATE_ACTIVITY)
 	NETLIST=$(POWER_REPORT_LAYOUT)/6_final.v SRAM_VIEWS=$(POWER_REPORT_SRAM) OUT=$(POWER_REPORT_BUILD)/activity \
-	    PACES="$(POWER_REPORT_PACES)" JOBS=$(NUM_CORES) sh scripts/power/activity.sh
+	    PACES="$(POWER_REPORT_PACES)" JOBS=$(POWER_REPORT_JOBS) SIMULATE_ACTIVITY=$(SIMULATE_ACTIVITY) sh scripts/power/activity.sh
 
 # Typical corner with each workload's activity
 $(POWER_REPORT_BUILD)/%/instances.tsv: $(POWER_REPORT_BUILD)/activity/%.saif scripts/power/instance_power.tcl
