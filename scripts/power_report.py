@@ -500,8 +500,9 @@ def build_table(runs, category, macro_mw, views, period_ns, generator):
         f"Both SRAM views charge {edge_pj:.4g} pJ on every rising and falling edge of clk0 and of clk1, whether "
         f"or not the port is selected (sign-off's view {views['signoff']['clk0']:.6g} and "
         f"{views['signoff']['clk1']:.6g} pJ, the kit's {views['kit']['clk0']:.6g} and {views['kit']['clk1']:.6g} "
-        f"pJ). At a {period_ns:g} ns clock that is {edges_mw:.3f} mW for each macro, "
-        f"{edges_mw * count:.2f} mW for all {count}. Leakage is {views['signoff']['leakage_mw'] * 1e3:.2f} uW "
+        f"pJ). With both port clocks running at {period_ns:g} ns that is {edges_mw:.3f} mW for each macro, "
+        f"{edges_mw * count:.2f} mW for all {count}, and a gated port clock saves its share on every edge that it "
+        f"holds back. Leakage is {views['signoff']['leakage_mw'] * 1e3:.2f} uW "
         f"a macro in sign-off's view and {views['kit']['leakage_mw'] * 1e3:.2f} uW in the kit's.\n")
 
     # Clock tree
