@@ -27,7 +27,7 @@ power-report: $(POWER_REPORT_RUNS)
 	    --out $(POWER_REPORT_TABLE)
 
 # Activity of the final netlist in the four-state simulator, one run for each workload
-# A run keeps two cores busy, one simulating and one recording activity, so NUM_CORES allows half as many runs.
+# A run keeps two cores busy although it asks the simulator for one thread, so NUM_CORES allows half as many runs.
 POWER_REPORT_JOBS := $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
 power-activity: $(POWER_REPORT_SAIFS)
 $(POWER_REPORT_SAIFS) &: $(POWER_REPORT_LAYOUT)/6_final.v scripts/power/activity.sh scripts/power/lugworm_power_tb.sv \
