@@ -183,3 +183,83 @@ made. Since the stall survives race-free flops, clock gates and SRAMs, it is not
 zero-delay simulation, and the next step is to compare the interpolator and the estimator's hand-off queue in the
 side by side run. The power top, the models and ``make power-report`` are unchanged, and no power
 table of release 1.2 was made. Release 1.1's netlist was not run again.
+
+
+The cause, and the four-state power runs
+----------------------------------------
+
+The power step now simulates the final netlist in the event-driven, four-state simulator of the scan shift and x
+propagation checks, with the kit's models of every cell. On release 1.2's netlist all three runs pass there, P1 and
+P3 with all 17,680 output tones equal to the model's, so the netlist is not suspect. Release 1.2's power table from
+these runs is in the run record Own power runs of release 1.2. The power top now ends both resets a quarter period
+after a rising edge of ``clk``, so the two-copy comparison no longer needs its plusarg for that.
+
+We then ran the power top on the bench workload in both simulators, the cycle-based build as ``activity.sh`` had
+made it (our models of the flops and clock gates), and wrote all 9,732 scan flops at every falling edge of ``clk``
+for 7,000 edges. From the first falling edge on, with the core still in reset, 25 flops with an asynchronous set
+differ, and no other flop differs before them (the three other set flops differ at the first edge alone).
+``scripts/power/flop_trace.py`` writes that top and compares two of its traces:
+
+.. code-block:: text
+
+   python3 scripts/power/flop_trace.py top build/full/results/sky130hd/lugworm/base/6_final.v build/flop_trace
+   python3 scripts/power/flop_trace.py compare build/flop_trace cycle_based.txt four_state.txt 1
+
+.. list-table:: Flops with an asynchronous set, during reset
+   :header-rows: 1
+
+   * - Flops
+     - Clock
+     - Cycle-based
+     - Four-state
+   * - 25 that load on an enable (``$_DFFE_PP1P_``), among them ``u_interpolator.issue_symbol[0]``,
+       ``u_phase_tracker.polarity[6:0]``, four bits of ``u_control.settings`` and the interpolator's and register
+       file's copies of the configuration
+     - behind an inferred clock gate, closed in reset (``issue_symbol[0]`` on ``clockgate$_6``)
+     - 0
+     - 1
+   * - 3 without an enable (``u_combiner.advance``, ``u_apb_regs.event_free``, ``u_apb_regs.snapshot_free``)
+     - ungated
+     - 1
+     - 1
+
+In two states every variable starts at 0, so the reset synchronizers' outputs, which drive ``SET_B``, are low from
+time zero and never fall. Our set flop model (``always @(posedge CLK or negedge SET_B)``) then takes its 1 only at
+a clock edge during reset. In release 1.1 every set flop had an ungated clock and took it at the first edge, while
+release 1.2 put the 25 that load on an enable behind inferred clock gates, so they leave reset at 0. In four states
+the same nets start unknown, and their fall to 0 sets the flops, as the cell's level-sensitive set does in silicon.
+
+.. list-table:: The cycle-based build on the bench workload, with the power top's new reset release
+   :header-rows: 1
+
+   * - Cell models
+     - Start state
+     - Flops against the four-state run, 7,000 edges
+     - P1
+   * - ours for flops and clock gates
+     - 0
+     - the 25 set flops differ from the first edge
+     - stalls at input line 1,920
+   * - ours for flops and clock gates
+     - 1 (``+verilator+rand+reset+1``)
+     - all equal
+     - passes, 17,680 tones
+   * - the kit's for every cell
+     - 0
+     - all equal
+     - passes, 17,680 tones
+   * - the kit's for every cell
+     - 1
+     - all equal
+     - passes, 17,680 tones
+
+Started at 1, the synchronizers' outputs fall when the reset is asserted and set the flops. The kit's set flop
+primitive (``udp_dff$PS``) has a level entry for the set, which the cycle-based build turns into a combinational
+process as it does for the reset (table above), so it is right from either start. The stall was therefore our set
+flop model's start in two states, and not the netlist. With the resets released in the low phase, the kit's models
+in the cycle-based build also loaded the reset synchronizers on the same edges as the four-state run. A run started
+at 0 counts its falling edges of ``clk`` from one later, since ``clk`` then has no falling edge at time zero, and we
+aligned the edges for these comparisons.
+
+The two-copy comparison and the duty simulation of the power plan (``scripts/power/duty``) use set flop models of the
+same form in the cycle-based simulator, so on a netlist with gated set flops they start from the same wrong state.
