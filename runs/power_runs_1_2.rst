@@ -40,7 +40,13 @@ parasitics, as before.
 The build folder held copies of run L's ``6_final.v``, its SRAM views, and from sign-off's output its
 ``report.json``, ``power/instances.tsv``, ``power/macro0.lib`` and the typical parasitics, in the places that
 ``POWER_SIGNOFF``, ``POWER_REPORT_LAYOUT`` and ``POWER_REPORT_SRAM`` take by default. A run keeps two cores busy,
-so with ``NUM_CORES=2`` the three ran one after another, and the whole target took 545 s.
+so with ``NUM_CORES=2`` the three ran one after another, and the whole target took 545 s. Run again into a fresh
+build folder from commit ``fc11eb3``, it wrote the same table byte for byte in 547 s (P1 311 s, P2 8 s and P3
+130 s of simulation on a busier machine).
+
+Each check of the power step was seen to fail once on a bad input. A window at 1,000 ns (not a rising edge) and at
+293.75 ns (before the configuration ends) failed the run. A simulator command that wrote no activity failed it. A
+SAIF cut to half its nets failed the pin step with 118,080 pins without a recorded net.
 
 .. list-table:: Own runs on release 1.2's final netlist
    :header-rows: 1
