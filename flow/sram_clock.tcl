@@ -1,12 +1,12 @@
 # SRAM clock branches
-# Read data leaves a macro after the falling edge and has half a cycle to reach the mux's capture registers, so
-# every macro clock pin must arrive no later than those registers. Each pin hangs on its port's clock gate, whose
-# clock input was taken off before the tree was built (flow/cts_pre.tcl). Each macro column now gets a branch of its
-# own, down the channel beside it, which drives the gates' clock inputs. Each branch then hangs, through a tap
-# buffer, on the clock net that brings its pins, through the gates, closest to the capture registers' earliest
-# arrival without passing it, at both corners. The step fails if no net does. It also fails where a capture register
-# clocks so long after its macro's pin that the next read's change of dout reaches it within its hold
-# (flow/sram_valid.tcl).
+# Read data leaves a macro after the falling edge and has half a cycle to reach its capture registers, and the next
+# selected rising edge takes it away again (review R28). Each capture register must therefore clock inside a window
+# after its macro's clock pin: at least 0.02 ns after it, and no later than the read data's valid time after it, less
+# the register's hold and 0.05 ns, at both corners. Each pin hangs on its port's clock gate, whose clock input was
+# taken off before the tree was built (flow/cts_pre.tcl). Each macro column gets a branch of its own, down the
+# channel beside it, hung through a tap buffer on a net of the register tree. Each group of capture registers gets a
+# delay of its own, chosen from the flow's list. The step stops where no choice of nets and delays puts every group
+# inside its windows, and the valid time check (flow/sram_valid.tcl) has the last word.
 
 namespace eval sram_clock {
     variable block [ord::get_db_block]
@@ -95,11 +95,10 @@ proc sram_clock::try {tap repeaters hub pins driver} {
     }
     set over -1e9
     foreach corner [scenes] {
-        set latest [latest_pin $pins $corner]
-        set first [earliest_capture $corner]
-        set over [expr {max($over, $latest - $first)}]
-        if {$latest > $first - $margin} { set fits 0 }
-        if {$corner eq $slow} { set time $latest }
+        set lead [lead $pins $corner]
+        set over [expr {max($over, $lead)}]
+        if {$lead > -$margin} { set fits 0 }
+        if {$corner eq $slow} { set time [latest_pin $pins $corner] }
     }
     $input disconnect
     list $fits $time $over
@@ -132,9 +131,11 @@ foreach {pin gate net} $::sram_clock_pins {
 # Branch of each column, down the channel west of its macros
 # The hub stands at the channel's top and drives a buffer between the rows, which drives one under the lower row.
 # Each clk0 sits at its macro's west end, and its gate hangs on the buffer below it. Each clk1 sits 450 um further
-# east, at the far end of the north face, and its gate gets a buffer of its own beside the hub or the middle buffer.
-# With the hub driving that wire and the channel together, the upper row's clk1 read 0.64 ns of slew at the slow
-# corner, against the constraints' 0.75 ns.
+# east, at the far end of the north face, and its gate gets a buffer of its own. With the hub driving that wire and
+# the channel together, the upper row's clk1 read 0.64 ns of slew at the slow corner, against the constraints'
+# 0.75 ns. Both rows' clk1 buffers stand beside the middle buffer, which drives them. With the upper one on the hub,
+# the upper row's clk1 led the lower row's by 0.43 ns at the slow corner, and the data banks' shared capture
+# registers could not sit inside the read data's valid window of both rows.
 set sram_clock::gap [expr {3 * $sram_clock::units}]
 set sram_clock::hubs {}
 set column 0
@@ -149,10 +150,10 @@ foreach x [lsort -integer [dict keys $sram_clock::columns]] {
     set hub [sram_clock::buffer sram_clock_hub_$column sky130_fd_sc_hd__clkbuf_16 $channel $top]
     set middle [sram_clock::buffer sram_clock_middle_$column sky130_fd_sc_hd__clkbuf_16 $channel $between]
     set bottom [sram_clock::buffer sram_clock_bottom_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {[$lower yMin] / 2}]]
-    set upper_read [sram_clock::buffer sram_clock_upper_read_$column sky130_fd_sc_hd__clkbuf_16 $east $top]
+    set upper_read [sram_clock::buffer sram_clock_upper_read_$column sky130_fd_sc_hd__clkbuf_16 $east [expr {$between + $sram_clock::gap}]]
     set lower_read [sram_clock::buffer sram_clock_lower_read_$column sky130_fd_sc_hd__clkbuf_16 $east $between]
     [$middle findITerm A] connect [sram_clock::output $hub]
-    [$upper_read findITerm A] connect [sram_clock::output $hub]
+    [$upper_read findITerm A] connect [sram_clock::output $middle]
     [$bottom findITerm A] connect [sram_clock::output $middle]
     [$lower_read findITerm A] connect [sram_clock::output $middle]
     foreach pin $pins {
@@ -174,44 +175,72 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Capture registers: every register that an SRAM's read data reaches
-set sram_clock::macros [get_cells [lsort -unique [lmap {pin gate net} $::sram_clock_pins { [$pin getInst] getName }]]]
-set sram_clock::macro_cell [get_property [lindex $sram_clock::macros 0] ref_name]
-set sram_clock::capture {}
-foreach endpoint [get_fanout -from [get_pins -of_objects $sram_clock::macros -filter "name =~ dout*"] -endpoints_only -flat] {
-    set cell [get_cells -of_objects $endpoint]
-    if {[get_property $cell ref_name] eq $sram_clock::macro_cell} continue
-    lappend sram_clock::capture {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
-}
-set sram_clock::capture [lsort -unique $sram_clock::capture]
 
-proc sram_clock::earliest_capture {corner} {
-    variable capture
-    tcl::mathfunc::min {*}[lmap pin $capture { arrival $pin $corner }]
+# Valid time and register hold as the last check reads them
+set ::sram_valid_procedures_only 1
+source $::env(PROJECT)/flow/sram_valid.tcl
+set ::sram_valid_procedures_only 0
+
+# Capture registers of each macro clock pin: every register that its port's read data reach
+set sram_clock::macro_cell [[[[lindex $::sram_clock_pins 0] getInst] getMaster] getName]
+set sram_clock::feeds {}
+set sram_clock::sources {}
+set sram_clock::data {}
+foreach {pin gate net} $::sram_clock_pins {
+    set clock [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set port [string index [[$pin getMTerm] getName] end]
+    set registers {}
+    foreach endpoint [get_fanout -from [get_pins [[$pin getInst] getName]/dout$port\[*\]] -endpoints_only -flat] {
+        set cell [get_cells -of_objects $endpoint]
+        if {[get_property $cell ref_name] eq $sram_clock::macro_cell} continue
+        set register [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+        if {[llength $register] != 1} continue
+        lappend registers $register
+        dict lappend sram_clock::data $register $endpoint
+        dict lappend sram_clock::sources $register $clock
+    }
+    if {[llength $registers]} {
+        dict set sram_clock::feeds $clock [lsort -unique $registers]
+    }
+}
+set sram_clock::capture [lsort -unique [concat {*}[dict values $sram_clock::feeds]]]
+if {[llength $sram_clock::capture] == 0} {
+    utl::error FLW 951 "no register takes an SRAM's read data"
+}
+
+proc sram_clock::earliest {registers corner} {
+    tcl::mathfunc::min {*}[lmap pin $registers { arrival $pin $corner }]
 }
 
 proc sram_clock::latest_pin {pins corner} {
     tcl::mathfunc::max {*}[lmap pin $pins { arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner }]
 }
 
-# Capture registers later by delay buffers
-# The trunk of the register tree starts at the clock port on the west edge, so the branch to the eastern column
-# cannot reach its pins before the capture registers at the fast corner, where the branch's wires weigh most.
-# The capture registers take only read data, whose path has half a cycle, so clocking them later costs no
-# hold and gives that path the same time again. The flow's configuration names the delay cells, in order from the
-# registers' buffer back towards the tree.
-set sram_clock::by_net {}
-foreach pin $sram_clock::capture {
-    dict lappend sram_clock::by_net [get_full_name [get_nets -of_objects $pin]] $pin
+# Most that a hub's pins arrive after their own capture registers
+# A pin whose port reads into no register (port 0 of a data bank) follows the others on its hub.
+proc sram_clock::lead {pins corner} {
+    variable feeds
+    variable capture
+    set lead -1e9
+    foreach pin $pins {
+        set clock [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        if {![dict exists $feeds $clock]} continue
+        set lead [expr {max($lead, [arrival $clock $corner] - [earliest [dict get $feeds $clock] $corner])}]
+    }
+    if {$lead == -1e9} {
+        set lead [expr {[latest_pin $pins $corner] - [earliest $capture $corner]}]
+    }
+    return $lead
 }
 
-# A delay and a clkbuf_8 drive at most 8 of them, split by place. With all of a leaf's 22 registers on one, their
-# clock pins read up to 139 ps of slew at the typical corner after extraction, against sign-off's 150 ps. Groups taken
-# in order from west to east put a register 300 um south of its group on the first layout of the gated design, which
-# read 154 ps, so each clock net's registers are split at the median of their wider spread until a group is small
-# enough and lies within 100 um.
+# Capture groups
+# A clkbuf_8 drives at most 8 capture registers, split by place. With all of a leaf's 22 registers on one, their
+# clock pins read up to 139 ps of slew at the typical corner after extraction, against sign-off's 150 ps. Groups
+# taken in order from west to east put a register 300 um south of its group on the first layout of the gated design,
+# which read 154 ps, so each clock net's registers are split at the median of their wider spread until a group is
+# small enough and lies within 100 um. Each group's buffer then hangs on the tree through the delay cells that put
+# its registers inside the window of every macro that they read.
 set sram_clock::group_size 8
-set sram_clock::delays {}
 
 # Items are {x y pin}
 proc sram_clock::groups {items size} {
@@ -228,53 +257,142 @@ proc sram_clock::groups {items size} {
     concat [groups [lrange $sorted 0 [expr {$half - 1}]] $size] [groups [lrange $sorted $half end] $size]
 }
 
-dict for {net pins} $sram_clock::by_net {
+# Groups never mix registers that read different macros, so that each gets a delay of its own.
+set sram_clock::by_net {}
+set sram_clock::nets {}
+foreach pin $sram_clock::capture {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set readers [lsort -unique [lmap clock [dict get $sram_clock::sources $pin] { get_full_name $clock }]]
+    dict lappend sram_clock::by_net [list $net $readers] $pin
+    dict set sram_clock::nets $net 1
+}
+set sram_clock::group_count 0
+dict for {key pins} $sram_clock::by_net {
     set items [lmap pin $pins { concat [[$sram_clock::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] [list $pin] }]
     foreach items [sram_clock::groups $items $sram_clock::group_size] {
         set group [lmap item $items { lindex $item 2 }]
         set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $group -buffer_name capture_clock -net_name capture_clock]
-        lappend sram_clock::delays [get_full_name $drive]
-        set load [get_pins [get_full_name $drive]/A]
-        foreach cell $::env(SRAM_CAPTURE_DELAYS) {
-            set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins $load -buffer_name capture_delay \
-                -net_name capture_delay]
-            lappend sram_clock::delays [get_full_name $delay]
-            set load [get_pins [get_full_name $delay]/A]
+        set inst [$sram_clock::block findInst [get_full_name $drive]]
+        set index $sram_clock::group_count
+        set sram_clock::group_driver($index) $inst
+        set sram_clock::group_above($index) [[$inst findITerm A] getNet]
+        set sram_clock::group_registers($index) $group
+        set sram_clock::group_delays($index) {}
+        set sram_clock::group_sources($index) [lsort -unique [concat {*}[lmap pin $group { dict get $sram_clock::sources $pin }]]]
+        incr sram_clock::group_count
+    }
+}
+utl::info FLW 948 "capture registers: [llength $sram_clock::capture] on [dict size $sram_clock::nets] clock nets, in $sram_clock::group_count groups"
+
+# Delay options, earliest first; none leaves the group's buffer on the tree, and a plus joins cells in series
+set sram_clock::options $::env(SRAM_CAPTURE_DELAYS)
+foreach option $sram_clock::options {
+    foreach cell [split $option +] {
+        if {$option ne "none" && [$sram_clock::db findMaster sky130_fd_sc_hd__$cell] eq "NULL"} {
+            utl::error FLW 951 "SRAM capture delay option $option: no cell sky130_fd_sc_hd__$cell"
         }
     }
 }
-set_dont_touch [get_cells $sram_clock::delays]
-estimate_parasitics -placement
-utl::info FLW 948 "capture registers: [llength $sram_clock::capture] on [dict size $sram_clock::by_net] clock nets, each behind a delay"
+
+# Put a group's buffer behind the cells of an option, from the tree's side
+proc sram_clock::delay {index option} {
+    variable group_option
+    variable group_driver
+    variable group_above
+    variable group_delays
+    set driver $group_driver($index)
+    set input [$driver findITerm A]
+    $input disconnect
+    foreach inst $group_delays($index) {
+        set net [output $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set group_delays($index) {}
+    set group_option($index) $option
+    set net $group_above($index)
+    lassign [$driver getLocation] x y
+    if {$option ne "none"} {
+        set count 0
+        foreach cell [split $option +] {
+            set inst [buffer sram_capture_delay_${index}_$count sky130_fd_sc_hd__$cell $x $y]
+            [$inst findITerm A] connect $net
+            set net [output $inst]
+            lappend group_delays($index) $inst
+            incr count
+        }
+    }
+    $input connect $net
+}
+
+proc sram_clock::delay_all {option} {
+    variable group_count
+    for {set index 0} {$index < $group_count} {incr index} {
+        delay $index $option
+    }
+}
 
 # Register tree drivers by place, with their output arrival at the slow corner
-set sram_clock::targets {}
-foreach corner [sram_clock::scenes] {
-    dict set sram_clock::targets $corner [sram_clock::earliest_capture $corner]
-}
+# Inverters of the tree count where the clock comes out upright, which the arrival's rising edge tells. The capture
+# groups' own cells are left out, since their delays change below.
+sram_clock::delay_all [lindex $sram_clock::options end]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set sram_clock::slow [lindex [sram_clock::scenes] 0]
+set sram_clock::fast [lindex [sram_clock::scenes] end]
+set sram_clock::own {}
+for {set index 0} {$index < $sram_clock::group_count} {incr index} {
+    dict set sram_clock::own [$sram_clock::group_driver($index) getName] 1
+}
 
-# Inverters of the tree count where the clock comes out upright, which the arrival's rising edge tells.
-set sram_clock::drivers {}
+# A driver counts only if no clock gate stands between it and the clock port, since a hub below a register gate
+# would take that gate's enable onto the macros' clock.
+proc sram_clock::ungated {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net ""
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                set net [$term getNet]
+                break
+            }
+        }
+        if {$net eq ""} {
+            return 0
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        set inst $driver
+    }
+    return 0
+}
+
+set sram_clock::tree_drivers {}
 foreach inst [$sram_clock::block getInsts] {
-    if {[string match sram_clock_* [$inst getName]]} continue
+    if {[string match sram_clock_* [$inst getName]] || [string match sram_capture_* [$inst getName]]} continue
+    if {[dict exists $sram_clock::own [$inst getName]]} continue
     foreach name {X Y} {
         set output [$inst findITerm $name]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         set pin [get_pins [$inst getName]/$name]
-        if {![sta::is_clock $pin]} continue
+        if {![sta::is_clock $pin] || ![sram_clock::ungated $inst]} continue
         set time [sram_clock::arrival $pin $sram_clock::slow]
         if {$time eq ""} continue
-        lappend sram_clock::drivers [list $inst $time]
+        lappend sram_clock::tree_drivers [list $inst $time]
     }
 }
 
-# Hang each hub on the tree net that brings its latest pin closest below the capture registers
-# The hub is fed through a tap buffer beside the tree's driver, so that the long wire to the hub loads the tap and
-# not the tree, with repeaters along the way. The tree's trunk runs east from the clock port, so the eastern hubs reach
-# far; the slew into the repeater and the hub is kept well under the constraints' limit, since extraction gave
-# 0.2 ns more than the estimate.
-set sram_clock::taps {}
+# Tap and repeaters of each hub, beside the hub until it is hung
+set sram_clock::parts {}
 set column 0
 dict for {hub pins} $sram_clock::hubs {
     lassign [$hub getLocation] hx hy
@@ -284,101 +402,449 @@ dict for {hub pins} $sram_clock::hubs {
         lappend repeaters [sram_clock::buffer sram_clock_repeater_${column}_$i sky130_fd_sc_hd__clkbuf_16 $hx $hy]
     }
     sram_clock::chain $tap $repeaters 0 $hub
-    set input [$tap findITerm A]
+    dict set sram_clock::parts $hub [list $tap $repeaters]
+    incr column
+}
 
-    # Delay from the tap to the latest pin, with the tap beside the hub
-    $input connect $sram_clock::root
-    estimate_parasitics -placement
-    set branch [expr {[sram_clock::latest_pin $pins $sram_clock::slow] - [sram_clock::arrival [get_pins [$tap getName]/A] $sram_clock::slow]}]
-    $input disconnect
+proc sram_clock::unhang {} {
+    variable parts
+    dict for {hub part} $parts {
+        lassign $part tap repeaters
+        [$tap findITerm A] disconnect
+        chain $tap $repeaters 0 $hub
+    }
+}
 
-    # Clock drivers early enough for that and the wire to the hub, ordered by that estimate
-    # The wire is guessed at 0.2 ns a millimetre behind the tap; the guess may be off by 0.6 ns, and candidates are
-    # timed.
-    set limit [expr {[dict get $sram_clock::targets $sram_clock::slow] - $sram_clock::margin - $branch}]
+# Hang each hub on the tree net that brings its pins closest below their capture registers; returns why not, if not
+# The hub is fed through a tap buffer beside the tree's driver, so that the long wire to the hub loads the tap and
+# not the tree, with repeaters along the way. The tree's trunk runs east from the clock port, so the eastern hubs reach
+# far; the slew into the repeater and the hub is kept well under the constraints' limit, since extraction gave
+# 0.2 ns more than the estimate.
+proc sram_clock::hang {} {
+    variable hubs
+    variable parts
+    variable tree_drivers
+    variable slow
+    variable margin
+    variable units
+    variable reach
+    variable feeds
+    variable capture
+    variable used
+    variable chosen
+    set drivers $tree_drivers
+    set used {}
+    set chosen {}
+    dict for {hub pins} $hubs {
+        lassign [dict get $parts $hub] tap repeaters
+        lassign [$hub getLocation] hx hy
+        set input [$tap findITerm A]
+
+        # Delay from the tap to the latest pin, with the tap beside the hub
+        $input connect $::sram_clock::root
+        estimate_parasitics -placement
+        set branch [expr {[latest_pin $pins $slow] - [arrival [get_pins [$tap getName]/A] $slow]}]
+        $input disconnect
+
+        # Clock drivers early enough for that and the wire to the hub, ordered by that estimate
+        # The wire is guessed at 0.2 ns a millimetre behind the tap; the guess may be off by 0.6 ns, and candidates
+        # are timed.
+        set registers {}
+        foreach pin $pins {
+            set clock [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            if {[dict exists $feeds $clock]} {
+                lappend registers {*}[dict get $feeds $clock]
+            }
+        }
+        if {[llength $registers] == 0} {
+            set registers $capture
+        }
+        set limit [expr {[earliest [lsort -unique $registers] $slow] - $margin - $branch}]
+        set nearby {}
+        foreach item $drivers {
+            lassign $item inst time
+            lassign [$inst getLocation] dx dy
+            set distance [expr {abs($dx - $hx) + abs($dy - $hy)}]
+            set estimate [expr {$time + 0.2e-3 * $distance / $units}]
+            if {$estimate > $limit + 0.6 || $distance > $reach} continue
+            lappend nearby [list $estimate $inst]
+        }
+        set best ""
+        set best_time -1e9
+        set least_over 1e9
+        set ordered [lmap item [lsort -real -index 0 $nearby] { lindex $item 1 }]
+        set tried 0
+
+        # Binary search by the estimate for the latest driver that fits, then its next neighbours
+        set low 0
+        set high [expr {[llength $ordered] - 1}]
+        set found -1
+        while {$low <= $high} {
+            set middle_index [expr {($low + $high) / 2}]
+            lassign [try $tap $repeaters $hub $pins [lindex $ordered $middle_index]] fits time over
+            incr tried
+            set least_over [expr {min($least_over, $over)}]
+            if {$fits} {
+                set found $middle_index
+                set low [expr {$middle_index + 1}]
+            } else {
+                set high [expr {$middle_index - 1}]
+            }
+        }
+        foreach index [concat $found [range [expr {$found + 1}] [expr {$found + 6}]]] {
+            if {$index < 0 || $index >= [llength $ordered]} continue
+            set driver [lindex $ordered $index]
+            lassign [try $tap $repeaters $hub $pins $driver] fits time over
+            incr tried
+            set least_over [expr {min($least_over, $over)}]
+            if {$fits && $time > $best_time} {
+                set best $driver
+                set best_time $time
+            }
+        }
+        if {$best eq ""} {
+            return [format "no register tree net within reach brings %s's pins before their capture registers: branch %.3f ns, %d tree nets tried, at best %.3f ns after them" [$hub getName] $branch $tried $least_over]
+        }
+        $tap setLocation {*}[$best getLocation]
+        set chain [chain $tap $repeaters [stretch $best $hub] $hub]
+        $input connect [output $best]
+        dict set used $hub $chain
+        dict set chosen $hub [list $best $best_time]
+
+        # Later hubs may hang on this branch's tap, but not on its repeaters, whose number may change
+        estimate_parasitics -placement
+        lappend drivers [list $tap [arrival [get_pins [$tap getName]/X] $slow]]
+    }
+    return ""
+}
+
+# Window of a macro clock pin at a corner: {earliest, latest} capture register arrival
+# The registers must clock at least the margin after the pin, for the half-cycle read path, and no later than the
+# read data's valid time after it, less their hold and 0.05 ns (review R28). The valid time is the corner view's
+# rising_edge arc, as the last check reads it.
+set sram_clock::valid_margin 0.05
+set sram_clock::valid {}
+set sram_clock::hold {}
+foreach corner [sram_clock::scenes] {
+    foreach register $sram_clock::capture {
+        set largest -1e9
+        foreach data [dict get $sram_clock::data $register] {
+            set largest [expr {max($largest, [sram_valid::hold_time $register $data $corner])}]
+        }
+        dict set sram_clock::hold $register $corner $largest
+    }
+}
+
+proc sram_clock::hold_of {registers corner} {
+    variable hold
+    tcl::mathfunc::max {*}[lmap register $registers { dict get $hold $register $corner }]
+}
+
+proc sram_clock::bounds {clock pin_time hold corner} {
+    variable margin
+    variable valid
+    variable valid_margin
+    list [expr {$pin_time + $margin}] [expr {$pin_time + [dict get $valid [get_full_name $clock] $corner] - $hold - $valid_margin}]
+}
+
+proc sram_clock::window {clock registers corner} {
+    bounds $clock [arrival $clock $corner] [hold_of $registers $corner] $corner
+}
+
+# Width of a macro clock pin's window at a corner, whatever the tree
+proc sram_clock::width {clock corner} {
+    variable margin
+    variable valid
+    variable valid_margin
+    variable feeds
+    expr {[dict get $valid [get_full_name $clock] $corner] - [hold_of [dict get $feeds $clock] $corner] - $valid_margin - $margin}
+}
+
+# Each group's arrival with each delay, measured once with every group on that delay
+proc sram_clock::measure {} {
+    variable options
+    variable group_count
+    variable group_registers
+    variable timing
+    foreach option $options {
+        delay_all $option
+        estimate_parasitics -placement
+        for {set index 0} {$index < $group_count} {incr index} {
+            foreach corner [scenes] {
+                set times [lmap pin $group_registers($index) { arrival $pin $corner }]
+                set timing($index,$option,$corner) [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+            }
+        }
+    }
+}
+
+# Each group's delay against the pins as they stand: the latest option inside the window of every macro that the
+# group reads, at both corners, or else the one that misses least. Returns {total miss, choices, failing groups}.
+# The total adds every macro's and corner's miss of a failing group, not just the worst, so that moving one hub
+# counts even where another macro of the same group still misses.
+proc sram_clock::cost {} {
+    variable options
+    variable group_count
+    variable group_registers
+    variable group_sources
+    variable timing
+    variable slow
+    variable feeds
+    set corners [scenes]
+    dict for {clock registers} $feeds {
+        foreach corner $corners {
+            set pin_time($clock,$corner) [arrival $clock $corner]
+        }
+    }
+    set total 0
+    set choice {}
+    set failed {}
+    for {set index 0} {$index < $group_count} {incr index} {
+        foreach corner $corners {
+            set hold [hold_of $group_registers($index) $corner]
+            foreach clock $group_sources($index) {
+                set bounds($clock,$corner) [bounds $clock $pin_time($clock,$corner) $hold $corner]
+            }
+        }
+        set best ""
+        set best_time -1e9
+        set fallback ""
+        set least_miss 1e9
+        foreach option $options {
+            set miss -1e9
+            set sum 0
+            foreach corner $corners {
+                lassign $timing($index,$option,$corner) first last
+                foreach clock $group_sources($index) {
+                    lassign $bounds($clock,$corner) low high
+                    set miss [expr {max($miss, $low - $first, $last - $high)}]
+                    set sum [expr {$sum + max(0, $low - $first) + max(0, $last - $high)}]
+                }
+            }
+            set time [lindex $timing($index,$option,$slow) 0]
+            if {$miss <= 0 && $time > $best_time} {
+                set best $option
+                set best_time $time
+            }
+            if {$miss < $least_miss} {
+                set fallback $option
+                set least_miss $miss
+                set least_sum $sum
+            }
+        }
+        if {$best eq ""} {
+            lappend failed [list $index $least_miss]
+            set total [expr {$total + $least_sum}]
+            set best $fallback
+        }
+        dict set choice $index $best
+    }
+    list $total $choice $failed
+}
+
+# Move one hub to each tree net near its own and keep the one that lowers the total miss
+# Only the taps of earlier hubs are offered, so that no two branches hang on each other.
+proc sram_clock::improve {hub total} {
+    variable parts
+    variable tree_drivers
+    variable chosen
+    variable used
+    variable units
+    variable reach
+    variable slew_limit
+    variable slow
+    variable hubs
+    lassign [dict get $parts $hub] tap repeaters
+    lassign [$hub getLocation] hx hy
+    set drivers $tree_drivers
+    foreach other [dict keys $hubs] {
+        if {$other eq $hub} break
+        set other_tap [lindex [dict get $parts $other] 0]
+        lappend drivers [list $other_tap [arrival [get_pins [$other_tap getName]/X] $slow]]
+    }
     set nearby {}
-    foreach item $sram_clock::drivers {
+    foreach item $drivers {
         lassign $item inst time
         lassign [$inst getLocation] dx dy
         set distance [expr {abs($dx - $hx) + abs($dy - $hy)}]
-        set estimate [expr {$time + 0.2e-3 * $distance / $sram_clock::units}]
-        if {$estimate > $limit + 0.6 || $distance > $sram_clock::reach} continue
-        lappend nearby [list $estimate $inst]
+        if {$distance > $reach} continue
+        lappend nearby [list [expr {$time + 0.2e-3 * $distance / $units}] $inst]
     }
-    set best ""
-    set best_time -1e9
-    set least_over 1e9
     set ordered [lmap item [lsort -real -index 0 $nearby] { lindex $item 1 }]
-    set tried 0
-
-    # Binary search by the estimate for the latest driver that fits, then its next neighbours
-    set low 0
-    set high [expr {[llength $ordered] - 1}]
-    set found -1
-    while {$low <= $high} {
-        set middle_index [expr {($low + $high) / 2}]
-        lassign [sram_clock::try $tap $repeaters $hub $pins [lindex $ordered $middle_index]] fits time over
-        incr tried
-        set least_over [expr {min($least_over, $over)}]
-        if {$fits} {
-            set found $middle_index
-            set low [expr {$middle_index + 1}]
-        } else {
-            set high [expr {$middle_index - 1}]
-        }
-    }
-    foreach index [concat $found [sram_clock::range [expr {$found + 1}] [expr {$found + 6}]]] {
-        if {$index < 0 || $index >= [llength $ordered]} continue
+    lassign [dict get $chosen $hub] current
+    set position [lsearch -exact $ordered $current]
+    set best $current
+    set best_total $total
+    set input [$tap findITerm A]
+    foreach index [range [expr {$position - 12}] [expr {$position + 13}]] {
+        if {$index < 0 || $index >= [llength $ordered] || $index == $position} continue
         set driver [lindex $ordered $index]
-        lassign [sram_clock::try $tap $repeaters $hub $pins $driver] fits time over
-        incr tried
-        set least_over [expr {min($least_over, $over)}]
-        if {$fits && $time > $best_time} {
+        $input disconnect
+        $tap setLocation {*}[$driver getLocation]
+        set chain [chain $tap $repeaters [stretch $driver $hub] $hub]
+        $input connect [output $driver]
+        estimate_parasitics -placement
+        set fits 1
+        foreach buffer [concat $chain $hub] {
+            if {[get_property [get_pins [$buffer getName]/A] slew_max] > $slew_limit} { set fits 0 }
+        }
+        if {!$fits} continue
+        set candidate [lindex [cost] 0]
+        if {$candidate < $best_total - 0.001} {
             set best $driver
-            set best_time $time
+            set best_total $candidate
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 947 [format "no register tree net within reach brings %s's pins before the capture registers: branch %.3f ns, %d tree nets tried, at best %.3f ns after them" [$hub getName] $branch $tried $least_over]
-    }
+    $input disconnect
     $tap setLocation {*}[$best getLocation]
-    set used [sram_clock::chain $tap $repeaters [sram_clock::stretch $best $hub] $hub]
-    $input connect [sram_clock::output $best]
+    dict set used $hub [chain $tap $repeaters [stretch $best $hub] $hub]
+    $input connect [output $best]
+    estimate_parasitics -placement
+    dict set chosen $hub [list $best [latest_pin [dict get $hubs $hub] $slow]]
+    return $best_total
+}
+
+# Passes from the latest delay down: hang the hubs with every group on that delay, then take each group's delay
+# A later delay lets the hubs hang later, but its cells stretch the slow corner against the fast one far more than
+# the tree's buffers and wire do, so an earlier one may fit where a later one does not.
+sram_clock::measure
+set sram_clock::passes {}
+set sram_clock::taps {}
+foreach base [lreverse $sram_clock::options] {
+    set sram_clock::attempt $base
+    sram_clock::delay_all $base
+    sram_clock::unhang
+    set failure [sram_clock::hang]
+    if {$failure ne ""} {
+        utl::info FLW 954 "capture delay $base while hanging: $failure"
+        continue
+    }
+
+    # Valid times once the pins have their tree
+    if {[dict size $sram_clock::valid] == 0} {
+        dict for {clock registers} $sram_clock::feeds {
+            set name [get_full_name $clock]
+            set macro [string range $name 0 [expr {[string last / $name] - 1}]]
+            set port [string index $name end]
+            foreach corner [sram_clock::scenes] {
+                dict set sram_clock::valid $name $corner [sram_valid::valid_time $clock [get_pins $macro/dout$port\[*\]] $corner]
+            }
+        }
+        set narrow {}
+        dict for {clock registers} $sram_clock::feeds {
+            set widths [lmap corner [sram_clock::scenes] { sram_clock::width $clock $corner }]
+            if {[tcl::mathfunc::min {*}$widths] < 0} {
+                lappend narrow [format "%s (%s ns wide)" [get_full_name $clock] [join [lmap corner [sram_clock::scenes] width $widths { format "%.3f at %s" $width $corner }] ", "]]
+            }
+        }
+        if {[llength $narrow]} {
+            utl::error FLW 950 "[llength $narrow] SRAM clock pins have no window for their capture registers: [join $narrow {; }]"
+        }
+    }
+
+    lassign [sram_clock::cost] total choice failed
+    utl::info FLW 954 [format "capture delay %s while hanging: %d of %d groups fit no delay, %.3f ns missed in all" $base [llength $failed] $sram_clock::group_count $total]
+    lappend sram_clock::passes [list $base $total]
+    if {[llength $failed] == 0} break
+}
+if {[llength $sram_clock::passes] == 0} {
+    utl::error FLW 947 "no capture delay lets every hub hang before its capture registers; last: $failure"
+}
+
+# Where no pass fits, the closest one is hung again and each hub tries the tree nets near its own
+if {[llength $failed]} {
+    lassign [lindex [lsort -real -index 1 $sram_clock::passes] 0] base total
+    if {$base ne $sram_clock::attempt} {
+        sram_clock::delay_all $base
+        sram_clock::unhang
+        sram_clock::hang
+    }
+    for {set round 0} {$round < 2 && $total > 0} {incr round} {
+        dict for {hub pins} $sram_clock::hubs {
+            set total [sram_clock::improve $hub $total]
+            if {$total <= 0} break
+        }
+        utl::info FLW 954 [format "hubs moved, round %d: %.3f ns missed in all" [expr {$round + 1}] $total]
+    }
+    lassign [sram_clock::cost] total choice failed
+}
+dict for {index option} $choice {
+    sram_clock::delay $index $option
+}
+
+# Hubs on their nets; repeaters that no branch takes go
+dict for {hub part} $sram_clock::parts {
+    lassign $part tap repeaters
+    lassign [dict get $sram_clock::chosen $hub] driver time
+    utl::info FLW 946 [format "%s on %s, latest pin at %.3f ns" [$hub getName] [[sram_clock::output $driver] getName] $time]
     foreach repeater $repeaters {
-        if {$repeater ni $used} {
+        if {$repeater ni [dict get $sram_clock::used $hub]} {
             odb::dbNet_destroy [sram_clock::output $repeater]
             odb::dbInst_destroy $repeater
         }
     }
-    utl::info FLW 946 [format "%s on %s, latest pin at %.3f ns" [$hub getName] [[sram_clock::output $best] getName] $best_time]
-    foreach pin $pins {
+    foreach pin [dict get $sram_clock::hubs $hub] {
         dict set sram_clock::taps $pin $tap
     }
-
-    # Later hubs may hang on this branch's tap or repeater
-    estimate_parasitics -placement
-    foreach buffer [concat $tap $used] {
-        lappend sram_clock::drivers [list $buffer [sram_clock::arrival [get_pins [$buffer getName]/X] $sram_clock::slow]]
-    }
-    incr column
 }
+set sram_clock::delays {}
+for {set index 0} {$index < $sram_clock::group_count} {incr index} {
+    lappend sram_clock::delays [$sram_clock::group_driver($index) getName] {*}[lmap inst $sram_clock::group_delays($index) { $inst getName }]
+}
+set_dont_touch [get_cells $sram_clock::delays]
 detailed_placement
 estimate_parasitics -placement
 
-# Check: every macro clock pin no later than the earliest capture register
+# Each macro's capture registers against its window at both corners
+foreach clock [dict keys $sram_clock::feeds] {
+    set registers [dict get $sram_clock::feeds $clock]
+    set options {}
+    for {set index 0} {$index < $sram_clock::group_count} {incr index} {
+        if {$clock in $sram_clock::group_sources($index)} {
+            lappend options $sram_clock::group_option($index)
+        }
+    }
+    set text {}
+    foreach corner [sram_clock::scenes] {
+        set pin_time [sram_clock::arrival $clock $corner]
+        set times [lmap pin $registers { sram_clock::arrival $pin $corner }]
+        lassign [sram_clock::window $clock $registers $corner] low high
+        lappend text [format "%s lag %.3f to %.3f ns in %.3f to %.3f ns" $corner \
+            [expr {[tcl::mathfunc::min {*}$times] - $pin_time}] [expr {[tcl::mathfunc::max {*}$times] - $pin_time}] \
+            [expr {$low - $pin_time}] [expr {$high - $pin_time}]]
+    }
+    utl::info FLW 953 "[get_full_name $clock] capture registers behind [join [lsort -unique $options] {, }]: [join $text {, }]"
+}
+
+# Stop where a group fits no delay, naming each macro that it reads and the macro's window
+if {[llength $failed]} {
+    set names {}
+    foreach item $failed {
+        lassign $item index miss
+        foreach clock $sram_clock::group_sources($index) {
+            dict set names [get_full_name $clock] [format "%s (%s)" [get_full_name $clock] \
+                [join [lmap corner [sram_clock::scenes] { format "%.3f ns wide at %s" [sram_clock::width $clock $corner] $corner }] ", "]]
+        }
+    }
+    set miss [tcl::mathfunc::max {*}[lmap item $failed { lindex $item 1 }]]
+    utl::error FLW 950 "no capture delay or hub net puts the capture registers inside the window of [dict size $names] SRAM clock pins, [llength $failed] groups missing by up to [format %.3f $miss] ns: [join [dict values $names] {; }]"
+}
+
+# Check: every macro clock pin no later than its own capture registers
 set sram_clock::late 0
+set sram_clock::all_pins [concat {*}[dict values $sram_clock::hubs]]
 foreach corner [sram_clock::scenes] {
-    set first [sram_clock::earliest_capture $corner]
-    set last [sram_clock::latest_pin [concat {*}[dict values $sram_clock::hubs]] $corner]
+    set first [sram_clock::earliest $sram_clock::capture $corner]
+    set last [sram_clock::latest_pin $sram_clock::all_pins $corner]
     utl::info FLW 944 [format "SRAM clock at %s: macros at most %.3f ns, %d capture registers from %.3f ns" \
         $corner $last [llength $sram_clock::capture] $first]
-    if {$last > $first} {
+    if {[sram_clock::lead $sram_clock::all_pins $corner] > 0} {
         incr sram_clock::late
     }
 }
 
 # Each pin's way at both corners: the tap's input on the tree, the gate's clock input, its output and the pin
-foreach pin [concat {*}[dict values $sram_clock::hubs]] {
+foreach pin $sram_clock::all_pins {
     set gate [[dict get $sram_clock::gates $pin] getName]
     set points [list [get_pins [[dict get $sram_clock::taps $pin] getName]/A] [get_pins $gate/CLK] [get_pins $gate/GCLK] \
         [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
@@ -389,7 +855,7 @@ foreach pin [concat {*}[dict values $sram_clock::hubs]] {
     utl::info FLW 943 "[[$pin getInst] getName]/[[$pin getMTerm] getName] tap, gate in, gate out, pin: [join $times {, }] ns"
 }
 if {$sram_clock::late} {
-    utl::error FLW 945 "SRAM clock pins arrive after the capture registers"
+    utl::error FLW 945 "SRAM clock pins arrive after their capture registers"
 }
 
 # Check: each gate's enable has a driver of its own, and no chip select shares that driver's input

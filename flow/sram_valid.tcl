@@ -56,6 +56,11 @@ proc sram_valid::hold_time {clock data scene} {
     return $largest
 }
 
+# The SRAM clock step reads the procedures above while it places the capture registers, and runs the check last
+if {[info exists ::sram_valid_procedures_only] && $::sram_valid_procedures_only} {
+    return
+}
+
 # Both sign-off corners must be loaded
 set sram_valid::scenes [lmap scene [sta::scenes] { $scene name }]
 foreach name {slow fast} {
