@@ -547,10 +547,6 @@ proc sram_clock::bounds {clock pin_time hold corner} {
     list [expr {$pin_time + $margin}] [expr {$pin_time + [dict get $valid [get_full_name $clock] $corner] - $hold - $valid_margin}]
 }
 
-proc sram_clock::window {clock registers corner} {
-    bounds $clock [arrival $clock $corner] [hold_of $registers $corner] $corner
-}
-
 # Width of a macro clock pin's window at a corner, whatever the tree
 proc sram_clock::width {clock corner} {
     variable margin
@@ -578,11 +574,15 @@ proc sram_clock::measure {} {
     }
 }
 
+# Each group is placed this far inside its window, since its cells move once more when they are made legal.
+set sram_clock::settle 0.01
+
 # Each group's delay against the pins as they stand: the latest option inside the window of every macro that the
 # group reads, at both corners, or else the one that misses least. Returns {total miss, choices, failing groups}.
 # The total adds every macro's and corner's miss of a failing group, not just the worst, so that moving one hub
 # counts even where another macro of the same group still misses.
 proc sram_clock::cost {} {
+    variable settle
     variable options
     variable group_count
     variable group_registers
@@ -617,6 +617,8 @@ proc sram_clock::cost {} {
                 lassign $timing($index,$option,$corner) first last
                 foreach clock $group_sources($index) {
                     lassign $bounds($clock,$corner) low high
+                    set low [expr {$low + $settle}]
+                    set high [expr {$high - $settle}]
                     set miss [expr {max($miss, $low - $first, $last - $high)}]
                     set sum [expr {$sum + max(0, $low - $first) + max(0, $last - $high)}]
                 }
@@ -642,9 +644,14 @@ proc sram_clock::cost {} {
     list $total $choice $failed
 }
 
-# Move one hub to each tree net near its own and keep the one that lowers the total miss
-# Only the taps of earlier hubs are offered, so that no two branches hang on each other.
+# Move one hub to each tree net near its own, with each size of tap, and keep the one that lowers the total miss
+# Only the taps of earlier hubs are offered, so that no two branches hang on each other. Neighbouring tree nets lie
+# up to 0.3 ns apart at the slow corner, and the tap's size moves a branch by a few tens of picoseconds between them.
+set sram_clock::tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+
 proc sram_clock::improve {hub total} {
+    variable tap_sizes
+    variable db
     variable parts
     variable tree_drivers
     variable chosen
@@ -674,27 +681,34 @@ proc sram_clock::improve {hub total} {
     lassign [dict get $chosen $hub] current
     set position [lsearch -exact $ordered $current]
     set best $current
+    set best_size [[$tap getMaster] getName]
     set best_total $total
     set input [$tap findITerm A]
-    foreach index [range [expr {$position - 12}] [expr {$position + 13}]] {
-        if {$index < 0 || $index >= [llength $ordered] || $index == $position} continue
+    foreach index [range [expr {$position - 8}] [expr {$position + 9}]] {
+        if {$index < 0 || $index >= [llength $ordered]} continue
         set driver [lindex $ordered $index]
-        $input disconnect
-        $tap setLocation {*}[$driver getLocation]
-        set chain [chain $tap $repeaters [stretch $driver $hub] $hub]
-        $input connect [output $driver]
-        estimate_parasitics -placement
-        set fits 1
-        foreach buffer [concat $chain $hub] {
-            if {[get_property [get_pins [$buffer getName]/A] slew_max] > $slew_limit} { set fits 0 }
-        }
-        if {!$fits} continue
-        set candidate [lindex [cost] 0]
-        if {$candidate < $best_total - 0.001} {
-            set best $driver
-            set best_total $candidate
+        foreach size $tap_sizes {
+            if {$driver eq $best && $size eq $best_size} continue
+            $tap swapMaster [$db findMaster $size]
+            $input disconnect
+            $tap setLocation {*}[$driver getLocation]
+            set chain [chain $tap $repeaters [stretch $driver $hub] $hub]
+            $input connect [output $driver]
+            estimate_parasitics -placement
+            set fits 1
+            foreach buffer [concat $chain $hub] {
+                if {[get_property [get_pins [$buffer getName]/A] slew_max] > $slew_limit} { set fits 0 }
+            }
+            if {!$fits} continue
+            set candidate [lindex [cost] 0]
+            if {$candidate < $best_total - 0.001} {
+                set best $driver
+                set best_size $size
+                set best_total $candidate
+            }
         }
     }
+    $tap swapMaster [$db findMaster $best_size]
     $input disconnect
     $tap setLocation {*}[$best getLocation]
     dict set used $hub [chain $tap $repeaters [stretch $best $hub] $hub]
@@ -708,9 +722,17 @@ proc sram_clock::improve {hub total} {
 # A later delay lets the hubs hang later, but its cells stretch the slow corner against the fast one far more than
 # the tree's buffers and wire do, so an earlier one may fit where a later one does not.
 sram_clock::measure
+set sram_clock::by_delay {}
+foreach option $sram_clock::options {
+    set sum 0
+    for {set index 0} {$index < $sram_clock::group_count} {incr index} {
+        set sum [expr {$sum + [lindex $sram_clock::timing($index,$option,$sram_clock::slow) 0]}]
+    }
+    lappend sram_clock::by_delay [list $option $sum]
+}
 set sram_clock::passes {}
 set sram_clock::taps {}
-foreach base [lreverse $sram_clock::options] {
+foreach base [lmap item [lsort -real -decreasing -index 1 $sram_clock::by_delay] { lindex $item 0 }] {
     set sram_clock::attempt $base
     sram_clock::delay_all $base
     sram_clock::unhang
@@ -759,7 +781,9 @@ if {[llength $failed]} {
         sram_clock::unhang
         sram_clock::hang
     }
-    for {set round 0} {$round < 2 && $total > 0} {incr round} {
+    set previous 1e9
+    for {set round 0} {$round < 4 && $total > 0 && $total < $previous - 0.001} {incr round} {
+        set previous $total
         dict for {hub pins} $sram_clock::hubs {
             set total [sram_clock::improve $hub $total]
             if {$total <= 0} break
@@ -776,7 +800,8 @@ dict for {index option} $choice {
 dict for {hub part} $sram_clock::parts {
     lassign $part tap repeaters
     lassign [dict get $sram_clock::chosen $hub] driver time
-    utl::info FLW 946 [format "%s on %s, latest pin at %.3f ns" [$hub getName] [[sram_clock::output $driver] getName] $time]
+    utl::info FLW 946 [format "%s on %s through a %s tap, latest pin at %.3f ns" [$hub getName] [[sram_clock::output $driver] getName] \
+        [string map {sky130_fd_sc_hd__ ""} [[$tap getMaster] getName]] $time]
     foreach repeater $repeaters {
         if {$repeater ni [dict get $sram_clock::used $hub]} {
             odb::dbNet_destroy [sram_clock::output $repeater]
@@ -787,6 +812,66 @@ dict for {hub part} $sram_clock::parts {
         dict set sram_clock::taps $pin $tap
     }
 }
+detailed_placement
+estimate_parasitics -placement
+
+# A group's miss with the arrivals as they stand: {worst, latest register arrival at the slow corner}
+proc sram_clock::group_miss {index} {
+    variable group_registers
+    variable group_sources
+    variable settle
+    variable slow
+    set miss -1e9
+    foreach corner [scenes] {
+        set times [lmap pin $group_registers($index) { arrival $pin $corner }]
+        set hold [hold_of $group_registers($index) $corner]
+        foreach clock $group_sources($index) {
+            lassign [bounds $clock [arrival $clock $corner] $hold $corner] low high
+            set miss [expr {max($miss, $low + $settle - [tcl::mathfunc::min {*}$times], [tcl::mathfunc::max {*}$times] - $high + $settle)}]
+        }
+        if {$corner eq $slow} { set time [tcl::mathfunc::min {*}$times] }
+    }
+    list $miss $time
+}
+
+# Groups that the table placed inside their windows but that miss once legal and with their neighbours' delays in
+# place try every delay again where they stand, made legal each time. The table was measured with every group on
+# one delay and before the cells were legal, which put groups up to 15 ps off on the first layout.
+for {set sweep 0} {$sweep < 3} {incr sweep} {
+    set moved 0
+    for {set index 0} {$index < $sram_clock::group_count} {incr index} {
+        if {[lindex [sram_clock::group_miss $index] 0] <= 0 || [lsearch -exact -index 0 $failed $index] >= 0} continue
+        set best ""
+        set best_time -1e9
+        set fallback ""
+        set least_miss 1e9
+        foreach option $sram_clock::options {
+            sram_clock::delay $index $option
+            detailed_placement
+            estimate_parasitics -placement
+            lassign [sram_clock::group_miss $index] miss time
+            if {$miss <= 0 && $time > $best_time} {
+                set best $option
+                set best_time $time
+            }
+            if {$miss < $least_miss} {
+                set fallback $option
+                set least_miss $miss
+            }
+        }
+        if {$best eq ""} {
+            set best $fallback
+            lappend failed [list $index $least_miss]
+        }
+        utl::info FLW 954 [format "capture group %d moved to %s where it stands" $index $best]
+        sram_clock::delay $index $best
+        detailed_placement
+        estimate_parasitics -placement
+        incr moved
+    }
+    if {$moved == 0} break
+}
+
 set sram_clock::delays {}
 for {set index 0} {$index < $sram_clock::group_count} {incr index} {
     lappend sram_clock::delays [$sram_clock::group_driver($index) getName] {*}[lmap inst $sram_clock::group_delays($index) { $inst getName }]
@@ -807,11 +892,16 @@ foreach clock [dict keys $sram_clock::feeds] {
     set text {}
     foreach corner [sram_clock::scenes] {
         set pin_time [sram_clock::arrival $clock $corner]
-        set times [lmap pin $registers { sram_clock::arrival $pin $corner }]
-        lassign [sram_clock::window $clock $registers $corner] low high
-        lappend text [format "%s lag %.3f to %.3f ns in %.3f to %.3f ns" $corner \
-            [expr {[tcl::mathfunc::min {*}$times] - $pin_time}] [expr {[tcl::mathfunc::max {*}$times] - $pin_time}] \
-            [expr {$low - $pin_time}] [expr {$high - $pin_time}]]
+        set valid [dict get $sram_clock::valid [get_full_name $clock] $corner]
+        set lags [lmap pin $registers { expr {[sram_clock::arrival $pin $corner] - $pin_time} }]
+        set above [expr {[tcl::mathfunc::min {*}$lags] - $sram_clock::margin}]
+        set below 1e9
+        foreach pin $registers lag $lags {
+            set room [expr {$valid - [dict get $sram_clock::hold $pin $corner] - $sram_clock::valid_margin - $lag}]
+            set below [expr {min($below, $room)}]
+        }
+        lappend text [format "%s lag %.3f to %.3f ns in a window %.3f ns wide, %.3f ns above it and %.3f ns below it" \
+            $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [sram_clock::width $clock $corner] $above $below]
     }
     utl::info FLW 953 "[get_full_name $clock] capture registers behind [join [lsort -unique $options] {, }]: [join $text {, }]"
 }
