@@ -97,6 +97,13 @@ gds = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 lib = { slow = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 model = ["$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# The macro's read data leave with a slow edge: measured at ss, about 0.6 ns at 2 fF of load, above the 0.5 ns that
+# the kit's view sets on every pin by default. No load can bring them under it, so the read data pins are held to the
+# constraints' 0.75 ns instead, which each pin meets with one register or buffer beside it.
+[[timing.macro_pin]]
+name = ["*/dout0[*]", "*/dout1[*]"]
+reason = "the macro's measured output slew at ss exceeds its view's default limit of 0.5 ns at any load; held to the constraints' 0.75 ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
