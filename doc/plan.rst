@@ -264,6 +264,18 @@ as 16-bit I (bits 31 to 16) and 16-bit Q (bits 15 to 0). Slots are used in circu
 while it is free and read only while it is held, so no address is written and read in the same cycle. The residual
 phasor of each slot is kept in flops beside the slot manager.
 
+Each bank's read data are registered at the rising edge that follows the read, in a 32-bit register of the bank's
+own beside its ``dout1`` pins, whose clock gate (``enable`` the registered one-hot bank select, test enable
+``scan_en``) opens only in the cycle after that bank was read. A copy of the bank select, registered at the same edge
+on the free-running clock and reset to zero, drives the 8:1 one-hot mux over the eight bank registers, and the mux's
+output is written into the four-deep word queue at the next edge. The half cycle after the falling edge then carries
+only the access and a few micrometres of wire, and the mux and the wire across the macro rows get a full cycle. With a
+read issued in cycle ``c``, the request loads at edge ``c+1``, the bank's port clock passes edge ``c+2``, the bank
+register takes the read data at edge ``c+3`` and the queue at edge ``c+4``, the same four edges as a capture after the
+mux. The credit loop of four cycles, the 105 cycles a symbol and the latency therefore stay as they are. A data bank's
+read port is never selected in two consecutive cycles, because the reads alternate between the antennas' banks, so
+a bank register is at least a cycle clear of the bank's next read.
+
 Interpolator
 ------------
 
@@ -609,9 +621,11 @@ Clocks and modes
      - 40 ns
      - APB register file, asynchronous to ``clk``
 
-Both clocks enter on the west edge and drive balanced trees. The SRAM clock pins are balanced to arrive no later
-than the read mux's capture registers, because bank read data comes after the falling edge and has only half a
-cycle to reach them. Crossings between ``clk`` and ``pclk`` go through request and acknowledge handshakes in the
+Both clocks enter on the west edge and drive balanced trees. Read data leave a macro after the falling edge, have
+half a cycle to reach their capture registers and are lost some time after the port's next selected rising edge (the
+valid time, section SRAM timing). Each SRAM clock pin therefore arrives at least 0.02 ns before the capture registers
+of its read data, and those registers clock no later than the pin plus the valid time, less their hold and 0.05 ns,
+at ss_100C_1v60 and ff_n40C_1v95. Crossings between ``clk`` and ``pclk`` go through request and acknowledge handshakes in the
 register file, each through a two-flop synchronizer, with the data held stable while a request is open.
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in every mode. ``func`` has ``scan_en`` and ``test_mode``
@@ -622,8 +636,8 @@ test enable on ``scan_en``, so that it is open in ``shift`` and every flop and S
 Clock gating
 ~~~~~~~~~~~~
 
-Release 1.2 gates the clock wherever a register or an SRAM port does not load, at the same 80 MHz. There are three
-kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
+Release 1.2 gates the clock wherever a register or an SRAM port does not load, at the same 80 MHz, and release 1.3
+adds the gates of the data banks' read registers. There are three kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -634,6 +648,9 @@ kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
    * - The 26 unit gates of release 1.1 (APB snapshot, combiner, CORDIC, data buffer capture, interpolator, phase
        tracker loop, refiner)
      - as before
+     - ``lugworm_clock_gate`` in the RTL
+   * - One gate for each data bank's read register, 8 in all, from release 1.3
+     - the registered bank select
      - ``lugworm_clock_gate`` in the RTL
    * - One gate for each SRAM port, 20 in all, in ``lugworm_sram``
      - the port's select, ``p0_en`` for ``clk0`` and ``p1_en`` for ``clk1``
@@ -659,15 +676,20 @@ SRAM clock branches
 ~~~~~~~~~~~~~~~~~~~
 
 Each SRAM clock pin is driven by its own gate, which stands beside the pin, so that the gate drives one pin and a
-few micrometres of wire. The macro's timing tables end at 0.04 ns of clock slew, as they do on the other inputs, so
-the gate's slew at the pin is reported by the project's SRAM slew check beside the other inputs. The gates' clock inputs hang on the branch buffers in the channel west of each macro
-column, as the pins did before, and the branch is hung on the register tree at the net that brings every pin,
-through its gate, no later than the earliest capture register of the read mux at both ss_100C_1v60 and
-ff_n40C_1v95, with 0.02 ns to spare. The read path starts at the falling edge, which the gate delays a little more
-than the rising one, so the read path's slack at the slow corner with OCV is what decides. The gate's delay is thereby taken out of the branch ahead of it, so that the
-pins arrive as before and hold at the macro inputs keeps its margin. The enable of each gate has a driver of its
-own beside the gate. It is never the net that drives the macro's ``csb`` pin, which must stay within the SRAM input
-slew limit with its buffer beside the pin, and whose load a second branch to the gate would raise.
+few micrometres of wire. From release 1.3 the macro's corner views reach 0.3 ns of clock slew (section SRAM timing),
+and the gate's slew at the pin is also reported by the project's SRAM slew check beside the other inputs. The gates'
+clock inputs hang on the branch buffers in the channel west of each macro column, and each branch is hung on the
+register tree where its pins, through their gates, arrive at least 0.02 ns before their capture registers at both
+ss_100C_1v60 and ff_n40C_1v95. The capture registers are grouped by the macro pins they read and by place, and each
+group hangs on the tree through a delay chosen from a short list of the kit's delay and clock buffers, the latest
+that keeps the group inside the window of every pin it reads at both corners: no later than the pin plus the read
+data's valid time at the pin's slew and load, less the register's hold and 0.05 ns. The latest capture inside the
+window is taken because it helps the read path's setup. The step stops where a group fits no window, and its last
+check stops the flow where any capture register clocks later than its window allows.
+
+The enable of each gate has a driver of its own beside the gate. It is never the net that drives the macro's ``csb``
+pin, which must stay within the SRAM input slew limit with its buffer beside the pin, and whose load a second branch
+to the gate would raise.
 
 Register tree
 ~~~~~~~~~~~~~
