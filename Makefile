@@ -24,6 +24,7 @@ SRAM_LIB := $(SRAM_VIEW)_ss_100C_1v60.lib
 SRAM_TYPICAL_LIB := $(SRAM_VIEW)_tt_025C_1v80.lib
 SRAM_FAST_LIB := $(SRAM_VIEW)_ff_n40C_1v95.lib
 PLACED_DB = $(RESULTS)/3_place.odb
+SRAM_READ_REACH := $(shell sed -n 's/^export SRAM_READ_REACH = //p' flow/config.mk)
 PLACED_DEF = $(RESULTS)/3_5_place_dp.def
 EQUIVALENCE_NETLIST = $(realpath $(PLACED_DB))
 
@@ -45,7 +46,7 @@ STAGE_INPUTS.synth = tools/synth.tcl constraints/func.sdc design.json $(RTL_FILE
 STAGE_INPUTS.flow = flow/config.mk flow/synth_post.tcl constraints/func.sdc
 STAGE_INPUTS.floorplan = doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl \
     flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl
-STAGE_INPUTS.global_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/global_place_post.tcl
+STAGE_INPUTS.global_place = flow/capture_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/global_place_post.tcl
 STAGE_INPUTS.place = flow/detail_place_post.tcl flow/tie_padding.tcl
 STAGE_INPUTS.cts = flow/cts_pre.tcl flow/sram_clock.tcl flow/sram_valid.tcl flow/cts_post.tcl flow/tie_padding.tcl \
     constraints/func.sdc
@@ -132,6 +133,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 check-placed: $(PLACED_DB)
 	for mode in func shift; do \
 	    PLACED_DB=$(PLACED_DB) CHECK_SDC=constraints/$$mode.sdc SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
+	        SRAM_READ_REACH=$(SRAM_READ_REACH) \
 	        $(LAYOUT_SCRIPT) flow/check_placed.tcl > $(BUILD)/check_placed_$$mode.log 2>&1; status=$$?; \
 	    grep -E '^(check|FAIL)' $(BUILD)/check_placed_$$mode.log; \
 	    test $$status -eq 0 || exit 1; \

@@ -99,6 +99,35 @@ foreach inst [$block getInsts] {
 }
 puts "check clock gates: $gates with their test enable from scan_en unless listed"
 
+# SRAM read data: every used dout pin drives one sink within reach
+# The reach is what the pin's 3.5 fF at the slow corner leaves for wire once the sink's input has its share.
+set reach [expr {$::env(SRAM_READ_REACH) * [$block getDbUnitsPerMicron]}]
+set pins 0
+set farthest 0
+foreach macro $macros {
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {![string match dout* [[$pin getMTerm] getName]] || $net eq "NULL"} continue
+        set sinks [lmap other [$net getITerms] { expr {$other eq $pin ? [continue] : $other} }]
+        set name [$macro getName]/[[$pin getMTerm] getName]
+        if {[llength $sinks] == 0 && [llength [$net getBTerms]] == 0} continue
+        incr pins
+        if {[llength $sinks] != 1 || [llength [$net getBTerms]]} {
+            fail "$name drives [expr {[llength $sinks] + [llength [$net getBTerms]]}] sinks, not one"
+            continue
+        }
+        lassign [$pin getAvgXY] found x y
+        lassign [[lindex $sinks 0] getAvgXY] found sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $reach} {
+            fail [format "%s drives [[[lindex $sinks 0] getInst] getName] %.2f um away, beyond %s um" $name \
+                [expr {double($distance) / [$block getDbUnitsPerMicron]}] $::env(SRAM_READ_REACH)]
+        }
+    }
+}
+puts [format "check SRAM read data: %d pins, farthest sink %.2f um" $pins [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+
 # Constraints: every query in the SDC must match something
 set unmatched 0
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {

@@ -48,6 +48,11 @@ export SCAN_CLOCK_CHAINS = clk 7 pclk 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place_post.tcl
 export PLACE_DENSITY = 0.55
+# The SRAM read data pins' one sink each, fixed beside the pin before global placement. The reach is what 3.5 fF,
+# the pin's load at the constraints' 0.75 ns slew at the slow corner, leaves once the register's 1.62 fF is taken:
+# 1.88 fF, 10.9 um of met1 at the flow's 0.172 fF/um.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/capture_place.tcl
+export SRAM_READ_REACH = 10.9
 export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/tie_padding.tcl
 
