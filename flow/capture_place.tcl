@@ -12,6 +12,7 @@ namespace eval capture {
     variable units [$block getDbUnitsPerMicron]
     variable reach [expr {round($::env(SRAM_READ_REACH) * $units)}]
     variable occupied {}
+    variable owner ""
     variable segments {}
 }
 
@@ -22,10 +23,18 @@ foreach row [$capture::block getRows] {
 }
 
 # Spans are kept by row and by 20 um of width, so that a look-up reads only its neighbours.
-proc capture::occupy {y x0 x1} {
+# A span may be held for a pin, which its own look-ups pass over.
+proc capture::occupy {y x0 x1 {owner ""}} {
     variable occupied
     for {set bucket [expr {$x0 / 20000}]} {$bucket <= $x1 / 20000} {incr bucket} {
-        dict lappend occupied $y,$bucket [list $x0 $x1]
+        dict lappend occupied $y,$bucket [list $x0 $x1 $owner]
+    }
+}
+
+proc capture::release {owner} {
+    variable occupied
+    dict for {key spans} $occupied {
+        dict set occupied $key [lmap span $spans { expr {[lindex $span 2] eq $owner ? [continue] : $span} }]
     }
 }
 foreach inst [$capture::block getInsts] {
@@ -51,10 +60,11 @@ proc capture::offset {master pin orient} {
 
 proc capture::free {y x0 x1} {
     variable occupied
+    variable owner
     for {set bucket [expr {$x0 / 20000}]} {$bucket <= $x1 / 20000} {incr bucket} {
         if {![dict exists $occupied $y,$bucket]} continue
         foreach span [dict get $occupied $y,$bucket] {
-            if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} {
+            if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1 && ($owner eq "" || [lindex $span 2] ne $owner)} {
                 return 0
             }
         }
@@ -168,55 +178,66 @@ foreach macro [$capture::block getInsts] {
 utl::info FLW 960 "SRAM read data: [dict size $capture::first] macros, $capture::inserted buffers inserted"
 
 # First sinks beside their pins
-# Taken from west to east, each goes to the westmost free place within reach of its pin, which leaves the most room
-# for the pins further east.
+# Well taps stand every 13.8 um in each row and a scan register is 11 um wide, so not every register finds a gap
+# within reach of its pin, least of all under the lower row, whose nearest row is 6 um from the pins. A buf_2 is
+# 1.84 um wide, so each pin first holds the nearest place for one. Then, from west to east, a register takes the
+# nearest place within reach that leaves the others' held places free, or else the pin's buffer takes its place and
+# the register stands just behind it.
 set capture::placed {}
 set capture::missed 0
+set capture::held {}
 dict for {macro pairs} $capture::first {
     set box [$macro getBBox]
+    foreach pair $pairs {
+        lassign $pair pin inst
+        lassign [$pin getAvgXY] ok tx ty
+        set north [expr {$ty > ([$box yMin] + [$box yMax]) / 2}]
+        set rows [capture::rows_beyond $macro $north 3]
+        set place [lindex [capture::places $capture::buffer_master A $tx $ty $rows 40] 0]
+        if {$place eq ""} {
+            utl::error FLW 961 "no free place near [$macro getName]/[[$pin getMTerm] getName]"
+        }
+        lassign $place distance x y
+        capture::occupy $y $x [expr {$x + [$capture::buffer_master getWidth]}] $pin
+        dict set capture::held $pin [list $place $rows $north]
+    }
+}
+dict for {macro pairs} $capture::first {
     foreach pair [lsort -command {apply {{a b} {
         expr {[lindex [[lindex $a 0] getAvgXY] 1] - [lindex [[lindex $b 0] getAvgXY] 1]}
     }}} $pairs] {
         lassign $pair pin inst
         lassign [$pin getAvgXY] ok tx ty
-        set north [expr {$ty > ([$box yMin] + [$box yMax]) / 2}]
-        set rows [capture::rows_beyond $macro $north 3]
+        lassign [dict get $capture::held $pin] held rows north
         set master [$inst getMaster]
+        set capture::owner $pin
         set places [capture::places $master [capture::input_of $inst] $tx $ty $rows 40]
-        if {[llength $places] == 0} {
-            utl::error FLW 961 "no free place near [$macro getName]/[[$pin getMTerm] getName]"
-        }
-        set westmost ""
-        foreach place $places {
-            if {[lindex $place 0] > $capture::reach} continue
-            if {$westmost eq "" || [lindex $place 1] + [$master getWidth] < [lindex $westmost 1] + [$master getWidth]} {
-                set westmost $place
-            }
-        }
-        if {$westmost ne ""} {
-            capture::put $inst $westmost
+        set capture::owner ""
+        if {[llength $places] && [lindex $places 0 0] <= $capture::reach} {
+            capture::release $pin
+            capture::put $inst [lindex $places 0]
             dict set capture::placed $inst $north
             continue
         }
-
-        # A buffer where no register fits
-        # Well taps stand every 13.8 um in each row, and a scan register is 11 um wide, so under the lower row,
-        # whose nearest rows are 6 um from the pins, not every register finds a gap within reach. A buf_2 is
-        # 1.84 um wide and always does; the register stands just behind it.
-        set buffer [odb::dbInst_create $capture::block $capture::buffer_master sram_read_buffer_$capture::inserted]
-        set out [odb::dbNet_create $capture::block sram_read_$capture::inserted]
-        set net [$pin getNet]
-        set data [$inst findITerm [capture::input_of $inst]]
-        $data disconnect
-        $data connect $out
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $out
-        incr capture::inserted
-        set_dont_touch [get_cells [$buffer getName]]
-        capture::put $buffer [lindex [capture::places $capture::buffer_master A $tx $ty $rows 40] 0]
+        if {[string match sky130_fd_sc_hd__*buf_* [$master getName]]} {
+            set buffer $inst
+        } else {
+            set buffer [odb::dbInst_create $capture::block $capture::buffer_master sram_read_buffer_$capture::inserted]
+            set out [odb::dbNet_create $capture::block sram_read_$capture::inserted]
+            set net [$pin getNet]
+            set data [$inst findITerm [capture::input_of $inst]]
+            $data disconnect
+            $data connect $out
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            incr capture::inserted
+            set_dont_touch [get_cells [$buffer getName]]
+            dict lappend capture::behind $macro [list $buffer [list $inst]]
+            incr capture::missed
+        }
+        capture::release $pin
+        capture::put $buffer $held
         dict set capture::placed $buffer $north
-        dict lappend capture::behind $macro [list $buffer [list $inst]]
-        incr capture::missed
     }
 }
 utl::info FLW 962 "SRAM read data: [dict size $capture::placed] first sinks placed, $capture::missed of them buffers where no register fits within [expr {double($capture::reach) / $capture::units}] um"
