@@ -1,11 +1,4 @@
 # Capture registers beside the SRAM read data pins
-# A macro's read data leave with a slow edge, about 0.66 ns at 2 fF of load at the slow corner and 0.06 ns more for
-# each further femtofarad, so each used dout pin may carry about 3.5 fF before it passes the constraints' 0.75 ns:
-# one register input and a few micrometres of wire. Every such pin therefore drives one sink, placed here beside the
-# pin before global placement and fixed there, so that no later step moves it. A pin that feeds two registers (E's
-# dout1) gets one buffer beside it, with both registers just behind. Each data bank's read register gate stands just
-# beyond its registers. The lower row's pins face the channel between the rows, whose soft blockage holds back only
-# the placer, so the fixed registers stand there without opening it.
 
 namespace eval capture {
     variable block [ord::get_db_block]
@@ -139,7 +132,9 @@ proc capture::loads {net driver} {
 }
 
 # Sinks of every used read data pin
-# Each pin's first sink is a register or a buffer; a pin with two or more sinks gets a buffer in front of them.
+# A macro's read data leave with a slow edge, so each pin may carry only about 3.5 fF at the slow corner: one sink
+# and a few micrometres of wire. The sinks are fixed here, before global placement, so that no later step moves them.
+# A pin with two or more sinks gets a buffer in front of them.
 set capture::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set capture::first {}
 set capture::behind {}
@@ -182,7 +177,8 @@ utl::info FLW 960 "SRAM read data: [dict size $capture::first] macros, $capture:
 # within reach of its pin, least of all under the lower row, whose nearest row is 6 um from the pins. A buf_2 is
 # 1.84 um wide, so each pin first holds the nearest place for one. Then, from west to east, a register takes the
 # nearest place within reach that leaves the others' held places free, or else the pin's buffer takes its place and
-# the register stands just behind it.
+# the register stands just behind it. The lower row's pins face the channel between the rows, whose soft blockage
+# holds back only the placer, so fixed cells stand there without opening it.
 set capture::placed {}
 set capture::missed 0
 set capture::held {}

@@ -50,8 +50,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place_post.tcl
 export PLACE_DENSITY = 0.55
 # The SRAM read data pins' one sink each, fixed beside the pin before global placement. A pin may carry 3.5 fF at the
 # constraints' 0.75 ns slew at the slow corner, which leaves 1.81 fF of wire beside a buf_2 (1.69 fF, the larger of
-# the two sinks). The first routed layout's read data wires beside the macros carried 0.24 fF for each micrometre
-# from pin to sink (2.69 fF at 11.3 um), so the reach is 7 um.
+# the two sinks). A routed layout's read data wires beside the macros carried 0.24 fF a micrometre (2.69 fF on
+# 11.3 um), so the reach is 7 um.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/capture_place.tcl
 export SRAM_READ_REACH = 7
 export TNS_END_PERCENT = 100
