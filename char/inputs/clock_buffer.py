@@ -15,7 +15,8 @@ CLOCK_SLEW = 0.1
 EDGE = 0.2
 STOP = 1.0
 
-# Address bit 1 starts at 1 and captures 0, bit 5 starts at 0 and captures 1
+# Address bit 1 starts at 1 and captures 0, bit 5 starts at 0 and captures 1; both are read on the node
+# inside the register that drives its output through one inverter
 FALLING_REGISTER = "xdff_r0_c0"
 RISING_REGISTER = "xdff_r4_c0"
 
@@ -41,7 +42,7 @@ def stimulus(corner):
     return lines
 
 
-def whole_deck(corner):
+def whole_deck(corner, build):
     din = " ".join(f"din0_{bit}" for bit in reversed(range(32)))
     addr0 = " ".join(f"addr0_{bit}" for bit in reversed(range(8)))
     addr1 = " ".join(f"addr1_{bit}" for bit in reversed(range(8)))
@@ -59,13 +60,15 @@ def whole_deck(corner):
     return lines, "xsram.clk_buf0", prefix
 
 
-def periphery_deck(corner):
+def periphery_deck(corner, build):
     din = " ".join(f"din0_{bit}" for bit in range(32))
     addr0 = " ".join(f"addr0_{bit}" for bit in range(8))
     addr1 = " ".join(f"addr1_{bit}" for bit in range(8))
     wmask = " ".join(f"wmask0_{bit}" for bit in range(4))
     lines = spice.header("periphery, clk_buf0 and address registers", corner)
-    lines.append(f".include {spice.KIT_NETLIST}")
+    library = os.path.join(build, "periphery_kit.sp")
+    spice.extract(spice.KIT_NETLIST, spice.PERIPHERY_CELLS, library)
+    lines.append(f".include {library}")
     lines.append(f".include {os.path.join(HERE, 'periphery.sp')}")
     lines += stimulus(corner)
     lines.append(f"xport0 clk0 csb0 web0 {addr0} {din} {wmask} vdd 0 periphery_rw")
@@ -115,13 +118,13 @@ def main():
     names = ["periphery", "whole"] if arguments.netlist == "both" else [arguments.netlist]
     try:
         for name in names:
-            lines, clock_buffer, registers = decks[name]("tt")
+            lines, clock_buffer, registers = decks[name]("tt", arguments.build)
             values, elapsed = run(f"clock_buffer_{name}", lines, clock_buffer, registers, arguments.build,
                                   arguments.timeout)
             clock = values["clock"]
-            print(f"{name} clk_buf0 {1e9 * (values['buffer'] - clock):.4f} ns"
-                  f" register ON rise {1e9 * (values['register_rise'] - clock):.4f} ns"
-                  f" fall {1e9 * (values['register_fall'] - clock):.4f} ns"
+            print(f"{name} clk_buf0 {1e9 * (values['buffer'] - clock):.4f} ns,"
+                  f" addr0[1] register falling {1e9 * (values['register_rise'] - clock):.4f} ns,"
+                  f" addr0[5] register rising {1e9 * (values['register_fall'] - clock):.4f} ns,"
                   f" run {elapsed:.0f} s")
     except (spice.BenchError, subprocess.TimeoutExpired) as error:
         print(f"error: {error}", file=sys.stderr)

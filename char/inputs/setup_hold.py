@@ -46,9 +46,6 @@ PINS = {
     "csb1": {"port": 1, "cell": "select_register_r", "bits": 1},
 }
 
-PERIPHERY_CELLS = ["control_logic_rw", "control_logic_r", "row_addr_dff", "col_addr_dff", "data_dff", "wmask_dff",
-                   "pinvbuf", "hierarchical_predecode2x4", "hierarchical_predecode3x8", "pand2", "pand2_0", "pand3",
-                   "pand3_0", "dff_buf_0", "sky130_fd_bd_sram__openram_write_driver"]
 
 
 def edge(index):
@@ -235,7 +232,7 @@ class Bench:
         self.build = build
         self.pins = pins
         self.library = os.path.join(build, "periphery_kit.sp")
-        spice.extract(spice.KIT_NETLIST, PERIPHERY_CELLS, self.library)
+        spice.extract(spice.KIT_NETLIST, spice.PERIPHERY_CELLS, self.library)
         self.transients = 0
 
     def periphery_session(self):

@@ -8,6 +8,10 @@ MODELS = os.path.join(PDK_ROOT, "sky130A/libs.tech/combined/sky130.lib.spice")
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 KIT_NETLIST = os.path.join(PDK_ROOT, f"sky130A/libs.ref/sky130_sram_macros/spice/{MACRO}.spice")
 
+PERIPHERY_CELLS = ["control_logic_rw", "control_logic_r", "row_addr_dff", "col_addr_dff", "data_dff", "wmask_dff",
+                   "pinvbuf", "hierarchical_predecode2x4", "hierarchical_predecode3x8", "pand2", "pand2_0", "pand3",
+                   "pand3_0", "dff_buf_0", "sky130_fd_bd_sram__openram_write_driver"]
+
 CORNERS = {
     "ss": {"models": "ss", "supply": 1.60, "temperature": 100},
     "tt": {"models": "tt", "supply": 1.80, "temperature": 25},
