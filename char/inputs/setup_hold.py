@@ -386,6 +386,7 @@ def main():
     parser.add_argument("--clock-slews", default=",".join(str(value) for value in CLOCK_SLEWS))
     parser.add_argument("--pin-slews", default=",".join(str(value) for value in PIN_SLEWS))
     parser.add_argument("--pins", default=",".join(PINS))
+    parser.add_argument("--models", default=spice.MODELS, help="the kit's combined model library")
     parser.add_argument("--address-bits", choices=["column", "all"], default="column",
                         help="the column bit alone, or every bit with the row predecoders")
     arguments = parser.parse_args()
@@ -394,6 +395,7 @@ def main():
         for pin in ("addr0", "addr1"):
             PINS[pin].update(cell="address_column_register", bits=1)
 
+    spice.MODELS = arguments.models
     clock_slews = [float(value) for value in arguments.clock_slews.split(",")]
     pin_slews = [float(value) for value in arguments.pin_slews.split(",")]
     pins = arguments.pins.split(",")
