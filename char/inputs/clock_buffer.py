@@ -96,7 +96,7 @@ def run(name, lines, clock_buffer, registers, build, timeout):
     with open(deck, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     start = time.time()
-    result = subprocess.run(["ngspice", "-b", deck], capture_output=True, text=True, timeout=timeout)
+    result = subprocess.run(["ngspice", "-b", deck], capture_output=True, text=True, timeout=timeout, cwd=build)
     elapsed = time.time() - start
     with open(os.path.join(build, f"{name}.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=4 * 3600)
     parser.add_argument("--netlist", choices=["whole", "periphery", "both"], default="both")
     arguments = parser.parse_args()
+    arguments.build = os.path.abspath(arguments.build)
     os.makedirs(arguments.build, exist_ok=True)
 
     decks = {"periphery": periphery_deck, "whole": whole_deck}

@@ -140,8 +140,10 @@ class Session:
 
     def __init__(self, deck, log):
         self.log = open(log, "w")
+        # ngspice writes its model parameter checks into the working folder
         self.process = subprocess.Popen(["ngspice", "-p", deck], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
-                                        stderr=subprocess.STDOUT, text=True, bufsize=1)
+                                        stderr=subprocess.STDOUT, text=True, bufsize=1,
+                                        cwd=os.path.dirname(deck))
         self.count = 0
         self.command("set num_threads=1")
 
@@ -396,6 +398,7 @@ def main():
             PINS[pin].update(cell="address_column_register", bits=1)
 
     spice.MODELS = arguments.models
+    arguments.build = os.path.abspath(arguments.build)
     clock_slews = [float(value) for value in arguments.clock_slews.split(",")]
     pin_slews = [float(value) for value in arguments.pin_slews.split(",")]
     pins = arguments.pins.split(",")
