@@ -21,6 +21,15 @@ FALLING_REGISTER = "xdff_r0_c0"
 RISING_REGISTER = "xdff_r4_c0"
 
 
+def flatten(netlist, build, name):
+    """The netlist with every transistor on top-level models, which ngspice parses in seconds."""
+    devices = os.path.join(build, f"devices_{name}.sp")
+    flat = os.path.join(build, f"{name}_flat.sp")
+    subprocess.run([sys.executable, os.path.join(HERE, "flatten_devices.py"), netlist, "tt", flat, devices],
+                   check=True, capture_output=True)
+    return [f".include {devices}", f".include {flat}"]
+
+
 def stimulus(corner):
     ramp = CLOCK_SLEW / 0.8
     supply = spice.CORNERS[corner]["supply"]
@@ -50,7 +59,7 @@ def whole_deck(corner, build):
     dout0 = " ".join(f"dout0_{bit}" for bit in reversed(range(32)))
     dout1 = " ".join(f"dout1_{bit}" for bit in reversed(range(32)))
     lines = spice.header("whole macro, clk_buf0 and address registers", corner)
-    lines.append(f".include {spice.KIT_NETLIST}")
+    lines += flatten(spice.KIT_NETLIST, build, "whole")
     lines += stimulus(corner)
     lines.append(f"xsram {din} {addr0} {addr1} csb0 csb1 web0 clk0 clk1 {wmask} {dout0} {dout1} vdd 0 {spice.MACRO}")
     for bit in range(32):
@@ -68,7 +77,7 @@ def periphery_deck(corner, build):
     lines = spice.header("periphery, clk_buf0 and address registers", corner)
     library = os.path.join(build, "periphery_kit.sp")
     spice.extract(spice.KIT_NETLIST, spice.PERIPHERY_CELLS, library)
-    lines.append(f".include {library}")
+    lines += flatten(library, build, "periphery")
     lines.append(f".include {os.path.join(HERE, 'periphery.sp')}")
     lines += stimulus(corner)
     lines.append(f"xport0 clk0 csb0 web0 {addr0} {din} {wmask} vdd 0 periphery_rw")
@@ -127,7 +136,7 @@ def main():
                   f" addr0[1] register falling {1e9 * (values['register_rise'] - clock):.4f} ns,"
                   f" addr0[5] register rising {1e9 * (values['register_fall'] - clock):.4f} ns,"
                   f" run {elapsed:.0f} s")
-    except (spice.BenchError, subprocess.TimeoutExpired) as error:
+    except (spice.BenchError, subprocess.TimeoutExpired, subprocess.CalledProcessError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
     return 0
