@@ -47,7 +47,6 @@ PINS = {
 }
 
 
-
 def edge(index):
     return FIRST_EDGE + index * PERIOD
 
@@ -69,7 +68,8 @@ def output_name(pin, bit):
     return pin
 
 
-def ramp(supply, slew):
+def ramp(slew):
+    """Full ramp of a linear edge whose 10% to 90% transition is the slew."""
     return slew / 0.8
 
 
@@ -85,7 +85,7 @@ def data_wave(supply, slew, offsets):
         (edge(6) + half, 0),
         (edge(7) + offsets["hold_rise"], 1),
     ]
-    width = ramp(supply, slew)
+    width = ramp(slew)
     points = [(0.0, 0.0)]
     level = 0
     for moment, new in changes:
@@ -100,7 +100,7 @@ def data_wave(supply, slew, offsets):
 
 
 def clock_wave(supply, slew):
-    width = ramp(supply, slew)
+    width = ramp(slew)
     points = [(0.0, 0.0)]
     for index in range(EDGES + 1):
         rise = edge(index)
@@ -111,7 +111,7 @@ def clock_wave(supply, slew):
 
 
 def simplify(times, values, tolerance):
-    """Fewest points of the waveform that keep it within the tolerance (V), for a short PWL source."""
+    """Few enough points of the waveform for a PWL source, each segment within the tolerance (V)."""
     kept = [0]
     anchor = 0
     index = 2
