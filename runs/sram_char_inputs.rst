@@ -11,8 +11,9 @@ estimate in the sense of the statement of work.
 Runs
 ----
 
-Each corner ran on its own, one ngspice process at a time, with the kit's combined model library at its corner
-section. The register deck's transients cover eight clock edges (20 ns).
+Each corner ran as its own bench, which keeps one ngspice process at a time, with the kit's combined model library
+at its corner section. tt and ss ran side by side, then ff. The register deck's transients cover eight clock edges
+(20 ns).
 
 .. code-block:: sh
 
@@ -49,8 +50,8 @@ section. The register deck's transients cover eight clock edges (20 ns).
      - 225
      - 1,170 s
 
-The clock slews are 0.02, 0.05, 0.1, 0.2 and 0.3 ns and the input slews 0.02, 0.05, 0.1 and 0.2 ns, both 10% to
-90%. The figures change smoothly and monotonically over the grid, by at most 36 ps (ss), 16 ps (tt) and 5 ps (ff) from
+The clock slews are 0.02, 0.05, 0.1, 0.2 and 0.3 ns and the input slews 0.02, 0.05, 0.1 and 0.2 ns, both 10% to 90%.
+The figures change smoothly over the grid, by at most 36 ps (ss), 16 ps (tt) and 5 ps (ff) from
 one clock slew to the next, so the layout's 0.155 ns at ss lies well inside it.
 
 Netlist
@@ -59,8 +60,9 @@ Netlist
 The bisection runs on the input registers with the first bank gates that each drives, clocked by a replay of
 ``clk_buf0`` and ``clk_buf1``. These were recorded at each corner and clock slew from the periphery netlist, which
 holds both ports' control logic and all their input registers, and so every load on ``clk_buf``. The replay's
-clock-to-output delays agree with the periphery's to within 0.2 ps for a rising register output. A falling output
-comes 3 ps (tt) to 4 ps (ss) late, since the replayed period is the one in which the registers capture a one.
+clock-to-output delays agree with the periphery's to within 0.4 ps for a rising register output. A falling output
+comes 2 ps (ff) to 4 ps (ss) late, probably because the replayed period is the one in which the registers capture a
+one, and ``clk_buf``'s load differs slightly with the registers' state.
 That puts ``setup_fall`` up to 4 ps low and ``hold_rise`` up to 4 ps high.
 
 .. list-table:: Delay from the clock pin to ``clk_buf`` at 50% (ns)
@@ -138,9 +140,9 @@ Results
 
 Setup is negative and hold positive at every corner. The input registers capture on ``clk_buf``, which comes 0.2 to
 0.48 ns after the clock pin, and that delay moves the whole window later. Measured from ``clk_buf`` the registers
-themselves need 0.06 to 0.10 ns of setup and -0.03 to -0.09 ns of hold at tt. Within a port every input gives the same figure to
-within 2 ps at every grid point, since every input register is the same cell on the same ``clk_buf`` and only its
-output load differs. The table gives the worst of the port's inputs.
+themselves need 0.06 to 0.10 ns of setup and -0.03 to -0.09 ns of hold at tt. Within a port every input gives the
+same figure to within 2 ps at every grid point, since every input register is the same cell on the same ``clk_buf``
+and only its output load differs. The table gives the worst of the port's inputs.
 
 .. list-table:: Setup and hold at 0.1 ns of clock slew and 0.05 ns of input slew, and the range over the grid (ns)
    :header-rows: 1
@@ -202,8 +204,8 @@ output load differs. The table gives the worst of the port's inputs.
      - -0.155 to -0.092
      - 0.097 to 0.178
 
-Setup grows with the input slew (a 0.2 ns input needs 28 to 47 ps more than a 0.02 ns one) and hold shrinks by
-about the same amount. At ss and tt a slower clock moves the window later, following ``clk_buf``'s delay. At ff that delay
+Setup grows with the input slew (a 0.2 ns input needs 28 to 47 ps more than a 0.02 ns one) and hold shrinks by about
+the same amount. At ss and tt a slower clock moves the window later, following ``clk_buf``'s delay. At ff that delay
 hardly changes above 0.1 ns, and the window moves slightly earlier instead.
 
 Worst bit
@@ -222,10 +224,10 @@ Comparison with the kit's view
 ------------------------------
 
 The kit's typical view gives 0.103 ns of setup and -0.056 ns of hold on every input at every slew. At tt the
-measured setup lies between -0.267 and -0.122 ns and the hold between 0.128 and 0.289 ns. The view is pessimistic
-by 0.23 to 0.37 ns on setup and optimistic by 0.18 to 0.35 ns on hold. The view's window sits where the
-register needs it against ``clk_buf`` (0.06 to 0.10 ns of setup and -0.03 to -0.09 ns of hold), so it appears to
-leave out ``clk_buf``'s delay from the pin. The view also has no slew dependence, while the measured figures move by up to
+measured setup lies between -0.267 and -0.122 ns and the hold between 0.128 and 0.289 ns. The view is pessimistic by
+0.23 to 0.37 ns on setup and optimistic by 0.18 to 0.35 ns on hold. The view's window sits where the register needs
+it against ``clk_buf`` (0.06 to 0.10 ns of setup and -0.03 to -0.09 ns of hold), so it appears to leave out
+``clk_buf``'s delay from the pin. The view also has no slew dependence, while the measured figures move by up to
 0.05 ns at ff, 0.08 ns at tt and 0.14 ns at ss over the grid, and it ends at 0.04 ns of slew.
 
 The hold matters for sign-off. At ff the inputs need 0.10 to 0.21 ns of hold against the view's -0.056 ns, so a
@@ -245,8 +247,8 @@ A corner name outside ss, tt and ff also exits 1 with no rows.
 What is left out
 ----------------
 
-The netlist has no wire. ``clk_buf0``'s wire runs along the 44 registers of port 0 and ``clk_buf1``'s along 9,
-and a register at the far end of that wire gets its clock later than these figures assume, which moves its setup
-earlier and its hold later by that delay. The input pins' wires to their registers and the routed load on
-``clk_buf`` are missing as well. An extracted periphery would close this and was not run. The minimum pulse
-widths and the read path are characterized separately.
+The netlist has no wire. ``clk_buf0`` reaches 46 registers and ``clk_buf1`` 9, and a register far from the
+driver gets its clock later than these figures assume, which lowers its setup and raises its hold by that delay.
+The input pins' wires to their registers and the routed load on ``clk_buf`` are missing as well. An extracted
+periphery would close this and was not run. The minimum pulse widths and the read path are characterized
+separately.
