@@ -133,7 +133,8 @@ the benches use.
 
 The reduction changes these arcs by 3 fs, far below the bisection's 2 ps. That is expected, since the bank loads
 neither ``clk_buf`` nor the register outputs beyond the first gates that the periphery keeps. The whole run took
-257 s with reading the netlist.
+257 s with reading the netlist, and a second run of ``clock_buffer.py`` with both netlists gave the same
+figures (233 s for the whole macro).
 
 Results
 -------
