@@ -226,14 +226,15 @@ Comparison with the kit's view
 
 The kit's typical view gives 0.103 ns of setup and -0.056 ns of hold on every input at every slew. At tt the
 measured setup lies between -0.267 and -0.122 ns and the hold between 0.128 and 0.289 ns. The view is pessimistic by
-0.23 to 0.37 ns on setup and optimistic by 0.18 to 0.35 ns on hold. The view's window sits where the register needs
-it against ``clk_buf`` (0.06 to 0.10 ns of setup and -0.03 to -0.09 ns of hold), so it appears to leave out
+0.23 to 0.37 ns on setup and optimistic by 0.18 to 0.35 ns on hold. The view's window sits about where the register
+needs it against ``clk_buf`` (0.06 to 0.10 ns of setup and -0.03 to -0.09 ns of hold), so it appears to leave out
 ``clk_buf``'s delay from the pin. The view also has no slew dependence, while the measured figures move by up to
 0.05 ns at ff, 0.08 ns at tt and 0.14 ns at ss over the grid, and it ends at 0.04 ns of slew.
 
 The hold matters for sign-off. At ff the inputs need 0.10 to 0.21 ns of hold against the view's -0.056 ns, so a
 macro input that passes hold against the view by less than about 0.27 ns will fail against these figures. The
-re-timing of release 1.2's layout with the new views will show which do. Setup gains 0.2 to 0.4 ns at every corner.
+re-timing of release 1.2's layout with the new views will show which do. Setup gains 0.2 to 0.5 ns over the view at
+every corner.
 
 Failures
 --------
