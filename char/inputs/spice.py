@@ -1,4 +1,4 @@
-"""Deck helpers for the input setup and hold benches."""
+"""Deck and netlist functions of the input setup and hold benches."""
 
 import os
 import re
