@@ -20,7 +20,8 @@ at its corner section. tt and ss ran side by side, then ff. The register deck's 
    python3 char/inputs/setup_hold.py --corner tt --build build/inputs_tt \
        --output char/results/inputs_tt.csv --run inputs-tt
 
-``char/inputs/run.py`` runs the same command for all three corners.
+``char/inputs/run.py`` runs the same command for all three corners. A second pass through it, two corners at a time,
+wrote all three files again byte for byte (1,365 s at tt, 1,435 s at ss and 1,235 s at ff).
 
 .. list-table:: Runs
    :header-rows: 1
