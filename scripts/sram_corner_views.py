@@ -358,6 +358,10 @@ def corner_view(kit, corner, series, grids):
     library.set("default_operating_conditions", tag)
     library.set("nom_voltage", f"{voltage:g}")
     library.set("nom_temperature", f"{temperature:g}")
+
+    # No default slew limit. Every input gets its own below, and the read data leave with an edge slower than the
+    # kit's default 0.5 ns at any load at ss, so the constraints' own limit holds those pins.
+    library.drop(lambda item: isinstance(item, Attribute) and item.name == "default_max_transition")
     for item in library.items:
         if isinstance(item, Attribute) and item.name == "voltage_map" and item.value.startswith("VCCD1"):
             item.value = f"VCCD1, {voltage:g}"

@@ -74,6 +74,7 @@ def test_arcs_and_limits(views):
         assert "max_transition : 0.09 ;" in block, pin
     assert text.count("max_transition : 0.3 ;") == 2
     assert "max_transition : 0.04" not in text
+    assert "default_max_transition" not in text
 
     # The fixture has the falling valid time only, so each rising_edge arc has cell_fall alone
     for arc in re.findall(r"timing_type : rising_edge ;(.*?)\n                \}\n            \}", text, re.S):
