@@ -198,8 +198,8 @@ signoff-decap:
 	    cat $(SIGNOFF_BUILD)/checks/decap_capacitance.txt; \
 	    exit $$status
 
-# Outline and pins against release 1.1's abstract, which the power release keeps
-ABSTRACT_REFERENCE ?= views_1_1/lugworm.lef
+# Outline and pins against release 1.2's abstract, which release 1.3 keeps
+ABSTRACT_REFERENCE ?= views_1_2/lugworm.lef
 signoff-abstract:
 	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(SIGNOFF_BUILD)/handoff/lugworm.lef
 
