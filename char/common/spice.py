@@ -158,3 +158,21 @@ def crossing(times, values, level, rising, after, before=None):
             fraction = (level - previous) / (current - previous)
             return times[index - 1] + fraction * (times[index] - times[index - 1])
     return None
+
+
+def last_crossing(times, values, level, rising, after, before):
+    """Time of the last crossing of level in the given direction between two times."""
+    found = None
+    for index in range(1, len(times)):
+        if times[index] < after:
+            continue
+        if times[index - 1] > before:
+            break
+        previous = values[index - 1]
+        current = values[index]
+        if rising and previous < level <= current or not rising and previous > level >= current:
+            fraction = (level - previous) / (current - previous)
+            time = times[index - 1] + fraction * (times[index] - times[index - 1])
+            if after <= time <= before:
+                found = time
+    return found
