@@ -46,7 +46,8 @@ def main():
     parser.add_argument("--corners", default="tt,ss,ff")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "char"))
     parser.add_argument("--jobs", type=int, default=5)
-    parser.add_argument("--skip-pulse", action="store_true")
+    parser.add_argument("--skip-pulse", action="store_true", help="leave the pulse width searches out of the results")
+    parser.add_argument("--only", choices=("read", "pulse"), help="run one kind of bench and reuse the other's outputs")
     arguments = parser.parse_args()
 
     corners = arguments.corners.split(",")
@@ -68,7 +69,7 @@ def main():
             command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
                        "--run", run_id, "--output", output]
             jobs.append((corner, run_id, command, output))
-        if arguments.skip_pulse:
+        if arguments.skip_pulse and arguments.only != "pulse":
             continue
         for slew in PULSE_SLEWS:
             for pulse in ("high", "low"):
@@ -82,6 +83,8 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {}
         for corner, run_id, command, output in jobs:
+            if arguments.only and not run_id.startswith(arguments.only):
+                continue
             if os.path.exists(output):
                 os.remove(output)
             futures[pool.submit(job, command, os.path.join(work, f"{run_id}.out"))] = (corner, run_id, command, output)
@@ -96,8 +99,9 @@ def main():
                 if code != 0 or not os.path.exists(output):
                     failed.append(run_id)
 
-    if failed:
-        sys.exit(f"read characterization failed: {', '.join(sorted(failed))}; no results written")
+    missing = [run_id for _, run_id, _, output in jobs if not os.path.exists(output)]
+    if failed or missing:
+        sys.exit(f"read characterization failed: {', '.join(sorted(set(failed + missing)))}; no results written")
 
     for corner in corners:
         rows = []
