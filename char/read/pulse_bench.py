@@ -38,15 +38,16 @@ def read_right(waves_path, corner_name, rises, falls):
                 row = read_bench.READS[port][cycle] >> 1
                 expected = (read_bench.DATA[row] >> bit) & 1
                 start = falls[cycle]
-                end = rises[cycle + 1] + (HALF if cycle == 0 else 0.0)
-                window = [v for t, v in zip(times, trace) if start <= t <= end]
-                if not window:
+                edge = rises[cycle + 1]
+                during = [v for t, v in zip(times, trace) if start <= t <= edge + (HALF if cycle == 0 else 0.0)]
+                settled = [v for t, v in zip(times, trace) if edge - 0.5 <= t <= edge]
+                if not during or not settled:
                     raise spice.BenchError("no samples in a read window")
-                if expected and max(window) < 0.9 * vdd:
+                if expected and max(during) < 0.9 * vdd:
                     return False
-                if not expected and cycle == 1 and max(window[len(window) // 2 :]) > 0.1 * vdd:
+                if expected and cycle == 1 and min(settled) < 0.9 * vdd:
                     return False
-                if not expected and cycle == 0 and max(window) > 0.1 * vdd:
+                if not expected and max(settled) > 0.1 * vdd:
                     return False
     return True
 

@@ -160,7 +160,7 @@ def main():
         stem = os.path.join(arguments.work, f"read_{arguments.corner}_{arguments.netlist}_{arguments.clock_slew}")
         rises, falls = edges()
         write_deck(stem + ".sp", stem + ".dat", arguments.corner, arguments.netlist, arguments.netlist_file,
-                   arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + 4.0)
+                   arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + 6.0)
         elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
         samples = measure(stem + ".dat", arguments.corner)
     except spice.BenchError as error:

@@ -16,6 +16,15 @@ import spice  # noqa: E402
 
 CLOCK_SLEWS = (0.02, 0.05, 0.1, 0.155, 0.2, 0.3)
 PULSE_SLEWS = (0.155, 0.3)
+# Width that fails, width that passes and resolution of each search, in ns
+PULSE_SEARCH = {
+    ("ss", "high"): ("0.5", "3.0", "0.1"),
+    ("ss", "low"): ("2.0", "5.0", "0.1"),
+    ("tt", "high"): ("0.3", "3.5", "0.05"),
+    ("tt", "low"): ("0.3", "3.5", "0.05"),
+    ("ff", "high"): ("0.2", "3.0", "0.05"),
+    ("ff", "low"): ("0.8", "3.0", "0.1"),
+}
 
 
 def prepare(build, corner):
@@ -48,6 +57,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=5)
     parser.add_argument("--skip-pulse", action="store_true", help="leave the pulse width searches out of the results")
     parser.add_argument("--only", choices=("read", "pulse"), help="run one kind of bench and reuse the other's outputs")
+    parser.add_argument("--reuse", action="store_true", help="keep bench outputs that exist and run only the rest")
+    parser.add_argument("--dry-run", action="store_true", help="print the bench commands and stop")
     arguments = parser.parse_args()
 
     corners = arguments.corners.split(",")
@@ -76,14 +87,23 @@ def main():
                 run_id = f"pulse-{corner}-{slew}-{pulse}"
                 output = os.path.join(work, f"{run_id}.csv")
                 command = [sys.executable, os.path.join(HERE, "pulse_bench.py"), *common, "--clock-slew", str(slew),
-                           "--pulse", pulse, "--run", run_id, "--output", output]
+                           "--pulse", pulse, "--run", run_id, "--output", output,
+                           "--low", PULSE_SEARCH[corner, pulse][0], "--high", PULSE_SEARCH[corner, pulse][1],
+                           "--resolution", PULSE_SEARCH[corner, pulse][2]]
                 jobs.append((corner, run_id, command, output))
+
+    if arguments.dry_run:
+        for _, run_id, command, _ in jobs:
+            print(run_id, " ".join(command))
+        return
 
     failed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {}
         for corner, run_id, command, output in jobs:
             if arguments.only and not run_id.startswith(arguments.only):
+                continue
+            if arguments.reuse and os.path.exists(output):
                 continue
             if os.path.exists(output):
                 os.remove(output)
