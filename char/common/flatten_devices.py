@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite a netlist's transistors as plain devices on shared, top-level models.
+"""Rewrite a netlist's transistors as plain devices on common, top-level models.
 
 The PDK wraps each transistor in a subcircuit that holds its own binned model
 cards. ngspice copies those cards for every instance and then looks models up

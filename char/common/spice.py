@@ -1,4 +1,4 @@
-"""Deck pieces, the ngspice run and waveform reading shared by the SRAM benches."""
+"""Deck pieces, the ngspice run and waveform reading of the SRAM benches."""
 
 import os
 import re
@@ -111,7 +111,8 @@ def run(deck_path, log_path, timeout):
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(
-                ["ngspice", "-b", deck_path], stdout=log, stderr=subprocess.STDOUT, timeout=timeout
+                ["ngspice", "-b", os.path.abspath(deck_path)], stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
+                cwd=os.path.dirname(os.path.abspath(deck_path)),
             )
         except subprocess.TimeoutExpired:
             raise BenchError(f"{deck_path}: ngspice ran past {timeout} s")

@@ -36,10 +36,15 @@ def prepare(build, corner):
         subprocess.run([sys.executable, os.path.join(HERE, "..", "common", "reduce_netlist.py"), spice.KIT_NETLIST, reduced], check=True)
     flat = os.path.join(netlists, "reduced_flat.spice")
     devices = os.path.join(netlists, f"devices_{corner}.spice")
+
+    # Write beside and rename, since benches of another corner may be reading these files
     subprocess.run(
-        [sys.executable, os.path.join(HERE, "..", "common", "flatten_devices.py"), reduced, corner, flat, devices],
+        [sys.executable, os.path.join(HERE, "..", "common", "flatten_devices.py"), reduced, corner,
+         flat + ".new", devices + ".new"],
         check=True, stdout=subprocess.DEVNULL,
     )
+    os.replace(flat + ".new", flat)
+    os.replace(devices + ".new", devices)
     return flat, devices
 
 
@@ -55,7 +60,8 @@ def main():
     parser.add_argument("--corners", default="tt,ss,ff")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "char"))
     parser.add_argument("--jobs", type=int, default=5)
-    parser.add_argument("--skip-pulse", action="store_true", help="leave the pulse width searches out of the results")
+    parser.add_argument("--skip-pulse", action="store_true",
+                        help="run no pulse width search, and take only the searches that finished before")
     parser.add_argument("--only", choices=("read", "pulse"), help="run one kind of bench and reuse the other's outputs")
     parser.add_argument("--reuse", action="store_true", help="keep bench outputs that exist and run only the rest")
     parser.add_argument("--dry-run", action="store_true", help="print the bench commands and stop")
@@ -80,8 +86,6 @@ def main():
             command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
                        "--run", run_id, "--output", output]
             jobs.append((corner, run_id, command, output))
-        if arguments.skip_pulse and arguments.only != "pulse":
-            continue
         for slew in PULSE_SLEWS:
             for pulse in ("high", "low"):
                 run_id = f"pulse-{corner}-{slew}-{pulse}"
@@ -103,6 +107,8 @@ def main():
         for corner, run_id, command, output in jobs:
             if arguments.only and not run_id.startswith(arguments.only):
                 continue
+            if arguments.skip_pulse and run_id.startswith("pulse"):
+                continue
             if arguments.reuse and os.path.exists(output):
                 continue
             if os.path.exists(output):
@@ -119,13 +125,19 @@ def main():
                 if code != 0 or not os.path.exists(output):
                     failed.append(run_id)
 
-    missing = [run_id for _, run_id, _, output in jobs if not os.path.exists(output)]
+    missing = [
+        run_id for _, run_id, _, output in jobs
+        if not os.path.exists(output) and not (arguments.skip_pulse and run_id.startswith("pulse"))
+    ]
     if failed or missing:
         sys.exit(f"read characterization failed: {', '.join(sorted(set(failed + missing)))}; no results written")
 
     for corner in corners:
         rows = []
         for _, run_id, _, output in (j for j in jobs if j[0] == corner):
+            if not os.path.exists(output):
+                print(f"{corner}: no {run_id} in the results")
+                continue
             with open(output) as result:
                 rows += list(csv.reader(result))
         path = os.path.join(ROOT, "char", "results", f"read_{corner}.csv")
