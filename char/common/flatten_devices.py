@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite a netlist's transistors as plain devices on common, top-level models.
-
-The PDK wraps each transistor in a subcircuit that holds its own binned model
-cards. ngspice copies those cards for every instance and then looks models up
-by name, so a netlist of tens of thousands of transistors spends hours in its
-parser. Here each device size gets the wrapper's parameters and model cards
-once, at the top level, with the wrapper's local parameters renamed, and every
-instance becomes an M line on them. The expressions are kept, so ngspice still
-evaluates them from the corner's own parameters.
-"""
+"""Rewrite a netlist's transistors as plain devices on top-level copies of the kit's model cards."""
 
 import argparse
 import os
@@ -108,7 +99,7 @@ def rename(value, local, prefix):
 
 
 def hoist(definition, prefix, instance_values):
-    """Top-level parameters, model cards and the M-line parameters of one device size."""
+    """Top-level parameters and model cards of one device size, and its device parameters with their expressions."""
     header = definition[0].split()
     local = dict(assignments(" ".join(header[6:])))
     device_line = None
@@ -141,10 +132,12 @@ def hoist(definition, prefix, instance_values):
         rest = re.sub(r"\{[^}]*\}", lambda match: rename(match.group(0), local, prefix), rest)
         output.append(f".model {prefix}{suffix} {card_words[2]} {rest}")
 
-    device_parameters = []
+    names = []
+    expressions = []
     for name, value in assignments(" ".join(words[6:])):
-        device_parameters.append(f"{name}={{{prefix}_{name}}}" if value.startswith("{") else f"{name}={value}")
-    return output, [rename("{" + value.strip("{}") + "}", local, prefix) if value.startswith("{") else value for name, value in assignments(" ".join(words[6:]))], [name for name, _ in assignments(" ".join(words[6:]))]
+        names.append(name)
+        expressions.append(rename(value, local, prefix))
+    return output, expressions, names
 
 
 def main():
