@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Run the read benches of the SRAM over corners and clock slews and write char/results/read_<corner>.csv."""
+
+import argparse
+import concurrent.futures
+import csv
+import os
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(HERE, "..", "common"))
+import spice  # noqa: E402
+
+CLOCK_SLEWS = (0.02, 0.05, 0.1, 0.155, 0.2, 0.3)
+PULSE_SLEWS = (0.155, 0.3)
+# Width that fails, width that passes and resolution of each search, in ns
+PULSE_SEARCH = {
+    ("ss", "high"): ("0.5", "3.0", "0.1"),
+    ("ss", "low"): ("2.0", "5.0", "0.1"),
+    ("tt", "high"): ("0.3", "3.5", "0.05"),
+    ("tt", "low"): ("0.3", "3.5", "0.05"),
+    ("ff", "high"): ("0.2", "3.0", "0.05"),
+    ("ff", "low"): ("0.8", "3.0", "0.1"),
+}
+
+
+def prepare(build, corner):
+    """Reduced netlist and its device models for one corner, in the build folder."""
+    netlists = os.path.join(build, "netlist")
+    os.makedirs(netlists, exist_ok=True)
+    reduced = os.path.join(netlists, "reduced.spice")
+    if not os.path.exists(reduced):
+        subprocess.run([sys.executable, os.path.join(HERE, "..", "common", "reduce_netlist.py"), spice.KIT_NETLIST, reduced], check=True)
+    flat = os.path.join(netlists, "reduced_flat.spice")
+    devices = os.path.join(netlists, f"devices_{corner}.spice")
+
+    # Write beside and rename, since benches of another corner may be reading these files
+    subprocess.run(
+        [sys.executable, os.path.join(HERE, "..", "common", "flatten_devices.py"), reduced, corner,
+         flat + ".new", devices + ".new"],
+        check=True, stdout=subprocess.DEVNULL,
+    )
+    os.replace(flat + ".new", flat)
+    os.replace(devices + ".new", devices)
+    return flat, devices
+
+
+def job(command, log):
+    start = time.time()
+    with open(log, "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+    return result.returncode, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--corners", default="tt,ss,ff")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "char"))
+    parser.add_argument("--jobs", type=int, default=5)
+    parser.add_argument("--skip-pulse", action="store_true",
+                        help="run no pulse width search, and take only the searches that finished before")
+    parser.add_argument("--only", choices=("read", "pulse"), help="run one kind of bench and reuse the other's outputs")
+    parser.add_argument("--reuse", action="store_true", help="keep bench outputs that exist and run only the rest")
+    parser.add_argument("--dry-run", action="store_true", help="print the bench commands and stop")
+    arguments = parser.parse_args()
+
+    corners = arguments.corners.split(",")
+    for corner in corners:
+        try:
+            spice.corner(corner)
+        except spice.BenchError as error:
+            sys.exit(f"read characterization failed: {error}")
+
+    work = os.path.join(arguments.build, "read")
+    os.makedirs(work, exist_ok=True)
+    jobs = []
+    for corner in corners:
+        flat, devices = prepare(arguments.build, corner)
+        common = ["--corner", corner, "--netlist", "reduced", "--netlist-file", flat, "--devices", devices, "--work", work]
+        for slew in CLOCK_SLEWS:
+            run_id = f"read-{corner}-{slew}"
+            output = os.path.join(work, f"{run_id}.csv")
+            command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
+                       "--run", run_id, "--output", output]
+            jobs.append((corner, run_id, command, output))
+        for slew in PULSE_SLEWS:
+            for pulse in ("high", "low"):
+                run_id = f"pulse-{corner}-{slew}-{pulse}"
+                output = os.path.join(work, f"{run_id}.csv")
+                command = [sys.executable, os.path.join(HERE, "pulse_bench.py"), *common, "--clock-slew", str(slew),
+                           "--pulse", pulse, "--run", run_id, "--output", output,
+                           "--low", PULSE_SEARCH[corner, pulse][0], "--high", PULSE_SEARCH[corner, pulse][1],
+                           "--resolution", PULSE_SEARCH[corner, pulse][2]]
+                jobs.append((corner, run_id, command, output))
+
+    if arguments.dry_run:
+        for _, run_id, command, _ in jobs:
+            print(run_id, " ".join(command))
+        return
+
+    failed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {}
+        for corner, run_id, command, output in jobs:
+            if arguments.only and not run_id.startswith(arguments.only):
+                continue
+            if arguments.skip_pulse and run_id.startswith("pulse"):
+                continue
+            if arguments.reuse and os.path.exists(output):
+                continue
+            if os.path.exists(output):
+                os.remove(output)
+            futures[pool.submit(job, command, os.path.join(work, f"{run_id}.out"))] = (corner, run_id, command, output)
+        with open(os.path.join(work, "runs.csv"), "a", newline="") as record:
+            writer = csv.writer(record)
+            for future in concurrent.futures.as_completed(futures):
+                corner, run_id, command, output = futures[future]
+                code, elapsed = future.result()
+                writer.writerow([run_id, corner, f"{elapsed:.0f}", code, " ".join(command)])
+                record.flush()
+                print(f"{run_id}: {'done' if code == 0 else 'FAILED'} in {elapsed:.0f} s", flush=True)
+                if code != 0 or not os.path.exists(output):
+                    failed.append(run_id)
+
+    missing = [
+        run_id for _, run_id, _, output in jobs
+        if not os.path.exists(output) and not (arguments.skip_pulse and run_id.startswith("pulse"))
+    ]
+    if failed or missing:
+        sys.exit(f"read characterization failed: {', '.join(sorted(set(failed + missing)))}; no results written")
+
+    for corner in corners:
+        rows = []
+        for _, run_id, _, output in (j for j in jobs if j[0] == corner):
+            if not os.path.exists(output):
+                print(f"{corner}: no {run_id} in the results")
+                continue
+            with open(output) as result:
+                rows += list(csv.reader(result))
+        path = os.path.join(ROOT, "char", "results", f"read_{corner}.csv")
+        with open(path, "w", newline="") as result:
+            result.write("# Generated by char/read/run.py from the read and pulse benches\n")
+            writer = csv.writer(result)
+            writer.writerow(["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf",
+                             "value_ns", "netlist", "run"])
+            writer.writerows(rows)
+        print(f"wrote {path}: {len(rows)} rows")
+
+
+if __name__ == "__main__":
+    main()
