@@ -20,7 +20,7 @@ CORNERS = {
 
 COLUMNS = ["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf", "value_ns",
            "netlist", "run"]
-NETLISTS = {"whole", "reduced", "periphery", "extracted"}
+NETLISTS = {"whole", "reduced", "periphery", "extracted", "wired"}
 
 PORT_OF_CLOCK = {"clk0": "0", "clk1": "1"}
 OUTPUTS = {"dout0": "clk0", "dout1": "clk1"}
@@ -180,15 +180,28 @@ def check_table(series):
             raise TableError(f"corner {corner} is missing")
     for corner in CORNERS:
         for output, clock in OUTPUTS.items():
-            for quantity in READ:
-                if (corner, quantity, output, clock) not in series:
-                    raise TableError(f"{corner} {quantity} {output}/{clock} is missing")
+            # The read data may move one way only after the falling edge, but then with both delay and slew
+            directions = [direction for direction in ("rise", "fall")
+                          if (corner, f"access_{direction}", output, clock) in series]
+            if not directions:
+                raise TableError(f"{corner} access_rise and access_fall {output}/{clock} are both missing")
+            for direction in ("rise", "fall"):
+                has_access = (corner, f"access_{direction}", output, clock) in series
+                has_slew = (corner, f"slew_{direction}", output, clock) in series
+                if has_access != has_slew:
+                    missing = "slew" if has_access else "access"
+                    raise TableError(f"{corner} {missing}_{direction} {output}/{clock} is missing")
             if not any((corner, quantity, output, clock) in series for quantity in VALID):
                 raise TableError(f"{corner} valid_rise and valid_fall {output}/{clock} are both missing")
             for quantity in VALID_SLEW:
                 valid = quantity.replace("_slew", "")
                 if (corner, quantity, output, clock) in series and (corner, valid, output, clock) not in series:
                     raise TableError(f"{corner} {quantity} {output}/{clock} has no {valid}")
+            for direction in ("rise", "fall"):
+                if (corner, f"valid_{direction}", output, clock) not in series:
+                    continue
+                if not any((corner, f"{slew}_{direction}", output, clock) in series for slew in ("valid_slew", "slew")):
+                    raise TableError(f"{corner} valid_{direction} {output}/{clock} has no slew")
         for pin, clock in INPUTS.items():
             for quantity in CONSTRAINT:
                 if (corner, quantity, pin, clock) not in series:
@@ -392,11 +405,14 @@ def corner_view(kit, corner, series, grids):
             Attribute("related_pin", f'"{clock}"'),
             Attribute("timing_type", "falling_edge"),
             Attribute("timing_sense", "non_unate"),
-            read_table_group("cell_rise", series[key("access_rise")], grids[key("access_rise")]),
-            read_table_group("cell_fall", series[key("access_fall")], grids[key("access_fall")]),
-            read_table_group("rise_transition", series[key("slew_rise")], grids[key("slew_rise")]),
-            read_table_group("fall_transition", series[key("slew_fall")], grids[key("slew_fall")]),
         ])
+        directions = [direction for direction in ("rise", "fall") if key(f"access_{direction}") in series]
+        for direction in directions:
+            access.items.append(read_table_group(f"cell_{direction}", series[key(f"access_{direction}")],
+                                                 grids[key(f"access_{direction}")]))
+        for direction in directions:
+            access.items.append(read_table_group(f"{direction}_transition", series[key(f"slew_{direction}")],
+                                                 grids[key(f"slew_{direction}")]))
         valid = Group("timing", "", [
             Attribute("related_pin", f'"{clock}"'),
             Attribute("timing_type", "rising_edge"),
@@ -411,7 +427,7 @@ def corner_view(kit, corner, series, grids):
             valid.items.append(read_table_group(f"{direction}_transition", series[slew], grids[slew]))
         pin.items.extend([access, valid])
         bus = cell.find("bus", output)
-        bus.set("max_capacitance", f"{max(grids[key('access_rise')][2][-1], grids[key('access_fall')][2][-1]):g}")
+        bus.set("max_capacitance", f"{max(grids[key(f'access_{direction}')][2][-1] for direction in directions):g}")
 
     # Setup and hold on every input, and the slew that repair aims at
     for name, clock in INPUTS.items():

@@ -132,6 +132,12 @@ VARIANTS = {
                      "needs dout0 from clk0 or dout1 from clk1, not dout2 from clk1"),
     "unparsed_value": (replace_first("ss,setup_fall,csb0,", with_value("0.1o3")), "value_ns is not a number: '0.1o3'"),
     "short_row": (replace_first("ff,hold_rise,din0,", lambda line: line.rsplit(",", 1)[0]), "9 fields, not 10"),
+    "no_access": (drop(lambda line: line.startswith("tt,access_") and ",dout0," in line),
+                  "tt access_rise and access_fall dout0/clk0 are both missing"),
+    "access_without_slew": (drop(lambda line: line.startswith("ss,slew_fall,dout1,")), "ss slew_fall dout1/clk1 is missing"),
+    "valid_without_slew": (drop(lambda line: (line.startswith("ff,slew_fall,") or line.startswith("ff,access_fall,"))
+                                and ",dout0," in line),
+                           "ff valid_fall dout0/clk0 has no slew"),
 }
 
 
@@ -165,3 +171,21 @@ def test_both_valid_directions(tmp_path):
     for arc in arcs:
         assert "cell_rise" in arc and "cell_fall" in arc
         assert '"0.0200, 0.0200, 0.0200, 0.0200"' in arc.split("fall_transition")[1]
+
+
+# Read data that only rise after the falling edge and only fall after the next selected rising edge
+def test_one_direction_each(tmp_path):
+    lines = [line for line in fixture_lines() if ",access_fall," not in line and ",slew_fall," not in line]
+    extra = [with_value("0.0500")(line.replace(",valid_fall,", ",valid_slew_fall,")) for line in lines
+             if ",valid_fall," in line]
+    folder = tmp_path / "views"
+    result = generate(write_variant(tmp_path, lines + extra), folder)
+    assert result.returncode == 0, result.stderr
+    text = (folder / f"{MACRO}_ss_100C_1v60.lib").read_text()
+    access = re.findall(r"timing_type : falling_edge ;(.*?)timing_type", text, re.S)
+    valid = re.findall(r"timing_type : rising_edge ;(.*?)\n                \}\n            \}", text, re.S)
+    assert len(access) == 2 and len(valid) == 2
+    for arc in access:
+        assert "cell_rise" in arc and "rise_transition" in arc and "cell_fall" not in arc and "fall_transition" not in arc
+    for arc in valid:
+        assert "cell_fall" in arc and "fall_transition" in arc and "cell_rise" not in arc
