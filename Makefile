@@ -314,6 +314,7 @@ include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
 include scripts/review_tests.mk
+include char/char.mk
 
 ci-flow: views
 	$(MAKE) place
