@@ -5,7 +5,6 @@ namespace eval capture {
     variable units [$block getDbUnitsPerMicron]
     variable reach [expr {round($::env(SRAM_READ_REACH) * $units)}]
     variable occupied {}
-    variable owner ""
     variable segments {}
 }
 
@@ -16,20 +15,21 @@ foreach row [$capture::block getRows] {
 }
 
 # Spans are kept by row and by 20 um of width, so that a look-up reads only its neighbours.
-# A span may be held for a pin, which its own look-ups pass over.
-proc capture::occupy {y x0 x1 {owner ""}} {
+proc capture::occupy {y x0 x1} {
     variable occupied
     for {set bucket [expr {$x0 / 20000}]} {$bucket <= $x1 / 20000} {incr bucket} {
-        dict lappend occupied $y,$bucket [list $x0 $x1 $owner]
+        dict lappend occupied $y,$bucket [list $x0 $x1]
     }
 }
 
-proc capture::release {owner} {
+proc capture::vacate {y x0 x1} {
     variable occupied
-    dict for {key spans} $occupied {
-        dict set occupied $key [lmap span $spans { expr {[lindex $span 2] eq $owner ? [continue] : $span} }]
+    for {set bucket [expr {$x0 / 20000}]} {$bucket <= $x1 / 20000} {incr bucket} {
+        set spans [dict get $occupied $y,$bucket]
+        dict set occupied $y,$bucket [lreplace $spans [lsearch -exact $spans [list $x0 $x1]] [lsearch -exact $spans [list $x0 $x1]]]
     }
 }
+
 foreach inst [$capture::block getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getType] eq "BLOCK"} continue
     set box [$inst getBBox]
@@ -53,11 +53,10 @@ proc capture::offset {master pin orient} {
 
 proc capture::free {y x0 x1} {
     variable occupied
-    variable owner
     for {set bucket [expr {$x0 / 20000}]} {$bucket <= $x1 / 20000} {incr bucket} {
         if {![dict exists $occupied $y,$bucket]} continue
         foreach span [dict get $occupied $y,$bucket] {
-            if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1 && ($owner eq "" || [lindex $span 2] ne $owner)} {
+            if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} {
                 return 0
             }
         }
@@ -119,14 +118,6 @@ proc capture::put {inst place} {
     occupy $y $x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
-proc capture::input_of {inst} {
-    foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getMTerm] getName] ni {CLK SCE SCD}} {
-            return [[$pin getMTerm] getName]
-        }
-    }
-}
-
 proc capture::loads {net driver} {
     lmap pin [$net getITerms] { expr {$pin eq $driver ? [continue] : $pin} }
 }
@@ -134,7 +125,16 @@ proc capture::loads {net driver} {
 # Sinks of every used read data pin
 # A macro's read data leave with a slow edge, so each pin may carry only about 3.5 fF at the slow corner: one sink
 # and a few micrometres of wire. The sinks are fixed here, before global placement, so that no later step moves them.
-# A pin with two or more sinks gets a buffer in front of them.
+# A pin whose sink is neither one register nor one buffer (two registers, or the read mux's logic) gets a buffer in
+# front of its sinks. Only registers behind a buffer are placed here; logic is left to the placer.
+proc capture::register {pin} {
+    expr {[[$pin getInst] findITerm CLK] ne "NULL" && [[$pin getMTerm] getName] eq "D"}
+}
+
+proc capture::buffer {inst} {
+    string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]
+}
+
 set capture::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set capture::first {}
 set capture::behind {}
@@ -147,7 +147,7 @@ foreach macro [$capture::block getInsts] {
         set net [$pin getNet]
         set sinks [capture::loads $net $pin]
         if {[llength $sinks] == 0} continue
-        if {[llength $sinks] > 1} {
+        if {[llength $sinks] > 1 || !([capture::register [lindex $sinks 0]] || [capture::buffer [[lindex $sinks 0] getInst]])} {
             set buffer [odb::dbInst_create $capture::block $capture::buffer_master sram_read_buffer_$capture::inserted]
             set out [odb::dbNet_create $capture::block sram_read_$capture::inserted]
             foreach sink $sinks {
@@ -161,10 +161,13 @@ foreach macro [$capture::block getInsts] {
         }
         set sink [lindex $sinks 0]
         set inst [$sink getInst]
-        dict lappend capture::first $macro [list $pin $inst]
-        if {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+        dict lappend capture::first $macro [list $pin $inst [[$sink getMTerm] getName]]
+        if {[capture::buffer $inst]} {
             set out [[$inst findITerm X] getNet]
-            dict lappend capture::behind $macro [list $inst [lmap load [capture::loads $out [$inst findITerm X]] { $load getInst }]]
+            set registers [lmap load [capture::loads $out [$inst findITerm X]] {
+                expr {[capture::register $load] ? [$load getInst] : [continue]}
+            }]
+            dict lappend capture::behind $macro [list $inst $registers]
             set_dont_touch [get_cells [$inst getName]]
         }
         lappend capture::read_nets $net
@@ -173,67 +176,87 @@ foreach macro [$capture::block getInsts] {
 utl::info FLW 960 "SRAM read data: [dict size $capture::first] macros, $capture::inserted buffers inserted"
 
 # First sinks beside their pins
-# Well taps stand every 13.8 um in each row and a scan register is 11 um wide, so not every register finds a gap
-# within reach of its pin, least of all under the lower row, whose nearest row is 6 um from the pins. A buf_2 is
-# 1.84 um wide, so each pin first holds the nearest place for one. Then, from west to east, a register takes the
-# nearest place within reach that leaves the others' held places free, or else the pin's buffer takes its place and
-# the register stands just behind it. The lower row's pins face the channel between the rows, whose soft blockage
-# holds back only the placer, so fixed cells stand there without opening it.
+# Well taps stand every 13.8 um in each row and a scan register is 11 um wide, while the pins are 6.8 um apart, so a
+# register at one pin covers the next pin's nearest place, and under the lower row, whose nearest row is 6 um from
+# the pins, little is left within reach. From west to east, each register takes the nearest place within reach that
+# still leaves a place within reach for a buf_2 (1.84 um wide) at the next pin of its face. Where none does, a buf_2
+# stands at the pin and the register just behind it. The lower row's pins face the channel between the rows, whose
+# soft blockage holds back only the placer, so fixed cells stand there without opening it.
+proc capture::leaves_room {master place next} {
+    variable reach
+    variable buffer_master
+    if {$next eq ""} {
+        return 1
+    }
+    lassign $place distance x y
+    set x1 [expr {$x + [$master getWidth]}]
+    occupy $y $x $x1
+    lassign $next pin rows
+    lassign [$pin getAvgXY] ok tx ty
+    set room [lindex [places $buffer_master A $tx $ty $rows 20] 0]
+    vacate $y $x $x1
+    expr {$room ne "" && [lindex $room 0] <= $reach}
+}
+
 set capture::placed {}
 set capture::missed 0
-set capture::held {}
 dict for {macro pairs} $capture::first {
     set box [$macro getBBox]
-    foreach pair $pairs {
-        lassign $pair pin inst
-        lassign [$pin getAvgXY] ok tx ty
-        set north [expr {$ty > ([$box yMin] + [$box yMax]) / 2}]
-        set rows [capture::rows_beyond $macro $north 3]
-        set place [lindex [capture::places $capture::buffer_master A $tx $ty $rows 40] 0]
-        if {$place eq ""} {
-            utl::error FLW 961 "no free place near [$macro getName]/[[$pin getMTerm] getName]"
-        }
-        lassign $place distance x y
-        capture::occupy $y $x [expr {$x + [$capture::buffer_master getWidth]}] $pin
-        dict set capture::held $pin [list $place $rows $north]
-    }
-}
-dict for {macro pairs} $capture::first {
+    set pins {}
     foreach pair [lsort -command {apply {{a b} {
         expr {[lindex [[lindex $a 0] getAvgXY] 1] - [lindex [[lindex $b 0] getAvgXY] 1]}
     }}} $pairs] {
-        lassign $pair pin inst
+        lassign $pair pin inst term
         lassign [$pin getAvgXY] ok tx ty
-        lassign [dict get $capture::held $pin] held rows north
-        set master [$inst getMaster]
-        set capture::owner $pin
-        set places [capture::places $master [capture::input_of $inst] $tx $ty $rows 40]
-        set capture::owner ""
-        if {[llength $places] && [lindex $places 0 0] <= $capture::reach} {
-            capture::release $pin
-            capture::put $inst [lindex $places 0]
-            dict set capture::placed $inst $north
-            continue
+        set north [expr {$ty > ([$box yMin] + [$box yMax]) / 2}]
+        dict lappend pins $north [list $pin $inst $term [capture::rows_beyond $macro $north 3]]
+    }
+    dict for {north face} $pins {
+        for {set index 0} {$index < [llength $face]} {incr index} {
+            lassign [lindex $face $index] pin inst term rows
+            set next [lrange [lindex $face [expr {$index + 1}]] 0 0]
+            if {$next ne ""} {
+                lappend next [lindex $face [expr {$index + 1}] 3]
+            }
+            lassign [$pin getAvgXY] ok tx ty
+            set master [$inst getMaster]
+            set buffer ""
+            if {[capture::buffer $inst]} {
+                set buffer $inst
+            } else {
+                set chosen ""
+                foreach place [capture::places $master $term $tx $ty $rows 40] {
+                    if {[lindex $place 0] > $capture::reach} break
+                    if {[capture::leaves_room $master $place $next]} {
+                        set chosen $place
+                        break
+                    }
+                }
+                if {$chosen ne ""} {
+                    capture::put $inst $chosen
+                    dict set capture::placed $inst $north
+                    continue
+                }
+                set buffer [odb::dbInst_create $capture::block $capture::buffer_master sram_read_buffer_$capture::inserted]
+                set out [odb::dbNet_create $capture::block sram_read_$capture::inserted]
+                set net [$pin getNet]
+                set data [$inst findITerm $term]
+                $data disconnect
+                $data connect $out
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $out
+                incr capture::inserted
+                set_dont_touch [get_cells [$buffer getName]]
+                dict lappend capture::behind $macro [list $buffer [list $inst]]
+                incr capture::missed
+            }
+            set place [lindex [capture::places $capture::buffer_master A $tx $ty $rows 40] 0]
+            if {$place eq ""} {
+                utl::error FLW 961 "no free place near [$macro getName]/[[$pin getMTerm] getName]"
+            }
+            capture::put $buffer $place
+            dict set capture::placed $buffer $north
         }
-        if {[string match sky130_fd_sc_hd__*buf_* [$master getName]]} {
-            set buffer $inst
-        } else {
-            set buffer [odb::dbInst_create $capture::block $capture::buffer_master sram_read_buffer_$capture::inserted]
-            set out [odb::dbNet_create $capture::block sram_read_$capture::inserted]
-            set net [$pin getNet]
-            set data [$inst findITerm [capture::input_of $inst]]
-            $data disconnect
-            $data connect $out
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $out
-            incr capture::inserted
-            set_dont_touch [get_cells [$buffer getName]]
-            dict lappend capture::behind $macro [list $buffer [list $inst]]
-            incr capture::missed
-        }
-        capture::release $pin
-        capture::put $buffer $held
-        dict set capture::placed $buffer $north
     }
 }
 utl::info FLW 962 "SRAM read data: [dict size $capture::placed] first sinks placed, $capture::missed of them buffers where no register fits within [expr {double($capture::reach) / $capture::units}] um"
@@ -245,7 +268,7 @@ dict for {macro entries} $capture::behind {
         lassign [[$buffer findITerm X] getAvgXY] ok tx ty
         set rows [capture::rows_beyond $macro [dict get $capture::placed $buffer] 12]
         foreach register $registers {
-            set places [capture::places [$register getMaster] [capture::input_of $register] $tx $ty $rows 120]
+            set places [capture::places [$register getMaster] D $tx $ty $rows 120]
             if {[llength $places] == 0} {
                 utl::error FLW 961 "no free place near buffer [$buffer getName]"
             }
