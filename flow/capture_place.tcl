@@ -26,7 +26,8 @@ proc capture::vacate {y x0 x1} {
     variable occupied
     for {set bucket [expr {$x0 / 20000}]} {$bucket <= $x1 / 20000} {incr bucket} {
         set spans [dict get $occupied $y,$bucket]
-        dict set occupied $y,$bucket [lreplace $spans [lsearch -exact $spans [list $x0 $x1]] [lsearch -exact $spans [list $x0 $x1]]]
+        set index [lsearch -exact $spans [list $x0 $x1]]
+        dict set occupied $y,$bucket [lreplace $spans $index $index]
     }
 }
 
@@ -173,7 +174,7 @@ foreach macro [$capture::block getInsts] {
         lappend capture::read_nets $net
     }
 }
-utl::info FLW 960 "SRAM read data: [dict size $capture::first] macros, $capture::inserted buffers inserted"
+utl::info FLW 970 "SRAM read data: [dict size $capture::first] macros, $capture::inserted buffers inserted"
 
 # First sinks beside their pins
 # Well taps stand every 13.8 um in each row and a scan register is 11 um wide, while the pins are 6.8 um apart, so a
@@ -252,14 +253,14 @@ dict for {macro pairs} $capture::first {
             }
             set place [lindex [capture::places $capture::buffer_master A $tx $ty $rows 40] 0]
             if {$place eq ""} {
-                utl::error FLW 961 "no free place near [$macro getName]/[[$pin getMTerm] getName]"
+                utl::error FLW 971 "no free place near [$macro getName]/[[$pin getMTerm] getName]"
             }
             capture::put $buffer $place
             dict set capture::placed $buffer $north
         }
     }
 }
-utl::info FLW 962 "SRAM read data: [dict size $capture::placed] first sinks placed, $capture::missed of them buffers where no register fits within [expr {double($capture::reach) / $capture::units}] um"
+utl::info FLW 972 "SRAM read data: [dict size $capture::placed] first sinks placed, $capture::missed of them buffers where no register fits within [expr {double($capture::reach) / $capture::units}] um"
 
 # Registers behind each buffer, nearest first
 dict for {macro entries} $capture::behind {
@@ -270,7 +271,7 @@ dict for {macro entries} $capture::behind {
         foreach register $registers {
             set places [capture::places [$register getMaster] D $tx $ty $rows 120]
             if {[llength $places] == 0} {
-                utl::error FLW 961 "no free place near buffer [$buffer getName]"
+                utl::error FLW 971 "no free place near buffer [$buffer getName]"
             }
             capture::put $register [lindex $places 0]
             dict set capture::placed $register 0
@@ -306,12 +307,12 @@ foreach inst [$capture::block getInsts] {
     set ty [expr {$north ? $far : $near}]
     set places [capture::places [$inst getMaster] GATE $tx $ty [capture::rows_beyond $macro $north 12] 200]
     if {[llength $places] == 0} {
-        utl::error FLW 961 "no free place near the registers of gate [$inst getName]"
+        utl::error FLW 971 "no free place near the registers of gate [$inst getName]"
     }
     capture::put $inst [lindex $places 0]
     incr capture::gates
 }
-utl::info FLW 963 "SRAM read data: [expr {[dict size $capture::placed]}] registers and buffers and $capture::gates gates fixed beside the macros"
+utl::info FLW 973 "SRAM read data: [dict size $capture::placed] registers and buffers and $capture::gates gates fixed beside the macros"
 
 # Repair cannot make the macro's output edge faster, and a buffer it added would stand between the pin and its sink.
 foreach net $capture::read_nets {
