@@ -180,8 +180,8 @@ The placed check
 ----------------
 
 On run C's placed database the check reads 352 pins with the farthest sink 6.75 um away, and on run D's 6.89 um.
-``make ci-flow`` passed on run C's RTL and placement (placed checks, floorplan and scan targets, both equivalence
-proofs, and the early sign-off run). It was run once on a
+``make ci-flow`` passed on run C's and on run D's RTL and placement (placed checks, floorplan and scan targets, both
+equivalence proofs, and the early sign-off run). It was run once on a
 copy of that database in which the buffer at ``u_sram_d2/dout1[0]`` had been moved three rows further::
 
     FAIL u_data_buffer.u_sram_d2.u_macro/dout1[0] drives sram_read_buffer_76 14.21 um away, beyond 7 um
