@@ -1,11 +1,12 @@
 Capture registers beside the SRAM read data pins
 ================================================
 
-Every used ``dout`` pin must drive one sink within a few micrometres, because the macro's output edge is slow. On the stand-in corner views (preliminary figures, not a measurement) ``dout`` leaves with 0.66 ns of slew at
-2 fF at ss, and the constraints hold every net to 0.75 ns. The step that places these sinks is
-``flow/capture_place.tcl``, which runs before global placement and fixes what it places (FIRM), so that no later step
-moves it. The placed check in ``flow/check_placed.tcl`` fails any used ``dout`` pin that drives more than one sink or
-a sink farther than ``SRAM_READ_REACH`` (``flow/config.mk``) from the pin, pin centre to pin centre.
+Every used ``dout`` pin must drive one sink within a few micrometres, because the macro's output edge is slow. On
+the stand-in corner views (preliminary figures, not a measurement) ``dout`` leaves with 0.66 ns of slew at 2 fF at
+ss, and the constraints hold every net to 0.75 ns. The step that places these sinks is ``flow/capture_place.tcl``,
+which runs before global placement and fixes what it places (FIRM), so that no later step moves it. The placed check
+in ``flow/check_placed.tcl`` fails any used ``dout`` pin that drives more than one sink or a sink farther than
+``SRAM_READ_REACH`` (``flow/config.mk``) from the pin, pin centre to pin centre.
 
 Runs A to C were made on the data buffer with a register beside each bank (``bank_hold``, behind a gate of its own).
 The data buffer has since gone back to one capture register after the 8:1 mux, and run D is made on that RTL, where
@@ -35,9 +36,9 @@ The reach
 
 A pin may carry 3.5 fF at ss before its slew reaches 0.75 ns (0.06 ns for each femtofarad above 2 fF). Less the
 ``buf_2`` input (1.69 fF, the larger of the two kinds of sink) that leaves 1.81 fF of wire. Run B's routed layout
-gave 2.69 fF on a read data net of 11.3 um, 0.24 fF a micrometre, because the wire beside
-the macro edge couples to the pin access of the macro's other pins. The reach is therefore 7 um. Note that the
-stand-in table rises by 0.08 ns a femtofarad between 2 and 7 fF, so on it 0.75 ns is reached at about 3.05 fF.
+gave 2.69 fF on a read data net of 11.3 um, 0.24 fF a micrometre, because the wire beside the macro edge couples to
+the pin access of the macro's other pins. The reach is therefore 7 um. Note that the stand-in table rises by 0.08 ns
+a femtofarad between 2 and 7 fF, so on it 0.75 ns is reached at about 3.05 fF.
 
 Runs
 ----
