@@ -26,16 +26,28 @@ PULSE_SEARCH = {
     ("ff", "low"): ("0.8", "3.0", "0.1"),
 }
 
+# The wired searches start from the unextracted widths, which the heavier bitlines can only lengthen
+PULSE_SEARCH_WIRED = {
+    ("ss", "high"): ("1.0", "3.0", "0.1"),
+    ("ss", "low"): ("3.2", "5.8", "0.1"),
+    ("tt", "high"): ("0.6", "2.4", "0.05"),
+    ("tt", "low"): ("2.3", "4.5", "0.05"),
+    ("ff", "high"): ("0.4", "2.0", "0.1"),
+    ("ff", "low"): ("1.0", "3.0", "0.125"),
+}
 
-def prepare(build, corner):
-    """Reduced netlist and its device models for one corner, in the build folder."""
+
+def prepare(build, corner, kind):
+    """Reduced or wired netlist and its device models for one corner, in the build folder."""
     netlists = os.path.join(build, "netlist")
     os.makedirs(netlists, exist_ok=True)
-    reduced = os.path.join(netlists, "reduced.spice")
+    reduced = os.path.join(netlists, f"{kind}.spice")
     if not os.path.exists(reduced):
-        subprocess.run([sys.executable, os.path.join(HERE, "..", "common", "reduce_netlist.py"), spice.KIT_NETLIST, reduced], check=True)
-    flat = os.path.join(netlists, "reduced_flat.spice")
-    devices = os.path.join(netlists, f"devices_{corner}.spice")
+        options = ["--wired"] if kind == "wired" else []
+        subprocess.run([sys.executable, os.path.join(HERE, "..", "common", "reduce_netlist.py"), *options,
+                        spice.KIT_NETLIST, reduced], check=True)
+    flat = os.path.join(netlists, f"{kind}_flat.spice")
+    devices = os.path.join(netlists, f"devices_{kind}_{corner}.spice")
 
     # Write beside and rename, since benches of another corner may be reading these files
     subprocess.run(
@@ -60,6 +72,8 @@ def main():
     parser.add_argument("--corners", default="tt,ss,ff")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "char"))
     parser.add_argument("--jobs", type=int, default=5)
+    parser.add_argument("--netlist", choices=("wired", "reduced"), default="wired")
+    parser.add_argument("--pulse-slews", default=",".join(str(slew) for slew in PULSE_SLEWS))
     parser.add_argument("--skip-pulse", action="store_true",
                         help="run no pulse width search, and take only the searches that finished before")
     parser.add_argument("--only", choices=("read", "pulse"), help="run one kind of bench and reuse the other's outputs")
@@ -74,26 +88,27 @@ def main():
         except spice.BenchError as error:
             sys.exit(f"read characterization failed: {error}")
 
-    work = os.path.join(arguments.build, "read")
+    work = os.path.join(arguments.build, "read" if arguments.netlist == "reduced" else f"read_{arguments.netlist}")
     os.makedirs(work, exist_ok=True)
+    searches = PULSE_SEARCH_WIRED if arguments.netlist == "wired" else PULSE_SEARCH
     jobs = []
     for corner in corners:
-        flat, devices = prepare(arguments.build, corner)
-        common = ["--corner", corner, "--netlist", "reduced", "--netlist-file", flat, "--devices", devices, "--work", work]
+        flat, devices = prepare(arguments.build, corner, arguments.netlist)
+        common = ["--corner", corner, "--netlist", arguments.netlist, "--netlist-file", flat, "--devices", devices, "--work", work]
         for slew in CLOCK_SLEWS:
             run_id = f"read-{corner}-{slew}"
             output = os.path.join(work, f"{run_id}.csv")
             command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
                        "--run", run_id, "--output", output]
             jobs.append((corner, run_id, command, output))
-        for slew in PULSE_SLEWS:
+        for slew in (float(text) for text in arguments.pulse_slews.split(",")):
             for pulse in ("high", "low"):
                 run_id = f"pulse-{corner}-{slew}-{pulse}"
                 output = os.path.join(work, f"{run_id}.csv")
                 command = [sys.executable, os.path.join(HERE, "pulse_bench.py"), *common, "--clock-slew", str(slew),
                            "--pulse", pulse, "--run", run_id, "--output", output,
-                           "--low", PULSE_SEARCH[corner, pulse][0], "--high", PULSE_SEARCH[corner, pulse][1],
-                           "--resolution", PULSE_SEARCH[corner, pulse][2]]
+                           "--low", searches[corner, pulse][0], "--high", searches[corner, pulse][1],
+                           "--resolution", searches[corner, pulse][2]]
                 jobs.append((corner, run_id, command, output))
 
     if arguments.dry_run:
@@ -140,7 +155,8 @@ def main():
                 continue
             with open(output) as result:
                 rows += list(csv.reader(result))
-        path = os.path.join(ROOT, "char", "results", f"read_{corner}.csv")
+        stem = "read" if arguments.netlist == "reduced" else f"read_{arguments.netlist}"
+        path = os.path.join(ROOT, "char", "results", f"{stem}_{corner}.csv")
         with open(path, "w", newline="") as result:
             result.write("# Generated by char/read/run.py from the read and pulse benches\n")
             writer = csv.writer(result)
