@@ -10,24 +10,21 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import spice  # noqa: E402
 import read_bench  # noqa: E402
 
-HALF = read_bench.PERIOD / 2
-
-
-def schedule(pulse, width):
-    """Rising and falling edges with one high or low phase cut to width; every other phase is the design's."""
+def schedule(pulse, width, half):
+    """Rising and falling edges with one high or low phase cut to width; every other phase is half the period."""
     first = read_bench.FIRST_RISE
     if pulse == "high":
-        rises = [first, first + 2 * HALF]
-        falls = [first + HALF, rises[1] + width]
-        rises.append(falls[1] + HALF)
+        rises = [first, first + 2 * half]
+        falls = [first + half, rises[1] + width]
+        rises.append(falls[1] + half)
     else:
-        rises = [first, first + HALF + width]
-        falls = [first + HALF, rises[1] + HALF]
-        rises.append(falls[1] + HALF)
+        rises = [first, first + half + width]
+        falls = [first + half, rises[1] + half]
+        rises.append(falls[1] + half)
     return rises, falls
 
 
-def read_right(waves_path, corner_name, rises, falls):
+def read_right(waves_path, corner_name, rises, falls, half):
     """Both reads deliver their word: every 1 reaches 90% of the supply, every 0 stays under 10%."""
     vdd = spice.corner(corner_name)["vdd"]
     times, waves = spice.read_waves(waves_path)
@@ -39,7 +36,7 @@ def read_right(waves_path, corner_name, rises, falls):
                 expected = (read_bench.DATA[row] >> bit) & 1
                 start = falls[cycle]
                 edge = rises[cycle + 1]
-                during = [v for t, v in zip(times, trace) if start <= t <= edge + (HALF if cycle == 0 else 0.0)]
+                during = [v for t, v in zip(times, trace) if start <= t <= edge + (half if cycle == 0 else 0.0)]
                 settled = [v for t, v in zip(times, trace) if edge - 0.5 <= t <= edge]
                 if not during or not settled:
                     raise spice.BenchError("no samples in a read window")
@@ -53,7 +50,7 @@ def read_right(waves_path, corner_name, rises, falls):
 
 
 def trial(arguments, width):
-    rises, falls = schedule(arguments.pulse, width)
+    rises, falls = schedule(arguments.pulse, width, arguments.period / 2)
     stem = os.path.join(
         arguments.work, f"pulse_{arguments.corner}_{arguments.netlist}_{arguments.clock_slew}_{arguments.pulse}_{width:.4f}"
     )
@@ -62,7 +59,7 @@ def trial(arguments, width):
         arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + 0.1,
     )
     elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
-    right = read_right(stem + ".dat", arguments.corner, rises, falls)
+    right = read_right(stem + ".dat", arguments.corner, rises, falls, arguments.period / 2)
     print(f"{arguments.pulse} {width:.4f} ns: {'right' if right else 'wrong'} ({elapsed:.0f} s)", flush=True)
     return right
 
@@ -82,6 +79,8 @@ def main():
     parser.add_argument("--high", type=float, default=4.0, help="a width expected to pass")
     parser.add_argument("--resolution", type=float, default=0.02)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--period", type=float, default=read_bench.PERIOD,
+                        help="clock period in ns of the phases that are not cut")
     arguments = parser.parse_args()
 
     try:

@@ -12,6 +12,8 @@ import spice  # noqa: E402
 PERIOD = 12.5
 FIRST_RISE = 3.5
 ADDRESS_DELAY = 2.0
+# The wired netlist at ss holds dout for over 5 ns after the last rising edge
+TAIL = 8.0
 WORD_A = 0x55555555
 WORD_B = 0xAAAAAAAA
 LOADS = (0.002, 0.007, 0.020, 0.028)
@@ -27,9 +29,9 @@ def load_of(bit):
     return LOADS[bit * len(LOADS) // spice.BITS]
 
 
-def edges():
-    rises = [FIRST_RISE + cycle * PERIOD for cycle in range(3)]
-    falls = [rise + PERIOD / 2 for rise in rises[:2]]
+def edges(period=PERIOD):
+    rises = [FIRST_RISE + cycle * period for cycle in range(3)]
+    falls = [rise + period / 2 for rise in rises[:2]]
     return rises, falls
 
 
@@ -152,15 +154,17 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--period", type=float, default=PERIOD,
+                        help="clock period in ns, longer than the design's where a read outlasts its low phase")
     arguments = parser.parse_args()
 
     try:
         spice.corner(arguments.corner)
         os.makedirs(arguments.work, exist_ok=True)
         stem = os.path.join(arguments.work, f"read_{arguments.corner}_{arguments.netlist}_{arguments.clock_slew}")
-        rises, falls = edges()
+        rises, falls = edges(arguments.period)
         write_deck(stem + ".sp", stem + ".dat", arguments.corner, arguments.netlist, arguments.netlist_file,
-                   arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + 6.0)
+                   arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + TAIL)
         elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
         samples = measure(stem + ".dat", arguments.corner)
     except spice.BenchError as error:

@@ -28,13 +28,16 @@ PULSE_SEARCH = {
 
 # The wired searches start from the unextracted widths, which the heavier bitlines can only lengthen
 PULSE_SEARCH_WIRED = {
-    ("ss", "high"): ("1.0", "3.0", "0.1"),
-    ("ss", "low"): ("3.2", "5.8", "0.1"),
-    ("tt", "high"): ("0.6", "2.4", "0.05"),
-    ("tt", "low"): ("2.3", "4.5", "0.05"),
+    ("ss", "high"): ("1.0", "4.2", "0.2"),
+    ("ss", "low"): ("3.2", "9.6", "0.2"),
+    ("tt", "high"): ("0.6", "2.2", "0.1"),
+    ("tt", "low"): ("2.3", "5.5", "0.2"),
     ("ff", "high"): ("0.4", "2.0", "0.1"),
     ("ff", "low"): ("1.0", "3.0", "0.125"),
 }
+
+# A wired read at ss outlasts the design's 6.25 ns low phase, so ss runs at 20 ns
+WIRED_PERIODS = {"ss": "20.0"}
 
 
 def prepare(build, corner, kind):
@@ -49,14 +52,15 @@ def prepare(build, corner, kind):
     flat = os.path.join(netlists, f"{kind}_flat.spice")
     devices = os.path.join(netlists, f"devices_{kind}_{corner}.spice")
 
-    # Write beside and rename, since benches of another corner may be reading these files
+    # Write beside and rename, since benches and other runners may be reading these files
+    suffix = f".{os.getpid()}.new"
     subprocess.run(
         [sys.executable, os.path.join(HERE, "..", "common", "flatten_devices.py"), reduced, corner,
-         flat + ".new", devices + ".new"],
+         flat + suffix, devices + suffix],
         check=True, stdout=subprocess.DEVNULL,
     )
-    os.replace(flat + ".new", flat)
-    os.replace(devices + ".new", devices)
+    os.replace(flat + suffix, flat)
+    os.replace(devices + suffix, devices)
     return flat, devices
 
 
@@ -95,6 +99,8 @@ def main():
     for corner in corners:
         flat, devices = prepare(arguments.build, corner, arguments.netlist)
         common = ["--corner", corner, "--netlist", arguments.netlist, "--netlist-file", flat, "--devices", devices, "--work", work]
+        if arguments.netlist == "wired" and corner in WIRED_PERIODS:
+            common += ["--period", WIRED_PERIODS[corner]]
         for slew in CLOCK_SLEWS:
             run_id = f"read-{corner}-{slew}"
             output = os.path.join(work, f"{run_id}.csv")
