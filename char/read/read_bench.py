@@ -95,10 +95,10 @@ def write_deck(path, waves, corner_name, netlist_kind, netlist, devices, clock_s
         deck.write("\n".join(lines) + "\n")
 
 
-def measure(waves_path, corner_name):
+def measure(waves_path, corner_name, period):
     vdd = spice.corner(corner_name)["vdd"]
     times, waves = spice.read_waves(waves_path)
-    rises, falls = edges()
+    rises, falls = edges(period)
     samples = []
 
     for port in (0, 1):
@@ -156,6 +156,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--period", type=float, default=PERIOD,
                         help="clock period in ns, longer than the design's where a read outlasts its low phase")
+    parser.add_argument("--measure-only", action="store_true",
+                        help="measure the waveforms of an earlier run of the same deck without running ngspice")
     arguments = parser.parse_args()
 
     try:
@@ -165,8 +167,11 @@ def main():
         rises, falls = edges(arguments.period)
         write_deck(stem + ".sp", stem + ".dat", arguments.corner, arguments.netlist, arguments.netlist_file,
                    arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + TAIL)
-        elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
-        samples = measure(stem + ".dat", arguments.corner)
+        if arguments.measure_only:
+            elapsed = 0.0
+        else:
+            elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
+        samples = measure(stem + ".dat", arguments.corner, arguments.period)
     except spice.BenchError as error:
         sys.exit(f"read bench failed: {error}")
 
