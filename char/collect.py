@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Collect the benches' result files into char/sram_timing.csv."""
 
+import argparse
 import csv
 import glob
 import os
@@ -9,11 +10,12 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 COLUMNS = ["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf", "value_ns", "netlist", "run"]
 CORNERS = ("ss", "tt", "ff")
-NETLISTS = ("whole", "reduced", "periphery", "extracted")
+NETLISTS = ("whole", "reduced", "periphery", "extracted", "wired")
 OUTPUT_QUANTITIES = ("access_rise", "access_fall", "slew_rise", "slew_fall", "valid_rise", "valid_fall",
                      "valid_slew_rise", "valid_slew_fall")
 INPUT_QUANTITIES = ("setup_rise", "setup_fall", "hold_rise", "hold_fall")
 PULSE_QUANTITIES = ("min_pulse_high", "min_pulse_low")
+VALID_TIMES = ("valid_rise", "valid_fall")
 INPUT_PINS = {"addr0": "clk0", "addr1": "clk1", "din0": "clk0", "wmask0": "clk0", "csb0": "clk0", "csb1": "clk1",
               "web0": "clk0"}
 
@@ -65,31 +67,73 @@ def check(row):
     return None
 
 
-def main():
-    sources = sorted(glob.glob(os.path.join(HERE, "results", "read*.csv")))
-    sources += sorted(glob.glob(os.path.join(HERE, "results", "inputs*.csv")))
-    if not any(os.path.basename(path).startswith("read") for path in sources):
-        sys.exit("collect failed: no read results in char/results")
+def read_rows(path, errors):
+    """Rows of one result file that pass the checks; the reasons of the others go to errors."""
+    name = os.path.relpath(path, os.path.dirname(HERE))
+    rows = []
+    with open(path, newline="") as source:
+        for line, row in enumerate(csv.reader(source), start=1):
+            if not row or row[0].startswith("#") or row == COLUMNS:
+                continue
+            reason = check(row)
+            if reason:
+                errors.append(f"{name}:{line}: {reason}")
+                continue
+            rows.append((f"{name}:{line}", row))
+    return rows
 
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--unextracted-corners", default="",
+                        help="corners whose read rows all come from the unextracted results, while their wired ones are missing")
+    arguments = parser.parse_args()
+    fallback = [corner for corner in arguments.unextracted_corners.split(",") if corner]
+
+    wired = sorted(glob.glob(os.path.join(HERE, "results", "read_wired_*.csv")))
+    unextracted = [os.path.join(HERE, "results", f"read_{corner}.csv") for corner in CORNERS]
+    inputs = sorted(glob.glob(os.path.join(HERE, "results", "inputs_*.csv")))
+    corners = {os.path.basename(path)[len("read_wired_"):-len(".csv")] for path in wired}
+    if corners & set(fallback) or corners | set(fallback) != set(CORNERS):
+        sys.exit(f"collect failed: wired read results for {', '.join(sorted(corners)) or 'no corner'} and unextracted "
+                 f"ones for {', '.join(fallback) or 'no corner'}, expected each of {', '.join(CORNERS)} once")
+    missing = [path for path in unextracted if not os.path.exists(path)]
+    if missing:
+        sys.exit(f"collect failed: no {', '.join(os.path.relpath(path, HERE) for path in missing)}")
+
+    errors = []
+    candidates = []
+    for path in wired:
+        for origin, row in read_rows(path, errors):
+            if row[8] != "wired":
+                errors.append(f"{origin}: {row[8]} netlist in a wired result file")
+            candidates.append((origin, row))
+    for path in unextracted:
+        for origin, row in read_rows(path, errors):
+            if row[1] in VALID_TIMES or row[0] in fallback:
+                candidates.append((origin, row))
+    for path in inputs:
+        candidates += read_rows(path, errors)
+
+    # Valid times keep the shorter of the wired and the unextracted figure at each wired grid point, so that a
+    # hold check rests on it
     rows = []
     keys = {}
-    errors = []
-    for path in sources:
-        name = os.path.relpath(path, os.path.dirname(HERE))
-        with open(path, newline="") as source:
-            for number_, row in enumerate(csv.reader(source), start=1):
-                if not row or row[0].startswith("#") or row == COLUMNS:
-                    continue
-                reason = check(row)
-                if reason:
-                    errors.append(f"{name}:{number_}: {reason}")
-                    continue
-                key = tuple(row[:7])
-                if key in keys:
-                    errors.append(f"{name}:{number_}: repeats {keys[key]}")
-                    continue
-                keys[key] = f"{name}:{number_}"
-                rows.append(row)
+    for origin, row in candidates:
+        key = tuple(row[:7])
+        if row[1] in VALID_TIMES and row[8] != "wired" and row[0] not in fallback and key not in keys:
+            continue
+        if key not in keys:
+            keys[key] = (origin, len(rows))
+            rows.append(row)
+            continue
+        first_origin, index = keys[key]
+        first = rows[index]
+        if row[1] in VALID_TIMES and first[8] == "wired" and row[8] != "wired":
+            if float(row[7]) < float(first[7]):
+                rows[index] = row
+            continue
+        errors.append(f"{origin}: repeats {first_origin}")
     if errors:
         sys.exit("collect failed, nothing written:\n" + "\n".join(errors))
 
@@ -98,11 +142,14 @@ def main():
                                float(row[5] or 0), float(row[6] or 0)))
     output = os.path.join(HERE, "sram_timing.csv")
     with open(output, "w", newline="") as table:
-        table.write("# Generated by char/collect.py from char/results/read*.csv and char/results/inputs*.csv\n")
+        basis = f", and the read rows of {', '.join(fallback)} unextracted" if fallback else ""
+        table.write("# Generated by char/collect.py from char/results/read_wired_*.csv and inputs_*.csv, each valid time "
+                    f"the shorter of the wired and the unextracted (read_<corner>.csv) figure{basis}\n")
         writer = csv.writer(table, lineterminator="\n")
         writer.writerow(COLUMNS)
         writer.writerows(rows)
-    print(f"wrote {os.path.relpath(output, os.path.dirname(HERE))}: {len(rows)} rows from {len(sources)} files")
+    sources = len(wired) + len(unextracted) + len(inputs)
+    print(f"wrote {os.path.relpath(output, os.path.dirname(HERE))}: {len(rows)} rows from {sources} files")
 
 
 if __name__ == "__main__":
