@@ -6,8 +6,9 @@ Release 1.3 times every path through the ten ``sky130_sram_1kbyte_1rw1r_32x256_8
 access from the falling clock edge, the output slew, how long ``dout`` stays valid after the next selected rising
 edge (design review, R28) and the clock's minimum pulse widths, at ss 1.60 V 100 C, tt 1.80 V 25 C and
 ff 1.95 V -40 C. The benches, netlists and reductions are described in the README of the characterization
-folder. Every figure here rests on the kit's unextracted SPICE netlist, so every figure is an estimate of what the
-extracted layout would give (see Sensitivity to the wiring).
+folder. The first runs used the kit's unextracted SPICE netlist. Because its bitlines lack their wire, its access
+was short and its ``dout`` edge slow, so the table's access, slew and pulse widths at tt and ff now come from
+the wired netlist (section Wired netlist). Every figure is an estimate of what the extracted layout would give.
 
 Load on dout
 ------------
@@ -246,12 +247,131 @@ Net        Wire (fF)
 The access transistors add about 0.026 um2 of drain area and 0.46 um of perimeter per cell on each bitline, which
 the schematic netlist also leaves out.
 
+Wired netlist
+-------------
+
+The table's access, slew and pulse width figures now rest on the ``wired`` netlist. It is the reduced netlist
+with the wire that Magic extracts from the kit's bitcell (0.85 to 1.16 fF a cell on each bitline, 1.36 and
+1.69 fF on the two word lines) placed inside every data, replica and dummy cell, so the folded cell carries it
+for the 124 rows it stands for. The bitline terminals of the access transistors and of one tap per port 1 line
+carry their drain or source area and perimeter from the same extraction, which adds their junction
+capacitance. A data bitline then carries 110 to 150 fF of wire, a word line about 90 fF (port 0) or 110 fF
+(port 1), and the replica bitline that times ``s_en`` its own 130 cells. The sensitivity run above put a flat
+115 fF on the data bitlines only and left the replica column bare.
+
+The wire delays the self-timed read as a whole. At tt, 0.05 ns clock slew, port 0:
+
+======================================  ============  ==========
+Event after the falling edge (ns)       Unextracted   Wired
+======================================  ============  ==========
+``wl_en0`` rises                        0.86          0.87
+``rbl_bl0`` below 50%                   not saved     1.87
+``s_en0`` rises                         2.76          3.72
+``dout0[0]`` crosses 50% (2 fF)         1.66          3.77
+======================================  ============  ==========
+
+The loaded bitline no longer pulls ``dout`` across 50% before ``s_en`` fires, so ``dout`` now rises with the
+latch, 0.05 ns after ``s_en``, and the slow edge of the unextracted runs is gone on port 0.
+
+At tt, 0.155 ns clock slew (ns):
+
+=======================  ========  ============  ==========  ===========
+Figure                   Load      Unextracted   Wired       Kit's view
+=======================  ========  ============  ==========  ===========
+access ``dout0``         2 fF      1.778         3.796       0.339
+access ``dout0``         28 fF     2.623         3.910       0.484
+access ``dout1``         2 fF      2.062         3.960       0.339
+access ``dout1``         28 fF     2.946         4.064       0.484
+slew ``dout0``           2 fF      1.280         0.093       0.002
+slew ``dout0``           28 fF     1.371         0.309       0.016
+slew ``dout1``           2 fF      1.282         0.775       0.002
+slew ``dout1``           28 fF     1.276         0.755       0.016
+valid ``dout0``          2 fF      1.903         2.624       no arc
+valid ``dout1``          2 fF      1.813         2.500       no arc
+valid ``dout1``          28 fF     2.236         2.947       no arc
+=======================  ========  ============  ==========  ===========
+
+Over the whole tt grid the wired access is 3.74 to 4.10 ns (1.1 to 2.0 ns longer than unextracted), the slew
+0.09 to 0.78 ns and the valid time 2.47 to 3.09 ns (0.69 to 0.76 ns longer). Port 1's rise still starts on
+its bitline and stalls before the latch takes it, so its 10-90% slew stays about 0.76 ns at every load.
+
+At ff, over the whole grid, the wired access is 2.63 to 2.89 ns (0.67 to 1.28 ns longer than unextracted), the
+slew 0.09 to 0.64 ns and the valid time 1.69 to 2.03 ns (0.45 to 0.52 ns longer). At 0.155 ns of clock slew the
+access of ``dout0`` is 2.658 ns at 2 fF and 2.757 ns at 28 fF, and of ``dout1`` 2.776 and 2.871 ns.
+
+At ss the wired read does not fit the design's clock. At 80 MHz, ``s_en0`` rose 6.22 ns after the falling
+edge and ``dout0[0]`` crossed 50% at 6.34 ns, after the next rising edge (6.25 ns), so every ss transient
+stopped with "did not rise after falling edge 1". The ss benches were then run at a 20 ns period (10 ns
+phases). The first read of port 0 came out at 6.38 ns (2 fF, 0.05 ns clock slew), but the second read of
+port 0 delivered 0 on every bit that holds 1 (``dout0_1 did not rise after falling edge 2``), while port 1
+read both words right. A diagnostic run showed the row's cells holding their 1, the selected bitlines of bit 1
+splitting the right way (``br`` down to 0.6 V, ``bl`` at 1.52 V) and ``s_en0`` rising 6.28 ns after the
+falling edge, yet ``dout0[1]`` stayed low. The cause was not found within the time box. Both ss pulse searches
+stopped at their passing bounds (4.2 ns high, 9.6 ns low) for the same reason. The table therefore keeps the
+unextracted ss read rows (``collect.py --unextracted-corners ss``), marked ``reduced``, and those are optimistic
+by more than 3 ns of access.
+
+Minimum pulse widths at 0.155 ns of clock slew (ns):
+
+======  ==================  ==================  ==================  ==================
+Corner  High, unextracted   High, wired         Low, unextracted    Low, wired
+======  ==================  ==================  ==================  ==================
+tt      0.80                1.80                2.35                3.40
+ff      0.55                1.20                not run             2.375
+ss      1.125               not found           3.3125              not found
+======  ==================  ==================  ==================  ==================
+
+The wired searches stop within 0.1 ns (tt, ff high), 0.125 ns (ff low) or 0.2 ns (tt low) of the edge. The
+heavier bitlines need a longer precharge, so the high phase more than doubles at tt. The kit's single
+0.8955 ns is now short of both phases.
+
+Valid time in the table
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The wiring lengthens every valid time, so at every grid point of tt and ff the shorter figure that the table
+keeps is the unextracted one, and R28's hold rests on it (1.23 ns at ff, as before). The ``valid_slew_fall``
+rows are the wired ones.
+
+What every figure still leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are estimates. The wired netlist has no resistance anywhere (word lines, bitlines, ``s_en``,
+``p_en_bar``, the clock buffers), no wire in the periphery (decoders, word line drivers, column multiplexers,
+sense amplifiers, the ``s_en`` and precharge lines, the ``dout`` route to the pin), and no junctions outside the
+bitcells' bitline terminals. Each of these slows the read, so the wired access is still more likely short than
+long. Wire coupling is counted as to ground. The unextracted valid times that the table keeps are shorter than
+the wired ones by about 0.7 ns, which is a margin for R28 and not a measured figure of the layout.
+
+Corner views
+------------
+
+``python3 -m pytest -q tests/sram_views`` passed (20 tests). The corner view generator, run on the kit's typical
+view and this table, refused it and wrote nothing:
+
+.. code-block:: text
+
+   sram_corner_views: ff min_pulse_high clk0/clk0: clock slew grid lacks 0.02, 0.05, 0.1, 0.2, 0.3
+
+It asks every series for the whole clock slew grid, pulse widths included, and the pulse searches ran at 0.155
+ns (wired) or 0.155 and 0.3 ns (unextracted) only. It did not object to the missing ``access_fall``,
+``slew_fall`` and ``valid_rise`` rows. On a copy of the table (not committed) with each pulse width repeated at
+every clock slew, it stopped at the next check:
+
+.. code-block:: text
+
+   sram_corner_views: ff slew_rise dout0/clk0: falls from 0.4458 to 0.445 ns as the load grows from 0.002 to 0.007 pF at 0.3 ns of clock slew
+
+The wired ``dout`` slew at ff is nearly flat over the two smallest loads, and the generator asks for a strict
+rise with load. Neither the table nor the generator was changed to get past these.
+
 What this means for the read paths
 ----------------------------------
 
 The design review puts the half-cycle read budget on release 1.2's layout at about 1.9 ns of access. At the
-layout's loads (0.007 to 0.020 pF) the measured access is 1.98 to 2.70 ns at tt and 2.86 to 3.86 ns at ss, and the
-wiring adds to it. The read paths through the macros will not meet the half cycle at ss with measured views.
+layout's loads (0.007 to 0.020 pF) the wired access is 3.77 to 4.07 ns at tt and 2.66 to 2.87 ns at ff, and at ss
+the read does not even finish within the 6.25 ns low phase. The read paths through the macros cannot meet the
+half cycle at any corner with measured views, so release 1.3's closure has to move the bank capture (the
+architecture's fallback) or lengthen the read's share of the cycle.
 
 Runs
 ----
@@ -259,7 +379,12 @@ Runs
 Every read transient ran ``char/read/read_bench.py`` (through ``char/read/run.py``) with ``--netlist reduced`` on
 the reduced netlist and the corner's hoisted models, one ngspice thread each, at most five at a time. The pulse
 searches ran ``char/read/pulse_bench.py`` the same way, each a sequence of transients. Run time is the bench's
-wall time on the machine, with other work running.
+wall time on the machine, with other work running. The wired runs went the same way with ``--netlist wired`` and
+at most six ngspice processes, and reuse the run ids of the unextracted runs, so a table row is found by its run
+id and netlist. Their read times are ngspice's own. ``read-ff-0.2`` and ``read-ff-0.3`` were started by hand
+with the runner's command to use free threads. The ss reads first ran at the design's 12.5 ns period and stopped
+because the read outlasted the low phase. They then ran at 20 ns, and their waveforms were measured again
+(``--measure-only``) once the bench measured at the period it ran.
 
 .. list-table:: Transients
    :header-rows: 1
@@ -444,9 +569,158 @@ wall time on the machine, with other work running.
      - ``pulse_bench.py --corner ff --clock-slew 0.155 --pulse high``
      - 2529 s, 8 transients
      - min high 0.55 ns
+   * - read-tt-0.02
+     - tt
+     - wired
+     - ``read_bench.py --corner tt --clock-slew 0.02``
+     - 145 s
+     - access 3.74 to 4.05, valid 2.47 to 3.04
+   * - read-tt-0.05
+     - tt
+     - wired
+     - ``read_bench.py --corner tt --clock-slew 0.05``
+     - 146 s
+     - access 3.77 to 4.05, valid 2.48 to 3.06
+   * - read-tt-0.1
+     - tt
+     - wired
+     - ``read_bench.py --corner tt --clock-slew 0.1``
+     - 147 s
+     - access 3.78 to 4.06, valid 2.49 to 3.07
+   * - read-tt-0.155
+     - tt
+     - wired
+     - ``read_bench.py --corner tt --clock-slew 0.155``
+     - 143 s
+     - access 3.80 to 4.06, valid 2.50 to 3.08
+   * - read-tt-0.2
+     - tt
+     - wired
+     - ``read_bench.py --corner tt --clock-slew 0.2``
+     - 135 s
+     - access 3.80 to 4.08, valid 2.51 to 3.08
+   * - read-tt-0.3
+     - tt
+     - wired
+     - ``read_bench.py --corner tt --clock-slew 0.3``
+     - 135 s
+     - access 3.79 to 4.10, valid 2.51 to 3.08
+   * - read-ff-0.02
+     - ff
+     - wired
+     - ``read_bench.py --corner ff --clock-slew 0.02``
+     - 389 s
+     - access 2.63 to 2.84, valid 1.69 to 2.02
+   * - read-ff-0.05
+     - ff
+     - wired
+     - ``read_bench.py --corner ff --clock-slew 0.05``
+     - 371 s
+     - access 2.66 to 2.83, valid 1.69 to 2.02
+   * - read-ff-0.1
+     - ff
+     - wired
+     - ``read_bench.py --corner ff --clock-slew 0.1``
+     - 401 s
+     - access 2.65 to 2.84, valid 1.71 to 2.03
+   * - read-ff-0.155
+     - ff
+     - wired
+     - ``read_bench.py --corner ff --clock-slew 0.155``
+     - 399 s
+     - access 2.66 to 2.87, valid 1.70 to 2.02
+   * - read-ff-0.2
+     - ff
+     - wired
+     - ``read_bench.py --corner ff --clock-slew 0.2``
+     - 379 s
+     - access 2.67 to 2.85, valid 1.70 to 2.03
+   * - read-ff-0.3
+     - ff
+     - wired
+     - ``read_bench.py --corner ff --clock-slew 0.3``
+     - 378 s
+     - access 2.68 to 2.89, valid 1.70 to 2.03
+   * - pulse-tt-0.155-high
+     - tt
+     - wired
+     - ``pulse_bench.py --corner tt --clock-slew 0.155 --pulse high``
+     - 770 s, 7 transients
+     - min high 1.80 ns
+   * - pulse-tt-0.155-low
+     - tt
+     - wired
+     - ``pulse_bench.py --corner tt --clock-slew 0.155 --pulse low``
+     - 785 s, 7 transients
+     - min low 3.40 ns
+   * - pulse-ff-0.155-high
+     - ff
+     - wired
+     - ``pulse_bench.py --corner ff --clock-slew 0.155 --pulse high``
+     - 1838 s, 6 transients
+     - min high 1.20 ns
+   * - pulse-ff-0.155-low
+     - ff
+     - wired
+     - ``pulse_bench.py --corner ff --clock-slew 0.155 --pulse low``
+     - 1949 s, 6 transients
+     - min low 2.375 ns
+   * - read-ss-0.02
+     - ss
+     - wired
+     - ``read_bench.py --corner ss --clock-slew 0.02 --period 20``
+     - 182 s
+     - failed, second port 0 read wrong
+   * - read-ss-0.05
+     - ss
+     - wired
+     - ``read_bench.py --corner ss --clock-slew 0.05 --period 20``
+     - 178 s
+     - failed, second port 0 read wrong
+   * - read-ss-0.1
+     - ss
+     - wired
+     - ``read_bench.py --corner ss --clock-slew 0.1 --period 20``
+     - 173 s
+     - failed, second port 0 read wrong
+   * - read-ss-0.155
+     - ss
+     - wired
+     - ``read_bench.py --corner ss --clock-slew 0.155 --period 20``
+     - 181 s
+     - failed, second port 0 read wrong
+   * - read-ss-0.2
+     - ss
+     - wired
+     - ``read_bench.py --corner ss --clock-slew 0.2 --period 20``
+     - 169 s
+     - failed, second port 0 read wrong
+   * - read-ss-0.3
+     - ss
+     - wired
+     - ``read_bench.py --corner ss --clock-slew 0.3 --period 20``
+     - 171 s
+     - failed, second port 0 read wrong
+   * - pulse-ss-0.155-high
+     - ss
+     - wired
+     - ``pulse_bench.py --corner ss --clock-slew 0.155 --pulse high --period 20``
+     - 142 s, 1 transient
+     - failed at the passing bound
+   * - pulse-ss-0.155-low
+     - ss
+     - wired
+     - ``pulse_bench.py --corner ss --clock-slew 0.155 --pulse low --period 20``
+     - 158 s, 1 transient
+     - failed at the passing bound
 
 Checks seen to fail
 -------------------
+
+``collect.py`` without ``--unextracted-corners`` stopped with "wired read results for ff, tt and unextracted ones
+for no corner, expected each of ss, tt, ff once" and exit 1, and on a copy of the results with an ``access_rise``
+value of ``abc`` it stopped with "collect failed, nothing written" and the file and line, and left the table as
+it was.
 
 ``read_bench.py --corner typical`` stopped with "unknown corner 'typical', expected one of ss, tt, ff" and exit 1,
 and ``run.py --corners tt,sf`` stopped the same way before any deck was written. A deck whose models file was
@@ -459,8 +733,14 @@ run again.
 Not done
 --------
 
+- The wired ss read and pulse benches have no result (section Wired netlist), so the table's ss read rows are
+  the unextracted ones and optimistic by several ns of access.
+- The wired pulse widths were searched at 0.155 ns of clock slew only. The generator of the corner views asks
+  for the whole clock slew grid on every series, pulse widths included (see Corner views).
+
 - The extracted netlist was written but not simulated, so every figure in the table is still an estimate on the
-  schematic netlist, and the access figures are optimistic by the amounts in the sensitivity section.
+  schematic netlist, with only the bitcells' wire and bitline junctions added at tt and ff.
+- The cause of the wrong second port 0 read at ss on the wired netlist was not found.
 - The pulse widths were searched at 0.155 and 0.3 ns of clock slew only, and not all of them finished in the time
   box (see the pulse table). The pulse criterion asks that ``dout`` reach its value at all. It does not ask that
   the value arrive before the next rising edge, which the access arc covers.
