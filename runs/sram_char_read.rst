@@ -306,7 +306,13 @@ phases). The first read of port 0 came out at 6.38 ns (2 fF, 0.05 ns clock slew)
 port 0 delivered 0 on every bit that holds 1 (``dout0_1 did not rise after falling edge 2``), while port 1
 read both words right. A diagnostic run showed the row's cells holding their 1, the selected bitlines of bit 1
 splitting the right way (``br`` down to 0.6 V, ``bl`` at 1.52 V) and ``s_en0`` rising 6.28 ns after the
-falling edge, yet ``dout0[1]`` stayed low. The cause was not found within the time box. Both ss pulse searches
+falling edge, yet ``dout0[1]`` stayed low. A second diagnostic run saved the sense amplifier's inputs behind the
+column multiplexer. After the first read (a 0 on bit 1, column 2) and the column change, ``bl_out_1`` came back
+only to about 1.03 V while ``br_out_1`` was at 1.60 V, since neither the precharge nor the multiplexer's NMOS pass
+gates pull that node to the rail at ss. The selected ``br`` then discharged so slowly that ``br_out_1`` was still
+near ``bl_out_1`` when ``s_en0`` fired, and the latch resolved to 0. Whether the silicon fails this way on
+back-to-back reads with a column change at ss, or the missing periphery wire and the bench's initial conditions
+make it worse than it is, is not settled. Both ss pulse searches
 stopped at their passing bounds (4.2 ns high, 9.6 ns low) for the same reason. The table therefore keeps the
 unextracted ss read rows (``collect.py --unextracted-corners ss``), marked ``reduced``, and those are optimistic
 by more than 3 ns of access.
@@ -740,7 +746,8 @@ Not done
 
 - The extracted netlist was written but not simulated, so every figure in the table is still an estimate on the
   schematic netlist, with only the bitcells' wire and bitline junctions added at tt and ff.
-- The cause of the wrong second port 0 read at ss on the wired netlist was not found.
+- The wrong second port 0 read at ss on the wired netlist (a sense margin lost to an unrestored multiplexer
+  output, see Wired netlist) is not settled, and no ss figure rests on the wired netlist.
 - The pulse widths were searched at 0.155 and 0.3 ns of clock slew only, and not all of them finished in the time
   box (see the pulse table). The pulse criterion asks that ``dout`` reach its value at all. It does not ask that
   the value arrive before the next rising edge, which the access arc covers.
