@@ -10,7 +10,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 COLUMNS = ["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf", "value_ns", "netlist", "run"]
 CORNERS = ("ss", "tt", "ff")
-NETLISTS = ("whole", "reduced", "periphery", "extracted", "wired")
+NETLISTS = ("whole", "reduced", "periphery", "extracted", "wired", "scaled")
 OUTPUT_QUANTITIES = ("access_rise", "access_fall", "slew_rise", "slew_fall", "valid_rise", "valid_fall",
                      "valid_slew_rise", "valid_slew_fall")
 INPUT_QUANTITIES = ("setup_rise", "setup_fall", "hold_rise", "hold_fall")
@@ -91,9 +91,14 @@ def main():
     fallback = [corner for corner in arguments.unextracted_corners.split(",") if corner]
 
     wired = sorted(glob.glob(os.path.join(HERE, "results", "read_wired_*.csv")))
+    scaled = sorted(glob.glob(os.path.join(HERE, "results", "read_scaled_*.csv")))
     unextracted = [os.path.join(HERE, "results", f"read_{corner}.csv") for corner in CORNERS]
     inputs = sorted(glob.glob(os.path.join(HERE, "results", "inputs_*.csv")))
     corners = {os.path.basename(path)[len("read_wired_"):-len(".csv")] for path in wired}
+    scaled_corners = {os.path.basename(path)[len("read_scaled_"):-len(".csv")] for path in scaled}
+    if corners & scaled_corners:
+        sys.exit(f"collect failed: both wired and scaled read results for {', '.join(sorted(corners & scaled_corners))}")
+    corners |= scaled_corners
     if corners & set(fallback) or corners | set(fallback) != set(CORNERS):
         sys.exit(f"collect failed: wired read results for {', '.join(sorted(corners)) or 'no corner'} and unextracted "
                  f"ones for {', '.join(fallback) or 'no corner'}, expected each of {', '.join(CORNERS)} once")
@@ -103,10 +108,11 @@ def main():
 
     errors = []
     candidates = []
-    for path in wired:
+    for path in wired + scaled:
+        kind = "wired" if path in wired else "scaled"
         for origin, row in read_rows(path, errors):
-            if row[8] != "wired":
-                errors.append(f"{origin}: {row[8]} netlist in a wired result file")
+            if row[8] != kind:
+                errors.append(f"{origin}: {row[8]} netlist in a {kind} result file")
             candidates.append((origin, row))
     for path in unextracted:
         for origin, row in read_rows(path, errors):
@@ -121,7 +127,7 @@ def main():
     keys = {}
     for origin, row in candidates:
         key = tuple(row[:7])
-        if row[1] in VALID_TIMES and row[8] != "wired" and row[0] not in fallback and key not in keys:
+        if row[1] in VALID_TIMES and row[8] not in ("wired", "scaled") and row[0] not in fallback and key not in keys:
             continue
         if key not in keys:
             keys[key] = (origin, len(rows))
@@ -129,7 +135,7 @@ def main():
             continue
         first_origin, index = keys[key]
         first = rows[index]
-        if row[1] in VALID_TIMES and first[8] == "wired" and row[8] != "wired":
+        if row[1] in VALID_TIMES and first[8] in ("wired", "scaled") and row[8] not in ("wired", "scaled"):
             if float(row[7]) < float(first[7]):
                 rows[index] = row
             continue
@@ -137,18 +143,49 @@ def main():
     if errors:
         sys.exit("collect failed, nothing written:\n" + "\n".join(errors))
 
+    # Pulse widths measured at one clock slew stand for every clock slew of the corner's read grid: the searches
+    # found no change with clock slew within their resolution
+    for corner in CORNERS:
+        grid = sorted({float(row[4]) for row in rows if row[0] == corner and row[1] == "access_rise"})
+        for quantity in PULSE_QUANTITIES:
+            for pin in ("clk0", "clk1"):
+                present = [row for row in rows if row[:3] == [corner, quantity, pin]]
+                if len(present) != 1:
+                    continue
+                for clock_slew in grid:
+                    if clock_slew != float(present[0][4]):
+                        rows.append(present[0][:4] + [f"{clock_slew:g}"] + present[0][5:])
+
+    # Read figures never fall as the load grows: a dip of up to 50 ps, such as port 1's slew, which its bit line and not
+    # the load sets, takes the figure before it
+    series = {}
+    for row in rows:
+        if row[1] in OUTPUT_QUANTITIES:
+            series.setdefault((row[0], row[1], row[2], row[4]), []).append(row)
+    for points in series.values():
+        points.sort(key=lambda row: float(row[6]))
+        for before, after in zip(points, points[1:]):
+            if float(after[7]) < float(before[7]):
+                if float(before[7]) - float(after[7]) > 0.05:
+                    sys.exit(f"collect failed, nothing written: {after[0]} {after[1]} {after[2]} at {after[4]} ns falls "
+                             f"from {before[7]} to {after[7]} ns as the load grows")
+                after[7] = before[7]
+
     order = {corner: index for index, corner in enumerate(CORNERS)}
     rows.sort(key=lambda row: (order[row[0]], row[1], row[2], row[3], float(row[4]),
                                float(row[5] or 0), float(row[6] or 0)))
     output = os.path.join(HERE, "sram_timing.csv")
     with open(output, "w", newline="") as table:
         basis = f", and the read rows of {', '.join(fallback)} unextracted" if fallback else ""
+        if scaled_corners:
+            basis += f", and the read rows of {', '.join(sorted(scaled_corners))} scaled from another corner's wired ones"
+        basis += "; pulse widths stand for every clock slew, and a read figure that dips by at most 50 ps as the load grows takes the figure before it"
         table.write("# Generated by char/collect.py from char/results/read_wired_*.csv and inputs_*.csv, each valid time "
                     f"the shorter of the wired and the unextracted (read_<corner>.csv) figure{basis}\n")
         writer = csv.writer(table, lineterminator="\n")
         writer.writerow(COLUMNS)
         writer.writerows(rows)
-    sources = len(wired) + len(unextracted) + len(inputs)
+    sources = len(wired) + len(scaled) + len(unextracted) + len(inputs)
     print(f"wrote {os.path.relpath(output, os.path.dirname(HERE))}: {len(rows)} rows from {sources} files")
 
 
