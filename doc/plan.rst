@@ -682,10 +682,82 @@ Register tree
 The register tree is built from buffers and inverters. A tree of one buffer family costs about 0.9 ns more insertion
 delay at the slow corner for the same skew (run record Trace of the register tree's insertion delay).
 
+SRAM timing
+-----------
+
+From release 1.3 every path through the ten macros is timed on figures measured in SPICE of the kit's netlist of
+``sky130_sram_1kbyte_1rw1r_32x256_8`` with the kit's device models, at the three sign-off corners, in place of the
+kit's one typical view. The committed table of measured figures (``char/sram_timing.csv``) and the kit's view give one
+Liberty view per corner, written at build time into the build's SRAM view folder, which synthesis, placement, the
+tree, repair, the SRAM clock step, sign-off and the hand-off views read by role. The benches, the netlists and what
+they leave out are described in the characterization folder's README.
+
+The kit's netlist carries no wire. The read rows come from a reduced copy (four rows of the array kept, the others
+folded into one cell a column) to which each bitcell's extracted wire and bit-line diffusion are added, the wired
+netlist, because without them the bit line pulls ``dout`` up before the sense enable and the read is about 1 to 2 ns
+too fast. The wired netlist still leaves out every resistance and the periphery's wire (sense enable, precharge,
+decoders, column mux, the ``dout`` route) and the clock buffers, so its access is still short of the extracted
+layout's, and every figure of the table is an estimate. At ss the wired netlist reads the first word in 6.38 ns but
+reads a 1 as 0 on the next read after a column change, where the precharge leaves the sense amplifier's input at
+about 1 V, so its ss read rows are the wired tt rows scaled by 1.69, the ratio of that one ss access to tt's. Setup
+and hold come from the macro's input registers and their clock buffer alone (the periphery netlist). The valid time
+is the shorter of the wired and the unextracted figure, so that the hold of the capture registers rests on it.
+
+.. list-table:: SRAM timing by corner (release 1.3's table; clock slew 0.02 to 0.3 ns, ``dout`` load 2 to 28 fF)
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Kit's typical view
+   * - Read access from the falling edge (ns)
+     - 6.33 to 6.93 (scaled)
+     - 3.74 to 4.10
+     - 2.63 to 2.89
+     - 0.34 to 0.48
+   * - ``dout`` rising slew (ns)
+     - 0.16 to 1.32 (scaled)
+     - 0.09 to 0.78
+     - 0.09 to 0.64
+     - 0.002 to 0.016
+   * - Valid time after the next selected rising edge (ns)
+     - 3.21 to 4.45
+     - 1.78 to 2.34
+     - 1.23 to 1.52
+     - none
+   * - Input setup (ns)
+     - -0.40 to -0.19
+     - -0.27 to -0.12
+     - -0.20 to -0.09
+     - 0.103
+   * - Input hold (ns)
+     - 0.21 to 0.43
+     - 0.13 to 0.29
+     - 0.10 to 0.21
+     - -0.056
+   * - Clock high / low at least (ns)
+     - 3.04 / 5.75 (scaled)
+     - 1.80 / 3.40
+     - 1.20 / 2.38
+     - 0.8955 / 0.8955
+
+Read data rise only after the falling edge and fall only after the next selected rising edge, when the precharge
+rejoins the sense amplifier to the bit lines, so the views carry a ``falling_edge`` arc with rising tables and a
+``rising_edge`` arc with falling tables, whose delay is the valid time (review R28). The views keep the kit's pin
+capacitance, power and leakage at every corner. Each input carries 0.09 ns as its slew limit (section SRAM input
+slew) and each clock pin the largest clock slew of the table. The views carry no library default slew limit: the
+read data pins are held to the constraints' 0.75 ns. The constraints keep the 10% derate on the macro's delays, for
+what the wired netlist leaves out.
+
+The read access now takes most of the low phase of the clock, or more of it at ss, where the half-cycle read path of
+the earlier releases had about 1.9 ns for it. The capture registers may clock as late as the valid time allows
+(section Clocks and modes), but the read itself must end before the next selected rising edge starts the precharge.
+
 SRAM input slew
 ---------------
 
-The macro's Liberty gives setup and hold only for input slews up to 0.04 ns, which no cell of the kit can drive,
+The kit's Liberty of the macro gives setup and hold only for input slews up to 0.04 ns, which no cell of the kit can drive,
 while the constraints hold every net to 0.75 ns. The address, data, mask, select and write enable inputs of every
 SRAM (``addr0``, ``addr1``, ``din0``, ``wmask0``, ``csb0``, ``csb1``, ``web0``) are therefore held to 0.1 ns at
 both corners and in both modes. That is the slew that a strong buffer placed beside the pin gives at the slow
