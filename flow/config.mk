@@ -69,10 +69,16 @@ export CTS_BUF_LIST = $(foreach cell,buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 clkbu
 # Delays that the SRAM clock step may put in front of each group of capture registers. A plus joins cells in
 # series, from the tree's side. The step takes, for each group, the latest that keeps the registers inside the
 # window of every macro that they read, at both corners. The pairs fill the steps between the single cells, which
-# are up to 0.38 ns apart at the slow corner.
+# are up to 0.38 ns apart at the slow corner. The chains of three to five cells reach the late end of the window that
+# the measured valid time leaves at ff (about 1.2 ns), since the measured read access takes most of the half cycle.
 export SRAM_CAPTURE_DELAYS = none clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s25_1 \
     clkdlybuf4s25_2+clkbuf_2 clkdlybuf4s25_2+clkdlybuf4s15_2 clkdlybuf4s50_2 clkdlybuf4s50_1 clkdlybuf4s50_2+clkbuf_2 \
-    clkdlybuf4s50_2+clkdlybuf4s15_2 clkdlybuf4s50_2+clkdlybuf4s25_2 clkdlybuf4s50_2+clkdlybuf4s50_2
+    clkdlybuf4s50_2+clkdlybuf4s15_2 clkdlybuf4s50_2+clkdlybuf4s25_2 clkdlybuf4s50_2+clkdlybuf4s50_2 \
+    clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s25_2 clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2 \
+    clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s25_2 \
+    clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2 \
+    clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s25_2 \
+    clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2+clkdlybuf4s50_2
 export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
 # Hold is repaired to 0.12 ns at the flow's estimate: at 0.1 sign-off read 0.088 ns on a shift register of the
 # estimator between two gated branches, against release 1.1's 0.095 ns.
