@@ -1,7 +1,7 @@
 # SRAM clock branches
 # Read data leaves a macro after the falling edge and has half a cycle to reach its capture registers, and the next
 # selected rising edge takes it away again (review R28). Each capture register must therefore clock inside a window
-# after its macro's clock pin: at least 0.02 ns after it, and no later than the read data's valid time after it, less
+# after its macro's clock pin: at least SRAM_PIN_LEAD after it, and no later than the read data's valid time after it, less
 # the register's hold and 0.05 ns, at both corners. Each pin hangs on its port's clock gate, whose clock input was
 # taken off before the tree was built (flow/cts_pre.tcl). Each macro column gets a branch of its own, down the
 # channel beside it, hung through a tap buffer on a net of the register tree. Each group of capture registers gets a
@@ -12,7 +12,7 @@ namespace eval sram_clock {
     variable block [ord::get_db_block]
     variable db [ord::get_db]
     variable units [[ord::get_db_block] getDbUnitsPerMicron]
-    variable margin 0.02
+    variable margin [expr {[info exists ::env(SRAM_PIN_LEAD)] ? $::env(SRAM_PIN_LEAD) : 0.02}]
     variable slew_limit 0.5
     variable reach [expr {3200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
