@@ -83,6 +83,10 @@ export SRAM_CAPTURE_DELAYS = none clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdl
 # takes most of the half cycle, so the capture registers clock as late as the read window at ff allows (valid time
 # 1.23 ns less hold and 0.05 ns), and the branches are hung to keep that lead.
 export SRAM_PIN_LEAD = 0.9
+# Room that the SRAM clock step leaves under the late end of each read window. On a routed trial the capture
+# registers' lag at ff came out up to 0.4 ns over the step's estimate, so the step aims 0.4 ns inside the window,
+# while its last check and sign-off keep review R28's 0.05 ns.
+export SRAM_VALID_MARGIN = 0.4
 export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
 # Hold is repaired to 0.12 ns at the flow's estimate: at 0.1 sign-off read 0.088 ns on a shift register of the
 # estimator between two gated branches, against release 1.1's 0.095 ns.

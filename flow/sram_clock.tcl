@@ -520,9 +520,10 @@ proc sram_clock::hang {} {
 
 # Window of a macro clock pin at a corner: {earliest, latest} capture register arrival
 # The registers must clock at least the margin after the pin, for the half-cycle read path, and no later than the
-# read data's valid time after it, less their hold and 0.05 ns (review R28). The valid time is the corner view's
-# rising_edge arc, as the last check reads it.
-set sram_clock::valid_margin 0.05
+# read data's valid time after it, less their hold and SRAM_VALID_MARGIN, which leaves room for what routing adds
+# to the capture branches beyond the placement's estimate. The last check keeps review R28's 0.05 ns. The valid time
+# is the corner view's rising_edge arc, as the last check reads it.
+set sram_clock::valid_margin [expr {[info exists ::env(SRAM_VALID_MARGIN)] ? $::env(SRAM_VALID_MARGIN) : 0.05}]
 set sram_clock::valid {}
 set sram_clock::hold {}
 foreach corner [sram_clock::scenes] {
