@@ -298,14 +298,32 @@ module lugworm_data_buffer (
     select_last <= request_last;
   end
 
-  // Capture of the read data. The banks drive dout only from the falling edge on, so this register and the one-hot
-  // mux in front of it have half a cycle, and its clock runs only in cycles that follow a read.
-  logic        capture_clk;
+  // Capture of the read data. The banks drive dout only from the falling edge on, so each bank's read data are
+  // registered beside the bank at the next rising edge, by a gate that opens only in the cycle after that bank's
+  // read. The one-hot mux over the bank registers and the wire to the queue then have the next full cycle.
+  logic [31:0] bank_hold [8];
+  logic [7:0]  select_held;
   logic [31:0] captured;
   logic [4:0]  captured_slot;
   logic        captured_last;
   logic        captured_valid;
-  logic [31:0] selected;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_hold
+    logic hold_clk;
+
+    lugworm_clock_gate u_hold_gate (
+      .clk_in(clk),
+      .enable(select[bank]),
+      .test_enable(scan_en),
+      .clk_out(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      bank_hold[bank] <= bank_data[bank];
+    end
+  end
+
+  logic capture_clk;
 
   lugworm_clock_gate u_capture_gate (
     .clk_in(clk),
@@ -314,24 +332,25 @@ module lugworm_data_buffer (
     .clk_out(capture_clk)
   );
 
-  always_comb begin
-    selected = 32'd0;
-    for (int bank = 0; bank < 8; bank++) begin
-      selected = selected | ({32{select[bank]}} & bank_data[bank]);
-    end
-  end
-
   always_ff @(posedge capture_clk) begin
-    captured <= selected;
     captured_slot <= select_slot;
     captured_last <= select_last;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      select_held <= 8'd0;
       captured_valid <= 1'b0;
     end else begin
+      select_held <= select;
       captured_valid <= select_any;
+    end
+  end
+
+  always_comb begin
+    captured = 32'd0;
+    for (int bank = 0; bank < 8; bank++) begin
+      captured = captured | ({32{select_held[bank]}} & bank_hold[bank]);
     end
   end
 
