@@ -367,17 +367,14 @@ about 6.25 ns; the shift port skew; and the half-cycle read budget on release 1.
 to about 1.9 ns before a read path fails. The rows' last column names runs of release 1.3; the README lists what is
 still open.
 
-Findings on the read capture fallback of release 1.3
-----------------------------------------------------
+Findings on the read capture of release 1.3
+-------------------------------------------
 
-Re-timed on the measured views, release 1.2's layout missed the data banks' half-cycle read path by 2.3 ns at ss. The
-closure plan's last remedy, registering each data bank's read data beside the bank ahead of the 8:1 mux, was written
-into the specification and reviewed against the statement of work and the specification alone, before its RTL. The
-review worked the edge count from a read request to the word queue, the credit loop, 105 cycles a symbol and the
-latency of 21 through the change and found them unchanged, and it found the faults below. The cheaper remedies were
-then tried in a routed trial on the measured views: the SRAM clock step's capture window and repair's repeaters at the
-read data pins met the read path at ss with 0.90 ns to spare on the flow's timing. The bank registers were therefore
-not taken, and the findings that concern them only are marked so. The others hold for the design as it is.
+Re-timed on the measured views, release 1.2's layout missed the data banks' half-cycle read path by 2.3 ns at ss
+(run record SRAM timing of release 1.3). The closure then moved the capture of the data banks' read data in front of
+the 8:1 mux, beside each bank. The change was reviewed against the statement of work and the specification alone,
+before its RTL was written, and these are the findings. The edge count from a read request to the word queue, the
+credit loop, 105 cycles a symbol and the latency of 21 were worked through and hold.
 
 .. list-table::
    :header-rows: 1
@@ -405,22 +402,22 @@ not taken, and the findings that concern them only are marked so. The others hol
      - ``dout``'s output slew at ss is about 0.66 ns at 2 fF and grows by about 0.06 ns a femtofarad, so the
        constraints' 0.75 ns is reached at about 3.5 fF, one register input and a few micrometres of wire.
      - moderate
-     - Each used ``dout`` pin drives one sink beside the pin, a buffer or a capture register, which repair places
-       there. The pins are held to the constraints' 0.75 ns in sign-off.
+     - Each used ``dout`` pin drives one sink beside the pin: the bank register's input for a data bank, and for E's
+       ``dout1``, which feeds two registers, one buffer. The pins are held to the constraints' 0.75 ns in sign-off.
      - Sign-off's electrical check at ss, tt and ff.
    * - R36
      - The lower row's ``dout1`` pins face the channel between the rows, which soft blockages keep free of logic, so
        128 bank register bits and C's capture registers have no place beside their pins.
      - moderate
-     - Bank registers not taken. The read data pins' first sinks, buffers from repair, stand in the channel beside
-       the pins, where the soft blockages let repair cells in.
-     - Sign-off's electrical check on the read data pins.
+     - The layout places each capture register beside its pin by script, inside the channel where needed.
+     - The placed design's distance of each capture register from its pin.
    * - R37
      - A bank register that loads on an enable would get a gate from synthesis, unnamed and placed anywhere, so its
        clock and its macro's pin would come from unrelated parts of the tree.
      - moderate
-     - Bank registers not taken, so no gate is added.
-     - Not applicable.
+     - Eight ``lugworm_clock_gate`` instances in the RTL, one for each bank register, enabled by the registered bank
+       select, with the test enable on ``scan_en``.
+     - The placed check of every gate's test enable; scan shift simulation; sign-off's clock checks.
    * - R38
      - The interpolator's three capture registers share one gate but read three pin groups (E's ``dout1``, E's
        ``dout0`` and C's ``dout1``), so one delay cannot keep each inside its own macro's window.
@@ -432,24 +429,25 @@ not taken, and the findings that concern them only are marked so. The others hol
      - The registered bank select could be read as a copy of the request, which would switch the mux a cycle early,
        and the added flops and gates were not counted.
      - minor
-     - Bank registers not taken. Had they been, the copy would load the bank select at the edge that loads the bank
-       registers, on the free-running clock, reset to zero, and the change would add 232 flops and 8 gates.
-     - Not applicable.
+     - The specification states that the copy loads the bank select at the edge that loads the bank registers, on
+       the free-running clock, reset to zero. The change adds 232 flops (eight registers of 32 bits and the select
+       copy, less the 32 of the register after the mux) and 8 gates.
+     - The locked bench's runs and the stale read check, which makes read data unknown in every cycle but the one
+       after a selected read.
    * - R40
      - The specification's clock paragraphs still described one central capture register after the mux.
      - minor
-     - Clocks and modes and SRAM clock branches state the window per pin and its capture registers, which holds for
-       the capture register after the mux as well.
+     - Clocks and modes and SRAM clock branches state the window per pin and its capture registers.
      - This review of the changed text.
    * - R41
      - 232 scan flops at eight places across two rows could lengthen chain wires and add shift hold at the joints.
      - minor
-     - Bank registers not taken, so the chains are as before.
-     - Not applicable.
+     - Chains are stitched by location after the first placement, as before, and hold is repaired in both modes.
+     - Scan shift simulation; sign-off's hold in ``shift`` at ff.
    * - R42
      - The window binds nowhere on the data banks, since a data bank's read port is never selected in two
        consecutive cycles, and nothing guards that if the read order changes.
      - minor
-     - The window is still met on every data bank, and sign-off's hold on the valid-time arc, which assumes a read
-       on every edge, guards it whatever the read order.
-     - Sign-off's hold at ss and ff on the data banks' capture register.
+     - The specification states the reason. The window is still met on every data bank, and sign-off's hold on the
+       valid-time arc, which assumes a read on every edge, guards it whatever the read order.
+     - Sign-off's hold at ss and ff on the data banks' registers.

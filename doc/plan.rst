@@ -264,6 +264,18 @@ as 16-bit I (bits 31 to 16) and 16-bit Q (bits 15 to 0). Slots are used in circu
 while it is free and read only while it is held, so no address is written and read in the same cycle. The residual
 phasor of each slot is kept in flops beside the slot manager.
 
+Each bank's read data are registered at the rising edge that follows the read, in a 32-bit register of the bank's
+own beside its ``dout1`` pins, whose clock gate (``enable`` the registered one-hot bank select, test enable
+``scan_en``) opens only in the cycle after that bank was read. A copy of the bank select, registered at the same edge
+on the free-running clock and reset to zero, drives the 8:1 one-hot mux over the eight bank registers, and the mux's
+output is written into the four-deep word queue at the next edge. The half cycle after the falling edge then carries
+only the access and a few micrometres of wire, and the mux and the wire across the macro rows get a full cycle. With a
+read issued in cycle ``c``, the request loads at edge ``c+1``, the bank's port clock passes edge ``c+2``, the bank
+register takes the read data at edge ``c+3`` and the queue at edge ``c+4``, the same four edges as a capture after the
+mux. The credit loop of four cycles, the 105 cycles a symbol and the latency therefore stay as they are. A data bank's
+read port is never selected in two consecutive cycles, because the reads alternate between the antennas' banks, so
+a bank register is at least a cycle clear of the bank's next read.
+
 Interpolator
 ------------
 
@@ -624,8 +636,8 @@ test enable on ``scan_en``, so that it is open in ``shift`` and every flop and S
 Clock gating
 ~~~~~~~~~~~~
 
-Release 1.2 gates the clock wherever a register or an SRAM port does not load, at the same 80 MHz. There are three
-kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
+Release 1.2 gates the clock wherever a register or an SRAM port does not load, at the same 80 MHz, and release 1.3
+adds the gates of the data banks' read registers. There are three kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -636,6 +648,9 @@ kinds of gate, all the kit's ``sdlclkp`` with its test enable on ``scan_en``.
    * - The 26 unit gates of release 1.1 (APB snapshot, combiner, CORDIC, data buffer capture, interpolator, phase
        tracker loop, refiner)
      - as before
+     - ``lugworm_clock_gate`` in the RTL
+   * - One gate for each data bank's read register, 8 in all, from release 1.3
+     - the registered bank select
      - ``lugworm_clock_gate`` in the RTL
    * - One gate for each SRAM port, 20 in all, in ``lugworm_sram``
      - the port's select, ``p0_en`` for ``clk0`` and ``p1_en`` for ``clk1``
