@@ -402,15 +402,19 @@ credit loop, 105 cycles a symbol and the latency of 21 were worked through and h
      - ``dout``'s output slew at ss is about 0.66 ns at 2 fF and grows by about 0.06 ns a femtofarad, so the
        constraints' 0.75 ns is reached at about 3.5 fF, one register input and a few micrometres of wire.
      - moderate
-     - Each used ``dout`` pin drives one sink beside the pin: the bank register's input for a data bank, and for E's
-       ``dout1``, which feeds two registers, one buffer. The pins are held to the constraints' 0.75 ns in sign-off.
-     - Sign-off's electrical check at ss, tt and ff.
+     - Each used ``dout`` pin drives one sink within 7 um, placed and fixed before global placement: a register
+       where one fits between the well taps, otherwise a ``buf_2`` at the pin with the register behind it, and a
+       ``buf_2`` for E's ``dout1``, which feeds two registers. The pins are held to the constraints' 0.75 ns in
+       sign-off. On the wired figures port 1's edge is about 0.76 ns at tt at any load, since its bit line and not
+       the load sets it.
+     - The placed check of every read data pin's sink; sign-off's electrical check at ss, tt and ff.
    * - R36
      - The lower row's ``dout1`` pins face the channel between the rows, which soft blockages keep free of logic, so
        128 bank register bits and C's capture registers have no place beside their pins.
      - moderate
-     - The layout places each capture register beside its pin by script, inside the channel where needed.
-     - The placed design's distance of each capture register from its pin.
+     - The layout places each pin's sink by script before global placement and fixes it, in the channel where
+       needed. The soft blockage holds back only the placer, so the channel stays closed to other logic.
+     - The placed check of every read data pin's sink.
    * - R37
      - A bank register that loads on an enable would get a gate from synthesis, unnamed and placed anywhere, so its
        clock and its macro's pin would come from unrelated parts of the tree.
