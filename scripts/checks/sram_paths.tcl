@@ -51,5 +51,29 @@ worst $report "setup, at a macro input" -path_delay max -to $input_pins
 worst $report "hold, block" -path_delay min
 worst $report "hold, from a read data pin (valid time)" -path_delay min -through $read_pins
 worst $report "hold, at a macro input" -path_delay min -to $input_pins
+# Slew misses away from the read data nets
+set read_nets [get_nets -of_objects $read_pins]
+set on_read {}
+foreach net $read_nets {
+    foreach pin [get_pins -of_objects $net] { dict set on_read [get_full_name $pin] 1 }
+}
+with_output_to_variable text { report_check_types -max_slew -violators }
+set over 0
+set elsewhere {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} continue
+    incr over
+    if {![dict exists $on_read $pin]} { lappend elsewhere "$pin $slew" }
+}
+if {$over == 0 && [regexp {VIOLATED} $text]} {
+    puts stderr "sram_paths: the slew report lists violations that no line could be read from"
+    exit 1
+}
+puts $report [format "%-44s %d pins over, %d of them off the read data nets%s" "slew" $over [llength $elsewhere] \
+    [expr {[llength $elsewhere] ? ": [lrange $elsewhere 0 4]" : ""}]]
 close $report
 puts [exec cat $::env(OUT)]
+if {[llength $elsewhere]} {
+    puts stderr "sram_paths: FAIL [llength $elsewhere] pins over their slew limit off the read data nets"
+    exit 1
+}
