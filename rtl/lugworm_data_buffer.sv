@@ -301,7 +301,6 @@ module lugworm_data_buffer (
   // Capture of the read data. The banks drive dout only from the falling edge on, so each bank's read data are
   // registered beside the bank at the next rising edge, by a gate that opens only in the cycle after that bank's
   // read. The one-hot mux over the bank registers and the wire to the queue then have the next full cycle.
-  logic [31:0] bank_hold [8];
   logic [7:0]  select_held;
   logic [31:0] captured;
   logic [4:0]  captured_slot;
@@ -309,7 +308,8 @@ module lugworm_data_buffer (
   logic        captured_valid;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_hold
-    logic hold_clk;
+    logic        hold_clk;
+    logic [31:0] word;
 
     lugworm_clock_gate u_hold_gate (
       .clk_in(clk),
@@ -319,7 +319,7 @@ module lugworm_data_buffer (
     );
 
     always_ff @(posedge hold_clk) begin
-      bank_hold[bank] <= bank_data[bank];
+      word <= bank_data[bank];
     end
   end
 
@@ -347,12 +347,10 @@ module lugworm_data_buffer (
     end
   end
 
-  always_comb begin
-    captured = 32'd0;
-    for (int bank = 0; bank < 8; bank++) begin
-      captured = captured | ({32{select_held[bank]}} & bank_hold[bank]);
-    end
-  end
+  assign captured = ({32{select_held[0]}} & g_hold[0].word) | ({32{select_held[1]}} & g_hold[1].word)
+                  | ({32{select_held[2]}} & g_hold[2].word) | ({32{select_held[3]}} & g_hold[3].word)
+                  | ({32{select_held[4]}} & g_hold[4].word) | ({32{select_held[5]}} & g_hold[5].word)
+                  | ({32{select_held[6]}} & g_hold[6].word) | ({32{select_held[7]}} & g_hold[7].word);
 
   // Word queue
   logic [31:0] queue_data [Depth];
