@@ -87,6 +87,9 @@ export SRAM_PIN_LEAD = 0.9
 # registers' lag at ff came out up to 0.4 ns over the step's estimate, so the step aims 0.4 ns inside the window,
 # while its last check and sign-off keep review R28's 0.05 ns.
 export SRAM_VALID_MARGIN = 0.4
+# The constraints' early derate on the macro's delays, which sign-off applies to the valid time too (run M missed
+# hold at ss by 0.10 ns on E's port 0 without it)
+export SRAM_VALID_DERATE = 0.9
 export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
 # Hold is repaired to 0.12 ns at the flow's estimate: at 0.1 sign-off read 0.088 ns on a shift register of the
 # estimator between two gated branches, against release 1.1's 0.095 ns.

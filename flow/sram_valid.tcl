@@ -2,11 +2,13 @@
 # A selected rising edge at a macro's clock pin starts the next read, and the last word leaves dout its valid time
 # later. Each capture register of that port's dout must therefore clock no later than the pin by that time, less the
 # register's hold and 0.05 ns. The valid time is the delay of the rising_edge arc of the scene's SRAM view, at the
-# pin's slew and each bit's load, and the earliest bit counts. Arrivals are midway between early and late, as in
-# the rest of the SRAM clock step.
+# pin's slew and each bit's load, and the earliest bit counts, times the constraints' early derate on the macro's
+# delays (SRAM_VALID_DERATE), as sign-off takes it. Arrivals are midway between early and late, as in the rest of
+# the SRAM clock step.
 
 namespace eval sram_valid {
     variable margin 0.05
+    variable derate [expr {[info exists ::env(SRAM_VALID_DERATE)] ? $::env(SRAM_VALID_DERATE) : 1.0}]
 }
 
 proc sram_valid::arrival {pin scene} {
@@ -36,7 +38,8 @@ proc sram_valid::valid_time {clock outputs scene} {
     if {$least eq ""} {
         utl::error FLW 951 "[get_full_name $clock]: the SRAM view of scene $scene has no rising_edge arc to its read data"
     }
-    return $least
+    variable derate
+    expr {$least * $derate}
 }
 
 # Largest hold of a register's data pin
