@@ -7,6 +7,27 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function at the ports, its pins and its outline; ``make signoff`` compares its
+abstract LEF with release 1.2's (``views_1_2/``). What changes for a top is the timing inside. Every path through the
+ten macros is timed on corner views measured in SPICE (specification, SRAM timing), and the data buffer registers
+each bank's read data beside the bank (specification, Data buffer). Figures of release 1.3 are from run M2 in the
+runs folder's table of runs (run record Release 1.3). Every figure through a macro is an estimate on the wired
+netlist, scaled at ss.
+
+- The macros' read access on the wired netlist is 2.6 to 2.9 ns at ff, 3.7 to 4.1 ns at tt and about 6.3 to 6.9 ns
+  at ss, where the kit's view gave 0.34 to 0.48 ns. The block meets 80 MHz at ss on those figures because its
+  capture registers clock up to about 3.8 ns after the next rising edge at the macro's pin, inside the time the
+  macro keeps its read data. The read itself must still end before that edge: at ss the wired netlist's sense
+  enable fires 0.03 ns before it, and a read after a column change came out wrong there. A top that runs the block
+  at ss should take 80 MHz as unproven until the macro's extracted layout is simulated.
+- The macros' read data pins leave with the macro's own edge, up to about 1.3 ns at ss, which sign-off's slew check
+  holds open against the constraints' 0.75 ns. Each drives one sink fixed within 7 um of the pin.
+- A top that times the block flat reads the same three SRAM views as the block (``build/full/sram``), not the kit's
+  typical view.
+
 Release 1.2
 -----------
 
