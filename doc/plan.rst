@@ -568,7 +568,10 @@ row, and about 120 um to the west and east core edges. The rows span 2,640 um, a
 the southern 963 um of the core. The logic fills the northern band, about 957 um deep. The input stage and phase
 tracker lie under the input pins, the estimator west of the centre, and the read mux, interpolator, combiner and
 refiner at the centre above E, under the output pins. Soft placement blockages keep logic out of the channels, so
-only pin buffers and repair cells land there.
+only pin buffers and repair cells land there. From release 1.3 each used SRAM read data pin also drives one sink
+placed by script within 7 um of the pin and fixed before global placement, a capture register where one fits
+between the well taps and otherwise a ``buf_2`` with the register behind it, since the macro's read data edge is
+slow (section SRAM timing).
 
 Every macro is placed by script, found by its master name, from the table below (lower-left corner in die
 coordinates).
