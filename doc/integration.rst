@@ -19,7 +19,7 @@ netlist, scaled at ss.
 
 - The macros' read access on the wired netlist is 2.6 to 2.9 ns at ff, 3.7 to 4.1 ns at tt and about 6.3 to 6.9 ns
   at ss, where the kit's view gave 0.34 to 0.48 ns. The block meets 80 MHz at ss on those figures because its
-  capture registers clock up to about 3.8 ns after the next rising edge at the macro's pin, inside the time the
+  capture registers clock up to about 3.5 ns after the macro's pin at ss, inside the time the
   macro keeps its read data. The read itself must still end before that edge: at ss the wired netlist's sense
   enable fires 0.03 ns before it, and a read after a column change came out wrong there. A top that runs the block
   at ss should take 80 MHz as unproven until the macro's extracted layout is simulated.

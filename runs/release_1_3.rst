@@ -4,9 +4,9 @@ Release 1.3
 Release 1.3 times every path through the ten macros on figures measured in SPICE at ss, tt and ff, in place of the
 kit's one typical view, and closes what that shows, on release 1.2's outline, pins, function and locked testbench.
 This record covers the characterization, the corner views, the re-timing of release 1.2's layout, the trials that
-led to the closure, and the sign-off runs. The characterization's own records are SRAM read path characterization
-and SRAM input setup and hold characterization; the SRAM clock step's and the capture placement's are SRAM clock
-step check and Capture placement.
+led to the closure, and the sign-off runs. The characterization's own records are SRAM read-path characterization and
+SRAM input setup and hold; the SRAM clock step's and the capture placement's are SRAM clock step: valid time check
+on a late capture register, and Capture registers beside the SRAM read data pins.
 
 Characterization
 ----------------
@@ -127,7 +127,7 @@ figures. X and Y used the table of ``152198c``.
      - +0.09
      - the stand-in's ``dout`` slew (1.3 ns at tt) broke the 0.75 ns limit everywhere
    * - C, D
-     - read data sinks placed beside the pins (Capture placement); stand-in table
+     - read data sinks placed beside the pins (run record Capture registers beside the SRAM read data pins); stand-in table
      - read paths +1.15 to +2.56
      - +0.11 to +0.16
      - 
@@ -158,3 +158,55 @@ The hold miss of Y3 came from two causes: the valid time then was the unextracte
 one by 0.45 to 0.52 ns at ff for the same fault that makes its access fast, and the step aimed 0.05 ns under the
 window's end while routing added up to 0.4 ns. The table now takes the wired valid time, and the step aims 0.4 ns
 under the end (``SRAM_VALID_MARGIN``), while its last check and sign-off keep 0.05 ns.
+
+Sign-off
+--------
+
+Run M, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` from a clean checkout of ``8536299``, routed with setup
++0.676 ns and hold +0.068 ns by the flow's figures. Sign-off's RTL check could not read the RTL, because the eight
+bank registers, one array written from eight gated clocks, were left as a memory by synthesis's memory inference, and
+its slack check missed hold at ss by 0.101 ns on E's port 0 capture, where the SRAM clock step had not taken the
+constraints' early derate on the valid time. Both were mended (``2019a87``, ``028e955``) and run M was stopped
+during DRC.
+
+Run M2, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` from a clean checkout of ``ea7f897``, built the layout
+from the RTL (flow: setup +0.360 ns at slow, hold +0.054 ns at fast, 640 slew misses, all on the read data nets),
+the hand-off views and every own check. Sign-off: 29 passed, DRC and LVS clean, faults 4 of 4, goals 5 of 5; the
+slew items at ss and tt in both modes open (pending: the macros' read data edge); ``rebuilt`` failed, since
+``views/`` still held release 1.2's views, which ``make release-views`` then replaced (``26124d5``).
+
+.. code-block:: text
+
+    OPEN  electrical   15 of 19 items passed, 189 s
+            fail slew/func/ss_100C_1v60: 640 pins over; worst u_data_buffer.u_sram_d7.u_macro/dout1[0] 1.316 ns (at most 0.75)
+            fail slew/func/tt_025C_1v80: 320 pins over; worst u_data_buffer.u_sram_d7.u_macro/dout1[22] 0.7786 ns (at most 0.75)
+    PASS  slack        45 of 45 items passed, 193 s
+    PASS  drc          3 of 3 items passed, 2089 s
+    PASS  lvs          10 of 10 items passed, 1086 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 157 s
+    SIGNOFF FAIL lugworm (not signed off): 29 passed; failed: rebuilt; open: electrical; not applicable: frozen, levels, record
+    PASS sram slew: every SRAM input within 0.1 ns at slow in func
+    PASS static drop at the strap ends, every rail within 3%
+    PASS abstract comparison: outline 2900.3 x 1942.08 um, 199 pins with 338 shapes equal to views_1_2/lugworm.lef
+
+The own SRAM path report on run M2's layout (``scripts/checks/sram_paths.tcl``, func mode, sign-off's parasitics):
+
+.. code-block:: text
+
+    ss_100C_1v60
+    setup, block                                    0.304 ns  u_interpolator.u_sram_e.u_macro/dout1[14] -> u_interpolator.capture_prev[14]$_DFF_P_/D
+    setup, at a macro input                         6.215 ns  u_data_buffer.write_data[11]$_DFFE_PP_/Q -> u_data_buffer.u_sram_d5.u_macro/din0[11]
+    hold, from a read data pin (valid time)         0.062 ns  u_interpolator.u_sram_e.u_macro/dout0[3] -> u_interpolator.capture_next[3]$_DFF_P_/D
+    hold, at a macro input                          0.885 ns  u_data_buffer.write_data[20]$_DFFE_PP_/Q -> u_data_buffer.u_sram_d1.u_macro/din0[20]
+    slew                                         640 pins over, 0 of them off the read data nets
+    ff_n40C_1v95
+    hold, block                                     0.095 ns  in_i[3] -> u_input.tone_i[3]$_DFFE_PP_/D
+    hold, from a read data pin (valid time)         0.157 ns  u_data_buffer.u_sram_d2.u_macro/dout1[23] -> u_data_buffer.g_hold[2].word[23]$_DFF_P_/D
+    hold, at a macro input                          0.174 ns  u_interpolator.request_prev_address[3]$_DFFE_PP_/Q -> u_interpolator.u_sram_e.u_macro/addr1[3]
+    slew                                         0 pins over, 0 of them off the read data nets
+
+SRAM inputs at ss: worst 0.089 ns (``d4`` ``csb1``), clock pins 0.141 ns. Power 79.31 mW, macros 52.81 mW; own
+runs R1 to R3 (``make power-report`` on the same layout) 79.47, 59.09 and 113.65 mW. Static drop 0.03%, at the strap
+ends 0.264% and 0.267%. Cells 43,415 synthesized, 9,964 registers; decap 236,253 cells, 9.32 nF. Bench 105 cycles a
+symbol, latency 21 at every spacing and pacing.
