@@ -146,3 +146,39 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cells 617,280 and macros (sign-off)
      - ``release_1_2.rst``
+   * - X, build of ``152198c`` in ``build/full``, release 1.2's RTL on the measured views, 5 threads
+     - routing ECO, stopped on setup
+     - -2.497 (flow)
+     - -179.7 (flow)
+     - +0.105 (flow)
+     - not read
+     - 0 (router)
+     - not read
+     - ``release_1_3.rst``
+   * - Y, X with the data banks' read registers, 5 threads
+     - routing ECO, stopped on setup
+     - -1.820 (flow)
+     - -505.8 (flow)
+     - +0.110 (flow)
+     - not read
+     - 0 (router)
+     - not read
+     - ``release_1_3.rst``
+   * - X3 and Y3, the pins leading their capture registers by 0.9 ns, 7 threads
+     - routing ECO, stopped on setup and hold
+     - -0.717 and +0.264 (flow)
+     - -15.3 and 0 (flow)
+     - -0.298 and -0.279 (flow)
+     - not read
+     - 0 (router)
+     - not read
+     - ``release_1_3.rst``
+   * - M2, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` from a clean checkout of ``ea7f897``, release 1.3
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison
+     - +0.304
+     - 0
+     - +0.062
+     - not read
+     - 0 and 0
+     - cell area 650,110, 47.3% (sign-off)
+     - ``release_1_3.rst``
