@@ -1,10 +1,10 @@
 Runs
 ====
 
-Every run is the full RTL on sky130hd at 12.5 ns, on 8 threads. Slack is at ss_100C_1v60 and hold at
+Every run is the full RTL on sky130hd at 12.5 ns, on 8 threads unless its row names another count. Slack is at ss_100C_1v60 and hold at
 ff_n40C_1v95, both in the worst mode; the placement run's hold is with ideal clocks. Figures marked "flow" are
 the flow's own estimates, and the others are sign-off's, from extracted parasitics. Paths through the SRAMs rest
-on their typical-only view and are estimates. Overflow counts the gcell edges over the global router's reserve
+on their typical-only view up to release 1.2 and on the measured corner views from release 1.3, and are estimates. Overflow counts the gcell edges over the global router's reserve
 after the last global route; each was within the layer's real tracks. DRC counts the router's markers and those
 of the kit's deck. Area is the flow's design area with the macros, and its utilization.
 
