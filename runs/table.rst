@@ -177,7 +177,7 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison
      - +0.304
      - 0
-     - +0.062
+     - +0.095 (+0.062 at ss)
      - not read
      - 0 and 0
      - cell area 650,110, 47.3% (sign-off)
