@@ -626,9 +626,10 @@ Clocks and modes
 
 Both clocks enter on the west edge and drive balanced trees. Read data leave a macro after the falling edge, have
 half a cycle to reach their capture registers and are lost some time after the port's next selected rising edge (the
-valid time, section SRAM timing). Each SRAM clock pin therefore arrives at least 0.02 ns before the capture registers
-of its read data, and those registers clock no later than the pin plus the valid time, less their hold and 0.05 ns,
-at ss_100C_1v60 and ff_n40C_1v95. Crossings between ``clk`` and ``pclk`` go through request and acknowledge handshakes in the
+valid time, section SRAM timing). Each SRAM clock pin therefore arrives before the capture registers of its read
+data, and those registers clock no later than the pin plus the valid time, less their hold and 0.05 ns, at
+ss_100C_1v60 and ff_n40C_1v95. Since the read access takes most of the half cycle, the registers clock as late inside
+that window as the layout can hold: about 1 ns after the pin at ff and 3 ns at ss. Crossings between ``clk`` and ``pclk`` go through request and acknowledge handshakes in the
 register file, each through a two-flop synchronizer, with the data held stable while a request is open.
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in every mode. ``func`` has ``scan_en`` and ``test_mode``
@@ -682,12 +683,14 @@ Each SRAM clock pin is driven by its own gate, which stands beside the pin, so t
 few micrometres of wire. From release 1.3 the macro's corner views reach 0.3 ns of clock slew (section SRAM timing),
 and the gate's slew at the pin is also reported by the project's SRAM slew check beside the other inputs. The gates'
 clock inputs hang on the branch buffers in the channel west of each macro column, and each branch is hung on the
-register tree where its pins, through their gates, arrive at least 0.02 ns before their capture registers at both
-ss_100C_1v60 and ff_n40C_1v95. The capture registers are grouped by the macro pins they read and by place, and each
-group hangs on the tree through a delay chosen from a short list of the kit's delay and clock buffers, the latest
-that keeps the group inside the window of every pin it reads at both corners: no later than the pin plus the read
-data's valid time at the pin's slew and load, less the register's hold and 0.05 ns. The latest capture inside the
-window is taken because it helps the read path's setup. The step stops where a group fits no window, and its last
+register tree where its pins, through their gates, arrive at least 0.9 ns before their capture registers at both
+ss_100C_1v60 and ff_n40C_1v95 (the flow's ``SRAM_PIN_LEAD``). The capture registers are grouped by the macro pins they
+read and by place, and each group hangs on the tree through a delay chosen from a list of the kit's delay and clock
+buffers and chains of up to five of them, the latest that keeps the group inside the window of every pin it reads at
+both corners: no later than the pin plus the read data's valid time at the pin's slew and load, derated by the
+constraints' 0.9, less the register's hold and 0.4 ns, which leaves room for what routing adds to the capture
+branches (``SRAM_VALID_MARGIN``). The latest capture inside the window is taken because it helps the read path's
+setup. The step stops where a group fits no window, and its last
 check stops the flow where any capture register clocks later than its window allows.
 
 The enable of each gate has a driver of its own beside the gate. It is never the net that drives the macro's ``csb``
