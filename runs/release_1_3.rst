@@ -210,3 +210,16 @@ SRAM inputs at ss: worst 0.089 ns (``d4`` ``csb1``), clock pins 0.141 ns. Power 
 runs R1 to R3 (``make power-report`` on the same layout) 79.47, 59.09 and 113.65 mW. Static drop 0.03%, at the strap
 ends 0.264% and 0.267%. Cells 43,415 synthesized, 9,964 registers; decap 236,253 cells, 9.32 nF. Bench 105 cycles a
 symbol, latency 21 at every spacing and pacing.
+
+Run N, ``signoff run signoff/lugworm.toml -D build=build/full --release -j 8 --out ...`` from a clean checkout of
+``6a06d05`` (release 1.3's views and run M2's record committed) on run M2's build: 31 passed, ``rebuilt`` 10 of 10,
+``record`` 20 of 20, DRC and LVS clean, faults 4 of 4, goals 5 of 5; the four pending slew items fail the release
+bars, which allow nothing open.
+
+.. code-block:: text
+
+    FAIL  electrical   15 of 19 items passed, 207 s
+            fail slew/func/ss_100C_1v60: 640 pins over; worst u_data_buffer.u_sram_d7.u_macro/dout1[0] 1.316 ns (at most 0.75) [open: ...]
+            fail slew/func/tt_025C_1v80: 320 pins over; worst u_data_buffer.u_sram_d7.u_macro/dout1[22] 0.7786 ns (at most 0.75) [open: ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL lugworm (not signed off): 31 passed; failed: electrical; not applicable: frozen, levels
