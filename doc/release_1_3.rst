@@ -52,7 +52,7 @@ Figures
 -------
 
 Release 1.3's figures come from run M2, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` from a clean checkout
-of ``ea7f897``, and run N, ``signoff run --release`` from a clean checkout of ``6a06d05`` on the same layout, which
+of ``ea7f897``, and run N, ``signoff run --release`` from a clean checkout of ``26124d5`` on the same layout, which
 passed 31 checks and failed only on the four pending slew items (run record Release 1.3). Release 1.2's come from runs K and L.
 Every figure on a path through a macro rests on the wired netlist, scaled at ss, and is an estimate (specification,
 SRAM timing).

@@ -212,7 +212,7 @@ ends 0.264% and 0.267%. Cells 43,415 synthesized, 9,964 registers; decap 236,253
 symbol, latency 21 at every spacing and pacing.
 
 Run N, ``signoff run signoff/lugworm.toml -D build=build/full --release -j 8 --out ...`` from a clean checkout of
-``6a06d05`` (release 1.3's views and run M2's record committed) on run M2's build: 31 passed, ``rebuilt`` 10 of 10,
+``26124d5`` (release 1.3's views and run M2's record committed) on run M2's build: 31 passed, ``rebuilt`` 10 of 10,
 ``record`` 20 of 20, DRC and LVS clean, faults 4 of 4, goals 5 of 5; the four pending slew items fail the release
 bars, which allow nothing open.
 

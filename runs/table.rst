@@ -182,7 +182,7 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 650,110, 47.3% (sign-off)
      - ``release_1_3.rst``
-   * - N, ``signoff run --release`` from a clean checkout of ``6a06d05`` on run M2's build, release 1.3, 8 threads
+   * - N, ``signoff run --release`` from a clean checkout of ``26124d5`` on run M2's build, release 1.3, 8 threads
      - whole sign-off with the release bars; failed on the four pending slew items
      - +0.304
      - 0
