@@ -15,7 +15,7 @@ LAYOUT_SCRIPT := PROJECT=$(CURDIR) $(ROUTER) -no_splash -exit
 $(BUILD)/synth/synth.v: $(STAMPS)/synth.sum $(SRAM_VIEW_FILES)
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	SRAM_VIEWS=$(BUILD)/sram NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="" \
+	SRAM_VIEWS=$(BUILD)/sram NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="" \
 	    $(SYNTHESIS) tools/synth.tcl $(BUILD)/synth $(BUILD)/synth/stages $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
 	    || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
