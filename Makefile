@@ -2,6 +2,9 @@
 
 BUILD ?= build/lugworm
 NUM_CORES ?= 8
+# Synthesis and the layout give the same result only at the same thread count, so they keep one of their own,
+# the count at which the committed views were built, whatever NUM_CORES gives the other steps.
+LAYOUT_THREADS := 14
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RESULTS := $(BUILD)/results/sky130hd/lugworm/base
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -57,7 +60,7 @@ include tools/tools.mk
 
 # The stock flow, with this project's configuration
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(CURDIR)/$(BUILD) BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
+    WORK_HOME=$(CURDIR)/$(BUILD) BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(LAYOUT_THREADS) $(FLOW_TOOLS)
 
 .PHONY: views synth floorplan global-place place cts global-route route final gds ci-flow check-placed check-floorplan withdrawn early equivalence
 
