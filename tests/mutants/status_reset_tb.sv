@@ -131,8 +131,8 @@ module status_reset_tb;
 
   // One trial. A data tone outside a packet raises RESYNC in the core while pclk is stopped, so nothing of it can
   // reach the register file. clk stops after the edge stop_edges past the one that accepts the tone (edge 0), and
-  // the core reset, when there is one, comes and goes before clk runs again. The reset clears every pending status event, so STATUS must stay
-  // clear. Without the reset the event must arrive, which shows that the tone raised it.
+  // the core reset, when there is one, comes and goes before clk runs again. The reset clears every pending status
+  // event, so STATUS must stay clear. Without the reset the event must arrive, which shows that the tone raised it.
   task automatic trial(logic bypass, int stop_edges, bit with_reset);
     logic [31:0] status;
     logic [31:0] expected;
