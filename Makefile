@@ -319,6 +319,7 @@ include scripts/checks.mk
 include scripts/acceptance.mk
 include scripts/power.mk
 include scripts/review_tests.mk
+include scripts/mutant_tests.mk
 include char/char.mk
 
 ci-flow: views
@@ -331,7 +332,7 @@ ci-flow: views
 
 # Landing checks, the README's test command
 .PHONY: test model-test sram-views-test unit-test bench-checks function
-test: model-test sram-views-test unit-test bench-checks review-tests function ci-flow
+test: model-test sram-views-test unit-test bench-checks review-tests mutant-tests function ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
