@@ -91,6 +91,9 @@ export SRAM_VALID_MARGIN = 0.4
 # hold at ss by 0.10 ns on E's port 0 without it)
 export SRAM_VALID_DERATE = 0.9
 export CONSTRAINTS_SDC = $(PROJECT)/constraints/func.sdc
+# The SRAM clock step, its last check and hold on the SRAM paths read each corner from a session that loads that
+# corner alone, as sign-off does. Each flow corner is paired with the sign-off corner that its constraints are given.
+export SESSION_CORNERS = slow ss_100C_1v60 fast ff_n40C_1v95
 # Hold is repaired to 0.12 ns at the flow's estimate: at 0.1 sign-off read 0.088 ns on a shift register of the
 # estimator between two gated branches, against release 1.1's 0.095 ns.
 export HOLD_SLACK_MARGIN = 0.12

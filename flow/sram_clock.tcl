@@ -6,7 +6,10 @@
 # taken off before the tree was built (flow/cts_pre.tcl). Each macro column gets a branch of its own, down the
 # channel beside it, hung through a tap buffer on a net of the register tree. Each group of capture registers gets a
 # delay of its own, chosen from the flow's list. The step stops where no choice of nets and delays puts every group
-# inside its windows, and the valid time check (flow/sram_valid.tcl) has the last word.
+# inside its windows, and the valid time check (flow/sram_valid.tcl) has the last word. Every figure that the step
+# reads comes from the sessions of one corner each (flow/corner_sessions.tcl).
+
+source $::env(PROJECT)/flow/corner_sessions.tcl
 
 namespace eval sram_clock {
     variable block [ord::get_db_block]
@@ -18,13 +21,8 @@ namespace eval sram_clock {
 }
 
 proc sram_clock::buffer {name master x y} {
-    variable block
-    variable db
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_clock]
-    [$inst findITerm X] connect $net
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
+    set inst [corner::create $name $master $x $y]
+    corner::connect $inst X [corner::create_net ${name}_clock]
     return $inst
 }
 
@@ -37,7 +35,7 @@ proc sram_clock::output {inst} {
 }
 
 proc sram_clock::scenes {} {
-    lmap scene [sta::scenes] { $scene name }
+    corner::names
 }
 
 # Repeaters for the wire from a driver to a hub, one for each 700 um beyond the first
@@ -51,9 +49,9 @@ proc sram_clock::stretch {driver hub} {
 # Tap beside the driver, then the first count repeaters evenly along the way to the hub; returns those used
 proc sram_clock::chain {tap repeaters count hub} {
     foreach repeater $repeaters {
-        [$repeater findITerm A] disconnect
+        corner::disconnect $repeater A
     }
-    [$hub findITerm A] disconnect
+    corner::disconnect $hub A
     lassign [$hub getLocation] hx hy
     set used [lrange $repeaters 0 [expr {$count - 1}]]
     set previous $tap
@@ -61,12 +59,12 @@ proc sram_clock::chain {tap repeaters count hub} {
     foreach repeater $used {
         lassign [$tap getLocation] tx ty
         set share [expr {double($step) / ($count + 1)}]
-        $repeater setLocation [expr {round($tx + $share * ($hx - $tx))}] [expr {round($ty + $share * ($hy - $ty))}]
-        [$repeater findITerm A] connect [output $previous]
+        corner::move $repeater [expr {$tx + $share * ($hx - $tx)}] [expr {$ty + $share * ($hy - $ty)}]
+        corner::connect $repeater A [output $previous]
         set previous $repeater
         incr step
     }
-    [$hub findITerm A] connect [output $previous]
+    corner::connect $hub A [output $previous]
     return $used
 }
 
@@ -83,16 +81,12 @@ proc sram_clock::try {tap repeaters hub pins driver} {
     variable margin
     variable slew_limit
     variable slow
-    set input [$tap findITerm A]
-    $input disconnect
-    $tap setLocation {*}[$driver getLocation]
+    corner::disconnect $tap A
+    corner::move $tap {*}[$driver getLocation]
     set used [chain $tap $repeaters [stretch $driver $hub] $hub]
-    $input connect [output $driver]
-    estimate_parasitics -placement
-    set fits 1
-    foreach buffer [concat $used $hub] {
-        if {[get_property [get_pins [$buffer getName]/A] slew_max] > $slew_limit} { set fits 0 }
-    }
+    corner::connect $tap A [output $driver]
+    corner::send {estimate_parasitics -placement}
+    set fits [slews_fit [concat $used $hub]]
     set over -1e9
     foreach corner [scenes] {
         set lead [lead $pins $corner]
@@ -100,17 +94,37 @@ proc sram_clock::try {tap repeaters hub pins driver} {
         if {$lead > -$margin} { set fits 0 }
         if {$corner eq $slow} { set time [latest_pin $pins $corner] }
     }
-    $input disconnect
+    corner::disconnect $tap A
     list $fits $time $over
 }
 
-# Arrival of clk at a pin at a corner, midway between early and late
+# Arrivals of the clock at pins at a corner, midway between early and late, from that corner's session; nothing
+# where no rising clock arrives
+proc sram_clock::arrivals {pins corner} {
+    corner::ask $corner [list session::arrivals [lmap pin $pins { get_full_name $pin }]]
+}
+
 proc sram_clock::arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
-        return ""
+    lindex [arrivals [list $pin] $corner] 0
+}
+
+# The same at every corner at once, by corner
+proc sram_clock::arrivals_each {pins} {
+    corner::ask_each [scenes] [list session::arrivals [lmap pin $pins { get_full_name $pin }]]
+}
+
+# The input slew of each buffer within the limit at every corner
+proc sram_clock::slews_fit {buffers} {
+    variable slew_limit
+    set names [lmap buffer $buffers { format %s/A [$buffer getName] }]
+    dict for {corner slews} [corner::ask_each [scenes] [list session::slews $names]] {
+        foreach slew $slews {
+            if {$slew > $slew_limit} {
+                return 0
+            }
+        }
     }
-    expr {($early + $late) / 2}
+    return 1
 }
 
 # Macros by column, and the root net that the gates were on
@@ -152,10 +166,10 @@ foreach x [lsort -integer [dict keys $sram_clock::columns]] {
     set bottom [sram_clock::buffer sram_clock_bottom_$column sky130_fd_sc_hd__clkbuf_16 $channel [expr {[$lower yMin] / 2}]]
     set upper_read [sram_clock::buffer sram_clock_upper_read_$column sky130_fd_sc_hd__clkbuf_16 $east [expr {$between + $sram_clock::gap}]]
     set lower_read [sram_clock::buffer sram_clock_lower_read_$column sky130_fd_sc_hd__clkbuf_16 $east $between]
-    [$middle findITerm A] connect [sram_clock::output $hub]
-    [$upper_read findITerm A] connect [sram_clock::output $middle]
-    [$bottom findITerm A] connect [sram_clock::output $middle]
-    [$lower_read findITerm A] connect [sram_clock::output $middle]
+    corner::connect $middle A [sram_clock::output $hub]
+    corner::connect $upper_read A [sram_clock::output $middle]
+    corner::connect $bottom A [sram_clock::output $middle]
+    corner::connect $lower_read A [sram_clock::output $middle]
     foreach pin $pins {
         set inst [$pin getInst]
         set clock0 [expr {[$pin getMTerm] eq [[$inst getMaster] findMTerm clk0]}]
@@ -165,7 +179,7 @@ foreach x [lsort -integer [dict keys $sram_clock::columns]] {
         } else {
             set source [expr {$clock0 ? $bottom : $lower_read}]
         }
-        [[dict get $sram_clock::gates $pin] findITerm CLK] connect [sram_clock::output $source]
+        corner::connect [dict get $sram_clock::gates $pin] CLK [sram_clock::output $source]
     }
     dict set sram_clock::hubs $hub $pins
     incr column
@@ -209,11 +223,15 @@ if {[llength $sram_clock::capture] == 0} {
 }
 
 proc sram_clock::earliest {registers corner} {
-    tcl::mathfunc::min {*}[lmap pin $registers { arrival $pin $corner }]
+    tcl::mathfunc::min {*}[arrivals $registers $corner]
+}
+
+proc sram_clock::clock_pin {pin} {
+    get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
 }
 
 proc sram_clock::latest_pin {pins corner} {
-    tcl::mathfunc::max {*}[lmap pin $pins { arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner }]
+    tcl::mathfunc::max {*}[arrivals [lmap pin $pins { clock_pin $pin }] $corner]
 }
 
 # Most that a hub's pins arrive after their own capture registers
@@ -221,14 +239,26 @@ proc sram_clock::latest_pin {pins corner} {
 proc sram_clock::lead {pins corner} {
     variable feeds
     variable capture
+    set asked {}
+    foreach pin $pins {
+        set clock [clock_pin $pin]
+        if {[dict exists $feeds $clock]} {
+            lappend asked $clock {*}[dict get $feeds $clock]
+        }
+    }
+    if {[llength $asked] == 0} {
+        return [expr {[latest_pin $pins $corner] - [earliest $capture $corner]}]
+    }
+    set times {}
+    foreach pin $asked time [arrivals $asked $corner] {
+        dict set times $pin $time
+    }
     set lead -1e9
     foreach pin $pins {
-        set clock [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        set clock [clock_pin $pin]
         if {![dict exists $feeds $clock]} continue
-        set lead [expr {max($lead, [arrival $clock $corner] - [earliest [dict get $feeds $clock] $corner])}]
-    }
-    if {$lead == -1e9} {
-        set lead [expr {[latest_pin $pins $corner] - [earliest $capture $corner]}]
+        set first [tcl::mathfunc::min {*}[lmap register [dict get $feeds $clock] { dict get $times $register }]]
+        set lead [expr {max($lead, [dict get $times $clock] - $first)}]
     }
     return $lead
 }
@@ -301,12 +331,11 @@ proc sram_clock::delay {index option} {
     variable group_above
     variable group_delays
     set driver $group_driver($index)
-    set input [$driver findITerm A]
-    $input disconnect
+    corner::disconnect $driver A
     foreach inst $group_delays($index) {
         set net [output $inst]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+        corner::destroy $inst
+        corner::destroy_net $net
     }
     set group_delays($index) {}
     set group_option($index) $option
@@ -316,13 +345,13 @@ proc sram_clock::delay {index option} {
         set count 0
         foreach cell [split $option +] {
             set inst [buffer sram_capture_delay_${index}_$count sky130_fd_sc_hd__$cell $x $y]
-            [$inst findITerm A] connect $net
+            corner::connect $inst A $net
             set net [output $inst]
             lappend group_delays($index) $inst
             incr count
         }
     }
-    $input connect $net
+    corner::connect $driver A $net
 }
 
 proc sram_clock::delay_all {option} {
@@ -338,6 +367,9 @@ proc sram_clock::delay_all {option} {
 sram_clock::delay_all [lindex $sram_clock::options end]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Sessions of one corner each from here on
+corner::start $::env(OBJECTS_DIR)/4_sram_clock.odb $::env(LOG_DIR)/4_1_cts_sram_clock
 set sram_clock::slow [lindex [sram_clock::scenes] 0]
 set sram_clock::fast [lindex [sram_clock::scenes] end]
 set sram_clock::own {}
@@ -376,7 +408,7 @@ proc sram_clock::ungated {inst} {
     return 0
 }
 
-set sram_clock::tree_drivers {}
+set sram_clock::candidates {}
 foreach inst [$sram_clock::block getInsts] {
     if {[string match sram_clock_* [$inst getName]] || [string match sram_capture_* [$inst getName]]} continue
     if {[dict exists $sram_clock::own [$inst getName]]} continue
@@ -385,10 +417,13 @@ foreach inst [$sram_clock::block getInsts] {
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         set pin [get_pins [$inst getName]/$name]
         if {![sta::is_clock $pin] || ![sram_clock::ungated $inst]} continue
-        set time [sram_clock::arrival $pin $sram_clock::slow]
-        if {$time eq ""} continue
-        lappend sram_clock::tree_drivers [list $inst $time]
+        lappend sram_clock::candidates $inst $pin
     }
+}
+set sram_clock::tree_drivers {}
+foreach {inst pin} $sram_clock::candidates time [sram_clock::arrivals [lmap {inst pin} $sram_clock::candidates { set pin }] $sram_clock::slow] {
+    if {$time eq ""} continue
+    lappend sram_clock::tree_drivers [list $inst $time]
 }
 
 # Tap and repeaters of each hub, beside the hub until it is hung
@@ -410,7 +445,7 @@ proc sram_clock::unhang {} {
     variable parts
     dict for {hub part} $parts {
         lassign $part tap repeaters
-        [$tap findITerm A] disconnect
+        corner::disconnect $tap A
         chain $tap $repeaters 0 $hub
     }
 }
@@ -438,13 +473,12 @@ proc sram_clock::hang {} {
     dict for {hub pins} $hubs {
         lassign [dict get $parts $hub] tap repeaters
         lassign [$hub getLocation] hx hy
-        set input [$tap findITerm A]
 
         # Delay from the tap to the latest pin, with the tap beside the hub
-        $input connect $::sram_clock::root
-        estimate_parasitics -placement
+        corner::connect $tap A $::sram_clock::root
+        corner::send {estimate_parasitics -placement}
         set branch [expr {[latest_pin $pins $slow] - [arrival [get_pins [$tap getName]/A] $slow]}]
-        $input disconnect
+        corner::disconnect $tap A
 
         # Clock drivers early enough for that and the wire to the hub, ordered by that estimate
         # The wire is guessed at 0.2 ns a millimetre behind the tap; the guess may be off by 0.6 ns, and candidates
@@ -505,14 +539,14 @@ proc sram_clock::hang {} {
         if {$best eq ""} {
             return [format "no register tree net within reach brings %s's pins before their capture registers: branch %.3f ns, %d tree nets tried, at best %.3f ns after them" [$hub getName] $branch $tried $least_over]
         }
-        $tap setLocation {*}[$best getLocation]
+        corner::move $tap {*}[$best getLocation]
         set chain [chain $tap $repeaters [stretch $best $hub] $hub]
-        $input connect [output $best]
+        corner::connect $tap A [output $best]
         dict set used $hub $chain
         dict set chosen $hub [list $best $best_time]
 
         # Later hubs may hang on this branch's tap, but not on its repeaters, whose number may change
-        estimate_parasitics -placement
+        corner::send {estimate_parasitics -placement}
         lappend drivers [list $tap [arrival [get_pins [$tap getName]/X] $slow]]
     }
     return ""
@@ -526,13 +560,19 @@ proc sram_clock::hang {} {
 set sram_clock::valid_margin [expr {[info exists ::env(SRAM_VALID_MARGIN)] ? $::env(SRAM_VALID_MARGIN) : 0.05}]
 set sram_clock::valid {}
 set sram_clock::hold {}
-foreach corner [sram_clock::scenes] {
-    foreach register $sram_clock::capture {
-        set largest -1e9
-        foreach data [dict get $sram_clock::data $register] {
-            set largest [expr {max($largest, [sram_valid::hold_time $register $data $corner])}]
+set sram_clock::pairs {}
+foreach register $sram_clock::capture {
+    foreach data [dict get $sram_clock::data $register] {
+        lappend sram_clock::pairs [list $register $data]
+    }
+}
+dict for {corner holds} [corner::ask_each [sram_clock::scenes] [list session::holds [lmap pair $sram_clock::pairs {
+        lmap pin $pair { get_full_name $pin } }]]] {
+    foreach pair $sram_clock::pairs check $holds {
+        set register [lindex $pair 0]
+        if {![dict exists $sram_clock::hold $register $corner] || $check > [dict get $sram_clock::hold $register $corner]} {
+            dict set sram_clock::hold $register $corner $check
         }
-        dict set sram_clock::hold $register $corner $largest
     }
 }
 
@@ -563,13 +603,20 @@ proc sram_clock::measure {} {
     variable group_count
     variable group_registers
     variable timing
+    set pins {}
+    for {set index 0} {$index < $group_count} {incr index} {
+        lappend pins {*}$group_registers($index)
+    }
     foreach option $options {
         delay_all $option
-        estimate_parasitics -placement
-        for {set index 0} {$index < $group_count} {incr index} {
-            foreach corner [scenes] {
-                set times [lmap pin $group_registers($index) { arrival $pin $corner }]
-                set timing($index,$option,$corner) [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        corner::send {estimate_parasitics -placement}
+        dict for {corner times} [arrivals_each $pins] {
+            set first 0
+            for {set index 0} {$index < $group_count} {incr index} {
+                set last [expr {$first + [llength $group_registers($index)] - 1}]
+                set group_times [lrange $times $first $last]
+                set timing($index,$option,$corner) [list [tcl::mathfunc::min {*}$group_times] [tcl::mathfunc::max {*}$group_times]]
+                set first [expr {$last + 1}]
             }
         }
     }
@@ -592,9 +639,9 @@ proc sram_clock::cost {} {
     variable slow
     variable feeds
     set corners [scenes]
-    dict for {clock registers} $feeds {
-        foreach corner $corners {
-            set pin_time($clock,$corner) [arrival $clock $corner]
+    dict for {corner times} [arrivals_each [dict keys $feeds]] {
+        foreach clock [dict keys $feeds] time $times {
+            set pin_time($clock,$corner) $time
         }
     }
     set total 0
@@ -684,23 +731,18 @@ proc sram_clock::improve {hub total} {
     set best $current
     set best_size [[$tap getMaster] getName]
     set best_total $total
-    set input [$tap findITerm A]
     foreach index [range [expr {$position - 8}] [expr {$position + 9}]] {
         if {$index < 0 || $index >= [llength $ordered]} continue
         set driver [lindex $ordered $index]
         foreach size $tap_sizes {
             if {$driver eq $best && $size eq $best_size} continue
-            $tap swapMaster [$db findMaster $size]
-            $input disconnect
-            $tap setLocation {*}[$driver getLocation]
+            corner::swap $tap $size
+            corner::disconnect $tap A
+            corner::move $tap {*}[$driver getLocation]
             set chain [chain $tap $repeaters [stretch $driver $hub] $hub]
-            $input connect [output $driver]
-            estimate_parasitics -placement
-            set fits 1
-            foreach buffer [concat $chain $hub] {
-                if {[get_property [get_pins [$buffer getName]/A] slew_max] > $slew_limit} { set fits 0 }
-            }
-            if {!$fits} continue
+            corner::connect $tap A [output $driver]
+            corner::send {estimate_parasitics -placement}
+            if {![slews_fit [concat $chain $hub]]} continue
             set candidate [lindex [cost] 0]
             if {$candidate < $best_total - 0.001} {
                 set best $driver
@@ -709,12 +751,12 @@ proc sram_clock::improve {hub total} {
             }
         }
     }
-    $tap swapMaster [$db findMaster $best_size]
-    $input disconnect
-    $tap setLocation {*}[$best getLocation]
+    corner::swap $tap $best_size
+    corner::disconnect $tap A
+    corner::move $tap {*}[$best getLocation]
     dict set used $hub [chain $tap $repeaters [stretch $best $hub] $hub]
-    $input connect [output $best]
-    estimate_parasitics -placement
+    corner::connect $tap A [output $best]
+    corner::send {estimate_parasitics -placement}
     dict set chosen $hub [list $best [latest_pin [dict get $hubs $hub] $slow]]
     return $best_total
 }
@@ -745,12 +787,10 @@ foreach base [lmap item [lsort -real -decreasing -index 1 $sram_clock::by_delay]
 
     # Valid times once the pins have their tree
     if {[dict size $sram_clock::valid] == 0} {
-        dict for {clock registers} $sram_clock::feeds {
-            set name [get_full_name $clock]
-            set macro [string range $name 0 [expr {[string last / $name] - 1}]]
-            set port [string index $name end]
-            foreach corner [sram_clock::scenes] {
-                dict set sram_clock::valid $name $corner [sram_valid::valid_time $clock [get_pins $macro/dout$port\[*\]] $corner]
+        set names [lmap clock [dict keys $sram_clock::feeds] { get_full_name $clock }]
+        dict for {corner times} [corner::ask_each [sram_clock::scenes] [list session::valid_times $names]] {
+            foreach name $names time $times {
+                dict set sram_clock::valid $name $corner $time
             }
         }
         set narrow {}
@@ -805,16 +845,16 @@ dict for {hub part} $sram_clock::parts {
         [string map {sky130_fd_sc_hd__ ""} [[$tap getMaster] getName]] $time]
     foreach repeater $repeaters {
         if {$repeater ni [dict get $sram_clock::used $hub]} {
-            odb::dbNet_destroy [sram_clock::output $repeater]
-            odb::dbInst_destroy $repeater
+            corner::destroy_net [sram_clock::output $repeater]
+            corner::destroy $repeater
         }
     }
     foreach pin [dict get $sram_clock::hubs $hub] {
         dict set sram_clock::taps $pin $tap
     }
 }
-detailed_placement
-estimate_parasitics -placement
+corner::legalize
+corner::send {estimate_parasitics -placement}
 
 # A group's miss with the arrivals as they stand: {worst, latest register arrival at the slow corner}
 proc sram_clock::group_miss {index} {
@@ -823,11 +863,12 @@ proc sram_clock::group_miss {index} {
     variable settle
     variable slow
     set miss -1e9
-    foreach corner [scenes] {
-        set times [lmap pin $group_registers($index) { arrival $pin $corner }]
+    set count [llength $group_registers($index)]
+    dict for {corner all} [arrivals_each [concat $group_registers($index) $group_sources($index)]] {
+        set times [lrange $all 0 [expr {$count - 1}]]
         set hold [hold_of $group_registers($index) $corner]
-        foreach clock $group_sources($index) {
-            lassign [bounds $clock [arrival $clock $corner] $hold $corner] low high
+        foreach clock $group_sources($index) pin_time [lrange $all $count end] {
+            lassign [bounds $clock $pin_time $hold $corner] low high
             set miss [expr {max($miss, $low + $settle - [tcl::mathfunc::min {*}$times], [tcl::mathfunc::max {*}$times] - $high + $settle)}]
         }
         if {$corner eq $slow} { set time [tcl::mathfunc::min {*}$times] }
@@ -848,8 +889,8 @@ for {set sweep 0} {$sweep < 3} {incr sweep} {
         set least_miss 1e9
         foreach option $sram_clock::options {
             sram_clock::delay $index $option
-            detailed_placement
-            estimate_parasitics -placement
+            corner::legalize
+            corner::send {estimate_parasitics -placement}
             lassign [sram_clock::group_miss $index] miss time
             if {$miss <= 0 && $time > $best_time} {
                 set best $option
@@ -866,8 +907,8 @@ for {set sweep 0} {$sweep < 3} {incr sweep} {
         }
         utl::info FLW 954 [format "capture group %d moved to %s where it stands" $index $best]
         sram_clock::delay $index $best
-        detailed_placement
-        estimate_parasitics -placement
+        corner::legalize
+        corner::send {estimate_parasitics -placement}
         incr moved
     }
     if {$moved == 0} break
@@ -878,10 +919,15 @@ for {set index 0} {$index < $sram_clock::group_count} {incr index} {
     lappend sram_clock::delays [$sram_clock::group_driver($index) getName] {*}[lmap inst $sram_clock::group_delays($index) { $inst getName }]
 }
 set_dont_touch [get_cells $sram_clock::delays]
-detailed_placement
-estimate_parasitics -placement
+corner::legalize
+corner::send {estimate_parasitics -placement}
 
-# Each macro's capture registers against its window at both corners
+# Each macro's capture registers against its window at both corners, and the step's table of lags
+# A lag is a capture register's clock arrival less its macro clock pin's. The room is what the lag may still grow
+# before the tightest register misses review R28's hold, as the last check and sign-off read it.
+set sram_clock::table [open $::env(REPORTS_DIR)/4_sram_lags.txt w]
+puts $sram_clock::table "# Written by the SRAM clock step (flow/sram_clock.tcl), one session a corner"
+puts $sram_clock::table [join {corner pin registers lag_min lag_max valid room} \t]
 foreach clock [dict keys $sram_clock::feeds] {
     set registers [dict get $sram_clock::feeds $clock]
     set options {}
@@ -891,21 +937,27 @@ foreach clock [dict keys $sram_clock::feeds] {
         }
     }
     set text {}
-    foreach corner [sram_clock::scenes] {
-        set pin_time [sram_clock::arrival $clock $corner]
+    dict for {corner times} [sram_clock::arrivals_each [concat [list $clock] $registers]] {
+        set pin_time [lindex $times 0]
         set valid [dict get $sram_clock::valid [get_full_name $clock] $corner]
-        set lags [lmap pin $registers { expr {[sram_clock::arrival $pin $corner] - $pin_time} }]
+        set lags [lmap time [lrange $times 1 end] { expr {$time - $pin_time} }]
         set above [expr {[tcl::mathfunc::min {*}$lags] - $sram_clock::margin}]
         set below 1e9
+        set room 1e9
         foreach pin $registers lag $lags {
-            set room [expr {$valid - [dict get $sram_clock::hold $pin $corner] - $sram_clock::valid_margin - $lag}]
-            set below [expr {min($below, $room)}]
+            set spare [expr {$valid - [dict get $sram_clock::hold $pin $corner] - $lag}]
+            set below [expr {min($below, $spare - $sram_clock::valid_margin)}]
+            set room [expr {min($room, $spare - $sram_valid::margin)}]
         }
+        puts $sram_clock::table [join [list $corner [get_full_name $clock] [llength $registers] \
+            [format %.3f [tcl::mathfunc::min {*}$lags]] [format %.3f [tcl::mathfunc::max {*}$lags]] [format %.3f $valid] \
+            [format %.3f $room]] \t]
         lappend text [format "%s lag %.3f to %.3f ns in a window %.3f ns wide, %.3f ns above it and %.3f ns below it" \
             $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [sram_clock::width $clock $corner] $above $below]
     }
     utl::info FLW 953 "[get_full_name $clock] capture registers behind [join [lsort -unique $options] {, }]: [join $text {, }]"
 }
+close $sram_clock::table
 
 # Stop where a group fits no delay, naming each macro that it reads and the macro's window
 if {[llength $failed]} {
@@ -940,8 +992,8 @@ foreach pin $sram_clock::all_pins {
     set points [list [get_pins [[dict get $sram_clock::taps $pin] getName]/A] [get_pins $gate/CLK] [get_pins $gate/GCLK] \
         [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
     set times {}
-    foreach corner [sram_clock::scenes] {
-        lappend times [join [lmap point $points { format %.3f [sram_clock::arrival $point $corner] }] /]
+    dict for {corner point_times} [sram_clock::arrivals_each $points] {
+        lappend times [join [lmap time $point_times { format %.3f $time }] /]
     }
     utl::info FLW 943 "[[$pin getInst] getName]/[[$pin getMTerm] getName] tap, gate in, gate out, pin: [join $times {, }] ns"
 }
@@ -971,5 +1023,32 @@ foreach {pin gate net} $::sram_clock_pins {
     }
 }
 
-# Check: read data still valid at each capture register
-source $::env(PROJECT)/flow/sram_valid.tcl
+# Check: read data still valid at each capture register, one corner a session
+set sram_clock::checked {}
+set sram_clock::late_pins {}
+set sram_clock::worst 1e9
+dict for {corner result} [corner::ask_each [sram_clock::scenes] {sram_valid::check $::corner_name}] {
+    lassign $result lines late worst worst_text
+    foreach line $lines {
+        utl::info FLW 952 $line
+    }
+    lappend sram_clock::checked $corner
+    lappend sram_clock::late_pins {*}$late
+    if {$worst < $sram_clock::worst} {
+        set sram_clock::worst $worst
+        set sram_clock::worst_text $worst_text
+    }
+}
+foreach name {slow fast} {
+    if {$name ni $sram_clock::checked} {
+        utl::error FLW 951 "no session of the $name corner, so the read data's valid time cannot be checked there"
+    }
+}
+if {[llength $sram_clock::late_pins]} {
+    utl::error FLW 950 "[llength [lsort -unique $sram_clock::late_pins]] SRAM clock pins lead a capture register by more than the read data's valid time less its hold and 0.05 ns; worst $sram_clock::worst_text"
+}
+
+# Every session on the same layout, and the flow's own estimate for what follows
+corner::check_same
+corner::stop
+estimate_parasitics -placement

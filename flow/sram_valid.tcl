@@ -11,12 +11,30 @@ namespace eval sram_valid {
     variable derate [expr {[info exists ::env(SRAM_VALID_DERATE)] ? $::env(SRAM_VALID_DERATE) : 1.0}]
 }
 
-proc sram_valid::arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
-        utl::error FLW 951 "no rising clk arrival at [get_full_name $pin] in scene $scene"
+# Rising arrival of clk at a pin, or nothing
+# A pin behind a clock generated from clk (a shaped SRAM clock branch) reports that clock's name.
+proc sram_valid::arrival_or_none {pin scene} {
+    set names clk
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated] && [get_name [get_property $clock master_clock]] eq "clk"} {
+            lappend names [get_name $clock]
+        }
     }
-    expr {($early + $late) / 2}
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    foreach {- name early late} [regexp -all -inline {\((\S+) \^\) r (\S+):(\S+)} $text] {
+        if {$name in $names && [string is double -strict $early] && [string is double -strict $late]} {
+            return [expr {($early + $late) / 2}]
+        }
+    }
+    return ""
+}
+
+proc sram_valid::arrival {pin scene} {
+    set time [arrival_or_none $pin $scene]
+    if {$time eq ""} {
+        utl::error FLW 951 "no rising clock arrival at [get_full_name $pin] in scene $scene"
+    }
+    return $time
 }
 
 # Least delay of the rising_edge arcs from a clock pin to the bits of its dout
@@ -59,51 +77,56 @@ proc sram_valid::hold_time {clock data scene} {
     return $largest
 }
 
-# The SRAM clock step reads the procedures above while it places the capture registers, and runs the check last
-if {[info exists ::sram_valid_procedures_only] && $::sram_valid_procedures_only} {
-    return
-}
-
-# Both sign-off corners must be loaded
-set sram_valid::scenes [lmap scene [sta::scenes] { $scene name }]
-foreach name {slow fast} {
-    if {$name ni $sram_valid::scenes} {
-        utl::error FLW 951 "scene $name is not loaded, so the read data's valid time cannot be checked"
-    }
-}
-
-# Each macro clock pin against the capture registers of its port
-set sram_valid::macros [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *]
-if {[llength $sram_valid::macros] == 0} {
-    utl::error FLW 951 "no SRAM macro to check"
-}
-set sram_valid::late {}
-set sram_valid::worst 1e9
-set sram_valid::worst_text ""
-foreach macro $sram_valid::macros {
-    set name [get_full_name $macro]
-    foreach port {0 1} {
-        set clock [get_pins $name/clk$port]
-        set outputs [get_pins $name/dout$port\[*\]]
-        set registers {}
-        foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
-            set cell [get_cells -of_objects $endpoint]
-            if {[get_property $cell ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
-            set register_clock [get_pins -of_objects $cell -filter "is_register_clock == 1"]
-            if {[llength $register_clock] == 1} {
-                lappend registers [list $register_clock $endpoint]
-            }
+# Worst slack at each macro input and at each endpoint that the read data reach, at one scene: {kind pin slack} each
+proc sram_valid::path_slacks {scene side} {
+    set macros [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *]
+    set inputs [get_pins -of_objects $macros -filter "direction == input && is_clock == 0"]
+    set reads [get_pins -of_objects $macros -filter "direction == output"]
+    set found {}
+    foreach kind {input read} arguments [list [list -to $inputs] [list -through $reads]] {
+        foreach end [find_timing_paths -path_delay $side {*}$arguments -scenes $scene -group_path_count 100000 \
+                -endpoint_path_count 1] {
+            lappend found [list $kind [get_full_name [get_property $end endpoint]] [get_property $end slack]]
         }
-        if {[llength $registers] == 0} continue
-        foreach scene $sram_valid::scenes {
-            set pin_time [sram_valid::arrival $clock $scene]
-            set valid [sram_valid::valid_time $clock $outputs $scene]
+    }
+    return $found
+}
+
+# Each macro clock pin against the capture registers of its port at one scene: the lines to report, the pins that
+# are late, and the tightest line
+proc sram_valid::check {scene} {
+    variable margin
+    set macros [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *]
+    if {[llength $macros] == 0} {
+        utl::error FLW 951 "no SRAM macro to check"
+    }
+    set lines {}
+    set late {}
+    set worst 1e9
+    set worst_text ""
+    foreach macro $macros {
+        set name [get_full_name $macro]
+        foreach port {0 1} {
+            set clock [get_pins $name/clk$port]
+            set outputs [get_pins $name/dout$port\[*\]]
+            set registers {}
+            foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+                set cell [get_cells -of_objects $endpoint]
+                if {[get_property $cell ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
+                set register_clock [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+                if {[llength $register_clock] == 1} {
+                    lappend registers [list $register_clock $endpoint]
+                }
+            }
+            if {[llength $registers] == 0} continue
+            set pin_time [arrival $clock $scene]
+            set valid [valid_time $clock $outputs $scene]
             set least 1e9
             set least_register ""
             foreach item $registers {
                 lassign $item register_clock data
-                set after [expr {[sram_valid::arrival $register_clock $scene] - $pin_time}]
-                set slack [expr {$valid - [sram_valid::hold_time $register_clock $data $scene] - $sram_valid::margin - $after}]
+                set after [expr {[arrival $register_clock $scene] - $pin_time}]
+                set slack [expr {$valid - [hold_time $register_clock $data $scene] - $margin - $after}]
                 if {$slack < $least} {
                     set least $slack
                     set least_register [get_full_name $register_clock]
@@ -112,15 +135,44 @@ foreach macro $sram_valid::macros {
             }
             set text [format "%s/clk%d at %s: valid %.3f ns, tightest capture register %s %.3f ns after the pin, %.3f ns to spare" \
                 $name $port $scene $valid $least_register $least_after $least]
-            utl::info FLW 952 $text
-            if {$least < 0 && "$name/clk$port" ni $sram_valid::late} {
-                lappend sram_valid::late $name/clk$port
+            lappend lines $text
+            if {$least < 0} {
+                lappend late $name/clk$port
             }
-            if {$least < $sram_valid::worst} {
-                set sram_valid::worst $least
-                set sram_valid::worst_text $text
+            if {$least < $worst} {
+                set worst $least
+                set worst_text $text
             }
         }
+    }
+    list $lines $late $worst $worst_text
+}
+
+# The SRAM clock step reads the procedures above while it places the capture registers, and its sessions of one
+# corner each run the check
+if {[info exists ::sram_valid_procedures_only] && $::sram_valid_procedures_only} {
+    return
+}
+
+# Every scene of this session
+# A session should load one corner, as sign-off does, since with several loaded a clock's declared latency can take
+# only one corner's figure (review R43).
+set sram_valid::late {}
+set sram_valid::worst 1e9
+set sram_valid::worst_text ""
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    lassign [sram_valid::check $scene] lines late worst worst_text
+    foreach line $lines {
+        utl::info FLW 952 $line
+    }
+    foreach pin $late {
+        if {$pin ni $sram_valid::late} {
+            lappend sram_valid::late $pin
+        }
+    }
+    if {$worst < $sram_valid::worst} {
+        set sram_valid::worst $worst
+        set sram_valid::worst_text $worst_text
     }
 }
 if {[llength $sram_valid::late]} {
