@@ -21,6 +21,10 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Hold on the SRAM paths, one corner a session
+source $::env(PROJECT)/flow/sram_hold.tcl
+check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -922,12 +922,7 @@ set_dont_touch [get_cells $sram_clock::delays]
 corner::legalize
 corner::send {estimate_parasitics -placement}
 
-# Each macro's capture registers against its window at both corners, and the step's table of lags
-# A lag is a capture register's clock arrival less its macro clock pin's. The room is what the lag may still grow
-# before the tightest register misses review R28's hold, as the last check and sign-off read it.
-set sram_clock::table [open $::env(REPORTS_DIR)/4_sram_lags.txt w]
-puts $sram_clock::table "# Written by the SRAM clock step (flow/sram_clock.tcl), one session a corner"
-puts $sram_clock::table [join {corner pin registers lag_min lag_max valid room} \t]
+# Each macro's capture registers against its window at both corners
 foreach clock [dict keys $sram_clock::feeds] {
     set registers [dict get $sram_clock::feeds $clock]
     set options {}
@@ -943,19 +938,26 @@ foreach clock [dict keys $sram_clock::feeds] {
         set lags [lmap time [lrange $times 1 end] { expr {$time - $pin_time} }]
         set above [expr {[tcl::mathfunc::min {*}$lags] - $sram_clock::margin}]
         set below 1e9
-        set room 1e9
         foreach pin $registers lag $lags {
-            set spare [expr {$valid - [dict get $sram_clock::hold $pin $corner] - $lag}]
-            set below [expr {min($below, $spare - $sram_clock::valid_margin)}]
-            set room [expr {min($room, $spare - $sram_valid::margin)}]
+            set room [expr {$valid - [dict get $sram_clock::hold $pin $corner] - $sram_clock::valid_margin - $lag}]
+            set below [expr {min($below, $room)}]
         }
-        puts $sram_clock::table [join [list $corner [get_full_name $clock] [llength $registers] \
-            [format %.3f [tcl::mathfunc::min {*}$lags]] [format %.3f [tcl::mathfunc::max {*}$lags]] [format %.3f $valid] \
-            [format %.3f $room]] \t]
         lappend text [format "%s lag %.3f to %.3f ns in a window %.3f ns wide, %.3f ns above it and %.3f ns below it" \
             $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [sram_clock::width $clock $corner] $above $below]
     }
     utl::info FLW 953 "[get_full_name $clock] capture registers behind [join [lsort -unique $options] {, }]: [join $text {, }]"
+}
+
+# The step's lags, one corner a session, for the table beside sign-off's
+# The room is what a lag may still grow before the tightest register misses review R28's hold as the last check
+# reads it, and the hold is the timer's own slack from the pin's read data.
+set sram_clock::table [open $::env(REPORTS_DIR)/4_sram_lags.txt w]
+puts $sram_clock::table "# Written by the SRAM clock step (flow/sram_clock.tcl) from its sessions of one corner each"
+puts $sram_clock::table [join {corner pin registers lag_min lag_max valid room hold} \t]
+dict for {corner rows} [corner::ask_each [sram_clock::scenes] {sram_valid::lag_rows $::corner_name}] {
+    foreach row $rows {
+        puts $sram_clock::table [join [list $corner {*}[lrange $row 0 1] {*}[lmap value [lrange $row 2 end] { format %.3f $value }]] \t]
+    }
 }
 close $sram_clock::table
 

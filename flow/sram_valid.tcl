@@ -92,25 +92,14 @@ proc sram_valid::path_slacks {scene side} {
     return $found
 }
 
-# Each macro clock pin against the capture registers of its port at one scene: the lines to report, the pins that
-# are late, and the tightest line
-proc sram_valid::check {scene} {
-    variable margin
-    set macros [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *]
-    if {[llength $macros] == 0} {
-        utl::error FLW 951 "no SRAM macro to check"
-    }
-    set lines {}
-    set late {}
-    set worst 1e9
-    set worst_text ""
-    foreach macro $macros {
+# Capture registers of each macro clock pin: {clock {register_clock data} ...} for every pin that has some
+proc sram_valid::captures {} {
+    set found {}
+    foreach macro [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *] {
         set name [get_full_name $macro]
         foreach port {0 1} {
-            set clock [get_pins $name/clk$port]
-            set outputs [get_pins $name/dout$port\[*\]]
             set registers {}
-            foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+            foreach endpoint [get_fanout -from [get_pins $name/dout$port\[*\]] -endpoints_only -flat] {
                 set cell [get_cells -of_objects $endpoint]
                 if {[get_property $cell ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
                 set register_clock [get_pins -of_objects $cell -filter "is_register_clock == 1"]
@@ -118,31 +107,82 @@ proc sram_valid::check {scene} {
                     lappend registers [list $register_clock $endpoint]
                 }
             }
-            if {[llength $registers] == 0} continue
-            set pin_time [arrival $clock $scene]
-            set valid [valid_time $clock $outputs $scene]
-            set least 1e9
-            set least_register ""
-            foreach item $registers {
-                lassign $item register_clock data
-                set after [expr {[arrival $register_clock $scene] - $pin_time}]
-                set slack [expr {$valid - [hold_time $register_clock $data $scene] - $margin - $after}]
-                if {$slack < $least} {
-                    set least $slack
-                    set least_register [get_full_name $register_clock]
-                    set least_after $after
-                }
+            if {[llength $registers]} {
+                lappend found [get_pins $name/clk$port] $registers
             }
-            set text [format "%s/clk%d at %s: valid %.3f ns, tightest capture register %s %.3f ns after the pin, %.3f ns to spare" \
-                $name $port $scene $valid $least_register $least_after $least]
-            lappend lines $text
-            if {$least < 0} {
-                lappend late $name/clk$port
+        }
+    }
+    return $found
+}
+
+# Lags of each macro clock pin's capture registers at one scene: {pin registers lag_min lag_max valid room hold}
+# A lag is a capture register's clock arrival less the pin's, and the room is what the lag may still grow before
+# the tightest register misses the read data's valid time less its hold and the margin. The hold is the timer's
+# worst slack of the paths from the pin's read data, derates and uncertainty included.
+proc sram_valid::lag_rows {scene} {
+    variable margin
+    set rows {}
+    foreach {clock registers} [captures] {
+        set name [get_full_name $clock]
+        set pin_time [arrival $clock $scene]
+        set macro_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set outputs [get_pins $macro_name/dout[string index $name end]\[*\]]
+        set valid [valid_time $clock $outputs $scene]
+        set lags {}
+        set room 1e9
+        foreach item $registers {
+            lassign $item register_clock data
+            set lag [expr {[arrival $register_clock $scene] - $pin_time}]
+            lappend lags $lag
+            set room [expr {min($room, $valid - [hold_time $register_clock $data $scene] - $margin - $lag)}]
+        }
+        set hold [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay min -through $outputs -scenes $scene \
+            -group_path_count 1 -endpoint_path_count 1] { get_property $end slack }]]
+        lappend rows [list $name [llength [lsort -unique [lmap item $registers { get_full_name [lindex $item 0] }]]] \
+            [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] $valid $room $hold]
+    }
+    return $rows
+}
+
+# Each macro clock pin against the capture registers of its port at one scene: the lines to report, the pins that
+# are late, and the tightest line
+proc sram_valid::check {scene} {
+    variable margin
+    if {[llength [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *]] == 0} {
+        utl::error FLW 951 "no SRAM macro to check"
+    }
+    set lines {}
+    set late {}
+    set worst 1e9
+    set worst_text ""
+    foreach {clock registers} [captures] {
+        set name [get_full_name $clock]
+        set macro_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set port [string index $name end]
+        set outputs [get_pins $macro_name/dout$port\[*\]]
+        set pin_time [arrival $clock $scene]
+        set valid [valid_time $clock $outputs $scene]
+        set least 1e9
+        set least_register ""
+        foreach item $registers {
+            lassign $item register_clock data
+            set after [expr {[arrival $register_clock $scene] - $pin_time}]
+            set slack [expr {$valid - [hold_time $register_clock $data $scene] - $margin - $after}]
+            if {$slack < $least} {
+                set least $slack
+                set least_register [get_full_name $register_clock]
+                set least_after $after
             }
-            if {$least < $worst} {
-                set worst $least
-                set worst_text $text
-            }
+        }
+        set text [format "%s at %s: valid %.3f ns, tightest capture register %s %.3f ns after the pin, %.3f ns to spare" \
+            $name $scene $valid $least_register $least_after $least]
+        lappend lines $text
+        if {$least < 0} {
+            lappend late $name
+        }
+        if {$least < $worst} {
+            set worst $least
+            set worst_text $text
         }
     }
     list $lines $late $worst $worst_text
