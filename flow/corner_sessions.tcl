@@ -180,7 +180,7 @@ proc corner::start {database log_stem} {
     variable journal
     variable logs
     if {![info exists ::env(SESSION_CORNERS)] || [llength $::env(SESSION_CORNERS)] % 2} {
-        utl::error FLW 960 "SESSION_CORNERS must pair each flow corner with its sign-off corner"
+        utl::error FLW 980 "SESSION_CORNERS must pair each flow corner with its sign-off corner"
     }
     write_db $database
     set journal {}
@@ -196,7 +196,7 @@ proc corner::start {database log_stem} {
         dict set logs $name [list $log [open $log w]]
     }
     foreach name [names] {
-        utl::info FLW 961 "corner session $name: [ask $name session::describe]"
+        utl::info FLW 981 "corner session $name: [ask $name session::describe]"
     }
 }
 
@@ -231,7 +231,7 @@ proc corner::ask_each {names script} {
         set channel [dict get $sessions $name]
         while {1} {
             if {[gets $channel text] < 0} {
-                utl::error FLW 962 "corner session $name ended; its log is $log_name"
+                utl::error FLW 982 "corner session $name ended; its log is $log_name"
             }
             if {[string match "$marker *" $text]} break
             puts $log $text
@@ -246,7 +246,7 @@ proc corner::ask_each {names script} {
         }
     }
     if {[llength $failed]} {
-        utl::error FLW 962 "corner session [join $failed {; }]"
+        utl::error FLW 982 "corner session [join $failed {; }]"
     }
     return $answers
 }
@@ -260,8 +260,8 @@ proc corner::check_same {} {
     set own [edit::digest]
     dict for {name digest} [ask_each [names] edit::digest] {
         if {$digest ne $own} {
-            utl::error FLW 963 "corner session $name holds another layout: $digest against $own"
+            utl::error FLW 983 "corner session $name holds another layout: $digest against $own"
         }
     }
-    utl::info FLW 963 "corner sessions hold the same layout: [lindex $own 0] instances, [lindex $own 1] nets"
+    utl::info FLW 983 "corner sessions hold the same layout: [lindex $own 0] instances, [lindex $own 1] nets"
 }

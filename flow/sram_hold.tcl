@@ -74,7 +74,7 @@ for {set round 1} {1} {incr round} {
         foreach kind {input read} {
             lassign [sram_hold::worst $items $kind] slack pin
             set flow [expr {[dict exists $sram_hold::flow_figures $corner $pin] ? [format "%.3f ns" [dict get $sram_hold::flow_figures $corner $pin]] : "none"}]
-            utl::info FLW 964 [format "SRAM hold at %s, round %d, %s: %.3f ns at %s (two-corner session %s)" $corner $round \
+            utl::info FLW 984 [format "SRAM hold at %s, round %d, %s: %.3f ns at %s (two-corner session %s)" $corner $round \
                 [expr {$kind eq "input" ? "macro inputs" : "read data"}] $slack $pin $flow]
         }
         foreach item $items {
@@ -86,10 +86,10 @@ for {set round 1} {1} {incr round} {
     }
     if {[dict size $short] == 0} break
     if {$round > 3} {
-        utl::error FLW 965 "[dict size $short] macro inputs still short of the hold margin after three rounds: [lrange [dict keys $short] 0 4]"
+        utl::error FLW 985 "[dict size $short] macro inputs still short of the hold margin after three rounds: [lrange [dict keys $short] 0 4]"
     }
     dict for {pin corner} $short {
-        utl::info FLW 964 "$pin short at $corner: [sram_hold::delay $pin] in front"
+        utl::info FLW 984 "$pin short at $corner: [sram_hold::delay $pin] in front"
     }
     corner::legalize
     corner::send {estimate_parasitics -placement}
@@ -100,7 +100,7 @@ if {$sram_hold::count} {
     dict for {corner items} [corner::ask_each [corner::names] {sram_valid::path_slacks $::corner_name max}] {
         lassign [sram_hold::worst $items input] slack pin
         if {$slack < 0} {
-            utl::error FLW 965 [format "the hold delays leave setup at %s %.3f ns at %s" $corner $slack $pin]
+            utl::error FLW 985 [format "the hold delays leave setup at %s %.3f ns at %s" $corner $slack $pin]
         }
     }
 }
