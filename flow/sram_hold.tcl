@@ -42,7 +42,7 @@ proc sram_hold::worst {items kind} {
 proc sram_hold::delay {name} {
     variable block
     variable count
-    set pin [get_pins $name]
+    set pin [sta::find_pin $name]
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
     if {[llength $driver] == 1 && [regexp {__(buf|clkbuf|dlygate|clkdlybuf)} [get_property $cell ref_name]]} {
@@ -51,7 +51,7 @@ proc sram_hold::delay {name} {
         set master sky130_fd_sc_hd__dlygate4sd1_1
     } else {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set term [get_property [get_lib_pins -of_objects $pin] name]
+        set term [get_property $pin lib_pin_name]
         set master sky130_fd_sc_hd__clkdlybuf4s15_2
     }
     set input [$inst findITerm $term]

@@ -12,11 +12,12 @@ namespace eval sram_valid {
 }
 
 # Rising arrival of clk at a pin, or nothing
-# A pin behind a clock generated from clk (a shaped SRAM clock branch) reports that clock's name.
+# A pin behind a generated clock (a shaped SRAM clock branch) reports that clock's name. Every generated clock of
+# the design derives from clk, since pclk reaches only the register file.
 proc sram_valid::arrival_or_none {pin scene} {
     set names clk
     foreach clock [all_clocks] {
-        if {[get_property $clock is_generated] && [get_name [get_property $clock master_clock]] eq "clk"} {
+        if {[get_property $clock is_generated]} {
             lappend names [get_name $clock]
         }
     }
