@@ -173,9 +173,10 @@ proc corner::legalize {} {
     }
 }
 
-# Start one session for each corner on the database as it stands, each with a log of its own
+# Start one session for each corner on the database as it stands, each with a log of its own, and with the corner's
+# extracted parasitics where a file is given for it
 # Each entry of SESSION_CORNERS is the flow's corner and the sign-off corner that its constraints are given.
-proc corner::start {database log_stem} {
+proc corner::start {database log_stem {parasitics {}}} {
     variable sessions
     variable journal
     variable logs
@@ -187,8 +188,9 @@ proc corner::start {database log_stem} {
     foreach {name signoff_name} $::env(SESSION_CORNERS) {
         set libraries $::env([string toupper $name]_LIB_FILES)
         set log ${log_stem}_$name.log
+        set spef [expr {[dict exists $parasitics $name] ? [dict get $parasitics $name] : ""}]
         set command [list env CORNER_NAME=$name CORNER_SIGNOFF_NAME=$signoff_name CORNER_LIB_FILES=$libraries \
-            CORNER_DB=$database [info nameofexecutable] -no_splash -threads 1 -exit \
+            CORNER_DB=$database CORNER_SPEF=$spef [info nameofexecutable] -no_splash -threads 1 -exit \
             $::env(PROJECT)/flow/one_corner.tcl 2>@1]
         set channel [open |$command r+]
         fconfigure $channel -buffering line -translation lf

@@ -134,11 +134,50 @@ proc report_figures {block tag} {
     return $figures
 }
 
+# Hold on the SRAM paths, one corner a session
+# The figures above and the repair below read both corners in one session. Each corner's session reads the layout
+# with that corner's extracted parasitics alone (review R43). Its macro inputs and read data endpoints are reported
+# beside the two-corner figures, and a miss that a session finds counts as a miss of the ECO.
+source $::env(PROJECT)/flow/corner_sessions.tcl
+set ::sram_valid_procedures_only 1
+source $::env(PROJECT)/flow/sram_valid.tcl
+set ::sram_valid_procedures_only 0
+
+proc sram_session_holds {tag} {
+    set parasitics {}
+    foreach corner {slow fast} {
+        dict set parasitics $corner $::env(OBJECTS_DIR)/5_2_eco_${tag}_$corner.spef
+    }
+    corner::start $::env(OBJECTS_DIR)/5_2_eco_$tag.odb $::env(LOG_DIR)/5_2_eco_$tag $parasitics
+    set misses {}
+    dict for {corner items} [corner::ask_each [corner::names] {sram_valid::path_slacks $::corner_name min}] {
+        set flow {}
+        foreach item [sram_valid::path_slacks $corner min] {
+            dict set flow [lindex $item 1] [lindex $item 2]
+        }
+        foreach kind {input read} {
+            lassign [sram_valid::worst_of $items $kind] slack pin
+            puts [format "ECO %s: SRAM hold at %s in a session of its own, %s: %.3f ns at %s (two-corner session %s)" $tag \
+                $corner [expr {$kind eq "input" ? "macro inputs" : "read data"}] $slack $pin \
+                [expr {[dict exists $flow $pin] ? [format "%.3f ns" [dict get $flow $pin]] : "none"}]]
+        }
+        foreach item $items {
+            if {[lindex $item 2] < 0} {
+                lappend misses "[lindex $item 1] at $corner"
+            }
+        }
+    }
+    corner::check_same
+    corner::stop
+    return $misses
+}
+
 extract_corners $rc_rules before
 set before [report_figures $block before]
 if {[dict get $before setup] > 1e6 || [dict get $before hold] > 1e6} {
     eco_fail "no path is timed at one of the corners"
 }
+set sram_before [sram_session_holds before]
 # A miss is a negative slack or a broken limit. Slack between zero and the flow's margins is left as it is, since
 # the router's hold repair pads far past its margin, hundreds of cells for one end just short of it; a repair, once
 # started, aims at the margins.
@@ -148,6 +187,9 @@ if {[dict get $before setup] < 0} {
 }
 if {[dict get $before hold] < 0} {
     lappend missed "hold"
+}
+if {[llength $sram_before]} {
+    lappend missed "hold on the SRAM paths at one corner"
 }
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
     lappend missed "slew or capacitance limits"
@@ -198,6 +240,8 @@ while {1} {
 
     # Hold, where it misses
     # The input or the setup repair may leave it short. Where neither did, hold repair is skipped and adds no cells.
+    # A miss that only a session of one corner sees is left to the check after the round, since this repair reads
+    # both corners in one session.
     if {[worst_slack -min -corner fast] < 0} {
         repair_timing -hold -hold_margin $hold_margin
     }
@@ -281,8 +325,9 @@ while {1} {
     # Figures after repair
     extract_corners $rc_rules after
     set after [report_figures $block after]
+    set sram_after [sram_session_holds after]
     puts "ECO after: $antennas antenna violations"
-    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0)} {
+    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0 && ![llength $sram_after])} {
         break
     }
     puts "ECO: round $round left misses, another round"
@@ -293,6 +338,9 @@ if {[dict get $after setup] < 0} {
 }
 if {[dict get $after hold] < 0} {
     lappend left "hold"
+}
+if {[llength $sram_after]} {
+    lappend left "hold on the SRAM paths at one corner ([lrange $sram_after 0 4])"
 }
 if {[dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
     lappend left "slew or capacitance"

@@ -15,7 +15,13 @@ foreach {name value} [list SIGNOFF_CORNER $::env(CORNER_SIGNOFF_NAME) SIGNOFF_RO
 }
 source $::env(PROJECT)/flow/flow_constraints.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The corner's extracted parasitics where the layout is routed, the placement's estimate otherwise
+if {$::env(CORNER_SPEF) ne ""} {
+    read_spef $::env(CORNER_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 source $::env(PROJECT)/flow/corner_sessions.tcl
 set ::sram_valid_procedures_only 1
@@ -25,8 +31,8 @@ set ::sram_valid_procedures_only 0
 namespace eval session {}
 
 proc session::describe {} {
-    format "%s as %s, %d libraries, %d instances" $::corner_name $::SIGNOFF_CORNER [llength $::env(CORNER_LIB_FILES)] \
-        [llength [[ord::get_db_block] getInsts]]
+    format "%s as %s, %d libraries, %d instances, %s" $::corner_name $::SIGNOFF_CORNER [llength $::env(CORNER_LIB_FILES)] \
+        [llength [[ord::get_db_block] getInsts]] [expr {$::env(CORNER_SPEF) eq "" ? "estimated parasitics" : "extracted parasitics"}]
 }
 
 # Questions by name

@@ -25,17 +25,6 @@ foreach corner [corner::names] {
     }
 }
 
-# Worst of each kind at a corner: {slack pin}
-proc sram_hold::worst {items kind} {
-    set worst [list 1e9 ""]
-    foreach item $items {
-        if {[lindex $item 0] eq $kind && [lindex $item 2] < [lindex $worst 0]} {
-            set worst [list [lindex $item 2] [lindex $item 1]]
-        }
-    }
-    return $worst
-}
-
 # A delay cell in front of a macro input
 # It goes before the pin's driver where that is a buffer, so that the pin keeps its edge, and before the pin itself
 # otherwise.
@@ -72,7 +61,7 @@ for {set round 1} {1} {incr round} {
     set short {}
     dict for {corner items} [corner::ask_each [corner::names] {sram_valid::path_slacks $::corner_name min}] {
         foreach kind {input read} {
-            lassign [sram_hold::worst $items $kind] slack pin
+            lassign [sram_valid::worst_of $items $kind] slack pin
             set flow [expr {[dict exists $sram_hold::flow_figures $corner $pin] ? [format "%.3f ns" [dict get $sram_hold::flow_figures $corner $pin]] : "none"}]
             utl::info FLW 984 [format "SRAM hold at %s, round %d, %s: %.3f ns at %s (two-corner session %s)" $corner $round \
                 [expr {$kind eq "input" ? "macro inputs" : "read data"}] $slack $pin $flow]
@@ -98,7 +87,7 @@ for {set round 1} {1} {incr round} {
 # The delays must leave setup at the macro inputs met at every corner
 if {$sram_hold::count} {
     dict for {corner items} [corner::ask_each [corner::names] {sram_valid::path_slacks $::corner_name max}] {
-        lassign [sram_hold::worst $items input] slack pin
+        lassign [sram_valid::worst_of $items input] slack pin
         if {$slack < 0} {
             utl::error FLW 985 [format "the hold delays leave setup at %s %.3f ns at %s" $corner $slack $pin]
         }

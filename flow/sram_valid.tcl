@@ -93,6 +93,17 @@ proc sram_valid::path_slacks {scene side} {
     return $found
 }
 
+# Worst of one kind among those: {slack pin}
+proc sram_valid::worst_of {items kind} {
+    set worst [list 1e9 ""]
+    foreach item $items {
+        if {[lindex $item 0] eq $kind && [lindex $item 2] < [lindex $worst 0]} {
+            set worst [list [lindex $item 2] [lindex $item 1]]
+        }
+    }
+    return $worst
+}
+
 # Capture registers of each macro clock pin: {clock {register_clock data} ...} for every pin that has some
 proc sram_valid::captures {} {
     set found {}
