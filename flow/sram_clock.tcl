@@ -79,7 +79,6 @@ proc sram_clock::range {first last} {
 # Hang a hub's branch on a driver's net and time it: {fits, latest pin at the slow corner, most late at any corner}
 proc sram_clock::try {tap repeaters hub pins driver} {
     variable margin
-    variable slew_limit
     variable slow
     corner::disconnect $tap A
     corner::move $tap {*}[$driver getLocation]
@@ -699,14 +698,12 @@ set sram_clock::tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 
 
 proc sram_clock::improve {hub total} {
     variable tap_sizes
-    variable db
     variable parts
     variable tree_drivers
     variable chosen
     variable used
     variable units
     variable reach
-    variable slew_limit
     variable slow
     variable hubs
     lassign [dict get $parts $hub] tap repeaters
