@@ -137,7 +137,7 @@ proc report_figures {block tag} {
 # Hold on the SRAM paths, one corner a session
 # The figures above and the repair below read both corners in one session. Each corner's session reads the layout
 # with that corner's extracted parasitics alone (review R43). Its macro inputs and read data endpoints are reported
-# beside the two-corner figures, and a miss that a session finds counts as a miss of the ECO.
+# beside the two-corner figures. A miss that only a session finds stops the ECO, since the repair cannot see it.
 source $::env(PROJECT)/flow/corner_sessions.tcl
 set ::sram_valid_procedures_only 1
 source $::env(PROJECT)/flow/sram_valid.tcl
@@ -178,6 +178,9 @@ if {[dict get $before setup] > 1e6 || [dict get $before hold] > 1e6} {
     eco_fail "no path is timed at one of the corners"
 }
 set sram_before [sram_session_holds before]
+if {[llength $sram_before] && [dict get $before hold] >= 0} {
+    eco_fail "hold on the SRAM paths misses in a session of one corner, which the two-corner repair cannot see: [lrange $sram_before 0 4]"
+}
 # A miss is a negative slack or a broken limit. Slack between zero and the flow's margins is left as it is, since
 # the router's hold repair pads far past its margin, hundreds of cells for one end just short of it; a repair, once
 # started, aims at the margins.
@@ -187,9 +190,6 @@ if {[dict get $before setup] < 0} {
 }
 if {[dict get $before hold] < 0} {
     lappend missed "hold"
-}
-if {[llength $sram_before]} {
-    lappend missed "hold on the SRAM paths at one corner"
 }
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
     lappend missed "slew or capacitance limits"
