@@ -28,7 +28,7 @@ macro input short of ``HOLD_SLACK_MARGIN`` and the two-corner figure was better,
 pin's driver, and the sessions time it again, three rounds at most. The read data's hold is reported and left to the
 step's check, since the step placed the capture registers for it. The timing ECO (``flow/eco.tcl``) starts the
 sessions before and after each repair round with each corner's extracted parasitics, reports the same figures and
-counts a miss that a session finds as a miss of the ECO.
+stops where only a session sees a miss, which its two-corner repair cannot mend.
 
 ``scripts/checks/sram_lags.tcl`` writes the same lag rows for any layout and parasitics, one corner a session, and
 ``scripts/checks/sram_lag_compare.tcl`` sets the step's table beside them. It fails where a pin is missing from
@@ -61,8 +61,8 @@ routed in detail.
      - ``972085344d8dd14f6e59``
      - ``e1162b74be62b23217c7``
    * - One corner a session
-     - 194
-     - 23
+     - 194 to 212
+     - 22 to 24
      - ``972085344d8dd14f6e59``
      - ``e1162b74be62b23217c7``
 
@@ -70,8 +70,8 @@ The step made every choice as before: the same capture delay in its passes, the 
 the five hubs, and the same delay for each of the 61 capture groups. Its log lines (FLW-0943 to FLW-0954) equal run
 M2's digit for digit, so on this design the figures of the one-corner sessions equal the two-corner session's to
 within 0.0005 ns at every pin that the step reports. The databases after the tree and after global route are the
-same files. The sessions add 66 s to the tree stage, whose hook script took 187 s against 121 s. Repair and the
-hold check gave::
+same files, in each of three builds. The sessions add 66 to 84 s to the tree stage. Repair and the hold check
+gave::
 
     worst slack max 0.35
     worst slack min 0.12
@@ -82,7 +82,7 @@ hold check gave::
 
 The ECO ran on a copy of run M2's detailed-routed database, whose global route is the one above. The sessions read
 the ECO's own extraction and agreed with its two-corner figures, and the database was left as it came (14.0 s with
-four threads, against 7.6 s in run M2 with 14)::
+four threads, and 10.6 s in a second build, against 7.6 s in run M2 with 14)::
 
     ECO before: setup 0.360 ns (TNS 0.000) at slow, hold 0.054 ns (TNS 0.000) at fast, 0 slew and 0 capacitance misses, ...
     ECO before: SRAM hold at slow in a session of its own, read data: 0.005 ns at u_interpolator.capture_next[3]$_DFF_P_/D (two-corner session 0.005 ns)
@@ -260,13 +260,19 @@ sessions without a corner that is the propagated ff figure, the two-corner sessi
 in front of d0's and d2's inputs in two rounds, and the third round read 0.121 ns, the sessions holding the same
 layout. This run timed the check alone on the tree database, without the tree's repair.
 
+The same constraints stopped the ECO on a copy of run M2's routed database, which it did not write::
+
+    ECO before: SRAM hold at slow in a session of its own, macro inputs: 0.803 ns at u_data_buffer.u_sram_d0.u_macro/din0[17] (two-corner session 2.603 ns)
+    ECO before: SRAM hold at fast in a session of its own, macro inputs: -0.255 ns at u_data_buffer.u_sram_d0.u_macro/din0[17] (two-corner session 0.045 ns)
+    ECO: FAIL hold on the SRAM paths misses in a session of one corner, which the two-corner repair cannot see: ...
+
 Open
 ----
 
 - No layout was routed in detail or signed off with this change. The databases through global route equal run
   M2's, and the ECO left run M2's routed database as it was.
 - The ECO judges hold on the SRAM paths one corner a session but repairs both corners in one session, so a miss that
-  only a session sees stops the ECO after its rounds instead of being repaired there.
+  only a session sees stops the ECO instead of being repaired there.
 - The step's search reads every figure from the sessions, but a declared latency does not follow a hub that the
   step moves. Whether the step can hang shaped branches is for the shaper's own run.
 - The valid time fault test (``tests/faults/late_capture.tcl``) still loads both corners in one session. It passes
