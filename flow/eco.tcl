@@ -136,13 +136,18 @@ proc report_figures {block tag} {
 
 # Hold on the SRAM paths, one corner a session
 # The figures above and the repair below read both corners in one session. Each corner's session reads the layout
-# with that corner's extracted parasitics alone (review R43). Its macro inputs and read data endpoints are reported
-# beside the two-corner figures. A miss that only a session finds stops the ECO, since the repair cannot see it.
+# with that corner's extracted parasitics alone (review R43), and its macro inputs and read data endpoints are
+# reported beside the two-corner figures. A miss that a session finds is a miss of the ECO. Where the two-corner
+# figure of that pin is met, the repair cannot see it, so a macro input gets a delay cell as in the tree's step.
 source $::env(PROJECT)/flow/corner_sessions.tcl
 set ::sram_valid_procedures_only 1
 source $::env(PROJECT)/flow/sram_valid.tcl
 set ::sram_valid_procedures_only 0
+set ::sram_hold_procedures_only 1
+source $::env(PROJECT)/flow/sram_hold.tcl
+set ::sram_hold_procedures_only 0
 
+# Misses of the sessions: {kind pin corner seen by the two-corner session} each
 proc sram_session_holds {tag} {
     set parasitics {}
     foreach corner {slow fast} {
@@ -162,8 +167,9 @@ proc sram_session_holds {tag} {
                 [expr {[dict exists $flow $pin] ? [format "%.3f ns" [dict get $flow $pin]] : "none"}]]
         }
         foreach item $items {
-            if {[lindex $item 2] < 0} {
-                lappend misses "[lindex $item 1] at $corner"
+            lassign $item kind pin slack
+            if {$slack < 0} {
+                lappend misses [list $kind $pin $corner [expr {[dict exists $flow $pin] && [dict get $flow $pin] < 0}]]
             }
         }
     }
@@ -177,10 +183,7 @@ set before [report_figures $block before]
 if {[dict get $before setup] > 1e6 || [dict get $before hold] > 1e6} {
     eco_fail "no path is timed at one of the corners"
 }
-set sram_before [sram_session_holds before]
-if {[llength $sram_before] && [dict get $before hold] >= 0} {
-    eco_fail "hold on the SRAM paths misses in a session of one corner, which the two-corner repair cannot see: [lrange $sram_before 0 4]"
-}
+set sram_misses [sram_session_holds before]
 # A miss is a negative slack or a broken limit. Slack between zero and the flow's margins is left as it is, since
 # the router's hold repair pads far past its margin, hundreds of cells for one end just short of it; a repair, once
 # started, aims at the margins.
@@ -190,6 +193,9 @@ if {[dict get $before setup] < 0} {
 }
 if {[dict get $before hold] < 0} {
     lappend missed "hold"
+}
+if {[llength $sram_misses]} {
+    lappend missed "hold on the SRAM paths at one corner"
 }
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
     lappend missed "slew or capacitance limits"
@@ -240,10 +246,16 @@ while {1} {
 
     # Hold, where it misses
     # The input or the setup repair may leave it short. Where neither did, hold repair is skipped and adds no cells.
-    # A miss that only a session of one corner sees is left to the check after the round, since this repair reads
-    # both corners in one session.
     if {[worst_slack -min -corner fast] < 0} {
         repair_timing -hold -hold_margin $hold_margin
+    }
+
+    # Macro inputs that only a session of one corner sees short
+    foreach item $sram_misses {
+        lassign $item kind pin corner seen
+        if {$kind eq "input" && !$seen} {
+            puts "ECO: [sram_hold::delay $pin] in front of $pin, short at $corner"
+        }
     }
 
     # New, resized and moved cells
@@ -325,9 +337,9 @@ while {1} {
     # Figures after repair
     extract_corners $rc_rules after
     set after [report_figures $block after]
-    set sram_after [sram_session_holds after]
+    set sram_misses [sram_session_holds after]
     puts "ECO after: $antennas antenna violations"
-    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0 && ![llength $sram_after])} {
+    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0 && ![llength $sram_misses])} {
         break
     }
     puts "ECO: round $round left misses, another round"
@@ -339,8 +351,8 @@ if {[dict get $after setup] < 0} {
 if {[dict get $after hold] < 0} {
     lappend left "hold"
 }
-if {[llength $sram_after]} {
-    lappend left "hold on the SRAM paths at one corner ([lrange $sram_after 0 4])"
+if {[llength $sram_misses]} {
+    lappend left "hold on the SRAM paths at one corner ([lmap item [lrange $sram_misses 0 4] { lrange $item 1 2 }])"
 }
 if {[dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
     lappend left "slew or capacitance"

@@ -11,20 +11,6 @@ namespace eval sram_hold {
     variable count 0
 }
 
-# The two-corner figures that the repair went by
-# Each corner's session then times the macro inputs and the read data's endpoints on its own (review R43). A macro
-# input that a session finds short of the hold margin, where the two-corner figure was better, gets a delay cell in
-# front of its driver, and the sessions time it again. The read data's hold is the valid time that the SRAM clock
-# step placed the capture registers for, so it is reported here and left to the step's last check.
-corner::start $::env(OBJECTS_DIR)/4_sram_hold.odb $::env(LOG_DIR)/4_1_cts_sram_hold
-set sram_hold::flow_figures {}
-foreach corner [corner::names] {
-    foreach item [sram_valid::path_slacks $corner min] {
-        lassign $item kind pin slack
-        dict set sram_hold::flow_figures $corner $pin $slack
-    }
-}
-
 # A delay cell in front of a macro input
 # It goes before the pin's driver where that is a buffer, so that the pin keeps its edge, and before the pin itself
 # otherwise.
@@ -46,6 +32,9 @@ proc sram_hold::delay {name} {
     set input [$inst findITerm $term]
     lassign [$input getAvgXY] found x y
     set above [$input getNet]
+    while {[$block findInst sram_hold_delay_$count] ne "NULL" || [$block findNet sram_hold_delay_$count] ne "NULL"} {
+        incr count
+    }
     set delay [corner::create sram_hold_delay_$count $master $x $y]
     set net [corner::create_net sram_hold_delay_$count]
     incr count
@@ -54,6 +43,25 @@ proc sram_hold::delay {name} {
     corner::connect $delay A $above
     corner::connect $delay X $net
     return [$delay getName]
+}
+
+# The timing ECO reads the procedure above and times the corners itself
+if {[info exists ::sram_hold_procedures_only] && $::sram_hold_procedures_only} {
+    return
+}
+
+# The two-corner figures that the repair went by
+# Each corner's session then times the macro inputs and the read data's endpoints on its own (review R43). A macro
+# input that a session finds short of the hold margin, where the two-corner figure was better, gets a delay cell in
+# front of its driver, and the sessions time it again. The read data's hold is the valid time that the SRAM clock
+# step placed the capture registers for, so it is reported here and left to the step's last check.
+corner::start $::env(OBJECTS_DIR)/4_sram_hold.odb $::env(LOG_DIR)/4_1_cts_sram_hold
+set sram_hold::flow_figures {}
+foreach corner [corner::names] {
+    foreach item [sram_valid::path_slacks $corner min] {
+        lassign $item kind pin slack
+        dict set sram_hold::flow_figures $corner $pin $slack
+    }
 }
 
 # Rounds: time at each corner, then delay what is short

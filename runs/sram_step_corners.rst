@@ -27,8 +27,9 @@ repaired database and times the macro inputs and the read data's endpoints at ea
 macro input short of ``HOLD_SLACK_MARGIN`` and the two-corner figure was better, a delay cell goes in front of the
 pin's driver, and the sessions time it again, three rounds at most. The read data's hold is reported and left to the
 step's check, since the step placed the capture registers for it. The timing ECO (``flow/eco.tcl``) starts the
-sessions before and after each repair round with each corner's extracted parasitics, reports the same figures and
-stops where only a session sees a miss, which its two-corner repair cannot mend.
+sessions before and after each repair round with each corner's extracted parasitics and reports the same figures.
+A session's miss is a miss of the ECO, and a macro input that only a session sees short gets a delay cell in the
+next round, as in the tree's step, since the ECO's own repair reads both corners in one session.
 
 ``scripts/checks/sram_lags.tcl`` writes the same lag rows for any layout and parasitics, one corner a session, and
 ``scripts/checks/sram_lag_compare.tcl`` sets the step's table beside them. It fails where a pin is missing from
@@ -82,7 +83,7 @@ gave::
 
 The ECO ran on a copy of run M2's detailed-routed database, whose global route is the one above. The sessions read
 the ECO's own extraction and agreed with its two-corner figures, and the database was left as it came (14.0 s with
-four threads, and 10.6 s in a second build, against 7.6 s in run M2 with 14)::
+four threads, and 10.3 and 10.6 s in later builds, against 7.6 s in run M2 with 14)::
 
     ECO before: setup 0.360 ns (TNS 0.000) at slow, hold 0.054 ns (TNS 0.000) at fast, 0 slew and 0 capacitance misses, ...
     ECO before: SRAM hold at slow in a session of its own, read data: 0.005 ns at u_interpolator.capture_next[3]$_DFF_P_/D (two-corner session 0.005 ns)
@@ -260,19 +261,29 @@ sessions without a corner that is the propagated ff figure, the two-corner sessi
 in front of d0's and d2's inputs in two rounds, and the third round read 0.121 ns, the sessions holding the same
 layout. This run timed the check alone on the tree database, without the tree's repair.
 
-The same constraints stopped the ECO on a copy of run M2's routed database, which it did not write::
+The ECO ran with the same constraints on a copy of run M2's routed database. Its sessions found the first column's
+inputs short at ff, which its two-corner figures missed, and two rounds put 36 delay cells in front of them and
+routed them, with no routing violation. The slew misses after the first round were repaired in the second::
 
     ECO before: SRAM hold at slow in a session of its own, macro inputs: 0.803 ns at u_data_buffer.u_sram_d0.u_macro/din0[17] (two-corner session 2.603 ns)
     ECO before: SRAM hold at fast in a session of its own, macro inputs: -0.255 ns at u_data_buffer.u_sram_d0.u_macro/din0[17] (two-corner session 0.045 ns)
-    ECO: FAIL hold on the SRAM paths misses in a session of one corner, which the two-corner repair cannot see: ...
+    ECO: repairing hold on the SRAM paths at one corner
+    ECO after: setup 0.360 ns (TNS 0.000) at slow, hold 0.054 ns (TNS 0.000) at fast, 8 slew and 0 capacitance misses, ...
+    ECO after: SRAM hold at fast in a session of its own, macro inputs: -0.119 ns at u_data_buffer.u_sram_d0.u_macro/din0[17] (two-corner session 0.181 ns)
+    ECO: round 1 left misses, another round
+    ECO after: setup 0.360 ns (TNS 0.000) at slow, hold 0.054 ns (TNS 0.000) at fast, 0 slew and 0 capacitance misses, ...
+    ECO after: SRAM hold at fast in a session of its own, macro inputs: 0.005 ns at u_data_buffer.u_sram_d2.u_macro/din0[13] (two-corner session 0.305 ns)
+    ECO: repaired (33.7 s)
+
+Like the rest of the ECO, these delays mend a negative slack and stop at zero rather than at the hold margin.
 
 Open
 ----
 
 - No layout was routed in detail or signed off with this change. The databases through global route equal run
   M2's, and the ECO left run M2's routed database as it was.
-- The ECO judges hold on the SRAM paths one corner a session but repairs both corners in one session, so a miss that
-  only a session sees stops the ECO instead of being repaired there.
+- The delay cells for a miss that only a session sees were tried on planted constraints only, at the tree and in the
+  ECO. The real design gave them nothing to do.
 - The step's search reads every figure from the sessions, but a declared latency does not follow a hub that the
   step moves. Whether the step can hang shaped branches is for the shaper's own run.
 - The valid time fault test (``tests/faults/late_capture.tcl``) still loads both corners in one session. It passes
