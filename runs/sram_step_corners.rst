@@ -70,9 +70,9 @@ routed in detail.
 The step made every choice as before: the same capture delay in its passes, the same tree net and tap for each of
 the five hubs, and the same delay for each of the 61 capture groups. Its log lines (FLW-0943 to FLW-0954) equal run
 M2's digit for digit, so on this design the figures of the one-corner sessions equal the two-corner session's to
-within 0.0005 ns at every pin that the step reports. The databases after the tree and after global route are the
-same files in each of six builds. The sessions add 66 to 84 s to the tree stage. Repair and the hold check
-gave::
+within 0.0005 ns at every pin that the step reports. The database after the tree was the same file in each of six
+builds, and after global route in each of the four that went on to it. The sessions add 66 to 84 s to the tree
+stage. Repair and the hold check gave::
 
     worst slack max 0.35
     worst slack min 0.12
