@@ -52,9 +52,10 @@ STAGE_INPUTS.floorplan = doc/floorplan_macros.csv flow/pin_order.tcl flow/scan_s
 STAGE_INPUTS.global_place = flow/capture_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/global_place_post.tcl
 STAGE_INPUTS.place = flow/detail_place_post.tcl flow/tie_padding.tcl
 STAGE_INPUTS.cts = flow/cts_pre.tcl flow/sram_clock.tcl flow/sram_valid.tcl flow/cts_post.tcl flow/tie_padding.tcl \
-    constraints/func.sdc
+    flow/corner_sessions.tcl flow/one_corner.tcl flow/flow_constraints.tcl flow/sram_hold.tcl constraints/func.sdc
 STAGE_INPUTS.global_route = flow/spare_clock.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/tie_padding.tcl
-STAGE_INPUTS.eco = flow/eco.tcl constraints/func.sdc
+STAGE_INPUTS.eco = flow/eco.tcl flow/corner_sessions.tcl flow/one_corner.tcl flow/flow_constraints.tcl flow/sram_valid.tcl \
+    flow/sram_hold.tcl constraints/func.sdc
 
 include tools/tools.mk
 

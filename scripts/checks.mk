@@ -25,7 +25,7 @@ SRAM_SLEW_DEF ?= $(RESULTS)/6_final.def
 # copy such as the ECO's every path handed to them must be absolute.
 CHECKS_SOURCE ?= .
 
-OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew
+OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew check-sram-lags
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -103,3 +103,27 @@ check-sram-slew:
 	done; \
 	cat $(CHECKS_BUILD)/sram_slew.txt 2>/dev/null; \
 	test $$status -eq 0 || { echo "FAIL sram slew (logs in $(CHECKS_BUILD))"; exit 1; }
+
+# Lags of the SRAM capture registers on the routed layout against the SRAM clock step's, one corner a session
+# The step leaves 0.35 ns of room under each read window, so a lag may grow by that much from the tree to the end.
+SRAM_VALID_DERATE := $(shell sed -n 's/^export SRAM_VALID_DERATE = //p' flow/config.mk)
+LAG_STEP_TABLE ?= $(BUILD)/reports/sky130hd/lugworm/base/4_sram_lags.txt
+LAG_DB ?= $(RESULTS)/6_final.odb
+LAG_PARASITICS ?= build/signoff/lugworm/parasitics
+check-sram-lags:
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(CHECKS_BUILD)/sram_lags.txt
+	@status=0; \
+	for corner in slow fast; do \
+	    libs="$(SLOW_LIB) $(SRAM_LIB)"; signoff_corner=ss_100C_1v60; \
+	    test $$corner = fast && libs="$(FAST_LIB) $(SRAM_FAST_LIB)" && signoff_corner=ff_n40C_1v95; \
+	    SRAM_VALID_DERATE=$(SRAM_VALID_DERATE) LIB_FILES="$$libs" CORNER=$$corner SIGNOFF_CORNER=$$signoff_corner \
+	        LAG_DB=$(LAG_DB) LAG_SPEF=$(LAG_PARASITICS)/$$signoff_corner.spef LAG_SDC=constraints/func.sdc \
+	        LAG_SOURCE=signoff LAG_TABLE=$(CHECKS_BUILD)/sram_lags.txt \
+	        timeout 900 $(LAYOUT_SCRIPT) scripts/checks/sram_lags.tcl > $(CHECKS_BUILD)/sram_lags_$$corner.log 2>&1; \
+	    run=$$?; \
+	    grep -E '^(FAIL|PASS)' $(CHECKS_BUILD)/sram_lags_$$corner.log; \
+	    test $$run -eq 0 && grep -q '^PASS sram lags' $(CHECKS_BUILD)/sram_lags_$$corner.log || status=1; \
+	done; \
+	test $$status -eq 0 || { echo "FAIL sram lags (logs in $(CHECKS_BUILD))"; exit 1; }
+	timeout 300 tclsh scripts/checks/sram_lag_compare.tcl $(LAG_STEP_TABLE) $(CHECKS_BUILD)/sram_lags.txt 0.35
