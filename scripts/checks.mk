@@ -120,7 +120,7 @@ check-sram-lags:
 	    SRAM_VALID_DERATE=$(SRAM_VALID_DERATE) LIB_FILES="$$libs" CORNER=$$corner SIGNOFF_CORNER=$$signoff_corner \
 	        LAG_DB=$(LAG_DB) LAG_SPEF=$(LAG_PARASITICS)/$$signoff_corner.spef LAG_SDC=constraints/func.sdc \
 	        LAG_SOURCE=signoff LAG_TABLE=$(CHECKS_BUILD)/sram_lags.txt \
-	        timeout 900 $(LAYOUT_SCRIPT) scripts/checks/sram_lags.tcl > $(CHECKS_BUILD)/sram_lags_$$corner.log 2>&1; \
+	        timeout 900 env $(LAYOUT_SCRIPT) scripts/checks/sram_lags.tcl > $(CHECKS_BUILD)/sram_lags_$$corner.log 2>&1; \
 	    run=$$?; \
 	    grep -E '^(FAIL|PASS)' $(CHECKS_BUILD)/sram_lags_$$corner.log; \
 	    test $$run -eq 0 && grep -q '^PASS sram lags' $(CHECKS_BUILD)/sram_lags_$$corner.log || status=1; \
