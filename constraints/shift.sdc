@@ -26,7 +26,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # Slew
-# Every net is held to half the cells' own 1.5 ns. The SRAM views hold the macro inputs tighter themselves.
+# Every net is held to half the cells' own 1.5 ns. The SRAM views hold the macro inputs tighter themselves. The
+# macros' read data leave with the macro's own edge, over this limit at ss and tt, but it can't be raised for them
+# alone: the timer gives a net that no clock reaches (the scan enable and test mode trees, tie cells, the resets)
+# only this design limit, and sign-off holds the listed macro pins to it as well.
 set_max_transition 0.75 [current_design]
 
 # Boundary
