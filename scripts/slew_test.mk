@@ -10,6 +10,7 @@ SLEW_TEST_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 
 # Every mode at every corner; the planted run goes first and must fail
 slew-test: slew-test-planted
+	@test -f $(SLEW_TEST_DEF) || { echo "FAIL slew test: no routed layout at $(SLEW_TEST_DEF)"; exit 1; }
 	mkdir -p $(SLEW_TEST_BUILD)
 	rm -f $(SLEW_TEST_BUILD)/limits.txt
 	@status=0; \
@@ -34,6 +35,7 @@ slew-test: slew-test-planted
 # The functional constraints with the design's limit raised to the cells' own 1.5 ns, which leaves the nets that no
 # clock reaches (the scan enable and test mode trees, tie cells, resets) held to 1.5 ns
 slew-test-planted:
+	@test -f $(SLEW_TEST_DEF) || { echo "FAIL slew test: no routed layout at $(SLEW_TEST_DEF)"; exit 1; }
 	mkdir -p $(SLEW_TEST_BUILD)
 	sed 's/^set_max_transition 0.75 \[current_design\]$$/set_max_transition 1.5 [current_design]/' constraints/func.sdc \
 	    > $(SLEW_TEST_BUILD)/planted.sdc
