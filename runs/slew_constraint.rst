@@ -24,6 +24,11 @@ kinds of pins, in both modes:
 - pins reached only from inputs without an input delay (``rst_n``, ``presetn``, and ``scan_in`` in functional
   mode), which in shift mode include the reset trees behind the bypass.
 
+Two variants of the candidate below show it. With the design's limit left at 0.75 ns, the read data clocks' 1.5 ns
+changed nothing (``dout1[23]`` of ``d4`` stayed at 0.75 ns). With no design limit at all, the constant net behind
+``load_slew13680`` was held to its Liberty limit of 1.512 ns and the unclocked net behind ``rebuffer15315`` to
+1.488 ns.
+
 Sign-off holds a listed macro pin (``[[timing.macro_pin]]``) to the design's limit exactly, and any other pin to
 the timer's limit. So a read data pin is never held looser than the design's limit, and whatever design limit lets
 the read data pass (at least 1.316 ns at ss and 0.779 ns at tt) also holds every constant and unclocked net of the
