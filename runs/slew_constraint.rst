@@ -87,7 +87,7 @@ to more than 0.75 ns, at every corner. At ss, with sign-off's parasitics, they f
    * - Group
      - func
      - shift
-     - Worst slew now (ns)
+     - Worst slew (ns)
    * - Constant by case analysis (scan enable, test mode, tie cells)
      - 13,848
      - 13,848
@@ -101,7 +101,8 @@ to more than 0.75 ns, at every corner. At ss, with sign-off's parasitics, they f
      - 746
      - 0.118 (``sram_read_buffer_11/X``)
 
-The last group shows a second limit of the clock approach. At 239 of the 352 used read data pins the sink is a
+The test's counts also take in the load pins on the nets of the constant and unclocked input ports themselves (12
+in func, 4 in shift). The last group shows a second limit of the clock approach. At 239 of the 352 used read data pins the sink is a
 ``buf_2`` beside the pin, and a buffer's output has the same clocks as its input, so it takes the read data's limit.
 
 To show the difference, two nets were loaded by 0.15 pF each in a copy of the constraints: the scan enable net
@@ -120,7 +121,7 @@ The candidate in the flow
 -------------------------
 
 The flow reads the same constraints with the slow and fast corners in one session, and there a generated clock's
-latency mixes the corners. With the candidate, E's ``clk0`` took the slow corner's arrival (4.052 ns) at the fast
+latency mixes the corners. In such a session on run M2's layout and parasitics, with the candidate, E's ``clk0`` took the slow corner's arrival (4.052 ns) at the fast
 corner as well, in place of 1.501 ns, and the hold at ``addr0[3]`` at ff read -2.319 ns in place of +0.269 ns. Hold
 repair and the SRAM clock step would then act on false figures and change the layout. With one corner a session, as
 sign-off reads them, the same paths time exactly as before. A constraint of this kind would have to create its
