@@ -321,6 +321,7 @@ include scripts/acceptance.mk
 include scripts/power.mk
 include scripts/review_tests.mk
 include scripts/mutant_tests.mk
+include scripts/slew_test.mk
 include char/char.mk
 
 ci-flow: views

@@ -25,7 +25,7 @@ SRAM_SLEW_DEF ?= $(RESULTS)/6_final.def
 # copy such as the ECO's every path handed to them must be absolute.
 CHECKS_SOURCE ?= .
 
-OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew check-sram-lags
+OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew check-sram-lags slew-test
 
 .PHONY: own-checks $(OWN_CHECKS)
 
