@@ -455,3 +455,37 @@ credit loop, 105 cycles a symbol and the latency of 21 were worked through and h
      - The specification states the reason. The window is still met on every data bank, and sign-off's hold on the
        valid-time arc, which assumes a read on every edge, guards it whatever the read order.
      - Sign-off's hold at ss and ff on the data banks' registers.
+
+Findings on the SRAM read at ss of release 1.4
+----------------------------------------------
+
+Release 1.3's ss read rows were the wired tt rows scaled by 1.69, and the one direct ss transient on the wired
+netlist fired the port 0 sense enable 6.22 ns after the falling edge, against a low phase of 6.25 ns. Release 1.4
+measures the read on a netlist extracted with resistance and capacitance and chooses between three courses: the
+views take the new figures as they are (a), the SRAM clocks are shaped to give the read a longer low phase (b), or a
+read pattern that fails at any phase is avoided by design or stays a listed miss (c). The plan was reviewed against
+the statement of work and the specification before any of its RTL, and these are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - R43
+     - The flow loads the slow and the fast corner in one session, and the SRAM clock step and its last check read
+       pin arrivals there. With several corners loaded, a generated clock's latency mixes them, so at ff a shaped
+       branch would carry the slow corner's latency to its tap, about 1.4 ns late. Holding its lead against that, the
+       step would clock the captures about 2.3 ns after the real pin, and the valid-time hold at ff would miss by
+       about 1 ns at sign-off, which reads one corner a session. Hold repair at the macro inputs is misjudged alike.
+     - serious
+     - The step, its last check and hold repair on the SRAM paths run one corner a session with that corner's
+       libraries and constraints. The step writes its lags per macro clock pin and corner, and an own check sets
+       them beside the routed layout's, read one corner a session with sign-off's parasitics.
+     - Run record SRAM clock step one corner a session: on release 1.3's placed database the step chose as before
+       and the databases were the same files; a planted generated clock read 1.72 ns late at ff in the two-corner
+       session and right in the corner's own. The own lag check on run M2's layout: no lag grown by more than
+       0.35 ns (largest +0.259 ns at ss).
