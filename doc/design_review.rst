@@ -489,3 +489,31 @@ the statement of work and the specification before any of its RTL, and these are
        and the databases were the same files; a planted generated clock read 1.72 ns late at ff in the two-corner
        session and right in the corner's own. The own lag check on run M2's layout: no lag grown by more than
        0.35 ns (largest +0.259 ns at ss).
+   * - R44
+     - Course (a) tested pulse widths only. The measured minimum low phase is shorter than the access at every
+       corner, since the precharge starts some time after the rising edge, so a phase can pass while setup fails:
+       release 1.3's ss setup of +0.304 ns, held by a valid-time hold of +0.062 ns, leaves about 0.33 ns for a
+       longer access.
+     - serious
+     - Course (a) also needs the read test: the measured access times 1.1, the path from ``dout`` to its capture
+       register, its setup and 0.4 ns of uncertainty within the half cycle, less the tree's distortion, plus the
+       capture lag that the valid-time hold allows. Otherwise (b), with the shaper sized from the read test too.
+     - Run record SRAM read at ss, decision of release 1.4: both tests at each corner.
+   * - R45
+     - The kit's delay cells do not track the macro: ``dlygate4sd3_1`` is about 1.03, 0.53 and 0.37 ns at ss, tt
+       and ff, twice as slow at ss as at tt, where the macro's minimum high phase is about 1.5 times. The shortest
+       delay that the fast corners allow therefore sets a long one at ss and eats the low phase there.
+     - minor
+     - No tracking is claimed. The delay's window at each corner is written from the measured minimums, and (b) is
+       taken only if the windows of all three corners hold one chain.
+     - Run record SRAM read at ss, decision of release 1.4: the windows close, so (b) is not taken.
+   * - R46
+     - A shaper's gate delays every rising edge at the macro pins (about 0.22 to 0.30 ns at ss, 0.07 to 0.09 ns at
+       ff), so release 1.3's capture lags and macro input hold do not carry over, and a fall declared from a
+       committed figure would escape the derate.
+     - minor
+     - Were the clocks shaped, the SRAM clock step would be run again with the shaper in place and no lag or hold
+       figure carried over, and an own check would compare the constraints' shaped clocks with the shaper's timed
+       delay and the pulse at every macro pin. Release 1.4 does not shape the clocks (R45).
+     - Run record Shaped SRAM clock prototype, on a scratch copy of release 1.3's layout: macro input hold at ff
+       from +0.174 to +0.078 ns with twenty shapers; its own check failed on a planted figure.
