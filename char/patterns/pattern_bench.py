@@ -15,6 +15,8 @@ TAIL = 8.0
 WINDOW = 0.5
 CLOCK_SLEW = 0.155
 LOAD_PF = 0.020
+# Release 1.3's read bench put these loads on groups of eight bits
+LOAD_GRID = (0.002, 0.007, 0.020, 0.028)
 MAX_STEP = int(os.environ.get("CHAR_MAX_STEP_PS", "50"))
 WARMUP = 4
 
@@ -191,7 +193,7 @@ def saved_vectors():
     return vectors
 
 
-def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, period):
+def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, period, clock_slew, load_grid):
     vdd = spice.corner(corner_name)["vdd"]
     rises, falls = edges(period, len(cycles))
     lines = spice.header(f"SRAM read pattern bench, {corner_name}, {pattern}, period {period} ns",
@@ -204,7 +206,7 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
         if index < len(falls):
             clock_edges.append((falls[index], False))
     for port in (0, 1):
-        lines.append(spice.clock_source(f"clk{port}", vdd, clock_edges, CLOCK_SLEW))
+        lines.append(spice.clock_source(f"clk{port}", vdd, clock_edges, clock_slew))
 
     # Each cycle's inputs settle before its rising edge, after the last one
     times = [0.0] + [rise + INPUT_DELAY for rise in rises[:len(cycles) - 1]]
@@ -223,7 +225,8 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
         lines.append(f"Vwmask0_{bit} wmask0_{bit} 0 {vdd:.3f}")
     for port in (0, 1):
         for bit in range(spice.BITS):
-            lines.append(f"Cload{port}_{bit} dout{port}_{bit} 0 {LOAD_PF}p")
+            load = LOAD_GRID[bit * len(LOAD_GRID) // spice.BITS] if load_grid else LOAD_PF
+            lines.append(f"Cload{port}_{bit} dout{port}_{bit} 0 {load}p")
 
     lines.append("Xsram " + " ".join(spice.macro_pins()) + f" {spice.MACRO}")
     lines += cell_conditions(vdd, CONTENTS[pattern])
@@ -273,17 +276,16 @@ def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period):
         port, cycle = entry["port"], entry["cycle"]
         fall, capture = falls[cycle], rises[cycle + 1]
 
-        # s_en fires once for every read, and its time is part of the record
+        # At a short low phase the next rising edge can cut off s_en, which fails the read
         enable = spice.crossing(times, waves[f"v(xsram.s_en{port})"], vdd / 2, True, fall, capture + period / 2)
-        if enable is None:
-            raise spice.BenchError(f"s_en{port} did not rise after the falling edge of cycle {cycle}")
 
         internals = {}
         for bit in SAVED_BITS:
             data = f"xsram.xbank0.xport_data{port}"
             for node in ("bl_out", "br_out"):
-                internals[(bit, node)] = value_at(times, waves[f"v({data}.{node}_{bit})"], fall)
-                internals[(bit, node + "_at_s_en")] = value_at(times, waves[f"v({data}.{node}_{bit})"], enable)
+                trace = waves[f"v({data}.{node}_{bit})"]
+                internals[(bit, node)] = value_at(times, trace, fall)
+                internals[(bit, node + "_at_s_en")] = value_at(times, trace, enable) if enable else None
 
         window_start = capture - WINDOW
         for bit in range(spice.BITS):
@@ -310,15 +312,15 @@ def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period):
                 "change": data_change(entry["word"], entry["before"], bit),
                 "margin_v": round(margin, 4),
                 "settle_margin_ns": round(window_start - settled, 4) if settled is not None else "",
-                "s_en_after_fall_ns": round(enable - fall, 4),
+                "s_en_after_fall_ns": round(enable - fall, 4) if enable else "",
                 "pass": int(passed),
             }
             if bit in SAVED_BITS:
                 row.update({
                     "bl_out_at_fall_v": round(internals[(bit, "bl_out")], 4),
                     "br_out_at_fall_v": round(internals[(bit, "br_out")], 4),
-                    "bl_out_at_s_en_v": round(internals[(bit, "bl_out_at_s_en")], 4),
-                    "br_out_at_s_en_v": round(internals[(bit, "br_out_at_s_en")], 4),
+                    "bl_out_at_s_en_v": round(internals[(bit, "bl_out_at_s_en")], 4) if enable else "",
+                    "br_out_at_s_en_v": round(internals[(bit, "br_out_at_s_en")], 4) if enable else "",
                 })
             rows.append(row)
     return rows
@@ -332,6 +334,9 @@ def main():
     parser.add_argument("--netlist-file", required=True, help="netlist written by flatten_devices.py")
     parser.add_argument("--devices", required=True, help="device models written by flatten_devices.py")
     parser.add_argument("--pattern", choices=sorted(PATTERNS), default="patterns")
+    parser.add_argument("--clock-slew", type=float, default=CLOCK_SLEW, help="10-90%% clock slew in ns")
+    parser.add_argument("--load-grid", action="store_true",
+                        help="release 1.3's four dout loads on groups of eight bits instead of 0.020 pF on every bit")
     parser.add_argument("--warmup", type=int, default=WARMUP, help="cycles before the measured ones, 0 to 4")
     parser.add_argument("--run", required=True, help="run record row id")
     parser.add_argument("--work", required=True)
@@ -354,7 +359,7 @@ def main():
         os.makedirs(arguments.work, exist_ok=True)
         stem = os.path.join(arguments.work, arguments.run)
         write_deck(stem + ".sp", stem + ".dat", arguments.corner, arguments.netlist_file, arguments.devices,
-                   arguments.pattern, cycles, arguments.period)
+                   arguments.pattern, cycles, arguments.period, arguments.clock_slew, arguments.load_grid)
         if arguments.measure_only:
             elapsed = 0.0
         else:
