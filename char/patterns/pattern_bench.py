@@ -250,6 +250,28 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
         deck.write("\n".join(lines) + "\n")
 
 
+def restored_netlist(netlist, path):
+    """A copy of the netlist whose sense amplifier inputs are pulled to the supply during precharge."""
+    with open(netlist) as source:
+        lines = source.read().splitlines()
+    output = []
+    added = 0
+    for line in lines:
+        words = line.split()
+        if len(words) == 2 and words[0].upper() == ".ENDS" and words[1] in ("port_data", "port_data_0"):
+            for bit in range(spice.BITS):
+                for side in ("bl_out", "br_out"):
+                    output.append(f"Srestore_{side}_{bit} {side}_{bit} vdd vdd p_en_bar restore")
+                    added += 1
+        output.append(line)
+    if added != 4 * spice.BITS:
+        raise spice.BenchError(f"{netlist}: found {added // (2 * spice.BITS)} port data subcircuits, expected 2")
+    output.append(".model restore sw vt=0.8 vh=0.05 ron=1k roff=1e12")
+    with open(path, "w") as restored:
+        restored.write("\n".join(output) + "\n")
+    return path
+
+
 def value_at(times, trace, when):
     for index in range(1, len(times)):
         if times[index] >= when:
@@ -337,6 +359,8 @@ def main():
     parser.add_argument("--clock-slew", type=float, default=CLOCK_SLEW, help="10-90%% clock slew in ns")
     parser.add_argument("--load-grid", action="store_true",
                         help="release 1.3's four dout loads on groups of eight bits instead of 0.020 pF on every bit")
+    parser.add_argument("--restore-mux-outputs", action="store_true",
+                        help="diagnostic: close a switch from each sense amplifier input to the supply during precharge")
     parser.add_argument("--warmup", type=int, default=WARMUP, help="cycles before the measured ones, 0 to 4")
     parser.add_argument("--run", required=True, help="run record row id")
     parser.add_argument("--work", required=True)
@@ -358,7 +382,10 @@ def main():
             return
         os.makedirs(arguments.work, exist_ok=True)
         stem = os.path.join(arguments.work, arguments.run)
-        write_deck(stem + ".sp", stem + ".dat", arguments.corner, arguments.netlist_file, arguments.devices,
+        netlist = arguments.netlist_file
+        if arguments.restore_mux_outputs:
+            netlist = restored_netlist(netlist, stem + "_netlist.spice")
+        write_deck(stem + ".sp", stem + ".dat", arguments.corner, netlist, arguments.devices,
                    arguments.pattern, cycles, arguments.period, arguments.clock_slew, arguments.load_grid)
         if arguments.measure_only:
             elapsed = 0.0
