@@ -320,7 +320,7 @@ def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period):
                 settled = spice.last_crossing(times, trace, 0.9 * vdd, True, fall, capture)
             else:
                 margin = 0.1 * vdd - max(window)
-                settled = spice.last_crossing(times, trace, 0.1 * vdd, False, rises[cycle], capture)
+                settled = None
             passed = margin >= 0
             if passed and expected and settled is None:
                 raise spice.BenchError(f"dout{port}_{bit} holds a 1 in cycle {cycle} without crossing 90% after the falling edge")
