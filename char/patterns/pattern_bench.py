@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import sys
 
@@ -25,7 +26,7 @@ INVERSE = 0xAAAAAAAA
 ZEROS = 0x00000000
 ONES = 0xFFFFFFFF
 
-# Addresses 0 to 7 are rows 0 to 3 of the reduced array, two columns a row
+# Bench addresses 0 to 7 are the first four whole rows of the netlist, two columns a row
 CONTENTS = {
     "patterns": {0: CHECKER, 1: INVERSE, 2: INVERSE, 3: CHECKER, 4: ZEROS, 5: ONES, 6: ONES, 7: ZEROS},
     "legacy": {0: CHECKER, 1: CHECKER, 2: INVERSE, 3: INVERSE, 4: CHECKER, 5: CHECKER, 6: INVERSE, 7: INVERSE},
@@ -73,7 +74,51 @@ REQUIRED = {
 }
 PRESENT = {0: ["read of the word just written"], 1: []}
 
-SAVED_BITS = (0, 1)
+# Node names of the wired netlist, in the form that the extracted netlist's node list takes
+WIRED_NODES = {
+    "kept_rows": [0, 1, 2, 3],
+    "cells": spice.ARRAY + ".xbit_r{row}_c{column}",
+    "folded_cells": [spice.ARRAY + ".xload_c{column}"],
+    "bitline_nodes": ["xsram.xbank0.{line}_{column}"],
+    "probes": {
+        **{f"{net}{port}": f"xsram.{net}{port}" for net in ("clk_buf", "wl_en", "s_en", "p_en_bar", "rbl_bl")
+           for port in (0, 1)},
+        **{f"sel{port}_{side}": f"xsram.xbank0.sel{port}_{side}" for port in (0, 1) for side in (0, 1)},
+        **{f"{node}{port}_{bit}": f"xsram.xbank0.xport_data{port}.{node}_{bit}" for node in ("bl_out", "br_out")
+           for port in (0, 1) for bit in (0, 1)},
+        **{f"{node}{port}_{bit}": f"xsram.xbank0.xport_data{port}.xsense_amp_array{port}.xsa_d{bit}.{node}"
+           for node in ("dint", "dint_bar") for port in (0, 1) for bit in (0, 1)},
+        **{f"{side}_{port}_{column}": f"xsram.xbank0.{side}_{port}_{column}" for side in ("bl", "br")
+           for port in (0, 1) for column in range(4)},
+        "w_en0": "xsram.w_en0",
+    },
+}
+
+
+def load_nodes(path):
+    if path is None:
+        return WIRED_NODES
+    with open(path) as source:
+        nodes = json.load(source)
+    for key in ("kept_rows", "cells", "folded_cells", "bitline_nodes", "probes"):
+        if key not in nodes:
+            raise spice.BenchError(f"{path}: no {key}")
+    if len(nodes["kept_rows"]) < 4:
+        raise spice.BenchError(f"{path}: {len(nodes['kept_rows'])} whole rows, the bench needs 4")
+    for port in (0, 1):
+        if f"s_en{port}" not in nodes["probes"]:
+            raise spice.BenchError(f"{path}: no s_en{port} probe")
+    return nodes
+
+
+def macro_address(address, nodes):
+    return 2 * nodes["kept_rows"][address >> 1] + (address & 1)
+
+
+def sensed_bits(nodes, port):
+    """Bits whose sense amplifier inputs the netlist names."""
+    return [bit for bit in range(spice.BITS)
+            if f"bl_out{port}_{bit}" in nodes["probes"] and f"br_out{port}_{bit}" in nodes["probes"]]
 
 
 def schedule(pattern, warmup):
@@ -161,39 +206,31 @@ def data_change(expected, before, bit):
     return f"{now} after {then}"
 
 
-def cell_conditions(vdd, memory):
+def cell_conditions(vdd, memory, nodes):
     lines = []
-    for row in range(4):
+    for index, row in enumerate(nodes["kept_rows"][:4]):
         for column in range(2 * spice.BITS):
             bit, side = divmod(column, 2)
-            value = (memory[2 * row + side] >> bit) & 1
-            node = f"{spice.ARRAY}.xbit_r{row}_c{column}"
+            value = (memory[2 * index + side] >> bit) & 1
+            node = nodes["cells"].format(row=row, column=column)
             lines.append(f".ic v({node}.q)={vdd * value:.3f} v({node}.q_bar)={vdd * (1 - value):.3f}")
     for column in range(2 * spice.BITS):
-        node = f"{spice.ARRAY}.xload_c{column}"
-        lines.append(f".ic v({node}.q)=0 v({node}.q_bar)={vdd:.3f}")
-    for port in (0, 1):
+        for folded in nodes["folded_cells"]:
+            node = folded.format(column=column)
+            lines.append(f".ic v({node}.q)=0 v({node}.q_bar)={vdd:.3f}")
+    for line in ("bl_0", "br_0", "bl_1", "br_1"):
         for column in range(2 * spice.BITS):
-            for side in ("bl", "br"):
-                lines.append(f".ic v(xsram.xbank0.{side}_{port}_{column})={vdd:.3f}")
+            for bitline in nodes["bitline_nodes"]:
+                lines.append(f".ic v({bitline.format(line=line, column=column)})={vdd:.3f}")
     return lines
 
 
-def saved_vectors():
+def saved_vectors(nodes):
     vectors = ["clk0", "clk1"] + [f"dout{port}_{bit}" for port in (0, 1) for bit in range(spice.BITS)]
-    for port in (0, 1):
-        vectors += [f"xsram.{net}{port}" for net in ("clk_buf", "wl_en", "s_en", "p_en_bar", "rbl_bl")]
-        vectors += [f"xsram.xbank0.sel{port}_{side}" for side in (0, 1)]
-        for bit in SAVED_BITS:
-            data = f"xsram.xbank0.xport_data{port}"
-            vectors += [f"{data}.bl_out_{bit}", f"{data}.br_out_{bit}"]
-            vectors += [f"{data}.xsense_amp_array{port}.xsa_d{bit}.{node}" for node in ("dint", "dint_bar")]
-            vectors += [f"xsram.xbank0.{side}_{port}_{2 * bit + column}" for side in ("bl", "br") for column in (0, 1)]
-    vectors.append("xsram.w_en0")
-    return vectors
+    return vectors + sorted(set(nodes["probes"].values()))
 
 
-def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, period, clock_slew, load_grid):
+def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, period, clock_slew, load_grid, nodes):
     vdd = spice.corner(corner_name)["vdd"]
     rises, falls = edges(period, len(cycles))
     lines = spice.header(f"SRAM read pattern bench, {corner_name}, {pattern}, period {period} ns",
@@ -212,9 +249,11 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
     times = [0.0] + [rise + INPUT_DELAY for rise in rises[:len(cycles) - 1]]
     port0 = [entry[0] for entry in cycles]
     port1 = [entry[1] for entry in cycles]
+    addresses0 = [macro_address(op[1], nodes) for op in port0]
+    addresses1 = [macro_address(address, nodes) for address in port1]
     for bit in range(8):
-        lines.append(spice.bus_source(f"addr0_{bit}", vdd, [(t, (op[1] >> bit) & 1) for t, op in zip(times, port0)]))
-        lines.append(spice.bus_source(f"addr1_{bit}", vdd, [(t, (address >> bit) & 1) for t, address in zip(times, port1)]))
+        lines.append(spice.bus_source(f"addr0_{bit}", vdd, [(t, (a >> bit) & 1) for t, a in zip(times, addresses0)]))
+        lines.append(spice.bus_source(f"addr1_{bit}", vdd, [(t, (a >> bit) & 1) for t, a in zip(times, addresses1)]))
     lines.append(spice.bus_source("web0", vdd, [(t, int(op[0] == "read")) for t, op in zip(times, port0)]))
     for bit in range(spice.BITS):
         changes = [(t, (op[2] >> bit) & 1 if op[0] == "write" else 0) for t, op in zip(times, port0)]
@@ -229,7 +268,7 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
             lines.append(f"Cload{port}_{bit} dout{port}_{bit} 0 {load}p")
 
     lines.append("Xsram " + " ".join(spice.macro_pins()) + f" {spice.MACRO}")
-    lines += cell_conditions(vdd, CONTENTS[pattern])
+    lines += cell_conditions(vdd, CONTENTS[pattern], nodes)
 
     stop = rises[-1] + TAIL
     lines += [
@@ -241,7 +280,7 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
         "option numdgt=7",
         "run",
         "rusage time",
-        f"wrdata {waves} " + " ".join(f"v({vector})" for vector in saved_vectors()),
+        f"wrdata {waves} " + " ".join(f"v({vector})" for vector in saved_vectors(nodes)),
         "quit",
         ".endc",
         ".end",
@@ -280,7 +319,7 @@ def value_at(times, trace, when):
     raise spice.BenchError(f"no waveform at {when:.3f} ns")
 
 
-def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period):
+def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period, nodes):
     """One row per read bit: the level in the last 0.5 ns before the next rising edge of the port's clock."""
     vdd = spice.corner(corner_name)["vdd"]
     times, waves = spice.read_waves(waves_path)
@@ -299,13 +338,13 @@ def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period):
         fall, capture = falls[cycle], rises[cycle + 1]
 
         # At a short low phase the next rising edge can cut off s_en, which fails the read
-        enable = spice.crossing(times, waves[f"v(xsram.s_en{port})"], vdd / 2, True, fall, capture + period / 2)
+        probe = nodes["probes"][f"s_en{port}"]
+        enable = spice.crossing(times, waves[f"v({probe})".lower()], vdd / 2, True, fall, capture + period / 2)
 
         internals = {}
-        for bit in SAVED_BITS:
-            data = f"xsram.xbank0.xport_data{port}"
+        for bit in sensed_bits(nodes, port):
             for node in ("bl_out", "br_out"):
-                trace = waves[f"v({data}.{node}_{bit})"]
+                trace = waves[f"v({nodes['probes'][f'{node}{port}_{bit}']})".lower()]
                 internals[(bit, node)] = value_at(times, trace, fall)
                 internals[(bit, node + "_at_s_en")] = value_at(times, trace, enable) if enable else None
 
@@ -327,7 +366,7 @@ def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period):
             row = {
                 "cycle": cycle,
                 "port": port,
-                "address": entry["address"],
+                "address": macro_address(entry["address"], nodes),
                 "pattern": entry["pattern"],
                 "bit": bit,
                 "expected": expected,
@@ -337,7 +376,7 @@ def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period):
                 "s_en_after_fall_ns": round(enable - fall, 4) if enable else "",
                 "pass": int(passed),
             }
-            if bit in SAVED_BITS:
+            if (bit, "bl_out") in internals:
                 row.update({
                     "bl_out_at_fall_v": round(internals[(bit, "bl_out")], 4),
                     "br_out_at_fall_v": round(internals[(bit, "br_out")], 4),
@@ -355,6 +394,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist kind, for the record")
     parser.add_argument("--netlist-file", required=True, help="netlist written by flatten_devices.py")
     parser.add_argument("--devices", required=True, help="device models written by flatten_devices.py")
+    parser.add_argument("--nodes", help="node list of an extracted netlist (JSON); the wired netlist's names otherwise")
     parser.add_argument("--pattern", choices=sorted(PATTERNS), default="patterns")
     parser.add_argument("--clock-slew", type=float, default=CLOCK_SLEW, help="10-90%% clock slew in ns")
     parser.add_argument("--load-grid", action="store_true",
@@ -376,6 +416,7 @@ def main():
         if not 0 <= arguments.warmup <= WARMUP:
             raise spice.BenchError(f"warm-up of {arguments.warmup} cycles, expected 0 to {WARMUP}")
         cycles, warmup_cycles = schedule(arguments.pattern, arguments.warmup)
+        nodes = load_nodes(arguments.nodes)
         coverage(arguments.pattern, cycles, warmup_cycles)
         if arguments.coverage:
             print_coverage(arguments.pattern, cycles, warmup_cycles)
@@ -384,14 +425,17 @@ def main():
         stem = os.path.join(arguments.work, arguments.run)
         netlist = arguments.netlist_file
         if arguments.restore_mux_outputs:
+            if arguments.nodes:
+                raise spice.BenchError("the restoring switches are written for the wired netlist only")
             netlist = restored_netlist(netlist, stem + "_netlist.spice")
         write_deck(stem + ".sp", stem + ".dat", arguments.corner, netlist, arguments.devices,
-                   arguments.pattern, cycles, arguments.period, arguments.clock_slew, arguments.load_grid)
+                   arguments.pattern, cycles, arguments.period, arguments.clock_slew, arguments.load_grid, nodes)
         if arguments.measure_only:
             elapsed = 0.0
         else:
             elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
-        rows = measure(stem + ".dat", arguments.corner, arguments.pattern, cycles, warmup_cycles, arguments.period)
+        rows = measure(stem + ".dat", arguments.corner, arguments.pattern, cycles, warmup_cycles, arguments.period,
+                       nodes)
     except spice.BenchError as error:
         sys.exit(f"pattern bench failed: {error}")
 

@@ -18,7 +18,7 @@ PERIODS = ("12.5", "20")
 
 
 def prepare(build, corner, kind, extracted):
-    """Flattened netlist and device models of one corner, in the build folder."""
+    """Netlist with hoisted device models and the models of one corner, in the build folder."""
     netlists = os.path.join(build, "netlist")
     os.makedirs(netlists, exist_ok=True)
     if kind == "wired":
@@ -26,17 +26,21 @@ def prepare(build, corner, kind, extracted):
         if not os.path.exists(source):
             subprocess.run([sys.executable, os.path.join(HERE, "..", "common", "reduce_netlist.py"), "--wired",
                             spice.KIT_NETLIST, source], check=True)
+        hoist = os.path.join(HERE, "..", "common", "flatten_devices.py")
     else:
         source = extracted
-        if not os.path.exists(source):
-            sys.exit(f"pattern runs failed: no extracted netlist at {source}")
+        # The extracted transistors keep their own drain and source geometry
+        hoist = os.path.join(HERE, "..", "common", "hoist_models.py")
+        for path in (source, os.path.splitext(source)[0] + ".json", hoist):
+            if not os.path.exists(path):
+                sys.exit(f"pattern runs failed: no {path}")
     flat = os.path.join(netlists, f"{kind}_patterns_flat.spice")
     devices = os.path.join(netlists, f"devices_{kind}_patterns_{corner}.spice")
 
     # Write beside and rename, since other benches may be reading these files
     suffix = f".{os.getpid()}.new"
     subprocess.run(
-        [sys.executable, os.path.join(HERE, "..", "common", "flatten_devices.py"), source, corner,
+        [sys.executable, hoist, source, corner,
          flat + suffix, devices + suffix],
         check=True, stdout=subprocess.DEVNULL,
     )
@@ -89,6 +93,7 @@ def main():
                         help="extracted netlist of the macro")
     parser.add_argument("--reuse", action="store_true", help="keep bench outputs that exist and run only the rest")
     parser.add_argument("--dry-run", action="store_true", help="print the bench commands and stop")
+    parser.add_argument("--collect", action="store_true", help="run nothing and summarize the bench outputs that exist")
     arguments = parser.parse_args()
 
     corners = arguments.corners.split(",")
@@ -103,7 +108,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     jobs = []
     for corner in corners:
-        if arguments.dry_run:
+        if arguments.dry_run or arguments.collect:
             flat, devices = "NETLIST", "DEVICES"
         else:
             flat, devices = prepare(arguments.build, corner, arguments.netlist, arguments.extracted)
@@ -113,6 +118,8 @@ def main():
             command = [sys.executable, os.path.join(HERE, "pattern_bench.py"), "--corner", corner, "--period", period,
                        "--netlist", arguments.netlist, "--netlist-file", flat, "--devices", devices,
                        "--run", run_id, "--work", work, "--output", output]
+            if arguments.netlist == "extracted":
+                command += ["--nodes", os.path.splitext(arguments.extracted)[0] + ".json"]
             jobs.append((run_id, command, output))
 
     if arguments.dry_run:
@@ -124,7 +131,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {}
         for run_id, command, output in jobs:
-            if arguments.reuse and os.path.exists(output):
+            if arguments.collect or arguments.reuse and os.path.exists(output):
                 continue
             if os.path.exists(output):
                 os.remove(output)
