@@ -153,7 +153,12 @@ def main():
                     failed.append(run_id)
 
     missing = [run_id for run_id, _, output in jobs if not os.path.exists(output)]
-    if failed or missing:
+    if arguments.collect:
+        for run_id in missing:
+            print(f"{run_id}: no bench output, left out of the summary")
+        jobs = [job for job in jobs if job[0] not in missing]
+        missing = []
+    if failed or missing or not jobs:
         sys.exit(f"pattern runs failed: {', '.join(sorted(set(failed + missing)))}; no results written")
 
     path = os.path.join(HERE, "results", f"patterns_{arguments.netlist}.csv")
