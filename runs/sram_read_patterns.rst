@@ -182,8 +182,8 @@ ff      2.58 to 2.64      2.69 to 2.76
 
 At ss and 80 MHz, ``s_en`` rises 6.22 to 6.28 ns (port 0) and 6.73 to 6.80 ns (port 1) after the falling edge,
 against a capturing edge 6.25 ns after it. No 1 reached 90% of the supply before the edge (736 bits), while every
-0 passed, since the output returns to zero at each selected rising edge. Port 1's 1s came late. Port 0 lost its
-1s after a 0 altogether, because the next rising edge started the precharge before the latch had resolved them.
+0 passed, since the output returns to zero at each selected rising edge. Port 1's 1s came late, and most of
+port 0's were lost, because the next rising edge started the precharge before the latch had resolved them.
 The read does not fit the low phase, as release 1.3 found.
 
 At ss and 20 ns, port 1 read every 0 of the measured cycles as a 1 (416 bits) and every 1 right. Port 0 read 17
