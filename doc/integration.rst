@@ -7,6 +7,29 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+The macro at ss, found after release 1.3
+----------------------------------------
+
+The views of release 1.3 are still the committed ones, and every figure above for a path through a macro rests on
+them. The macro's read has since been simulated on a netlist extracted from the kit's layout with resistance and
+capacitance on the read path (run record SRAM read on the extracted netlist), and that netlist contradicts release
+1.3's ss figures. This is a finding on the memory release's macro, ``sky130_sram_1kbyte_1rw1r_32x256_8``.
+
+- At ss 1.60 V 100 C the macro's read does not fit an 80 MHz clock at any duty cycle. Port 0's sense enable
+  fires 8.84 ns after the falling edge, and the macro needs a low phase of at least 8.41 ns and a high phase of
+  at least 3.05 ns. With 10% added to each, the two phases take 12.6 ns of the 12.5 ns period, and with the
+  block's 50% duty clock the macro would need a period of at least 18.5 ns at ss. Shaping the SRAM clocks cannot
+  help (run record SRAM read at ss: the course of release 1.4). 80 MHz at ss is a listed miss of the block.
+- At tt and ff the macro fits: access 4.8 to 5.7 ns at tt and 4.0 to 4.1 ns at ff from the falling edge, with
+  minimum low phases of 4.89 and 3.39 ns.
+- The read data leave with a slow edge on the extracted netlist, 1.4 to 2.3 ns at ss and 1.3 to 1.6 ns at tt,
+  since ``dout`` follows the discharging bit line before the sense amplifier latches.
+- At ss the macro also reads some data changes wrong at long periods: on the extracted netlist at a 25 ns period
+  port 1 loses every read that turns all 32 bits from 1 to 0. The NMOS column multiplexer precharges the sense
+  amplifier's inputs only to about 1.0 V, while the latch holds the side it read last at the supply, so each read
+  starts biased towards the previous value (run record SRAM read patterns and the ss misread). The failure follows
+  the data, not the column, so the block cannot avoid it.
+
 Release 1.3
 -----------
 
