@@ -1,0 +1,35 @@
+Layout thread count
+===================
+
+Synthesis and the layout give byte-equal results at one thread count, and release 1.3's committed views were built
+at 14 threads (run M2), while the Makefile's ``NUM_CORES`` defaults to 8. The Makefile now runs synthesis and
+every layout stage at ``LAYOUT_THREADS`` (14), whatever ``NUM_CORES`` gives sign-off and the other steps.
+
+Runs
+----
+
+From a clean clone of the main line, with the build folder empty and no thread count given,
+``make BUILD=build/full gds`` was run twice: at ``acb2212`` (the change of thread count), and at ``6f2acaa``, after
+the SRAM clock step went to one corner a session (run record SRAM clock step one corner a session). Each took
+about three minutes from the SRAM views to the GDS.
+
+.. list-table:: Against run M2's build
+   :header-rows: 1
+
+   * - File
+     - ``acb2212``
+     - ``6f2acaa``
+   * - ``6_final.v``
+     - equal
+     - equal
+   * - ``6_final.def``
+     - equal
+     - equal
+   * - ``6_final.gds``
+     - equal
+     - equal
+
+The second build then ran the own lag check (``make check-sram-lags``) with run M2's sign-off parasitics, which
+passed with no lag grown by more than 0.35 ns, and the slew limit test (``make slew-test``), which passed in both
+modes at all three corners. The hand-off views were not rebuilt from these builds, since they derive from the same
+final database as run M2's.
