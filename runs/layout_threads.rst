@@ -9,9 +9,10 @@ Runs
 ----
 
 From a clean clone of the main line, with the build folder empty and no thread count given,
-``make BUILD=build/full gds`` was run twice: at ``acb2212`` (the change of thread count), and at ``6f2acaa``, after
-the SRAM clock step went to one corner a session (run record SRAM clock step one corner a session). Each took
-about three minutes from the SRAM views to the GDS.
+``make BUILD=build/full gds`` was run three times in one clone: at ``acb2212`` (the change of thread count), at
+``6f2acaa``, after the SRAM clock step went to one corner a session (run record SRAM clock step one corner a
+session), and at ``a6c891f``, whose changed comments in the constraints redid synthesis and every stage after it.
+The first took about three minutes from the SRAM views to the GDS.
 
 .. list-table:: Against run M2's build
    :header-rows: 1
@@ -19,17 +20,21 @@ about three minutes from the SRAM views to the GDS.
    * - File
      - ``acb2212``
      - ``6f2acaa``
+     - ``a6c891f``
    * - ``6_final.v``
+     - equal
      - equal
      - equal
    * - ``6_final.def``
      - equal
      - equal
+     - equal
    * - ``6_final.gds``
+     - equal
      - equal
      - equal
 
 The second build then ran the own lag check (``make check-sram-lags``) with run M2's sign-off parasitics, which
-passed with no lag grown by more than 0.35 ns, and the slew limit test (``make slew-test``), which passed in both
-modes at all three corners. The hand-off views were not rebuilt from these builds, since they derive from the same
+passed with no lag grown by more than 0.35 ns, and the third the slew limit test (``make slew-test``), which passed
+in both modes at all three corners and caught its planted design limit. The hand-off views were not rebuilt from these builds, since they derive from the same
 final database as run M2's.
