@@ -38,7 +38,7 @@ width beside it. At ss no read completes at 80 MHz, so the ss figures come from 
      - 5.43 / 5.65
      - 3.190 / 3.051
    * - ff
-     - 1.500, 1.400
+     - 1.450, 1.400
      - 3.394, 3.338
      - 4.060 / 4.114
      - 3.95 / 4.03
@@ -97,7 +97,7 @@ allows.
        setup and 0.4 ns), which the SRAM clock step's lead already gives, against a room of about 2.6 ns under
        the valid time
    * - ff
-     - 1.65, 6.16
+     - 1.60, 6.16
      - 3.73, 6.25
      - 4.53
      - passes
@@ -129,9 +129,9 @@ the per-port gates, so the tree's distortion above it does not enter.
      - 6.78
      - 2.33 to 6.78
    * - ff
-     - 1.74
+     - 1.68
      - 8.35
-     - 1.74 to 8.35
+     - 1.68 to 8.35
 
 The ss window is empty on its own: the two phases with 10% each take 3.35 and 9.25 ns, 12.60 ns of the 12.5 ns
 period, before any variation on D. On the failing widths of the searches the window would be 3.45 to 3.18 ns,
