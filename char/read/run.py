@@ -36,14 +36,41 @@ PULSE_SEARCH_WIRED = {
     ("ff", "low"): ("1.0", "3.0", "0.125"),
 }
 
+# Bounds of the searches on the extracted netlist, from the wired widths, which its wire can only lengthen
+PULSE_SEARCH_EXTRACTED = {
+    ("ss", "high"): ("1.0", "6.0", "0.1"),
+    ("ss", "low"): ("4.0", "10.0", "0.1"),
+    ("tt", "high"): ("1.0", "4.0", "0.05"),
+    ("tt", "low"): ("2.5", "6.0", "0.05"),
+    ("ff", "high"): ("0.6", "3.0", "0.05"),
+    ("ff", "low"): ("1.5", "4.5", "0.05"),
+}
+
 # A wired read at ss outlasts the design's 6.25 ns low phase, so ss runs at 20 ns
 WIRED_PERIODS = {"ss": "20.0"}
 
 
 def prepare(build, corner, kind):
-    """Reduced or wired netlist and its device models for one corner, in the build folder."""
+    """Reduced, wired or extracted netlist and its device models for one corner, in the build folder."""
     netlists = os.path.join(build, "netlist")
     os.makedirs(netlists, exist_ok=True)
+    if kind == "extracted":
+        # Written by char/extract/, whose make target runs the layout extraction first
+        source = os.path.join(netlists, "extracted.sp")
+        if not os.path.exists(source):
+            sys.exit(f"read characterization failed: no {source}; run make char-extract first")
+        flat = os.path.join(netlists, "extracted_flat.spice")
+        devices = os.path.join(netlists, f"devices_extracted_{corner}.spice")
+        suffix = f".{os.getpid()}.new"
+        subprocess.run(
+            [sys.executable, os.path.join(HERE, "..", "common", "hoist_models.py"), source, corner,
+             flat + suffix, devices + suffix],
+            check=True, stdout=subprocess.DEVNULL,
+        )
+        os.replace(flat + suffix, flat)
+        os.replace(devices + suffix, devices)
+        return flat, devices
+
     reduced = os.path.join(netlists, f"{kind}.spice")
     if not os.path.exists(reduced):
         options = ["--wired"] if kind == "wired" else []
@@ -76,7 +103,10 @@ def main():
     parser.add_argument("--corners", default="tt,ss,ff")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "char"))
     parser.add_argument("--jobs", type=int, default=5)
-    parser.add_argument("--netlist", choices=("wired", "reduced"), default="wired")
+    parser.add_argument("--netlist", choices=("wired", "reduced", "extracted"), default="wired")
+    parser.add_argument("--period", type=float, help="clock period in ns of every bench, instead of the design's")
+    parser.add_argument("--read-slews", default=",".join(str(slew) for slew in CLOCK_SLEWS),
+                        help="clock slews of the read benches")
     parser.add_argument("--pulse-slews", default=",".join(str(slew) for slew in PULSE_SLEWS))
     parser.add_argument("--skip-pulse", action="store_true",
                         help="run no pulse width search, and take only the searches that finished before")
@@ -94,22 +124,26 @@ def main():
 
     work = os.path.join(arguments.build, "read" if arguments.netlist == "reduced" else f"read_{arguments.netlist}")
     os.makedirs(work, exist_ok=True)
-    searches = PULSE_SEARCH_WIRED if arguments.netlist == "wired" else PULSE_SEARCH
+    searches = {"wired": PULSE_SEARCH_WIRED, "reduced": PULSE_SEARCH, "extracted": PULSE_SEARCH_EXTRACTED}[arguments.netlist]
     jobs = []
     for corner in corners:
         flat, devices = prepare(arguments.build, corner, arguments.netlist)
         common = ["--corner", corner, "--netlist", arguments.netlist, "--netlist-file", flat, "--devices", devices, "--work", work]
-        if arguments.netlist == "wired" and corner in WIRED_PERIODS:
+        if arguments.netlist == "extracted":
+            common += ["--map", os.path.join(arguments.build, "netlist", "extracted.json")]
+        if arguments.period:
+            common += ["--period", str(arguments.period)]
+        elif arguments.netlist == "wired" and corner in WIRED_PERIODS:
             common += ["--period", WIRED_PERIODS[corner]]
-        for slew in CLOCK_SLEWS:
-            run_id = f"read-{corner}-{slew}"
+        for slew in (float(text) for text in arguments.read_slews.split(",")):
+            run_id = f"read-{corner}-{slew}" + (f"-{arguments.period:g}ns" if arguments.period else "")
             output = os.path.join(work, f"{run_id}.csv")
             command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
                        "--run", run_id, "--output", output]
             jobs.append((corner, run_id, command, output))
         for slew in (float(text) for text in arguments.pulse_slews.split(",")):
             for pulse in ("high", "low"):
-                run_id = f"pulse-{corner}-{slew}-{pulse}"
+                run_id = f"pulse-{corner}-{slew}-{pulse}" + (f"-{arguments.period:g}ns" if arguments.period else "")
                 output = os.path.join(work, f"{run_id}.csv")
                 command = [sys.executable, os.path.join(HERE, "pulse_bench.py"), *common, "--clock-slew", str(slew),
                            "--pulse", pulse, "--run", run_id, "--output", output,
