@@ -283,26 +283,20 @@ def resistive_nets(resistance_file):
     return positions
 
 
-def periphery_elements(periphery, resistance_file):
-    """Devices, resistors and capacitors of the extracted periphery, with each net's capacitance to ground
-    spread over its nodes by wire length.
-
-    Magic's resistive extraction gives a node that splits a long wire the capacitance of the wire from the
-    net's origin to it, and the origin the negative sum, so a net's capacitance to ground is taken whole and
-    shared out again by the length of the resistors at each node. Coupling to the supplies is counted as to
-    ground. Coupling between two signal nets stays where Magic put it.
-    """
-    positions = resistive_nets(resistance_file)
-    lines = logical_lines(periphery)
-    header = next(line for line in lines if line.startswith(".subckt"))
-    pins = header.split()[2:]
-
+def elements(path):
+    """Devices, resistors and capacitors of an ext2spice netlist, and its subcircuit's pins."""
     devices = []
     resistors = []
     capacitors = []
-    for line in lines:
+    pins = None
+    for line in logical_lines(path):
         words = line.split()
-        if not words or words[0].startswith("*") or words[0].startswith("."):
+        if not words or words[0].startswith("*"):
+            continue
+        if words[0] == ".subckt":
+            pins = words[2:]
+            continue
+        if words[0].startswith("."):
             continue
         if "$" in words:
             words = words[:words.index("$")]
@@ -315,6 +309,25 @@ def periphery_elements(periphery, resistance_file):
             capacitors.append((words[1], words[2], capacitance(words[3])))
         else:
             raise AssembleError(f"unexpected element {words[0]}")
+    return pins, devices, resistors, capacitors
+
+
+def periphery_elements(periphery, resistance_file, capacitance_file):
+    """Devices and resistors of the extracted periphery, with the capacitance of the extraction without
+    resistance, each net's capacitance to ground spread over its nodes by wire length.
+
+    Magic's resistive extraction gives a node that splits a long wire the capacitance of the wire from the
+    net's origin to it and the origin the negative sum, and it puts a net's whole capacitance, coupling
+    included, on its nodes while writing the coupling capacitors as well. The capacitance therefore comes
+    from the extraction without resistance, where each net is one node: its capacitance to the substrate
+    and the supplies is shared out by the length of the resistors at each node, and its coupling to another
+    signal net joins the two nets' first nodes.
+    """
+    positions = resistive_nets(resistance_file)
+    pins, devices, resistors, _ = elements(periphery)
+    _, lumped_devices, _, capacitors = elements(capacitance_file)
+    if len(lumped_devices) != len(devices):
+        raise AssembleError(f"{len(devices)} transistors with resistance and {len(lumped_devices)} without")
 
     # A net is every node that its resistors join, whatever label each node was named after
     parent = {}
@@ -329,30 +342,44 @@ def periphery_elements(periphery, resistance_file):
     for first, second, _ in resistors:
         parent[net_of(first)] = net_of(second)
 
-    grounded = collections.Counter()
-    couplings = []
     nets = collections.defaultdict(set)
-    for first, second, value in capacitors:
-        if value == 0 or net_of(first) == net_of(second):
-            continue
-        supply = [node for node in (first, second) if node_name(node) in SUPPLIES.values()]
-        if len(supply) == 2:
-            continue
-        if supply:
-            node = second if supply[0] == first else first
-            grounded[net_of(node)] += value
-            nets[net_of(node)].add(node)
-        else:
-            couplings.append((first, second, value))
     for words in devices:
         for node in words[1:5]:
             nets[net_of(node)].add(node)
     for first, second, _ in resistors:
         nets[net_of(first)].update((first, second))
+    wired = set(parent)
+
+    # A net of the lumped extraction is the node of that name, or else the first node along it
+    along = collections.defaultdict(list)
+    for node in wired:
+        match = re.match(r"^(.*)\.([nt])(\d+)$", node)
+        if match:
+            along[match.group(1)].append((match.group(2), int(match.group(3)), node))
+
+    def first_node(name):
+        if name in wired:
+            return name
+        if along[name]:
+            return min(along[name])[2]
+        return name
+
+    grounded = collections.Counter()
+    couplings = []
+    for first, second, value in capacitors:
+        if value == 0:
+            continue
+        supply = [node for node in (first, second) if node_name(node) in SUPPLIES.values()]
+        if len(supply) == 2:
+            continue
+        if supply:
+            node = first_node(second if supply[0] == first else first)
+            grounded[net_of(node)] += value
+            nets[net_of(node)].add(node)
+        else:
+            couplings.append((first_node(first), first_node(second), value))
 
     # Length of wire at each node: half of every resistor that touches it
-    wired = {node for words in devices for node in words[1:5]}
-    wired.update(node for first, second, _ in resistors for node in (first, second))
     length = collections.Counter()
     for first, second, _ in resistors:
         if first in positions and second in positions:
@@ -362,13 +389,11 @@ def periphery_elements(periphery, resistance_file):
             length[second] += share
 
     shared = []
-    negative = []
     for net, total in grounded.items():
         if any(node_name(node) in SUPPLIES.values() for node in nets[net]):
             continue
         if total < 0:
-            negative.append((net, total))
-            continue
+            raise AssembleError(f"negative capacitance to ground on {net} ({total * 1e15:.2f} fF)")
         members = sorted(nets[net])
         wire = sum(length[node] for node in members)
         if wire == 0:
@@ -378,8 +403,6 @@ def periphery_elements(periphery, resistance_file):
         for node in members:
             if length[node]:
                 shared.append((node, total * length[node] / wire))
-    if negative:
-        raise AssembleError("negative capacitance to ground on " + ", ".join(f"{net} ({value * 1e15:.2f} fF)" for net, value in negative[:5]))
     return pins, devices, resistors, shared, couplings, grounded
 
 
@@ -387,6 +410,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--periphery", required=True, help="ext2spice netlist of the periphery, with extresist")
     parser.add_argument("--resistance", required=True, help="the periphery's .res.ext file")
+    parser.add_argument("--capacitance", required=True, help="ext2spice netlist of the periphery without extresist")
     parser.add_argument("--extraction", required=True, help="the periphery's .ext file, for the labels of each node")
     parser.add_argument("--output", required=True)
     parser.add_argument("--rows", default="0,1,126,127", help="data rows kept whole, or all")
@@ -397,7 +421,7 @@ def main():
     try:
         subcircuits = kit_subcircuits()
         kit_pins = subcircuits[MACRO][0].split()[2:]
-        pins, devices, resistors, shared, couplings, grounded = periphery_elements(arguments.periphery, arguments.resistance)
+        pins, devices, resistors, shared, couplings, grounded = periphery_elements(arguments.periphery, arguments.resistance, arguments.capacitance)
         if [node_name(pin) for pin in pins] != [node_name(pin) for pin in kit_pins]:
             raise AssembleError("the extracted pins differ from the kit's pin order")
         array, ports, cells, folded, positions = array_netlist(sorted(kept), arguments.fold)
