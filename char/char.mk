@@ -22,7 +22,7 @@ char-extract:
 	cd $(EXTRACT_BUILD)/strips/row && EXTRACT_STRIP=row $(MAGIC_RUN) $(abspath char/extract/strips.tcl) > magic.log
 	$(PYTHON_EXE) char/extract/strip_figures.py $(EXTRACT_BUILD)/strips
 	$(PYTHON_EXE) char/extract/assemble.py --periphery $(EXTRACT_BUILD)/periphery/periphery_rc.spice \
-	    --resistance $(EXTRACT_BUILD)/periphery/periphery.res.ext --extraction $(EXTRACT_BUILD)/periphery/periphery.ext \
+	    --capacitance $(EXTRACT_BUILD)/periphery/periphery_c.spice --resistance $(EXTRACT_BUILD)/periphery/periphery.res.ext --extraction $(EXTRACT_BUILD)/periphery/periphery.ext \
 	    --output $(CHAR_BUILD)/netlist/extracted.sp
 	$(PYTHON_EXE) char/extract/check_devices.py $(CHAR_BUILD)/netlist/extracted.sp
 

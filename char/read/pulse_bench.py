@@ -109,6 +109,7 @@ def main():
     except spice.BenchError as error:
         sys.exit(f"pulse bench failed: {error}")
 
+    print(f"min_pulse_{arguments.pulse}: passes at {passing:.4f} ns, fails at {failing:.4f} ns", flush=True)
     quantity = f"min_pulse_{arguments.pulse}"
     with open(arguments.output, "w", newline="") as output:
         writer = csv.writer(output)
