@@ -13,8 +13,8 @@ import spice  # noqa: E402
 PERIOD = 12.5
 FIRST_RISE = 3.5
 ADDRESS_DELAY = 2.0
-# The wired netlist at ss holds dout for over 5 ns after the last rising edge
-TAIL = 8.0
+# The extracted netlist at ss holds dout for over 8 ns after the last rising edge
+TAIL = 12.0
 WORD_A = 0x55555555
 WORD_B = 0xAAAAAAAA
 LOADS = (0.002, 0.007, 0.020, 0.028)
