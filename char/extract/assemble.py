@@ -435,15 +435,18 @@ def main():
         present.update(node for node, _ in shared)
         for first, second, _ in couplings:
             present.update((first, second))
+        # A label that shares its net with others may have given the net its name only in the .ext file
+        aliases = equivalents(arguments.extraction)
         connections = []
         for port, near, far in ports:
             for end, suffix in ((near, ""), (far, "_far")):
                 label = f"{ARRAY}{port}{suffix}"
                 if label not in present:
+                    label = aliases.get(label, label)
+                if label not in present:
                     raise AssembleError(f"no extracted node for the array pin {port}{suffix}")
                 connections.append(node_name(label))
 
-        aliases = equivalents(arguments.extraction)
         probes = {}
         for probe, label in PROBES.items():
             label = layout_name(label)

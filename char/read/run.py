@@ -36,14 +36,14 @@ PULSE_SEARCH_WIRED = {
     ("ff", "low"): ("1.0", "3.0", "0.125"),
 }
 
-# Bounds of the searches on the extracted netlist, from the wired widths, which its wire can only lengthen
+# Bounds of the searches on the extracted netlist, around its reads at 0.155 ns of clock slew
 PULSE_SEARCH_EXTRACTED = {
-    ("ss", "high"): ("1.0", "6.0", "0.1"),
-    ("ss", "low"): ("4.0", "10.0", "0.1"),
-    ("tt", "high"): ("1.0", "4.0", "0.05"),
-    ("tt", "low"): ("2.5", "6.0", "0.05"),
-    ("ff", "high"): ("0.6", "3.0", "0.05"),
-    ("ff", "low"): ("1.5", "4.5", "0.05"),
+    ("ss", "high"): ("1.5", "6.0", "0.1"),
+    ("ss", "low"): ("7.0", "12.0", "0.1"),
+    ("tt", "high"): ("1.0", "3.5", "0.1"),
+    ("tt", "low"): ("4.5", "7.0", "0.1"),
+    ("ff", "high"): ("1.2", "2.8", "0.1"),
+    ("ff", "low"): ("3.0", "4.8", "0.1"),
 }
 
 # A wired read at ss outlasts the design's 6.25 ns low phase, so ss runs at 20 ns
