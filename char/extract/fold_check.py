@@ -20,7 +20,7 @@ STOP = 5.0
 SPLITS = (0.05, 0.1, 0.2)
 
 
-def deck(path, waves, corner_name, kept, fold, devices, netlist):
+def deck(path, waves, corner_name, kept, fold, devices, netlist, driver_ohm=DRIVER_OHM):
     """One column and both replica columns; both ports open their word line at once on bits that hold 1."""
     vdd = spice.corner(corner_name)["vdd"]
     assemble.COLUMNS = 1
@@ -49,8 +49,10 @@ def deck(path, waves, corner_name, kept, fold, devices, netlist):
         name = f"wl_{port}_{row}"
         index = [entry[0] for entry in ports].index(name)
         driven = nodes[2 * index] if port == 0 else nodes[2 * index + 1]
-        lines.append(f"Vword{port} word{port} 0 PWL(0 0 {WORD_LINE_RISE}n 0 {WORD_LINE_RISE + 0.1}n {vdd:.3f})")
-        lines.append(f"Rword{port} word{port} {driven} {DRIVER_OHM}")
+        source = f"word{port}" if driver_ohm else driven
+        lines.append(f"Vword{port} {source} 0 PWL(0 0 {WORD_LINE_RISE}n 0 {WORD_LINE_RISE + 0.1}n {vdd:.3f})")
+        if driver_ohm:
+            lines.append(f"Rword{port} word{port} {driven} {driver_ohm}")
     for port, near, far in ports:
         if port.startswith(("wl_", "rbl_wl")) and port not in [f"wl_{p}_{r}" for p, r in READ_ROWS.items()]:
             lines.append(f"Rlow_{port} {near} 0 1")
@@ -109,6 +111,8 @@ def main():
     parser.add_argument("--corner", default="tt")
     parser.add_argument("--work", required=True)
     parser.add_argument("--fold", type=int, default=31)
+    parser.add_argument("--driver-ohm", type=float, default=DRIVER_OHM,
+                        help="word line driver's resistance, 0 for an ideal source at the ladder's end")
     arguments = parser.parse_args()
 
     try:
@@ -118,7 +122,7 @@ def main():
         for name, kept in (("whole", set(range(assemble.ROWS))), ("folded", set(READ_ROWS.values()) | {1, 126})):
             stem = os.path.join(arguments.work, f"fold_{name}_{arguments.corner}")
             deck(stem + ".sp", stem + ".dat", arguments.corner, kept, arguments.fold, stem + "_devices.spice",
-                 stem + "_array.spice")
+                 stem + "_array.spice", arguments.driver_ohm)
             elapsed = spice.run(stem + ".sp", stem + ".log", 3600)
             results[name] = splits(stem + ".dat", vdd)
             print(f"{name}: {elapsed:.0f} s", flush=True)

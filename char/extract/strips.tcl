@@ -29,4 +29,6 @@ ext2spice -o $work/${strip}_c.spice
 # A word line carries only gates and so has no drive point, which leaves extresist only the bit lines
 extresist tolerance 0.001
 extresist all
+ext2spice extresist on
+ext2spice -o $work/${strip}_rc.spice
 quit -noprompt
