@@ -26,8 +26,10 @@ char-extract:
 	    --output $(CHAR_BUILD)/netlist/extracted.sp
 	$(PYTHON_EXE) char/extract/check_devices.py $(CHAR_BUILD)/netlist/extracted.sp
 
+# The extracted netlist's reads take 7 to 17 minutes each, so the grid is cut to three clock slews
 char-read-extracted:
-	$(PYTHON_EXE) char/read/run.py --netlist extracted --build $(CHAR_BUILD) --jobs $(CHAR_JOBS)
+	$(PYTHON_EXE) char/read/run.py --netlist extracted --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) \
+	    --read-slews 0.02,0.155,0.3 --pulse-slews 0.155
 
 char-read:
 	$(PYTHON_EXE) char/read/run.py --build $(CHAR_BUILD) --jobs $(CHAR_JOBS)

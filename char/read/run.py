@@ -13,6 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(HERE, "..", "common"))
 import spice  # noqa: E402
+import read_bench  # noqa: E402
 
 CLOCK_SLEWS = (0.02, 0.05, 0.1, 0.155, 0.2, 0.3)
 PULSE_SLEWS = (0.155, 0.3)
@@ -46,8 +47,9 @@ PULSE_SEARCH_EXTRACTED = {
     ("ff", "low"): ("3.0", "4.8", "0.1"),
 }
 
-# A wired read at ss outlasts the design's 6.25 ns low phase, so ss runs at 20 ns
-WIRED_PERIODS = {"ss": "20.0"}
+# A read at ss outlasts the design's 6.25 ns low phase, so ss runs at a longer period: 20 ns on the wired
+# netlist and 25 ns on the extracted one, whose sense enable fires 9.5 ns after the falling edge
+PERIODS = {"wired": {"ss": 20.0}, "reduced": {}, "extracted": {"ss": 25.0}}
 
 
 def prepare(build, corner, kind):
@@ -131,19 +133,19 @@ def main():
         common = ["--corner", corner, "--netlist", arguments.netlist, "--netlist-file", flat, "--devices", devices, "--work", work]
         if arguments.netlist == "extracted":
             common += ["--map", os.path.join(arguments.build, "netlist", "extracted.json")]
-        if arguments.period:
-            common += ["--period", str(arguments.period)]
-        elif arguments.netlist == "wired" and corner in WIRED_PERIODS:
-            common += ["--period", WIRED_PERIODS[corner]]
+        period = arguments.period or PERIODS[arguments.netlist].get(corner)
+        suffix = f"-{period:g}ns" if period and period != read_bench.PERIOD else ""
+        if period:
+            common += ["--period", str(period)]
         for slew in (float(text) for text in arguments.read_slews.split(",")):
-            run_id = f"read-{corner}-{slew}" + (f"-{arguments.period:g}ns" if arguments.period else "")
+            run_id = f"read-{corner}-{slew}{suffix}"
             output = os.path.join(work, f"{run_id}.csv")
             command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
                        "--run", run_id, "--output", output]
             jobs.append((corner, run_id, command, output))
         for slew in (float(text) for text in arguments.pulse_slews.split(",")):
             for pulse in ("high", "low"):
-                run_id = f"pulse-{corner}-{slew}-{pulse}" + (f"-{arguments.period:g}ns" if arguments.period else "")
+                run_id = f"pulse-{corner}-{slew}-{pulse}{suffix}"
                 output = os.path.join(work, f"{run_id}.csv")
                 command = [sys.executable, os.path.join(HERE, "pulse_bench.py"), *common, "--clock-slew", str(slew),
                            "--pulse", pulse, "--run", run_id, "--output", output,
