@@ -13,6 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(HERE, "..", "common"))
 import spice  # noqa: E402
+import read_bench  # noqa: E402
 
 CLOCK_SLEWS = (0.02, 0.05, 0.1, 0.155, 0.2, 0.3)
 PULSE_SLEWS = (0.155, 0.3)
@@ -36,14 +37,42 @@ PULSE_SEARCH_WIRED = {
     ("ff", "low"): ("1.0", "3.0", "0.125"),
 }
 
-# A wired read at ss outlasts the design's 6.25 ns low phase, so ss runs at 20 ns
-WIRED_PERIODS = {"ss": "20.0"}
+# Bounds of the searches on the extracted netlist, around its reads at 0.155 ns of clock slew
+PULSE_SEARCH_EXTRACTED = {
+    ("ss", "high"): ("1.5", "6.0", "0.1"),
+    ("ss", "low"): ("7.0", "12.0", "0.1"),
+    ("tt", "high"): ("1.0", "3.5", "0.1"),
+    ("tt", "low"): ("4.5", "7.0", "0.1"),
+    ("ff", "high"): ("1.2", "2.8", "0.1"),
+    ("ff", "low"): ("3.0", "4.8", "0.1"),
+}
+
+# A read at ss outlasts the design's 6.25 ns low phase, so ss runs at a longer period: 20 ns on the wired
+# netlist and 25 ns on the extracted one, whose sense enable fires 9.5 ns after the falling edge
+PERIODS = {"wired": {"ss": 20.0}, "reduced": {}, "extracted": {"ss": 25.0}}
 
 
 def prepare(build, corner, kind):
-    """Reduced or wired netlist and its device models for one corner, in the build folder."""
+    """Reduced, wired or extracted netlist and its device models for one corner, in the build folder."""
     netlists = os.path.join(build, "netlist")
     os.makedirs(netlists, exist_ok=True)
+    if kind == "extracted":
+        # Written by char/extract/, whose make target runs the layout extraction first
+        source = os.path.join(netlists, "extracted.sp")
+        if not os.path.exists(source):
+            sys.exit(f"read characterization failed: no {source}; run make char-extract first")
+        flat = os.path.join(netlists, "extracted_flat.spice")
+        devices = os.path.join(netlists, f"devices_extracted_{corner}.spice")
+        suffix = f".{os.getpid()}.new"
+        subprocess.run(
+            [sys.executable, os.path.join(HERE, "..", "common", "hoist_models.py"), source, corner,
+             flat + suffix, devices + suffix],
+            check=True, stdout=subprocess.DEVNULL,
+        )
+        os.replace(flat + suffix, flat)
+        os.replace(devices + suffix, devices)
+        return flat, devices
+
     reduced = os.path.join(netlists, f"{kind}.spice")
     if not os.path.exists(reduced):
         options = ["--wired"] if kind == "wired" else []
@@ -76,7 +105,10 @@ def main():
     parser.add_argument("--corners", default="tt,ss,ff")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "char"))
     parser.add_argument("--jobs", type=int, default=5)
-    parser.add_argument("--netlist", choices=("wired", "reduced"), default="wired")
+    parser.add_argument("--netlist", choices=("wired", "reduced", "extracted"), default="wired")
+    parser.add_argument("--period", type=float, help="clock period in ns of every bench, instead of the design's")
+    parser.add_argument("--read-slews", default=",".join(str(slew) for slew in CLOCK_SLEWS),
+                        help="clock slews of the read benches")
     parser.add_argument("--pulse-slews", default=",".join(str(slew) for slew in PULSE_SLEWS))
     parser.add_argument("--skip-pulse", action="store_true",
                         help="run no pulse width search, and take only the searches that finished before")
@@ -94,22 +126,26 @@ def main():
 
     work = os.path.join(arguments.build, "read" if arguments.netlist == "reduced" else f"read_{arguments.netlist}")
     os.makedirs(work, exist_ok=True)
-    searches = PULSE_SEARCH_WIRED if arguments.netlist == "wired" else PULSE_SEARCH
+    searches = {"wired": PULSE_SEARCH_WIRED, "reduced": PULSE_SEARCH, "extracted": PULSE_SEARCH_EXTRACTED}[arguments.netlist]
     jobs = []
     for corner in corners:
         flat, devices = prepare(arguments.build, corner, arguments.netlist)
         common = ["--corner", corner, "--netlist", arguments.netlist, "--netlist-file", flat, "--devices", devices, "--work", work]
-        if arguments.netlist == "wired" and corner in WIRED_PERIODS:
-            common += ["--period", WIRED_PERIODS[corner]]
-        for slew in CLOCK_SLEWS:
-            run_id = f"read-{corner}-{slew}"
+        if arguments.netlist == "extracted":
+            common += ["--map", os.path.join(arguments.build, "netlist", "extracted.json")]
+        period = arguments.period or PERIODS[arguments.netlist].get(corner)
+        suffix = f"-{period:g}ns" if period and period != read_bench.PERIOD else ""
+        if period:
+            common += ["--period", str(period)]
+        for slew in (float(text) for text in arguments.read_slews.split(",")):
+            run_id = f"read-{corner}-{slew}{suffix}"
             output = os.path.join(work, f"{run_id}.csv")
             command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
                        "--run", run_id, "--output", output]
             jobs.append((corner, run_id, command, output))
         for slew in (float(text) for text in arguments.pulse_slews.split(",")):
             for pulse in ("high", "low"):
-                run_id = f"pulse-{corner}-{slew}-{pulse}"
+                run_id = f"pulse-{corner}-{slew}-{pulse}{suffix}"
                 output = os.path.join(work, f"{run_id}.csv")
                 command = [sys.executable, os.path.join(HERE, "pulse_bench.py"), *common, "--clock-slew", str(slew),
                            "--pulse", pulse, "--run", run_id, "--output", output,
