@@ -3,7 +3,7 @@ CHAR_BUILD ?= $(BUILD)/char
 CHAR_JOBS ?= 5
 PYTHON_EXE ?= python3
 
-.PHONY: char-read char-extract char-read-extracted sram-timing
+.PHONY: char-read char-extract char-read-extracted char-patterns sram-timing
 
 # Extracted netlist of the macro: the periphery and its routing flat with resistance from a copy of the kit's
 # layout whose array is cut down to the ends of its lines, the array's lines measured on three-column and
@@ -30,6 +30,12 @@ char-extract:
 char-read-extracted:
 	$(PYTHON_EXE) char/read/run.py --netlist extracted --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) \
 	    --read-slews 0.02,0.155,0.3 --pulse-slews 0.155
+
+# Read patterns on both ports after a warm-up, on the wired and the extracted netlist
+char-patterns:
+	$(PYTHON_EXE) char/patterns/run.py --build $(CHAR_BUILD) --jobs $(CHAR_JOBS)
+	$(PYTHON_EXE) char/patterns/run.py --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) --netlist extracted \
+	    --extracted $(CHAR_BUILD)/netlist/extracted.sp
 
 char-read:
 	$(PYTHON_EXE) char/read/run.py --build $(CHAR_BUILD) --jobs $(CHAR_JOBS)
