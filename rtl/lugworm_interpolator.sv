@@ -2,10 +2,11 @@
 //
 // Closed blocks arrive as records from control and are replayed symbol by symbol. The first held symbol of a block
 // closed by a midamble runs in step with the estimator, taking H_prev and H_next from the hand-off queue as each
-// estimate is smoothed. The later symbols, and every symbol of a flushed block, read H_prev and H_next from the
-// estimate store E and the running correction c from the correction store C. Each beat pairs a held word with its
-// estimate: the held word is corrected by its slot's residual phasor while the estimate is interpolated with the
-// weight n / (k + 1), and the beat is handed to the combiner four edges after it was taken from its sources.
+// estimate is smoothed. The later symbols read H_prev and H_next from the estimate store E, every symbol of a
+// flushed block reads H_prev alone, and both read the running correction c from the correction store C. Each beat
+// pairs a held word with its estimate: the held word is corrected by its slot's residual phasor while the estimate
+// is interpolated with the weight n / (k + 1), and the beat is handed to the combiner four edges after it was taken
+// from its sources.
 
 module lugworm_interpolator (
   input  logic               clk,
