@@ -10,8 +10,8 @@ of runs (``make signoff`` from a clean checkout of the release commit), unless a
 The macro at ss, found after release 1.3
 ----------------------------------------
 
-The views of release 1.3 are still the committed ones, and every figure above for a path through a macro rests on
-them. The macro's read has since been simulated on a netlist extracted from the kit's layout with resistance and
+The views of release 1.3 are still the committed ones, and every figure in these notes for a path through a macro
+rests on them. The macro's read has since been simulated on a netlist extracted from the kit's layout with resistance and
 capacitance on the read path (run record SRAM read on the extracted netlist), and that netlist contradicts release
 1.3's ss figures. This is a finding on the memory release's macro, ``sky130_sram_1kbyte_1rw1r_32x256_8``.
 
@@ -20,8 +20,8 @@ capacitance on the read path (run record SRAM read on the extracted netlist), an
   at least 3.05 ns. With 10% added to each, the two phases take 12.6 ns of the 12.5 ns period, and with the
   block's 50% duty clock the macro would need a period of at least 18.5 ns at ss. Shaping the SRAM clocks cannot
   help (run record SRAM read at ss: the course of release 1.4). 80 MHz at ss is a listed miss of the block.
-- At tt and ff the macro fits: access 4.8 to 5.7 ns at tt and 4.0 to 4.1 ns at ff from the falling edge, with
-  minimum low phases of 4.89 and 3.39 ns.
+- At tt and ff the macro's phases fit: access 4.8 to 5.7 ns at tt and 4.0 to 4.1 ns at ff from the falling edge,
+  with minimum low phases of 4.89 and 3.39 ns. The block has not yet been closed on these figures.
 - The read data leave with a slow edge on the extracted netlist, 1.4 to 2.3 ns at ss and 1.3 to 1.6 ns at tt,
   since ``dout`` follows the discharging bit line before the sense amplifier latches.
 - At ss the macro also reads some data changes wrong at long periods: on the extracted netlist at a 25 ns period
