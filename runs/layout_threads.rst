@@ -9,9 +9,10 @@ Runs
 ----
 
 From a clean clone of the main line, with the build folder empty and no thread count given,
-``make BUILD=build/full gds`` was run three times in one clone: at ``acb2212`` (the change of thread count), at
+``make BUILD=build/full gds`` was run four times in one clone: at ``acb2212`` (the change of thread count), at
 ``6f2acaa``, after the SRAM clock step went to one corner a session (run record SRAM clock step one corner a
-session), and at ``a6c891f``, whose changed comments in the constraints redid synthesis and every stage after it.
+session), at ``a6c891f``, whose changed comments in the constraints redid synthesis and every stage after it, and
+at ``2b8e2b4``, whose changed comment in the interpolator's RTL did the same.
 The first took about three minutes from the SRAM views to the GDS.
 
 .. list-table:: Against run M2's build
@@ -21,7 +22,9 @@ The first took about three minutes from the SRAM views to the GDS.
      - ``acb2212``
      - ``6f2acaa``
      - ``a6c891f``
+     - ``2b8e2b4``
    * - ``6_final.v``
+     - equal
      - equal
      - equal
      - equal
@@ -29,7 +32,9 @@ The first took about three minutes from the SRAM views to the GDS.
      - equal
      - equal
      - equal
+     - equal
    * - ``6_final.gds``
+     - equal
      - equal
      - equal
      - equal
