@@ -1,5 +1,6 @@
 # SRAM characterization in SPICE
-CHAR_BUILD ?= $(BUILD)/char
+# Absolute, since the benches run ngspice in their own folders and the decks include the netlists by this path
+CHAR_BUILD ?= $(abspath $(BUILD)/char)
 CHAR_JOBS ?= 5
 PYTHON_EXE ?= python3
 
