@@ -485,6 +485,15 @@ the reads at 0.155 ns.
      - 435 s
      - same counts and capacitance, nodes numbered differently
 
+The rest of the read grid
+-------------------------
+
+The reads at 0.05, 0.1 and 0.2 ns of clock slew ran afterwards, on the same netlist, with ``char/read/run.py
+--netlist extracted --read-slews 0.02,0.05,0.1,0.155,0.2,0.3 --pulse-slews 0.155 --reuse --jobs 9``, which kept the
+finished benches and ran the nine missing ones: 602 to 632 s at tt, 872 to 886 s at ss (25 ns period) and 1,159 to
+1,192 s at ff. The result files now hold all six clock slews of the view generator's grid, so ``char/collect.py
+--basis extracted`` writes a table from which the views build. The committed table is still release 1.3's.
+
 What is left out
 ----------------
 
@@ -499,7 +508,6 @@ Every figure here is still an estimate.
 - Coupling inside the array is counted as to ground. Coupling in the periphery is kept.
 - Folding changes the bit line split by under 1 ps (section Folded against whole array). A whole macro was
   not simulated to the end.
-- The read grid's other clock slews (0.05, 0.1 and 0.2 ns) were not run, and the loads only at the four grid
-  points.
+- The loads were run only at the four grid points.
 - Pulse widths were searched at 0.155 ns of clock slew only, at 0.1 ns resolution.
 - Writes, reads after writes, unselected cycles and the second port's reads during a write of port 0.
