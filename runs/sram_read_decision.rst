@@ -181,3 +181,33 @@ period of at least 18.5 ns at ss (twice 9.25 ns), and with ideal phases 12.6 ns.
 MHz at ss as a miss of the memory release's macro, together with the port 1 reads at ss that the sense
 amplifier's bias loses at any period tried, states both in the integration notes, and keeps tt and ff to course
 (a).
+
+Trial on the extracted views
+----------------------------
+
+To see how far the layout is from closing on the extracted figures, a scratch clone of the main line at
+``bd5c8c1`` with the extracted results of all six clock slews wrote its table with ``char/collect.py --basis
+extracted`` and ran ``make BUILD=build/full gds`` at the pinned 14 threads. Nothing of this trial is committed but
+the result files. The SRAM clock step placed every capture group inside its windows (at ff the tightest capture
+register 0.62 ns inside the valid time). The timing ECO then stopped, as it must on a miss, with setup at ss of
+-1.284 ns (TNS -304.1 ns), hold at ff of +0.109 ns, and 992 slew misses on the read data nets. OpenSTA, one corner
+a session on the detailed-routed database with the global route's estimate, read:
+
+.. list-table:: Trial on the extracted views (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Worst endpoint
+     - Hold
+   * - ss
+     - -1.410
+     - ``u_data_buffer.g_hold[1].word[28]`` (bank D1's read register)
+     - +0.467
+   * - tt
+     - +1.292
+     - the same register
+     - +0.208
+
+The miss at ss is on the data banks' half-cycle read, as the decision expects, and tt closes with 1.29 ns to
+spare. The trial did not extract the routed layout, run sign-off or check the pulse widths.
