@@ -8,11 +8,12 @@ every layout stage at ``LAYOUT_THREADS`` (14), whatever ``NUM_CORES`` gives sign
 Runs
 ----
 
-From a clean clone of the main line, with the build folder empty and no thread count given,
-``make BUILD=build/full gds`` was run four times in one clone: at ``acb2212`` (the change of thread count), at
-``6f2acaa``, after the SRAM clock step went to one corner a session (run record SRAM clock step one corner a
-session), at ``a6c891f``, whose changed comments in the constraints redid synthesis and every stage after it, and
-at ``2b8e2b4``, whose changed comment in the interpolator's RTL did the same.
+In a clone of the main line, with no thread count given, ``make BUILD=build/full gds`` was run four times (runs W1
+to W4 in the table of runs): at ``acb2212`` (the change of thread count) with the build folder empty, then after
+pulling each of ``6f2acaa``, where the SRAM clock step went to one corner a session (run record SRAM clock step one
+corner a session) and the flow's stamp redid every stage from the synthesized netlist, ``a6c891f``, whose changed
+comments in the constraints redid synthesis and every stage after it, and ``2b8e2b4``, whose changed comment in
+the interpolator's RTL did the same. Each later build thus redid every layout stage on the same folder.
 The first took about three minutes from the SRAM views to the GDS.
 
 .. list-table:: Against run M2's build

@@ -182,8 +182,8 @@ MHz at ss as a miss of the memory release's macro, together with the port 1 read
 amplifier's bias loses at any period tried, states both in the integration notes, and keeps tt and ff to course
 (a).
 
-Trial on the extracted views
-----------------------------
+Trial on the extracted views (run Z)
+----------------------------------------
 
 To see how far the layout is from closing on the extracted figures, a scratch clone of the main line at
 ``bd5c8c1`` with the extracted results of all six clock slews wrote its table with ``char/collect.py --basis

@@ -191,8 +191,8 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 650,110, 47.3% (sign-off)
      - ``release_1_3.rst``
-   * - P1 to P4, ``make BUILD=build/full gds`` from clean clones at ``acb2212``, ``6f2acaa``, ``a6c891f`` and
-       ``2b8e2b4``, default thread count (14 for the layout)
+   * - W1 to W4, ``make BUILD=build/full gds`` in one clone at ``acb2212`` (empty build folder), ``6f2acaa``,
+       ``a6c891f`` and ``2b8e2b4``, default thread count (14 for the layout)
      - layout to GDS; files compared with run M2's
      - as run M2
      - as run M2
@@ -201,7 +201,7 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - not read
      - ``6_final.v``, ``.def`` and ``.gds`` equal to run M2's
      - ``layout_threads.rst``
-   * - E, the table collected from the extracted results, at ``bd5c8c1``, 14 threads
+   * - Z, the table collected from the extracted results, at ``bd5c8c1``, 14 threads
      - layout to the routing ECO, which stopped on setup at ss
      - -1.284 (flow), -1.410 (OpenSTA, estimate); tt +1.292
      - -304.1 (flow)
