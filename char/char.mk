@@ -27,10 +27,11 @@ char-extract:
 	    --output $(CHAR_BUILD)/netlist/extracted.sp
 	$(PYTHON_EXE) char/extract/check_devices.py $(CHAR_BUILD)/netlist/extracted.sp
 
-# The extracted netlist's reads take 7 to 17 minutes each, so the grid is cut to three clock slews
+# The extracted netlist's reads take 7 to 17 minutes each (ss at a 25 ns period, since no ss read completes at
+# 80 MHz); every clock slew of the grid is read, and the pulse widths are searched at 0.155 ns alone
 char-read-extracted:
-	$(PYTHON_EXE) char/read/run.py --netlist extracted --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) \
-	    --read-slews 0.02,0.155,0.3 --pulse-slews 0.155
+	$(PYTHON_EXE) char/read/run.py --netlist extracted --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) --pulse-slews 0.155
+	$(MAKE) sram-timing
 
 # Read patterns on both ports after a warm-up, on the wired and the extracted netlist
 char-patterns:
@@ -38,14 +39,12 @@ char-patterns:
 	$(PYTHON_EXE) char/patterns/run.py --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) --netlist extracted \
 	    --extracted $(CHAR_BUILD)/netlist/extracted.sp
 
+# The wired netlist's benches (release 1.3's basis); their results stand beside the extracted ones in the records
 char-read:
 	$(PYTHON_EXE) char/read/run.py --build $(CHAR_BUILD) --jobs $(CHAR_JOBS)
-	$(MAKE) sram-timing
 
-# The wired netlist reads wrong at ss on back-to-back reads, so ss's read rows are the wired tt rows scaled by the
-# one wired ss access that was measured: dout0's first read, 6.38 ns at 0.05 ns of clock slew and 2 fF
-SRAM_SS_WIRED_ACCESS_NS ?= 6.38
-
+# Release 1.4's table: every read row from the extracted netlist at its own corner, none scaled. Release 1.3's
+# table came from the wired netlist with ss scaled from tt (char/scale_corner.py, read_scaled_ss.csv); its
+# commit rebuilds it.
 sram-timing:
-	$(PYTHON_EXE) char/scale_corner.py --corner ss --source tt --measured $(SRAM_SS_WIRED_ACCESS_NS)
-	$(PYTHON_EXE) char/collect.py
+	$(PYTHON_EXE) char/collect.py --basis extracted

@@ -19,17 +19,19 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM's corner views are measured on the kit's netlist without the layout's parasitics, so its read arcs keep
-# twice the cells' derate. Its setup and hold are measured in the views and take none, since the derate is on cell
-# delays only.
+# The SRAM's corner views are measured on a netlist extracted from the kit's layout that still leaves out the
+# supplies' resistance inside the macro, the coupling between the array's lines and each column's own figures, so
+# its read arcs keep twice the cells' derate. Its setup and hold are measured in the views and take none, since the
+# derate is on cell delays only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # Slew
 # Every net is held to half the cells' own 1.5 ns. The SRAM views hold the macro inputs tighter themselves. The
-# macros' read data leave with the macro's own edge, over this limit at ss and tt, but it can't be raised for them
-# alone: the timer gives a net that no clock reaches (the scan enable and test mode trees, tie cells, the resets)
-# only this design limit, and sign-off holds the listed macro pins to it as well.
+# macros' read data leave with the macro's own edge, over this limit at every corner (1.06 to 2.32 ns on the
+# extracted netlist), but it can't be raised for them alone: the timer gives a net that no clock reaches (the scan
+# enable and test mode trees, tie cells, the resets) only this design limit, and sign-off holds the listed macro pins
+# to it as well.
 set_max_transition 0.75 [current_design]
 
 # Boundary
