@@ -25,7 +25,7 @@ SRAM_SLEW_DEF ?= $(RESULTS)/6_final.def
 # copy such as the ECO's every path handed to them must be absolute.
 CHECKS_SOURCE ?= .
 
-OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew check-sram-lags slew-test
+OWN_CHECKS := check-scan-shift check-xprop check-figures check-latency check-withdrawn check-gds-pins check-sram-slew check-sram-lags check-sram-pulse slew-test
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -103,6 +103,30 @@ check-sram-slew:
 	done; \
 	cat $(CHECKS_BUILD)/sram_slew.txt 2>/dev/null; \
 	test $$status -eq 0 || { echo "FAIL sram slew (logs in $(CHECKS_BUILD))"; exit 1; }
+
+# High and low phase at every SRAM clock pin against the measured minimums plus 10%, each mode and corner in a
+# session of its own. 80 MHz at ss is a listed miss (specification, SRAM timing): its short phases are reported
+# there and fail nowhere else.
+PULSE_TABLE ?= $(SRAM_TIMING_TABLE)
+PULSE_LISTED ?= func/ss_100C_1v60
+check-sram-pulse:
+	mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	        short=$${corner%%_*}; \
+	        libs="$(SLOW_LIB) $(SRAM_LIB)"; \
+	        test $$short = tt && libs="$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TYPICAL_LIB)"; \
+	        test $$short = ff && libs="$(FAST_LIB) $(SRAM_FAST_LIB)"; \
+	        LIB_FILES="$$libs" PULSE_DB=$(LAG_DB) PULSE_SPEF=$(LAG_PARASITICS)/$$corner.spef PULSE_SDC=constraints/$$mode.sdc \
+	            PULSE_TABLE=$(PULSE_TABLE) PULSE_CORNER=$$short PULSE_LABEL=$$mode/$$corner PULSE_LISTED="$(PULSE_LISTED)" \
+	            timeout 900 env $(LAYOUT_SCRIPT) scripts/checks/sram_pulse.tcl > $(CHECKS_BUILD)/sram_pulse_$${mode}_$$corner.log 2>&1; \
+	        run=$$?; \
+	        grep -E '^(FAIL|PASS|LISTED|func|shift)' $(CHECKS_BUILD)/sram_pulse_$${mode}_$$corner.log; \
+	        test $$run -eq 0 && grep -qE '^(PASS|LISTED) sram pulse' $(CHECKS_BUILD)/sram_pulse_$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	test $$status -eq 0 || { echo "FAIL sram pulse (logs in $(CHECKS_BUILD))"; exit 1; }
 
 # Lags of the SRAM capture registers on the routed layout against the SRAM clock step's, one corner a session
 # The step leaves 0.35 ns of room under each read window, so a lag may grow by that much from the tree to the end.
