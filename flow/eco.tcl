@@ -208,12 +208,92 @@ proc sram_session_holds {tag} {
     return $misses
 }
 
+# Clock pin slew at the typical corner
+# The specification holds every register's clock pin to 150 ps at tt, a corner that this session does not load. A session of that corner alone reads the routed layout with the kit's nominal extraction, and the
+# driver of each clock net with a pin over 135 ps, 10% inside the limit, grows one size in a repair round.
+set clock_slew_limit 0.150
+set clock_slew_target 0.135
+set ::env(TYPICAL_LIB_FILES) [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    $::env(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib]
+foreach file $::env(TYPICAL_LIB_FILES) {
+    if {![file readable $file]} {
+        eco_fail "$file is missing"
+    }
+}
+
+# Clock pins at the typical corner over the target: {pin slew} each, the worst first
+proc typical_clock_slews {rc_rules tag} {
+    set spef $::env(OBJECTS_DIR)/5_2_eco_${tag}_typical.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.nom.calibre
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_eco_${tag}_$corner.spef
+    }
+    set flow_corners $::env(SESSION_CORNERS)
+    set ::env(SESSION_CORNERS) {typical tt_025C_1v80}
+    corner::start $::env(OBJECTS_DIR)/5_2_eco_${tag}_typical.odb $::env(LOG_DIR)/5_2_eco_${tag}_clock [dict create typical $spef]
+    set answer [corner::ask typical {
+        set found {}
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
+            lappend found [list [get_full_name $pin] [get_property $pin slew_max]]
+        }
+        list [llength $found] [lsort -real -decreasing -index 1 $found]
+    }]
+    corner::stop
+    set ::env(SESSION_CORNERS) $flow_corners
+    lassign $answer count slews
+    if {$count < 10000} {
+        eco_fail "the typical session found $count clock pins"
+    }
+    lassign [lindex $slews 0] worst_pin worst
+    puts [format "ECO %s: clock pin slew at typical %.1f ps at %s, %d pins" $tag [expr {$worst * 1000}] $worst_pin $count]
+    set over {}
+    foreach item $slews {
+        if {[lindex $item 1] <= $::clock_slew_target} break
+        lappend over $item
+    }
+    return $over
+}
+
+# The driver of each named pin's net, one size larger
+proc grow_clock_drivers {over} {
+    set block [ord::get_db_block]
+    set sizes [dict create buf {1 2 4 6 8 12 16} clkbuf {1 2 4 8 16} inv {1 2 4 6 8 12 16} clkinv {1 2 4 8 16}]
+    set grown {}
+    foreach item $over {
+        set pin [get_pins [string map {[ \\[ ] \\]} [lindex $item 0]]]
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [dict exists $grown [$driver getName]]} continue
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_(\d+)$} $master -> family size]} {
+            eco_fail "clock net [$net getName] is driven by $master, which has no larger size here"
+        }
+        set list [dict get $sizes $family]
+        set index [lsearch -exact $list $size]
+        if {$index < 0 || $index == [llength $list] - 1} {
+            eco_fail "clock net [$net getName] is driven by $master, the largest size here"
+        }
+        set larger sky130_fd_sc_hd__${family}_[lindex $list [expr {$index + 1}]]
+        $driver setDoNotTouch 0
+        $driver swapMaster [[ord::get_db] findMaster $larger]
+        dict set grown [$driver getName] 1
+        puts "ECO: [$driver getName] from $master to $larger, [lindex $item 0] at [format %.1f [expr {[lindex $item 1] * 1000}]] ps"
+    }
+}
+
 extract_corners $rc_rules before
 set before [report_figures $block before]
 if {[dict get $before setup] > 1e6 || [dict get $before hold] > 1e6} {
     eco_fail "no path is timed at one of the corners"
 }
 set sram_misses [sram_session_holds before]
+set clock_over [typical_clock_slews $rc_rules before]
 # A miss is a negative slack or a broken limit. Slack between zero and the flow's margins is left as it is, since
 # the router's hold repair pads far past its margin, hundreds of cells for one end just short of it; a repair, once
 # started, aims at the margins.
@@ -229,6 +309,9 @@ if {[llength $sram_misses]} {
 }
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
     lappend missed "slew or capacitance limits"
+}
+if {[llength $clock_over] && [lindex $clock_over 0 1] > $clock_slew_limit} {
+    lappend missed "clock pin slew at typical"
 }
 
 # Clean design: written as it came
@@ -286,6 +369,11 @@ while {1} {
         if {$kind eq "input" && !$seen} {
             puts "ECO: [sram_hold::delay $pin] in front of $pin, short at $corner"
         }
+    }
+
+    # Clock net drivers, where a clock pin misses at typical
+    if {[llength $clock_over] && [lindex $clock_over 0 1] > $clock_slew_limit} {
+        grow_clock_drivers $clock_over
     }
 
     # New, resized and moved cells
@@ -368,8 +456,10 @@ while {1} {
     extract_corners $rc_rules after
     set after [report_figures $block after]
     set sram_misses [sram_session_holds after]
+    set clock_over [typical_clock_slews $rc_rules after]
+    set clock_missed [expr {[llength $clock_over] && [lindex $clock_over 0 1] > $clock_slew_limit}]
     puts "ECO after: $antennas antenna violations"
-    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0 && ![llength $sram_misses])} {
+    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0 && ![llength $sram_misses] && !$clock_missed)} {
         break
     }
     puts "ECO: round $round left misses, another round"
@@ -389,6 +479,9 @@ if {[llength $sram_misses]} {
 }
 if {[dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
     lappend left "slew or capacitance"
+}
+if {$clock_missed} {
+    lappend left "clock pin slew at typical"
 }
 if {[dict get $after drc] > 0 || $antennas > 0 || ![design_is_routed]} {
     lappend left "routing"
