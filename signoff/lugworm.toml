@@ -97,10 +97,10 @@ gds = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 lib = { slow = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 model = ["$build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-# The macro's read data leave with the macro's own edge, about 1.3 ns at ss and up to 0.78 ns at tt, whatever the
-# load. The kit's view limits every pin to 0.5 ns by default and the corner views set no limit on them, so the read
-# data pins are listed, to be held to the constraints' design limit of 0.75 ns whichever view is read. They miss it
-# at ss and tt, and those items stay pending.
+# The macro's read data leave with the macro's own edge, 1.06 to 2.32 ns on the extracted netlist at every corner,
+# whatever the load. The kit's view limits every pin to 0.5 ns by default and the corner views set no limit on them,
+# so the read data pins are listed, to be held to the constraints' design limit of 0.75 ns whichever view is read.
+# They miss it at every corner, and those items stay pending.
 [[timing.macro_pin]]
 name = ["*/dout0[*]", "*/dout1[*]"]
 reason = "the macro's measured read data edge exceeds its kit view's default limit of 0.5 ns at any load; held to the constraints' 0.75 ns"
