@@ -7,28 +7,40 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
-The macro at ss, found after release 1.3
-----------------------------------------
+Release 1.4
+-----------
 
-The views of release 1.3 are still the committed ones, and every figure in these notes for a path through a macro
-rests on them. The macro's read has since been simulated on a netlist extracted from the kit's layout with resistance and
-capacitance on the read path (run record SRAM read on the extracted netlist), and that netlist contradicts release
-1.3's ss figures. This is a finding on the memory release's macro, ``sky130_sram_1kbyte_1rw1r_32x256_8``.
+Release 1.4 keeps release 1.2's function at the ports, its pins and its outline; ``make signoff`` compares its
+abstract LEF with release 1.2's (``views_1_2/``). What changes for a top is the macro's timing. Every path through the
+ten macros is now timed on corner views measured on a netlist extracted from the kit's layout with resistance and
+capacitance on the read path (specification, SRAM timing), and the layout is closed on them. Figures of release 1.4
+are from run O in the runs folder's table of runs (run record Release 1.4). Every figure through a macro is an
+estimate, since the extracted netlist still leaves out the macro's supply resistance and line coupling. What follows
+is a finding on the memory release's macro, ``sky130_sram_1kbyte_1rw1r_32x256_8``, as much as on the block.
 
 - At ss 1.60 V 100 C the macro's read does not fit an 80 MHz clock at any duty cycle. Port 0's sense enable
   fires 8.84 ns after the falling edge, and the macro needs a low phase of at least 8.41 ns and a high phase of
   at least 3.05 ns. With 10% added to each, the two phases take 12.6 ns of the 12.5 ns period, and with the
-  block's 50% duty clock the macro would need a period of at least 18.5 ns at ss. Shaping the SRAM clocks cannot
-  help (run record SRAM read at ss: the course of release 1.4). 80 MHz at ss is a listed miss of the block.
-- At tt and ff the macro's phases fit: access 4.8 to 5.7 ns at tt and 4.0 to 4.1 ns at ff from the falling edge,
-  with minimum low phases of 4.89 and 3.39 ns. The block has not yet been closed on these figures.
-- The read data leave with a slow edge on the extracted netlist, 1.4 to 2.3 ns at ss and 1.3 to 1.6 ns at tt,
-  since ``dout`` follows the discharging bit line before the sense amplifier latches.
+  block's 50% duty clock the macro would need a period of at least 18.5 ns at ss. 80 MHz at ss is a listed miss of
+  the block: sign-off reads setup -1.40 ns at ss on the 384 read data paths and a pulse width 2.60 ns short at the
+  macros' clock pins, and both stay pending. Every path that starts elsewhere than a macro meets setup at ss with
+  about 1.5 ns to spare, and shift at ss meets everything.
 - At ss the macro also reads some data changes wrong at long periods: on the extracted netlist at a 25 ns period
   port 1 loses every read that turns all 32 bits from 1 to 0. The NMOS column multiplexer precharges the sense
   amplifier's inputs only to about 1.0 V, while the latch holds the side it read last at the supply, so each read
   starts biased towards the previous value (run record SRAM read patterns and the ss misread). The failure follows
-  the data, not the column, so the block cannot avoid it.
+  the data, not the column, so the block cannot avoid it. A chip that must work at ss needs a slower clock there and
+  a macro whose column multiplexer precharges fully, which this memory release does not offer.
+- At tt and ff the block meets every timing figure: setup +1.29 ns at tt and +2.05 ns at ff, hold +0.21 ns and
+  +0.10 ns, and the macros' clock pins get at least their measured minimum phases plus 10%. At tt the read data
+  settle about 5.4 to 5.7 ns after the falling edge, so the margin inside the low phase is thin.
+- The read data leave with a slow edge on the extracted netlist, 1.4 to 2.3 ns at ss, 1.3 to 1.6 ns at tt and 1.1
+  to 1.3 ns at ff, since ``dout`` follows the discharging bit line before the sense amplifier latches. Sign-off's
+  slew check holds those pins open against the constraints' 0.75 ns at every corner. Each drives one sink fixed
+  within 7 um of the pin.
+- The SRAM clocks are not shaped. They keep the 50% duty cycle of ``clk``, so a top needs no figure for a shaper.
+- A top that times the block flat reads the same three SRAM views as the block (``build/full/sram``), not the kit's
+  typical view, and keeps the 10% derate on the macro's delays.
 
 Release 1.3
 -----------
@@ -38,7 +50,7 @@ abstract LEF with release 1.2's (``views_1_2/``). What changes for a top is the 
 ten macros is timed on corner views measured in SPICE (specification, SRAM timing), and the data buffer registers
 each bank's read data beside the bank (specification, Data buffer). Figures of release 1.3 are from run M2 in the
 runs folder's table of runs (run record Release 1.3). Every figure through a macro is an estimate on the wired
-netlist, scaled at ss.
+netlist, scaled at ss, and release 1.4's extracted netlist showed the ss figures to be optimistic.
 
 - The macros' read access on the wired netlist is 2.6 to 2.9 ns at ff, 3.7 to 4.1 ns at tt and about 6.3 to 6.9 ns
   at ss, where the kit's view gave 0.34 to 0.48 ns. The block meets 80 MHz at ss on those figures because its
@@ -456,20 +468,16 @@ wired; its ``D``, ``SCD`` and ``SCE`` are tied low.
 SRAM timing
 -----------
 
-The SRAM macro has only a typical timing view (tt, 1.8 V, 25 C). Every corner, sign-off and the hand-off views
-alike, times the macros with that view and twice the cells' derate, 10% early and late. Figures that pass through
-the SRAMs, and the power and IR drop, are therefore estimates.
+The macro's kit has only a typical timing view (tt, 1.8 V, 25 C). From release 1.3 the block builds a view for
+each corner from SPICE figures (specification, SRAM timing), and from release 1.4 those figures come from the
+extracted netlist. Sign-off, the hand-off views and any top that times the block flat must read these views, with
+twice the cells' derate on the macro's delays, 10% early and late. Figures that pass through the SRAMs are
+estimates, and so are the power and IR drop, which rest on the kit's typical power figures.
 
-The macro's setup and hold are characterized for input slews up to 0.04 ns, which no cell of the kit can drive. The
-block holds every SRAM address, data, mask, select and write enable input to 0.1 ns at both corners and in both
-modes (specification, SRAM input slew); the run-time Liberty carries that limit, so every repair step and sign-off
-hold the pins to it, and the project's own check reads it at each corner and mode. The worst of these pins in the
-release reads 0.080 ns (``addr1``) at ss_100C_1v60 and 0.035 ns at ff_n40C_1v95. The timing still reads the macro's
-tables up to 2.5 times past their last point. Those tables hold one value throughout, 0.103 ns of setup and
--0.056 ns of hold against the rising clock, so the lookup at 0.1 ns is the same as at 0.04 ns. Whether the real
-macro's setup grows with a slower edge cannot be told from its view, and the 10% derate on its arcs is the only
-margin for it. The SRAM clock pins are not held to this limit; they read up to 0.31 ns at the slow corner
-(``clk0``), also past the table's 0.04 ns.
+The block holds every SRAM address, data, mask, select and write enable input to 0.09 ns by repair and 0.1 ns by
+its own check, at every corner and in both modes (specification, SRAM input slew). The measured setup and hold
+tables reach 0.09 ns of input slew, and the clock tables reach 0.3 ns, above every SRAM clock pin's slew in the
+layout.
 
 Open items
 ----------

@@ -628,8 +628,9 @@ Both clocks enter on the west edge and drive balanced trees. Read data leave a m
 half a cycle to reach their capture registers and are lost some time after the port's next selected rising edge (the
 valid time, section SRAM timing). Each SRAM clock pin therefore arrives before the capture registers of its read
 data, and those registers clock no later than the pin plus the valid time, less their hold and 0.05 ns, at
-ss_100C_1v60 and ff_n40C_1v95. Since the read access takes most of the half cycle, the registers clock as late inside
-that window as the layout can hold: about 1 ns after the pin at ff and 3 ns at ss. Crossings between ``clk`` and ``pclk`` go through request and acknowledge handshakes in the
+ss_100C_1v60 and ff_n40C_1v95. Since the read access takes more than the half cycle, the registers clock as late
+inside that window as the layout can hold: 1.1 to 1.3 ns after the pin at ff and 3.2 to 3.7 ns at ss. At ss that is
+still short of the read (section SRAM timing). Crossings between ``clk`` and ``pclk`` go through request and acknowledge handshakes in the
 register file, each through a two-flop synchronizer, with the data held stable while a request is open.
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in every mode. ``func`` has ``scan_en`` and ``test_mode``
@@ -693,6 +694,14 @@ branches (``SRAM_VALID_MARGIN``). The latest capture inside the window is taken 
 setup. The step stops where a group fits no window, and its last
 check stops the flow where any capture register clocks later than its window allows.
 
+The SRAM clocks keep the 50% duty cycle of ``clk``. A pulse shaper in each branch, which would lengthen the low phase
+at the cost of the high one, was prototyped for release 1.4 and not built, because at ss no split of the 12.5 ns
+period gives the macro both its minimum phases with 10% on each (run records Shaped SRAM clock prototype and SRAM read
+at ss: the course of release 1.4).
+
+Clock pins of registers are held to 150 ps of slew at tt_025C_1v80. The routing ECO reads the routed layout at that
+corner in a session of its own and grows the driver of any clock net with a register pin over 135 ps by one size.
+
 The enable of each gate has a driver of its own beside the gate. It is never the net that drives the macro's ``csb``
 pin, which must stay within the SRAM input slew limit with its buffer beside the pin, and whose load a second branch
 to the gate would raise.
@@ -706,74 +715,82 @@ delay at the slow corner for the same skew (run record Trace of the register tre
 SRAM timing
 -----------
 
-From release 1.3 every path through the ten macros is timed on figures measured in SPICE of the kit's netlist of
-``sky130_sram_1kbyte_1rw1r_32x256_8`` with the kit's device models, at the three sign-off corners, in place of the
-kit's one typical view. The committed table of measured figures (``char/sram_timing.csv``) and the kit's view give one
-Liberty view per corner, written at build time into the build's SRAM view folder, which synthesis, placement, the
-tree, repair, the SRAM clock step, sign-off and the hand-off views read by role. The benches, the netlists and what
-they leave out are described in the characterization folder's README.
+Every path through the ten macros is timed on figures measured in SPICE of ``sky130_sram_1kbyte_1rw1r_32x256_8``
+with the kit's device models at the three sign-off corners, in place of the kit's one typical view. The committed
+table of measured figures (``char/sram_timing.csv``) and the kit's view give one Liberty view per corner, written at
+build time into the build's SRAM view folder, which synthesis, placement, the tree, repair, the SRAM clock step,
+sign-off and the hand-off views read by role. The benches, the netlists and what they leave out are described in the
+characterization folder's README.
 
-The kit's netlist carries no wire. The read rows come from a reduced copy (four rows of the array kept, the others
-folded into one cell a column) to which each bitcell's extracted wire and bit-line diffusion are added, the wired
-netlist, because without them the bit line pulls ``dout`` up before the sense enable and the read is about 1 to 2 ns
-too fast. The wired netlist still leaves out every resistance and the periphery's wire (sense enable, precharge,
-decoders, column mux, the ``dout`` route) and the clock buffers, so its access is still short of the extracted
-layout's, and every figure of the table is an estimate. At ss the wired netlist reads the first word in 6.38 ns but
-reads a 1 as 0 on the next read after a column change, where the precharge leaves the sense amplifier's input at
-about 1 V, so its ss read rows are the wired tt rows scaled by 1.69, the ratio of that one ss access to tt's. Setup
-and hold come from the macro's input registers and their clock buffer alone (the periphery netlist). The valid time
-is the shorter of the wired and the unextracted figure, so that the hold of the capture registers rests on it.
+From release 1.4 the read rows come from a netlist extracted from the kit's layout of the macro. The periphery and
+all its routing (clock buffers, decoders and word line drivers, replica bit line and sense enable, precharge, column
+multiplexer, sense amplifiers and the ``dout`` route) are extracted flat with resistance and capacitance, and the
+array is the kit's cells on RC ladders measured on three-column and three-row strips of the array. It still leaves
+out the supplies' resistance inside the macro, the coupling between the array's lines (counted as to ground), a
+figure for each column apart from the strip's, the word lines' poly and contact resistance, and any difference
+between the cells' layout and the kit's schematic, so every figure of the table is an estimate and the constraints
+keep their 10% derate on the macro's delays. No row is scaled from another corner. Setup and hold come from the
+macro's input registers and their clock buffer alone (the periphery netlist), as in release 1.3.
 
-.. list-table:: SRAM timing by corner (release 1.3's table; clock slew 0.02 to 0.3 ns, ``dout`` load 2 to 28 fF)
+.. list-table:: SRAM timing by corner (release 1.4's table; clock slew 0.02 to 0.3 ns, ``dout`` load 2 to 28 fF)
    :header-rows: 1
 
    * - Figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-     - Kit's typical view
+     - Release 1.3 (ss scaled, tt and ff wired)
    * - Read access from the falling edge (ns)
-     - 6.33 to 6.93 (scaled)
-     - 3.74 to 4.10
-     - 2.63 to 2.89
-     - 0.34 to 0.48
+     - 7.85 to 9.15
+     - 4.80 to 5.79
+     - 3.98 to 4.17
+     - 6.33 to 6.93, 3.74 to 4.10, 2.63 to 2.89
    * - ``dout`` rising slew (ns)
-     - 0.16 to 1.32 (scaled)
-     - 0.09 to 0.78
-     - 0.09 to 0.64
-     - 0.002 to 0.016
+     - 1.39 to 2.33
+     - 1.32 to 1.65
+     - 1.06 to 1.28
+     - up to 1.32, 0.78, 0.64
    * - Valid time after the next selected rising edge (ns)
-     - 3.21 to 4.45
-     - 1.78 to 2.34
-     - 1.23 to 1.52
-     - none
+     - 5.15 to 6.57
+     - 3.03 to 3.61
+     - 2.14 to 2.39
+     - 3.21 to 4.45, 1.78 to 2.34, 1.23 to 1.52
    * - Input setup (ns)
      - -0.40 to -0.19
      - -0.27 to -0.12
      - -0.20 to -0.09
-     - 0.103
+     - the same
    * - Input hold (ns)
      - 0.21 to 0.43
      - 0.13 to 0.29
      - 0.10 to 0.21
-     - -0.056
+     - the same
    * - Clock high / low at least (ns)
-     - 3.04 / 5.75 (scaled)
-     - 1.80 / 3.40
-     - 1.20 / 2.38
-     - 0.8955 / 0.8955
+     - 3.05 / 8.41
+     - 2.02 / 4.89
+     - 1.45 / 3.39
+     - 3.04 / 5.75, 1.80 / 3.40, 1.20 / 2.38
+
+The ss reads were simulated at a 25 ns period, since no ss read completes inside the 6.25 ns low phase. Access is
+taken from the falling edge and the valid time from the rising edge, so the period enters neither figure. The pulse
+widths were searched from both sides at 0.155 ns of clock slew only and stand for every clock slew.
 
 Read data rise only after the falling edge and fall only after the next selected rising edge, when the precharge
 rejoins the sense amplifier to the bit lines, so the views carry a ``falling_edge`` arc with rising tables and a
 ``rising_edge`` arc with falling tables, whose delay is the valid time (review R28). The views keep the kit's pin
 capacitance, power and leakage at every corner. Each input carries 0.09 ns as its slew limit (section SRAM input
-slew) and each clock pin the largest clock slew of the table. The views carry no library default slew limit: the
-read data pins are held to the constraints' 0.75 ns. The constraints keep the 10% derate on the macro's delays, for
-what the wired netlist leaves out.
+slew) and each clock pin the largest clock slew of the table. The views carry no library default slew limit, and the
+read data pins are held to the constraints' 0.75 ns, which their own edge exceeds at every corner whatever the load.
 
-The read access now takes most of the low phase of the clock, or more of it at ss, where the half-cycle read path of
-the earlier releases had about 1.9 ns for it. The capture registers may clock as late as the valid time allows
-(section Clocks and modes), but the read itself must end before the next selected rising edge starts the precharge.
+80 MHz at ss is a listed miss of the memory release. The macro needs a low phase of 8.41 ns and a high phase of
+3.05 ns at ss, and with 10% on each the two take 12.6 ns of the 12.5 ns period, so no shaping of the SRAM clock can
+give both their margin. At ss port 1 also loses every read that turns all 32 bits from 1 to 0, at a 25 ns period
+too, because the NMOS column multiplexer precharges the sense amplifier's inputs only to about 1.0 V while its latch
+holds the last value. The failure follows the data, so the block cannot avoid it by where it places words or which
+port reads them. At ss the capture registers clock as late as the valid time allows and still miss setup on the read
+data paths, and the clock pins' low phase is short of the minimum. Both stay on the pending list with their figures
+(README). tt and ff meet every figure with the 10% on the pulse widths, and the layout is closed on all three
+corners for every other path.
 
 SRAM input slew
 ---------------
