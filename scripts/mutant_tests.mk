@@ -3,7 +3,7 @@
 # with the lines of tests/mutants/NAME.expected, in two states and in four. The target fails otherwise. SIMULATE,
 # the four-state simulator, comes from tools/checks.mk through scripts/checks.mk.
 
-MUTANT_TESTS := status_reset request_next
+MUTANT_TESTS := status_reset request_next refiner_reset
 MUTANT_TEST_JOBS ?= 2
 
 .PHONY: mutant-tests
