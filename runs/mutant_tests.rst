@@ -1,5 +1,5 @@
-Own tests of mutants 14 and 21
-==============================
+Own tests of mutants 14, 21 and 90
+==================================
 
 Sign-off's mutant check of release 1.3 (run M2) caught 28 of the 30 mutants of its default draw and 19 of the 20 more in
 control logic, above both bars, and left three survivors:
@@ -93,3 +93,79 @@ Sign-off's mutant check was not run again. It still counts 14 and 21 as survivor
 testbench. ``status_reset_tb`` uses the ports alone and could run there as another bench of the same top;
 ``request_next_tb`` is a unit bench and reads the SRAM wrapper's selects inside the unit. Survivor 90 of the control
 draw has no own test yet.
+
+Mutant 90 of the control draw
+-----------------------------
+
+Survivor 90 of the control draw leaves ``valid_model``, the flag of the refiner's first update stage, without its
+reset. Like ``status_event`` it reloads from a reset flop at every ``clk`` edge, so it shows only after a reset with
+no clock edge inside it. With ``test_mode`` high the first edge after such a reset passes the stale flag on, and the
+refiner writes the correction store C three edges later with the beat that was in its pipeline. The specification
+requires a core reset to clear the pipelines, and C is only written with the update of a tone that has been
+equalized, so no write may follow the reset before a new packet.
+
+The new bench ``refiner_reset_tb`` stops ``clk`` while the first symbol of a flushed two-symbol block leaves,
+after edges 0 to 10 of its first output tone, and resets the core while the clock stands still. After the reset it
+requires 40 cycles without a write to C, an output tone or an oscillator word, and then a second packet with 104
+output tones, one ``out_last`` and 104 writes to C. A trial without the reset shows that the stopped pipeline held a
+write. The tests folder's README describes the bench in full.
+
+The ports cannot show this mutant, so the bench reads one net inside the design, ``c_write`` at the top level. The
+stray write also sets a mark in the written-this-block vector, but the next block clears every mark at its start
+before any symbol reads one, and C is read only under a mark. In a scratch run of the bench that printed the outputs
+at the ports in every ``clk`` cycle, the RTL and the mutant gave the same 26,633 lines. In the same run, on the
+mutant, the first block after each of the nine failing resets started with one stale mark and cleared it, while every
+block on the RTL started with none.
+
+``make mutant-tests`` ran the three tests on the RTL at commit ``3832921``, whose RTL differs from release 1.3's
+only in a comment of the interpolator, with two threads. It passed in 66 s, with the SRAM views already built. The
+first two tests gave the results and lines shown above.
+
+.. list-table:: Results of make mutant-tests for refiner_reset
+   :header-rows: 1
+
+   * - RTL
+     - Two states
+     - Four states
+   * - as committed
+     - pass, 24 trials
+     - pass, 24 trials
+   * - mutant 90
+     - fail, 9 errors
+     - fail, 9 errors
+
+The mutant fails the nine trials with ``test_mode`` at 1 that stop the clock after edges 2 to 10. Both simulators
+print the same nine lines, which are the lines of ``refiner_reset.expected``. The runner shows the first five:
+
+.. code-block:: text
+
+   refiner_reset, clean RTL, two_state: BENCH PASS (exit 0)
+   refiner_reset, mutant RTL, two_state: BENCH FAIL (9 errors) (exit 0)
+   ERROR at 207343.75 ns: test_mode 1, clock stopped after edge 2 of the first output tone, core reset: 1 write(s) to C, expected none
+   ERROR at 222018.75 ns: test_mode 1, clock stopped after edge 3 of the first output tone, core reset: 1 write(s) to C, expected none
+   ERROR at 236706.25 ns: test_mode 1, clock stopped after edge 4 of the first output tone, core reset: 1 write(s) to C, expected none
+   ERROR at 251406.25 ns: test_mode 1, clock stopped after edge 5 of the first output tone, core reset: 1 write(s) to C, expected none
+   ERROR at 266118.75 ns: test_mode 1, clock stopped after edge 6 of the first output tone, core reset: 1 write(s) to C, expected none
+   refiner_reset, clean RTL, four_state: BENCH PASS (exit 0)
+   refiner_reset, mutant RTL, four_state: BENCH FAIL (9 errors) (exit 0)
+   ...
+   PASS mutant test refiner_reset
+
+The trials that stop after edges 0 and 1 pass on the mutant, because the first tone has not yet reached the update
+stages. Every trial with ``test_mode`` at 0 passes on it, because the synchronizer's first edge reloads the flag.
+
+We saw the test fail on two bad inputs, each in a scratch copy of the checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Message
+   * - ``refiner_reset`` given mutant 14's patch
+     - the mutant did not fail a check in two_state
+   * - The refiner never writes C, in the RTL as committed
+     - the RTL as committed does not pass in two_state, with 24 errors, the first being ``no write to C when clk
+       ran again, so the refiner held no update``
+
+Sign-off's mutant check was not run again. It still counts 90 as a survivor of the control draw, since it runs only
+the locked testbench, and ``refiner_reset_tb`` reads a net inside the design, which that testbench may not do.
