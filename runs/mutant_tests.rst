@@ -92,7 +92,7 @@ We saw the target fail on five bad inputs, each in a scratch copy of the checkou
 Sign-off's mutant check was not run again. It still counts 14 and 21 as survivors, since it runs only the locked
 testbench. ``status_reset_tb`` uses the ports alone and could run there as another bench of the same top;
 ``request_next_tb`` is a unit bench and reads the SRAM wrapper's selects inside the unit. Survivor 90 of the control
-draw has no own test yet.
+draw had no own test then; the next section gives it one.
 
 Mutant 90 of the control draw
 -----------------------------
