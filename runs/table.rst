@@ -210,3 +210,34 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 (router)
      - not read
      - ``sram_read_decision.rst``
+   * - O0, the development checkout at ``bcb32a4`` (table on the extracted basis, ECO carrying the listed miss),
+       default thread count; ``signoff run --only slack,electrical,clocks``
+     - layout to GDS; sign-off's timing groups, which failed clock pin slew at tt (156.07 ps)
+     - -1.399 (listed miss); tt +1.294
+     - -324.2 (sign-off, read paths only)
+     - +0.104
+     - not read
+     - 0 (router)
+     - not read
+     - ``release_1_4.rst``
+   * - O, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``a58d4c5``, release 1.4, default thread
+       count (14 for the layout)
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison; SIGNOFF OPEN on the
+       pending items only
+     - -1.399 (listed miss); +1.490 off the read paths; tt +1.294
+     - -324.7 (read paths only)
+     - +0.104 (+0.469 at ss)
+     - not read
+     - 0 and 0
+     - cell area 652,812, 47.4% (sign-off)
+     - ``release_1_4.rst``
+   * - Q, ``signoff run --release`` from a clean checkout of ``3c25678`` on run O's build, release 1.4, 8 threads
+     - whole sign-off with the release bars; failed only on the eight pending items (setup and pulse width at ss, the
+       listed miss; read data slew at every corner)
+     - -1.399 (listed miss)
+     - -324.7 (read paths only)
+     - +0.104 (+0.469 at ss)
+     - not read
+     - 0 and 0
+     - cell area 652,812, 47.4% (sign-off)
+     - ``release_1_4.rst``
