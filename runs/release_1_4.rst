@@ -203,6 +203,13 @@ items fail it, and nothing else::
 The two slack items are decision (c)'s listed miss, and the six electrical items are the read data slew at every
 corner in both modes, which no constraint can hold apart (run record Slew limit of the SRAM read data nets).
 
+Release 1.3 from its commit
+---------------------------
+
+Run W5 is ``make BUILD=build/full gds NUM_CORES=14`` from a clean checkout of ``1fa3e7e`` (release 1.3's last
+commit) into an empty build folder. Its ``6_final.gds``, ``6_final.def`` and ``6_final.v`` equal run M2's byte for
+byte, so release 1.3 stays buildable from its commit at the thread count of its run. Its sign-off was not run again.
+
 What failed or went unchecked
 -----------------------------
 

@@ -241,3 +241,13 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 652,812, 47.4% (sign-off)
      - ``release_1_4.rst``
+   * - W5, ``make BUILD=build/full gds NUM_CORES=14`` from a clean checkout of ``1fa3e7e`` (release 1.3), empty build
+       folder
+     - layout to GDS; files compared with run M2's
+     - as run M2
+     - as run M2
+     - as run M2
+     - not read
+     - not read
+     - ``6_final.v``, ``.def`` and ``.gds`` equal to run M2's
+     - ``release_1_4.rst``
