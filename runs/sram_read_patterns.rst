@@ -653,6 +653,13 @@ other work. Run time is the bench's wall time.
      - bench, ``--nodes extracted.json``
      - 5,986 s
      - all right
+   * - ``patterns-extracted-ff-20``
+     - extracted
+     - ff
+     - 20
+     - ``run.py --netlist extracted --corners ff --periods 20 --reuse``, then ``--collect``
+     - 6,790 s
+     - all right
    * - ``legacy-extracted-ss-25-slew0.05-cold``
      - extracted
      - ss
@@ -699,8 +706,10 @@ written". ``run.py --netlist extracted`` in this checkout stopped with "no .../c
 Not done
 --------
 
-- The extracted netlist was run at ff at 80 MHz only. At ff's rate of 3.7 ns of simulated time a minute, the
-  20 ns pattern would have taken about three hours.
+- The extracted netlist was first run at ff at 80 MHz only. Its 20 ns run came later, in release 1.4's work
+  (``patterns-extracted-ff-20``, 6,790 s): every bit read right, with at least 5.24 ns of settle margin and 1.29 V
+  of split at ``s_en``, so ff reads right at both periods. ``run.py --collect`` then summarized every extracted
+  run into the results file, whose earlier rows did not change.
 - The extracted netlist names no latch node, so the mechanism's node voltages come from the wired netlist, and
   on the extracted one only bit 1's inputs were seen.
 - Every pattern run used 0.155 ns of clock slew and 20 fF on every ``dout``. Release 1.3's slews and load grid
