@@ -6,8 +6,8 @@ kit's layout of the macro, with resistance and capacitance on the read path, at 
 layout on them, with release 1.2's outline, pins, function at the ports and locked testbench. The extracted netlist
 shows that the macro cannot read at 80 MHz at ss: it needs a low phase of 8.41 ns and a high phase of 3.05 ns
 there, and at ss its port 1 loses reads that turn every bit from 1 to 0 at any period tried. 80 MHz at ss is
-therefore a listed miss of the block (decision (c) of the design's plan), and sign-off's setup and pulse width items
-at ss stay pending with their figures. At tt and ff the block meets every timing figure, and at ss every path that
+therefore a listed miss of the block (decision (c), run record SRAM read at ss: the course of release 1.4), and
+sign-off's setup and pulse width items at ss stay pending with their figures. At tt and ff the block meets every timing figure, and at ss every path that
 does not start at a macro meets setup with about 1.5 ns to spare.
 
 What changed
@@ -157,7 +157,8 @@ views and is an estimate (specification, SRAM timing).
 
 The worst setup path at ss runs from bank D1's ``dout1[15]`` to its bank register. The macro's arc from the
 falling edge at its pin takes 8.72 ns of it with the 10% derate, and the register clocks about 3.3 ns after D1's
-pin, behind five ``clkdlybuf4s50_2``, as late as the valid time at ff allows. At tt the worst is E's ``dout0[24]`` into ``capture_next[24]`` with +1.294 ns.
+pin, behind five ``clkdlybuf4s50_2``, as late as the valid time at ff allows. At tt the worst is E's ``dout0[24]``
+into ``capture_next[24]`` with +1.294 ns.
 
 Power
 -----
@@ -188,7 +189,8 @@ What is known to be missing or unchecked
   macro, the coupling between the array's lines (counted as to ground), a figure for each column's lines apart from
   the strip's, the word lines' poly and contact resistance, and any difference between the cells' layout and the
   kit's schematic. Its reductions were measured on one column only.
-- The pulse widths were searched at 0.155 ns of clock slew only and stand for every clock slew.
+- The pulse widths were searched at 0.155 ns of clock slew only and stand for every clock slew. The layout's macro
+  clock pins read 0.142 to 0.147 ns at ss, next to that point.
 - At tt the read data settle 5.4 to 5.7 ns after the falling edge; the pattern bench's stricter criterion (each 1 above
   90% for the whole last 0.5 ns) finds 509 bits late at tt at 80 MHz, with every value right.
 - The pattern bench does not cover a read after an unselected cycle, which the data banks see.
