@@ -190,7 +190,7 @@ What is known to be missing or unchecked
   the strip's, the word lines' poly and contact resistance, and any difference between the cells' layout and the
   kit's schematic. Its reductions were measured on one column only.
 - The pulse widths were searched at 0.155 ns of clock slew only and stand for every clock slew. The layout's macro
-  clock pins read 0.142 to 0.147 ns at ss, next to that point.
+  clock pins read at most 0.147 ns at ss (``clk0``) and 0.142 ns (``clk1``).
 - At tt the read data settle 5.4 to 5.7 ns after the falling edge; the pattern bench's stricter criterion (each 1 above
   90% for the whole last 0.5 ns) finds 509 bits late at tt at 80 MHz, with every value right.
 - The pattern bench does not cover a read after an unselected cycle, which the data banks see.
