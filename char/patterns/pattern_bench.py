@@ -31,6 +31,7 @@ CONTENTS = {
     "patterns": {0: CHECKER, 1: INVERSE, 2: INVERSE, 3: CHECKER, 4: ZEROS, 5: ONES, 6: ONES, 7: ZEROS},
     "legacy": {0: CHECKER, 1: CHECKER, 2: INVERSE, 3: INVERSE, 4: CHECKER, 5: CHECKER, 6: INVERSE, 7: INVERSE},
 }
+CONTENTS["idle"] = CONTENTS["patterns"]
 
 
 def read(address):
@@ -41,12 +42,27 @@ def write(address, word):
     return ("write", address, word)
 
 
+def unselected():
+    return ("unselected", None, None)
+
+
+def selected(cycles, port, cycle):
+    if port == 0:
+        return cycles[cycle][0][0] != "unselected"
+    return cycles[cycle][1] is not None
+
+
+def paused_class(count, column):
+    return f"read after {count} unselected cycle{'s' if count > 1 else ''}, column {column}"
+
+
 # One entry a cycle: the operation of port 0 and the address that port 1
-# reads. Each port meets every column transition (same column 0, same column
-# 1, 0 to 1, 1 to 0) with every bit going 1 after 0 and 0 after 1, first on
-# alternating bits and then on all bits at once. Port 0 then writes, and reads
-# a word of the same or the other column that holds the opposite of what it
-# wrote, and the word it wrote. Port 1 reads each written word in the next cycle.
+# reads, or None where port 1 is not selected. Each port meets every column
+# transition (same column 0, same column 1, 0 to 1, 1 to 0) with every bit
+# going 1 after 0 and 0 after 1, first on alternating bits and then on all
+# bits at once. Port 0 then writes, and reads a word of the same or the other
+# column that holds the opposite of what it wrote, and the word it wrote. Port 1
+# reads each written word in the next cycle.
 PATTERNS = {
     "patterns": {
         "warmup": [(read(6), 5), (read(5), 6), (read(2), 1), (read(1), 2)],
@@ -64,15 +80,26 @@ PATTERNS = {
         "warmup": [(read(0), 4), (read(3), 7), (read(0), 4), (read(3), 7)],
         "measured": [(read(0), 4), (read(3), 7), (read(0), 4)],
     },
+    # Both ports pause for one and then three cycles before each read, and every read turns all 32 bits against
+    # the last read before the pause. Each port reads column 1 with 1 after 0 and 0 after 1, then column 0 alike,
+    # and the two ports never read one row in the same cycle.
+    "idle": {
+        "warmup": [(read(6), 5), (read(5), 6), (read(7), 4), (read(4), 7)],
+        "measured": [entry for pause in (1, 3) for address0, address1 in ((5, 6), (7, 4), (6, 5), (4, 7))
+                     for entry in [(unselected(), None)] * pause + [(read(address0), address1)]],
+    },
 }
 
 # Classes in which every bit must go both ways
 REQUIRED = {
-    0: ["same column 0", "same column 1", "column 0 to 1", "column 1 to 0", "read after write, same column",
-        "read after write, other column"],
-    1: ["same column 0", "same column 1", "column 0 to 1", "column 1 to 0", "port 1 read of the word written"],
+    "patterns": {
+        0: ["same column 0", "same column 1", "column 0 to 1", "column 1 to 0", "read after write, same column",
+            "read after write, other column"],
+        1: ["same column 0", "same column 1", "column 0 to 1", "column 1 to 0", "port 1 read of the word written"],
+    },
+    "idle": {port: [paused_class(count, column) for count in (1, 3) for column in (0, 1)] for port in (0, 1)},
 }
-PRESENT = {0: ["read of the word just written"], 1: []}
+PRESENT = {"patterns": {0: ["read of the word just written"], 1: []}}
 
 # Node names of the wired netlist, in the form that the extracted netlist's node list takes
 WIRED_NODES = {
@@ -139,21 +166,31 @@ def expectations(pattern, cycles, warmup_cycles):
     memory = dict(CONTENTS[pattern])
     reads = []
     previous = {0: None, 1: None}
+    paused = {0: 0, 1: 0}
     for cycle, ((operation, address, word), port1_address) in enumerate(cycles):
-        if operation == "write" and port1_address >> 1 == address >> 1:
+        if operation == "write" and port1_address is not None and port1_address >> 1 == address >> 1:
             raise spice.BenchError(f"cycle {cycle}: port 1 reads row {address >> 1} while port 0 writes it")
         last = cycles[cycle - 1][0] if cycle else ("read", None, None)
         written = last[1] if last[0] == "write" else None
-        for port, kind, where in ((0, operation, address), (1, "read", port1_address)):
+        port1_operation = "read" if port1_address is not None else "unselected"
+        for port, kind, where in ((0, operation, address), (1, port1_operation, port1_address)):
+            if kind == "unselected":
+                paused[port] += 1
+                continue
             if kind == "write":
                 memory[where] = word
                 previous[port] = ("write", where, word)
+                paused[port] = 0
                 continue
             before = previous[port]
             if cycle < warmup_cycles:
                 label = "warm-up"
             elif before is None:
                 label = "first read"
+            elif paused[port]:
+                if before[0] != "read":
+                    raise spice.BenchError(f"cycle {cycle}: port {port} pauses after a write, which no class covers")
+                label = paused_class(paused[port], where & 1)
             elif port == 1 and written == where:
                 label = "port 1 read of the word written"
             elif before[0] == "write" and before[1] == where:
@@ -167,6 +204,7 @@ def expectations(pattern, cycles, warmup_cycles):
             reads.append({"cycle": cycle, "port": port, "address": where, "word": memory[where], "pattern": label,
                           "before": before[2] if before else None})
             previous[port] = ("read", where, memory[where])
+            paused[port] = 0
     return reads
 
 
@@ -177,23 +215,22 @@ def coverage(pattern, cycles, warmup_cycles):
         for bit in range(spice.BITS):
             key = (entry["port"], entry["pattern"], data_change(entry["word"], entry["before"], bit))
             met.setdefault(key, set()).add(bit)
-    if pattern == "patterns":
-        for port, labels in REQUIRED.items():
-            for label in labels:
-                for change in ("1 after 0", "0 after 1"):
-                    missing = set(range(spice.BITS)) - met.get((port, label, change), set())
-                    if missing:
-                        raise spice.BenchError(f"port {port} {label}: no {change} on bits {sorted(missing)}")
-        for port, labels in PRESENT.items():
-            for label in labels:
-                if not any(key[:2] == (port, label) for key in met):
-                    raise spice.BenchError(f"port {port}: no {label}")
+    for port, labels in REQUIRED.get(pattern, {}).items():
+        for label in labels:
+            for change in ("1 after 0", "0 after 1"):
+                missing = set(range(spice.BITS)) - met.get((port, label, change), set())
+                if missing:
+                    raise spice.BenchError(f"port {port} {label}: no {change} on bits {sorted(missing)}")
+    for port, labels in PRESENT.get(pattern, {}).items():
+        for label in labels:
+            if not any(key[:2] == (port, label) for key in met):
+                raise spice.BenchError(f"port {port}: no {label}")
     return met
 
 
 def print_coverage(pattern, cycles, warmup_cycles):
     for (port, label, change), bits in sorted(coverage(pattern, cycles, warmup_cycles).items()):
-        print(f"port {port}  {label:34s} {change:10s} {len(bits):3d} bits")
+        print(f"port {port}  {label:48s} {change:10s} {len(bits):3d} bits")
 
 
 def data_change(expected, before, bit):
@@ -237,20 +274,25 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
                          corner_name, netlist, devices)
 
     # Clocks start high so that no word line opens before the bitlines are set
-    clock_edges = [(1.5, False)]
-    for index, rise in enumerate(rises):
-        clock_edges.append((rise, True))
-        if index < len(falls):
-            clock_edges.append((falls[index], False))
     for port in (0, 1):
+        clock_edges = [(1.5, False)]
+        for index, rise in enumerate(rises):
+            # A closed clock gate holds the pin low for the whole unselected cycle
+            if index < len(cycles) and not selected(cycles, port, index):
+                continue
+            clock_edges.append((rise, True))
+            if index < len(falls):
+                clock_edges.append((falls[index], False))
         lines.append(spice.clock_source(f"clk{port}", vdd, clock_edges, clock_slew))
 
     # Each cycle's inputs settle before its rising edge, after the last one
     times = [0.0] + [rise + INPUT_DELAY for rise in rises[:len(cycles) - 1]]
     port0 = [entry[0] for entry in cycles]
     port1 = [entry[1] for entry in cycles]
-    addresses0 = [macro_address(op[1], nodes) for op in port0]
-    addresses1 = [macro_address(address, nodes) for address in port1]
+
+    # An unselected port keeps its last address, and its select is high as the wrapper drives it
+    addresses0 = held_addresses([op[1] for op in port0], nodes)
+    addresses1 = held_addresses(port1, nodes)
     for bit in range(8):
         lines.append(spice.bus_source(f"addr0_{bit}", vdd, [(t, (a >> bit) & 1) for t, a in zip(times, addresses0)]))
         lines.append(spice.bus_source(f"addr1_{bit}", vdd, [(t, (a >> bit) & 1) for t, a in zip(times, addresses1)]))
@@ -258,8 +300,9 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
     for bit in range(spice.BITS):
         changes = [(t, (op[2] >> bit) & 1 if op[0] == "write" else 0) for t, op in zip(times, port0)]
         lines.append(spice.bus_source(f"din0_{bit}", vdd, changes))
-    lines.append("Vcsb0 csb0 0 0")
-    lines.append("Vcsb1 csb1 0 0")
+    for port in (0, 1):
+        changes = [(t, int(not selected(cycles, port, cycle))) for cycle, t in enumerate(times)]
+        lines.append(spice.bus_source(f"csb{port}", vdd, changes))
     for bit in range(4):
         lines.append(f"Vwmask0_{bit} wmask0_{bit} 0 {vdd:.3f}")
     for port in (0, 1):
@@ -287,6 +330,18 @@ def write_deck(path, waves, corner_name, netlist, devices, pattern, cycles, peri
     ]
     with open(path, "w") as deck:
         deck.write("\n".join(lines) + "\n")
+
+
+def held_addresses(addresses, nodes):
+    held = []
+    for address in addresses:
+        if address is None:
+            if not held:
+                raise spice.BenchError("a port is unselected in the first cycle")
+            held.append(held[-1])
+        else:
+            held.append(macro_address(address, nodes))
+    return held
 
 
 def restored_netlist(netlist, path):
@@ -328,9 +383,14 @@ def measure(waves_path, corner_name, pattern, cycles, warmup_cycles, period, nod
         raise spice.BenchError(f"{waves_path}: waveform ends at {times[-1]:.3f} ns, before the last capture edge")
     for port in (0, 1):
         clock = waves[f"v(clk{port})"]
-        for rise in rises:
-            if spice.crossing(times, clock, vdd / 2, True, rise - 0.5, rise + 0.5) is None:
-                raise spice.BenchError(f"clk{port} has no rising edge at {rise:.3f} ns")
+        for index, rise in enumerate(rises):
+            if index == len(cycles) or selected(cycles, port, index):
+                if spice.crossing(times, clock, vdd / 2, True, rise - 0.5, rise + 0.5) is None:
+                    raise spice.BenchError(f"clk{port} has no rising edge at {rise:.3f} ns")
+                continue
+            idle = [v for t, v in zip(times, clock) if rise - period / 2 + 0.5 <= t <= rise + period / 2 + 0.5]
+            if max(idle) > 0.1 * vdd:
+                raise spice.BenchError(f"clk{port} leaves low in unselected cycle {index}, at {rise:.3f} ns")
 
     rows = []
     for entry in expectations(pattern, cycles, warmup_cycles):
