@@ -712,3 +712,182 @@ Not done
 - The runner's ``--netlist extracted`` needs ``char/common/hoist_models.py``, which comes with the extraction and
   is not in this checkout. The extracted runs called the bench directly, on models hoisted with that script.
 - No fix was tried in the circuit. The restoring switch is a diagnostic, not a change to the kit's macro.
+
+Reads after unselected cycles
+-----------------------------
+
+A port of the block that is not selected gets no clock edge, because its clock gate holds the macro's clock pin low.
+After N unselected cycles the macro has seen a low phase of 6.25 ns plus N times 12.5 ns when the next rising edge
+starts a read. Through that low phase the word line of the last row read stays open, its bitlines discharge to
+0 V, ``s_en`` stays high, and the latch and ``dout`` hold the last word. The data banks are read like this all the
+time, and the main pattern selects both ports in every cycle, so it never showed this read (the section Not done above).
+
+The bench's ``idle`` pattern (its README, section Reads after unselected cycles) reads on both ports after one and
+after three unselected cycles, in both columns, and every read turns all 32 bits against the last word read before
+the pause. ``csb`` is high in the unselected cycles, as the wrapper drives it from the port's select, and the
+address keeps its last value. It ran on the extracted netlist (the same copy as above, MD5
+``1a4e55afb44b42d288553933891e9497``) at tt and ff at 80 MHz and at ss at 25 ns, since no ss read finishes at
+80 MHz, and on the wired netlist at tt at 80 MHz. At ss the pause was therefore 12.5 ns plus N times 25 ns long.
+
+No read after a pause came out wrong, and none was later than the back-to-back reads. At ff, and at ss at 25 ns,
+every read of both ports was right. At tt at 80 MHz every value was right, but port 1's 1s and 10 or 11 of port 0's
+32 came after the capturing edge, as the extracted macro's back-to-back reads do at tt (section Results on the
+extracted netlist). On the wired netlist at tt every read was right.
+
+Each cell gives the outcome over the bits of the class, the worst level margin of a bit and the worst settle margin
+of a 1 (see the bench's README). Late bits had the right value within 1 ns after the capturing edge. The warm-up
+rows are the back-to-back reads of the same transient, which at tt hold no 1 after a 0.
+
+.. list-table:: Extracted netlist, reads after unselected cycles
+   :header-rows: 1
+
+   * - Port
+     - Class
+     - tt, 12.5 ns
+     - ff, 12.5 ns
+     - ss, 25 ns
+   * - 0
+     - after 1 unselected cycle, column 0
+     - 10/64 late, -0.020 V, -0.01 ns
+     - pass, +0.195 V, 1.52 ns
+     - pass, +0.160 V, 2.72 ns
+   * - 0
+     - after 1 unselected cycle, column 1
+     - 11/64 late, -0.020 V, -0.01 ns
+     - pass, +0.195 V, 1.52 ns
+     - pass, +0.160 V, 2.72 ns
+   * - 0
+     - after 3 unselected cycles, column 0
+     - 10/64 late, -0.020 V, -0.01 ns
+     - pass, +0.195 V, 1.52 ns
+     - pass, +0.160 V, 2.72 ns
+   * - 0
+     - after 3 unselected cycles, column 1
+     - 11/64 late, -0.020 V, -0.01 ns
+     - pass, +0.195 V, 1.52 ns
+     - pass, +0.160 V, 2.72 ns
+   * - 0
+     - warm-up, back-to-back
+     - pass, +0.047 V, 0.03 ns
+     - pass, +0.195 V, 1.56 ns
+     - pass, +0.160 V, 2.73 ns
+   * - 1
+     - after 1 unselected cycle, column 0
+     - 32/64 late, -0.533 V, -0.14 ns
+     - pass, +0.195 V, 1.53 ns
+     - pass, +0.160 V, 2.22 ns
+   * - 1
+     - after 1 unselected cycle, column 1
+     - 32/64 late, -0.535 V, -0.14 ns
+     - pass, +0.195 V, 1.53 ns
+     - pass, +0.160 V, 2.22 ns
+   * - 1
+     - after 3 unselected cycles, column 0
+     - 32/64 late, -0.532 V, -0.14 ns
+     - pass, +0.195 V, 1.53 ns
+     - pass, +0.160 V, 2.22 ns
+   * - 1
+     - after 3 unselected cycles, column 1
+     - 32/64 late, -0.535 V, -0.14 ns
+     - pass, +0.195 V, 1.53 ns
+     - pass, +0.160 V, 2.22 ns
+   * - 1
+     - warm-up, back-to-back
+     - 64/128 late, -0.549 V, -0.14 ns
+     - pass, +0.195 V, 1.55 ns
+     - pass, +0.160 V, 2.22 ns
+
+A passing bit's level margin is the full 10% of the supply, so at ff and ss the settle margin is the figure that
+tells the classes apart. Every late bit at tt is a 1, and the 0s kept the full 0.18 V. In the main
+pattern at tt the 1s that follow a 0 were later still, down to -0.061 V and -0.03 ns on port 0 and -0.682 V and
+-0.17 ns on port 1.
+
+The pause changes the state in which the read starts, but the precharge undoes it. At the rising edge after a
+pause the bitline that the last read discharged was at 0 V, against up to 0.16 V after a back-to-back read. At
+the falling edge, after the precharge, the lowest of the probed bitlines was within 0.02 V of its level in the last
+two warm-up reads at every corner (tt, port 1: 1.674 to 1.677 V against 1.690 and 1.691 V). The low input of bit
+1's sense amplifier was within 0.005 V of a back-to-back read from the same value, and ``s_en`` rose within
+0.01 ns of the back-to-back reads. The split of the inputs when ``s_en`` rose was no smaller than in the main
+pattern for the same data change (ss, port 1, 0 after 1: 1.03 V against 0.18 V). One and three unselected cycles
+gave the same figures to within 0.005 ns and 0.005 V. Since the bitline is already at 0 V after one cycle, we expect
+no change from a longer pause at these corners, but none was run.
+
+.. list-table:: Runs of the reads after unselected cycles
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Corner
+     - Period (ns)
+     - Run time
+     - Outcome
+   * - ``idle-extracted-tt-12.5``
+     - extracted
+     - tt
+     - 12.5
+     - 2,336 s
+     - values right, 170 bits late
+   * - ``idle-extracted-ff-12.5``
+     - extracted
+     - ff
+     - 12.5
+     - 3,317 s
+     - all right
+   * - ``idle-extracted-ss-25``
+     - extracted
+     - ss
+     - 25
+     - 3,732 s
+     - all right
+   * - ``idle-wired-tt-12.5``
+     - wired
+     - tt
+     - 12.5
+     - 1,146 s
+     - all right
+
+The extracted runs went through the runner in two calls, ff and ss first and tt once the smoke run below had
+finished, three ngspice processes at once with one thread each. ``--collect`` then wrote the summary of all three
+into ``char/patterns/results/patterns_extracted_idle.csv``:
+
+.. code-block:: sh
+
+   python3 char/patterns/run.py --pattern idle --netlist extracted \
+       --extracted build/char/netlist/extracted.sp --runs ff:12.5,ss:25 --jobs 2
+   python3 char/patterns/run.py --pattern idle --netlist extracted \
+       --extracted build/char/netlist/extracted.sp --runs tt:12.5 --jobs 1
+   python3 char/patterns/run.py --pattern idle --netlist extracted \
+       --extracted build/char/netlist/extracted.sp --runs tt:12.5,ff:12.5,ss:25 --collect
+
+The wired run wrote ``patterns_wired_idle.csv`` with ``--pattern idle --runs tt:12.5``. Before it, a smoke run of
+the wired netlist at tt with the time step capped at 200 ps (``CHAR_MAX_STEP_PS=200``) in place of 50 ps took
+587 s and lost 192 bits, on reads after a pause and on the first warm-up read. At 50 ps the same deck read every
+bit right, so the cap of 50 ps must stay for these benches, and no figure here comes from the smoke run.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run on a bad input through the bench's own entry point, with ``--measure-only`` on the smoke run's
+waveforms where a waveform was needed.
+
+- With port 0's last read of the pattern taken out, the coverage check stopped with "port 0 read after 3 unselected
+  cycles, column 0: no 0 after 1 on bits" and the list of all 32 bits, and exit 1.
+- With ``clk0`` held high through the first unselected cycle of the waveform, the bench stopped with "clk0 leaves
+  low in unselected cycle 4, at 53.500 ns" and exit 1.
+- With ``0xFFFF0000`` expected from port 0's read of ``0xFFFFFFFF`` in cycle 9, bits 0 to 15 of that read failed
+  at -1.620 V, where the same waveform had passed every bit.
+- With a write put before the first pause, the bench stopped with "cycle 5: port 0 pauses after a write, which no
+  class covers" and exit 1.
+- ``run.py --runs tt`` stopped with "expected corner:period pairs", and ``--runs sf:25`` with "unknown corner
+  'sf'", before any deck was written.
+
+Not done
+~~~~~~~~
+
+- The extracted netlist was not run at ss at 80 MHz with this pattern, since its back-to-back reads already miss
+  there, nor at a long period at tt and ff.
+- Pauses longer than three cycles were not run, although a data bank can stay unselected for far longer.
+- Both ports pause in the same cycles. A pause on one port while the other reads was not run.
+- A pause after a write on port 0 is not a class of the bench.
+- Every run used 0.155 ns of clock slew and 20 fF on every ``dout``.
+- The extracted netlist names no latch node, so the latch itself was not seen through the pause on it.
