@@ -482,7 +482,8 @@ def main():
             print_coverage(arguments.pattern, cycles, warmup_cycles)
             return
         os.makedirs(arguments.work, exist_ok=True)
-        stem = os.path.join(arguments.work, arguments.run)
+        # ngspice runs in the deck's folder, so a relative waveform path would land in a folder below it
+        stem = os.path.join(os.path.abspath(arguments.work), arguments.run)
         netlist = arguments.netlist_file
         if arguments.restore_mux_outputs:
             if arguments.nodes:
@@ -494,6 +495,8 @@ def main():
             elapsed = 0.0
         else:
             elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
+        if not os.path.exists(stem + ".dat"):
+            raise spice.BenchError(f"no waveform {stem}.dat, see {stem}.log")
         rows = measure(stem + ".dat", arguments.corner, arguments.pattern, cycles, warmup_cycles, arguments.period,
                        nodes)
     except spice.BenchError as error:
