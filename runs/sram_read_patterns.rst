@@ -880,6 +880,11 @@ waveforms where a waveform was needed.
   class covers" and exit 1.
 - ``run.py --runs tt`` stopped with "expected corner:period pairs", and ``--runs sf:25`` with "unknown corner
   'sf'", before any deck was written.
+- A bench called directly with a relative ``--work`` ran its transient for 2,099 s and left no waveform, since
+  ngspice runs in the deck's folder and wrote to a folder below it that did not exist, without an error. The bench
+  then stopped with a Python traceback. It now makes the folder absolute, and ``--measure-only`` on a run without a
+  waveform stopped with "no waveform .../missing.dat, see .../missing.log" and exit 1. The runner always passed
+  absolute paths, so no run of this record was affected.
 
 Not done
 ~~~~~~~~
