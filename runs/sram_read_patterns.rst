@@ -812,6 +812,13 @@ pattern for the same data change (ss, port 1, 0 after 1: 1.03 V against 0.18 V).
 gave the same figures to within 0.005 ns and 0.005 V. Since the bitline is already at 0 V after one cycle, we expect
 no change from a longer pause at these corners, but none was run.
 
+Port 1's reads that turn all 32 bits from 1 to 0 were right at ss here, in the warm-up's back-to-back read (cycle 2)
+as after the pauses, with 1.03 V of split. The main pattern at 25 ns lost three such reads (cycles 13, 15 and 29)
+and read its four others right (cycles 17, 19, 21 and 24). In each of the three that it lost, port 0 read the same
+row in the same cycle (bench addresses 5 and 4, 6 and 7, 6 and 6), and in none of the four others did it. The idle
+pattern never reads one row on both ports at once. The loss at ss therefore appears to need both ports on one row,
+rather than to follow the data alone. This was not followed further here.
+
 .. list-table:: Runs of the reads after unselected cycles
    :header-rows: 1
 
