@@ -810,14 +810,21 @@ two warm-up reads at every corner (tt, port 1: 1.674 to 1.677 V against 1.690 an
 0.01 ns of the back-to-back reads. The split of the inputs when ``s_en`` rose was no smaller than in the main
 pattern for the same data change (ss, port 1, 0 after 1: 1.03 V against 0.18 V). One and three unselected cycles
 gave the same figures to within 0.005 ns and 0.005 V. Since the bitline is already at 0 V after one cycle, we expect
-no change from a longer pause at these corners, but none was run.
+no change from a longer pause either. One diagnostic run at ss and 25 ns, with the idle pattern's warm-up followed by
+20 unselected cycles, a read of 1 after 0 on both ports, 20 more and a read of 0 after 1 (a low phase of 512.5 ns),
+read every bit right with the same settle margins (2.72 and 2.22 ns) and ``s_en`` times as after one cycle. Its
+pattern is not one of the bench's.
 
 Port 1's reads that turn all 32 bits from 1 to 0 were right at ss here, in the warm-up's back-to-back read (cycle 2)
 as after the pauses, with 1.03 V of split. The main pattern at 25 ns lost three such reads (cycles 13, 15 and 29)
 and read its four others right (cycles 17, 19, 21 and 24). In each of the three that it lost, port 0 read the same
 row in the same cycle (bench addresses 5 and 4, 6 and 7, 6 and 6), and in none of the four others did it. The idle
-pattern never reads one row on both ports at once. The loss at ss therefore appears to need both ports on one row,
-rather than to follow the data alone. This was not followed further here.
+pattern never reads one row on both ports at once. A second diagnostic run at ss and 25 ns, outside the bench's
+patterns, read back to back after the same warm-up and turned all 32 bits from 1 to 0 on port 1 five times. The
+three reads with port 0 on the same row (port 0 and port 1 at bench addresses 5 and 4, 6 and 7, 5 and 4) lost all
+32 zeros, with 0.17 to 0.18 V of split when ``s_en`` rose and ``s_en`` 0.05 ns early. The two with port 0 on another row
+(6 and 4, 5 and 7) read right with 1.04 to 1.05 V of split. The loss at ss therefore needs both ports on one row, rather
+than following the data alone. This was not followed further here.
 
 .. list-table:: Runs of the reads after unselected cycles
    :header-rows: 1
@@ -898,7 +905,8 @@ Not done
 
 - The extracted netlist was not run at ss at 80 MHz with this pattern, since its back-to-back reads already miss
   there, nor at a long period at tt and ff.
-- Pauses longer than three cycles were not run, although a data bank can stay unselected for far longer.
+- Pauses longer than three cycles were run only once, at ss, for 20 cycles, although a data bank can stay
+  unselected for far longer.
 - Both ports pause in the same cycles. A pause on one port while the other reads was not run.
 - A pause after a write on port 0 is not a class of the bench.
 - Every run used 0.155 ns of clock slew and 20 fF on every ``dout``.
