@@ -821,10 +821,10 @@ and read its four others right (cycles 17, 19, 21 and 24). In each of the three 
 row in the same cycle (bench addresses 5 and 4, 6 and 7, 6 and 6), and in none of the four others did it. The idle
 pattern never reads one row on both ports at once. A second diagnostic run at ss and 25 ns, outside the bench's
 patterns, read back to back after the same warm-up and turned all 32 bits from 1 to 0 on port 1 five times. The
-three reads with port 0 on the same row (port 0 and port 1 at bench addresses 5 and 4, 6 and 7, 5 and 4) lost all
-32 zeros, with 0.17 to 0.18 V of split when ``s_en`` rose and ``s_en`` 0.05 ns early. The two with port 0 on another row
-(6 and 4, 5 and 7) read right with 1.04 to 1.05 V of split. The loss at ss therefore needs both ports on one row, rather
-than following the data alone. This was not followed further here.
+three reads with port 0 on the same row (port 0 and port 1 at bench addresses 5 and 4, 6 and 7, 5 and 4) lost all 32
+zeros, with 0.17 to 0.18 V of split when ``s_en`` rose and ``s_en`` 0.05 ns early. The two with port 0 on another
+row (6 and 4, 5 and 7) read right with 1.04 to 1.05 V of split. In these runs the loss at ss needed both ports on
+one row, rather than following the data alone. This was not followed further here.
 
 .. list-table:: Runs of the reads after unselected cycles
    :header-rows: 1
