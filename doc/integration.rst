@@ -28,9 +28,11 @@ is a finding on the memory release's macro, ``sky130_sram_1kbyte_1rw1r_32x256_8`
 - At ss the macro also reads some data changes wrong at long periods: on the extracted netlist at a 25 ns period
   port 1 loses every read that turns all 32 bits from 1 to 0. The NMOS column multiplexer precharges the sense
   amplifier's inputs only to about 1.0 V, while the latch holds the side it read last at the supply, so each read
-  starts biased towards the previous value (run record SRAM read patterns and the ss misread). The failure follows
-  the data, not the column, so the block cannot avoid it. A chip that must work at ss needs a slower clock there and
-  a macro whose column multiplexer precharges fully, which this memory release does not offer.
+  starts biased towards the previous value (run record SRAM read patterns and the ss misread). In the runs so far
+  such reads were lost only while port 0 read the same row in the same cycle, so a top or a later release may avoid
+  them by keeping the two ports of a macro off one row; whether the block does was not examined. Reads after
+  unselected cycles, which the data banks see, read right at ss and ff. A chip that must work at ss needs a slower
+  clock there in any case, since the phases do not fit.
 - At tt and ff the block meets every timing figure: setup +1.29 ns at tt and +2.05 ns at ff, hold +0.21 ns and
   +0.10 ns, and the macros' clock pins get at least their measured minimum phases plus 10%. At tt the read data
   settle about 5.4 to 5.7 ns after the falling edge, so the margin inside the low phase is thin.

@@ -786,8 +786,9 @@ read data pins are held to the constraints' 0.75 ns, which their own edge exceed
 3.05 ns at ss, and with 10% on each the two take 12.6 ns of the 12.5 ns period, so no shaping of the SRAM clock can
 give both their margin. At ss port 1 also loses every read that turns all 32 bits from 1 to 0, at a 25 ns period
 too, because the NMOS column multiplexer precharges the sense amplifier's inputs only to about 1.0 V while its latch
-holds the last value. The failure follows the data, so the block cannot avoid it by where it places words or which
-port reads them. At ss the capture registers clock as late as the valid time allows and still miss setup on the read
+holds the last value. In the runs so far such reads were lost only while port 0 read the same row in the same cycle,
+and reads after unselected cycles read right. Whether the block ever reads one row on both ports of a macro at once
+was not examined; the phases alone keep 80 MHz at ss a miss. At ss the capture registers clock as late as the valid time allows and still miss setup on the read
 data paths, and the clock pins' low phase is short of the minimum. Both stay on the pending list with their figures
 (README). tt and ff meet every figure with the 10% on the pulse widths, and the layout is closed on all three
 corners for every other path.

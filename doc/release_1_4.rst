@@ -193,7 +193,9 @@ What is known to be missing or unchecked
   clock pins read at most 0.147 ns at ss (``clk0``) and 0.142 ns (``clk1``).
 - At tt the read data settle 5.4 to 5.7 ns after the falling edge; the pattern bench's stricter criterion (each 1 above
   90% for the whole last 0.5 ns) finds 509 bits late at tt at 80 MHz, with every value right.
-- The pattern bench does not cover a read after an unselected cycle, which the data banks see.
+- Reads after unselected cycles, which the data banks see, were run at tt and ff at 80 MHz and at ss at 25 ns, not at
+  ss at 80 MHz. Port 1's lost 1-to-0 reads at ss came only with port 0 on the same row; whether the block ever reads
+  one row on both ports of a macro at once was not examined.
 - Sign-off's models check of the corner views was not run: each of its arcs would simulate the whole macro bit by
   bit.
 - Sign-off's mutant count is the locked bench's. Mutants 14, 21 and the control draw's 90 are killed only by the

@@ -163,6 +163,13 @@ often as reads across a column change, so no placement of addresses on the macro
 macro reads on port 1 (the data banks' reads, E's ``H_prev`` and C's corrections) with data that the block does
 not choose. 80 MHz at ss therefore stays a listed miss, and so does a correct read at ss at the periods tried.
 
+Later runs (record SRAM read patterns and the ss misread, section Reads after unselected cycles) qualify the second
+reason. Port 1's all-bit 1-to-0 reads were lost at ss only while port 0 read the same row in the same cycle: the
+three lost reads of the main pattern at 25 ns all had port 0 on that row, its four others did not and read right, and
+a run that set the two cases side by side agreed. Keeping the ports of a macro off one row may therefore avoid the
+loss, which was not examined for the block's own addresses. The decision does not rest on it: the minimum phases
+alone do not fit 12.5 ns at ss, so 80 MHz at ss stays a listed miss.
+
 At tt the extracted netlist reads every value right at 80 MHz, but 509 bits of 1 reach 90% of the supply later
 than 0.5 ns before the rising edge, the pattern bench's criterion; the read benches' criterion, a 1 above 90% at
 the rising edge, passes, and the minimum low phase at tt is 4.89 ns. At ff every pattern reads right at 80 MHz.

@@ -715,8 +715,8 @@ Not done
 - Every pattern run used 0.155 ns of clock slew and 20 fF on every ``dout``. Release 1.3's slews and load grid
   were used for the ``legacy`` reads only.
 - The pattern selects both ports in every cycle. The data banks are read only every other cycle, since the read
-  alternates between the antennas, and a read after an unselected cycle, in which neither precharge nor ``s_en``
-  runs, is not in the pattern.
+  alternates between the antennas, and a read after an unselected cycle was not in the pattern then. The section
+  Reads after unselected cycles below adds it.
 - Why ``s_en`` fires about 45 ps earlier on words of all zeros or all ones was not looked into.
 - The runner's ``--netlist extracted`` needs ``char/common/hoist_models.py``, which comes with the extraction and
   is not in this checkout. The extracted runs called the bench directly, on models hoisted with that script.
