@@ -355,3 +355,4 @@ bench-checks: views
 function: views
 	signoff run signoff/lugworm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 include scripts/power_report.mk
+include scripts/shaper_trial.mk
