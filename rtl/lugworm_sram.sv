@@ -49,4 +49,11 @@ module lugworm_sram (
     .dout1  (p1_rdata)
   );
 
+  // One row on both ports
+  // At ss the macro's port 1 loses a read that turns every bit from 1 to 0 when port 0 selects the same row in that
+  // cycle, so the users must never put both ports on one row while port 1 reads. addr[0] drives the column
+  // multiplexer and addr[7:1] the word line.
+  assert property (@(posedge clk) !(p1_en && p0_en && (p0_addr[7:1] == p1_addr[7:1])))
+    else $error("%m: port 1 reads row %0d while port 0 selects it", p1_addr[7:1]);
+
 endmodule
