@@ -59,12 +59,13 @@ module sram_tb;
     p0_en = 1'b0;
     p0_we = 1'b0;
 
-    // Read both ports every cycle, the captured word one edge later
+    // Read both ports every cycle, on different rows, the captured word one edge later
+    // The wrapper's assertion stops the bench if both ports select one row (address bits 7 to 1) while port 1 reads.
     for (int n = 0; n < 300; n++) begin
       int a0;
       int a1;
       a0 = $urandom_range(255);
-      a1 = $urandom_range(255);
+      a1 = (a0 + 2 + $urandom_range(251)) % 256;
       @(negedge clk);
       p0_en = 1'b1;
       p0_addr = 8'(a0);
@@ -77,12 +78,12 @@ module sram_tb;
       check(p1_captured, expected[a1], "port 1 read");
     end
 
-    // Write on port 0 while port 1 reads another address
+    // Write on port 0 while port 1 reads another row
     for (int n = 0; n < 100; n++) begin
       int a0;
       int a1;
       a0 = $urandom_range(255);
-      a1 = (a0 + 1 + $urandom_range(254)) % 256;
+      a1 = (a0 + 2 + $urandom_range(251)) % 256;
       @(negedge clk);
       p0_en = 1'b1;
       p0_we = 1'b1;
