@@ -333,8 +333,8 @@ ci-flow: views
 	$(MAKE) early
 
 # Landing checks, the README's test command
-.PHONY: test model-test sram-views-test unit-test bench-checks function
-test: model-test sram-views-test unit-test bench-checks review-tests mutant-tests function ci-flow
+.PHONY: test model-test sram-views-test unit-test sram-row bench-checks function
+test: model-test sram-views-test unit-test sram-row bench-checks review-tests mutant-tests function ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -347,6 +347,10 @@ unit-test: views
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(BUILD)/unit
 	$(MAKE) -C tests/unit -f tracker.mk BUILD=$(CURDIR)/$(BUILD)/unit_tracker
 	BUILD=$(BUILD)/unit_cases sh tests/unit/run_cases.sh
+
+# The SRAM wrapper's assertion fires with both ports on one row and stays quiet on neighbouring rows
+sram-row: views
+	SRAM_VIEWS=$(abspath $(BUILD)/sram) BUILD=$(BUILD)/sram_row sh tests/sram_row/run.sh
 
 # Every bench run with the table index checks bound into the RTL, which sign-off's bench may not reach
 bench-checks: views
