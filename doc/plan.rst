@@ -787,11 +787,40 @@ read data pins are held to the constraints' 0.75 ns, which their own edge exceed
 give both their margin. At ss port 1 also loses every read that turns all 32 bits from 1 to 0, at a 25 ns period
 too, because the NMOS column multiplexer precharges the sense amplifier's inputs only to about 1.0 V while its latch
 holds the last value. In the runs so far such reads were lost only while port 0 read the same row in the same cycle,
-and reads after unselected cycles read right. Whether the block ever reads one row on both ports of a macro at once
-was not examined; the phases alone keep 80 MHz at ss a miss. At ss the capture registers clock as late as the valid time allows and still miss setup on the read
-data paths, and the clock pins' low phase is short of the minimum. Both stay on the pending list with their figures
+and reads after unselected cycles read right. The block never puts both ports of a macro on one row in a cycle in
+which port 1 reads (below), so this loss does not concern it, and the phases alone keep 80 MHz at ss a miss. At ss
+the capture registers clock as late as the valid time allows and still miss setup on the read data paths, and the
+clock pins' low phase is short of the minimum. Both stay on the pending list with their figures
 (README). tt and ff meet every figure with the 10% on the pulse widths, and the layout is closed on all three
 corners for every other path.
+
+One row on both ports
+~~~~~~~~~~~~~~~~~~~~~
+
+The macro decodes address bits 7 to 1 into one of its 128 word lines, with the same decoder on both ports, and
+address bit 0 selects one side of its 2:1 column multiplexer (the kit's netlist of the macro). Words ``2r`` and
+``2r + 1`` therefore share row ``r``. No macro of the block has port 0 selected on the row that port 1 reads in the
+same cycle, whether port 0 reads or writes. The wrapper asserts this in every simulation of the RTL and names the
+macro where it fails (run record One row on both ports of the SRAM macros).
+
+In a data bank, port 0 writes the slot being filled and port 1 reads a held slot. A slot takes the addresses
+``52 slot`` to ``52 slot + 51`` of its antenna, an even base and an even length, so it owns 26 whole rows (address
+bits 9 to 1) that no other slot shares. A slot is held only after its last word has been written, and it is filled
+again only after it was freed, so the two ports are always on different slots.
+
+E holds the half in address bit 7 and the antenna-tone position in bits 6 to 0. In a midamble the estimator reads
+``H_prev`` on port 1 from the half written last and writes ``H_next`` on port 0 into the other one. For the later
+symbols of a block the interpolator reads ``H_prev`` on port 1 and ``H_next`` on port 0 at one position, from the
+block's two halves. The interpolator issues no request while the estimator is busy, and a midamble or training
+symbol is taken in only after the previous block has drained, so the two users never share E in one cycle and the
+two ports of E always differ in bit 7.
+
+C holds the correction of data tone ``d`` and antenna ``a`` at address ``2 d + a``, so row ``d`` holds both antennas
+of one tone. The refiner writes ``c'`` of tone ``d`` once the tone has left the combiner, and so after port 1 has read
+``c`` of both antennas of that tone. A read in the same cycle is therefore of a later tone. The reads can run ahead of
+the writes only by the beats between them (the fetch's four words of credit, the interpolator's and combiner's
+stages and the refiner's ring), about 30 beats, while a tone comes round again only 104 beats later, in the next
+symbol. In the simulations of the testbench the read led the write of the same cycle by 18 to 30 beats.
 
 SRAM input slew
 ---------------
