@@ -811,7 +811,7 @@ again only after it was freed, so the two ports are always on different slots.
 E holds the half in address bit 7 and the antenna-tone position in bits 6 to 0. In a midamble the estimator reads
 ``H_prev`` on port 1 from the half written last and writes ``H_next`` on port 0 into the other one. For the later
 symbols of a block the interpolator reads ``H_prev`` on port 1 and ``H_next`` on port 0 at one position, from the
-block's two halves. The interpolator issues no request while the estimator is busy, and a midamble or training
+block's two halves. The interpolator sends no request while the estimator is busy, and a midamble or training
 symbol is taken in only after the previous block has drained, so the two users never share E in one cycle and the
 two ports of E always differ in bit 7.
 
