@@ -96,10 +96,14 @@ def load_of(bit):
     return LOADS[bit * len(LOADS) // spice.BITS]
 
 
-def edges(period=PERIOD, warmup=WARMUP):
-    """Rising and falling edges of the warm-up reads, the two measured reads and the rising edge after them."""
+def edges(period=PERIOD, warmup=WARMUP, high=None):
+    """Rising and falling edges of the warm-up reads, the two measured reads and the rising edge after them. Every
+    high phase is half the period, or high where it is given."""
     rises = [FIRST_RISE + cycle * period for cycle in range(warmup + 3)]
-    falls = [rise + period / 2 for rise in rises[:-1]]
+    if high is None:
+        falls = [rise + period / 2 for rise in rises[:-1]]
+    else:
+        falls = [rise + high for rise in rises[:-1]]
     return rises, falls
 
 
@@ -172,10 +176,10 @@ def check_reads(times, waves, netlist, vdd, rises, falls, warmup):
                     raise spice.BenchError(f"dout{port}_{bit} at {value:.3f} V for a 0 at rising edge {cycle + 1} (read {cycle})")
 
 
-def measure(waves_path, corner_name, period, netlist, warmup):
+def measure(waves_path, corner_name, period, netlist, warmup, high=None):
     vdd = spice.corner(corner_name)["vdd"]
     times, waves = spice.read_waves(waves_path)
-    rises, falls = edges(period, warmup)
+    rises, falls = edges(period, warmup, high)
     check_reads(times, waves, netlist, vdd, rises, falls, warmup)
     samples = []
 
@@ -244,8 +248,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--timeout", type=int, default=7200)
-    parser.add_argument("--period", type=float, default=PERIOD,
+    parser.add_argument("--period", type=float,
                         help="clock period in ns, longer than the design's where a read outlasts its low phase")
+    parser.add_argument("--high-phase", type=float, help="high phase of every cycle in ns, with --low-phase")
+    parser.add_argument("--low-phase", type=float, help="low phase of every cycle in ns; the period is the sum")
     parser.add_argument("--warmup", type=int, default=WARMUP, help="reads on both ports before the measured two")
     parser.add_argument("--measure-only", action="store_true",
                         help="measure the waveforms of an earlier run of the same deck without running ngspice")
@@ -255,15 +261,27 @@ def main():
         spice.corner(arguments.corner)
         netlist = Netlist(arguments.netlist, arguments.map)
         os.makedirs(arguments.work, exist_ok=True)
-        stem = os.path.join(arguments.work, f"read_{arguments.corner}_{arguments.netlist}_{arguments.clock_slew}_{arguments.period:g}")
-        rises, falls = edges(arguments.period, arguments.warmup)
+        stem = os.path.join(arguments.work, f"read_{arguments.corner}_{arguments.netlist}_{arguments.clock_slew}")
+        if (arguments.high_phase is None) != (arguments.low_phase is None):
+            raise spice.BenchError("--high-phase and --low-phase go together")
+        if arguments.high_phase is not None:
+            if arguments.period is not None:
+                raise spice.BenchError("--period is the sum of --high-phase and --low-phase, not a third figure")
+            arguments.period = arguments.high_phase + arguments.low_phase
+            stem += f"_{arguments.period:g}_high{arguments.high_phase:g}"
+        else:
+            if arguments.period is None:
+                arguments.period = PERIOD
+            stem += f"_{arguments.period:g}"
+        rises, falls = edges(arguments.period, arguments.warmup, arguments.high_phase)
         write_deck(stem + ".sp", stem + ".dat", arguments.corner, netlist, arguments.netlist_file,
                    arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + TAIL, arguments.warmup)
         if arguments.measure_only:
             elapsed = 0.0
         else:
             elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
-        samples, events = measure(stem + ".dat", arguments.corner, arguments.period, netlist, arguments.warmup)
+        samples, events = measure(stem + ".dat", arguments.corner, arguments.period, netlist, arguments.warmup,
+                                  arguments.high_phase)
     except spice.BenchError as error:
         sys.exit(f"read bench failed: {error}")
 
