@@ -24,6 +24,8 @@ BLOCKS = [
     ("column multiplexer, port 1", ("column_mux_0", "single_level_column_mux_0")),
     ("column multiplexer array, port 0", ("column_mux_array", "single_level_column_mux_array")),
     ("column multiplexer array, port 1", ("column_mux_array_0", "single_level_column_mux_array_0")),
+    ("write driver", ("sky130_fd_bd_sram__openram_write_driver", "write_driver")),
+    ("input register", ("sky130_fd_bd_sram__openram_dff", "dff")),
     ("bit cell", "sky130_fd_bd_sram__openram_dp_cell"),
     ("data array", "bitcell_array"),
     ("array with replica columns and dummy rows", "replica_bitcell_array"),
