@@ -60,10 +60,10 @@ def every_read_right(waves_path, corner_name, rises, falls, window, netlist, war
     reaches 90% of the supply within window after its rising edge, before the precharge takes dout back, and every
     0 stays under 10% in the last 0.5 ns before its rising edge. Also returns the number of 1s under 90% at their
     rising edge and the latest 90% crossing of a 1 after its rising edge, which concern the read test and not the
-    phases."""
+    phases, and the wrong bits of each port."""
     vdd = spice.corner(corner_name)["vdd"]
     times, waves = spice.read_waves(waves_path)
-    right = True
+    wrong = {0: 0, 1: 0}
     late_ones = 0
     latest = None
     for port in (0, 1):
@@ -80,17 +80,17 @@ def every_read_right(waves_path, corner_name, rises, falls, window, netlist, war
                     raise spice.BenchError("no samples in a read window")
                 if not expected:
                     if max(settled) > 0.1 * vdd:
-                        right = False
+                        wrong[port] += 1
                     continue
                 if max(during) < 0.9 * vdd:
-                    right = False
+                    wrong[port] += 1
                     continue
                 if at_edge < 0.9 * vdd:
                     late_ones += 1
                 crossed = spice.crossing(times, trace, 0.9 * vdd, True, start, edge + window)
                 if crossed is not None and (latest is None or crossed - edge > latest):
                     latest = crossed - edge
-    return right, late_ones, latest
+    return not any(wrong.values()), late_ones, latest, wrong
 
 
 def phases(arguments, width):
@@ -114,7 +114,7 @@ def joint_trial(arguments, netlist, width):
         arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + window + 0.1, arguments.warmup,
     )
     elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
-    right, late_ones, latest = every_read_right(stem + ".dat", arguments.corner, rises, falls, window, netlist,
+    right, late_ones, latest, _ = every_read_right(stem + ".dat", arguments.corner, rises, falls, window, netlist,
                                                 arguments.warmup)
     latest_text = "" if latest is None else f"{latest:.4f}"
     print(f"high {high:.4f} ns, low {low:.4f} ns: {'right' if right else 'wrong'} ({elapsed:.0f} s), "
