@@ -45,7 +45,8 @@ SPLITS = ("3.05", "3.1", "3.15")
 # phases. The bench asks each 0 to stay low from its falling edge on, while at ss a 1 takes about 8 ns after the
 # rising edge to leave dout, so only the longest of these high phases can pass.
 READ_SPLITS = (("3.2", "9.4"), ("6.5", "10.5"), ("9.0", "10.5"))
-TABLE = ["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf", "value_ns", "netlist", "run"]
+TABLE = ["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf", "value_ns", "netlist",
+         "run"]
 
 
 def prepare(build, extracted):
@@ -99,8 +100,9 @@ def jobs_of(flat, devices, mapping, work):
 
     def wide_low_search(high):
         run_id = f"joint-low-high{high}-wide"
-        return run_id, bench + common + ["--pulse", "low", "--high-phase", high, "--low", f"{PERIOD - float(high):.2f}",
-                                         "--high", WIDE_LOW_PASSING, "--resolution", RESOLUTION, "--run", run_id]
+        return run_id, bench + common + ["--pulse", "low", "--high-phase", high,
+                                         "--low", f"{PERIOD - float(high):.2f}", "--high", WIDE_LOW_PASSING,
+                                         "--resolution", RESOLUTION, "--run", run_id]
 
     # The scaled checks alone decide whether any split reads with 5% on both phases, so they go first
     jobs += [scaled(period, high) for period, high in SCALED]
@@ -224,8 +226,8 @@ def collect(jobs, work, build, path, mapping):
                 lines = [line.strip() for line in text if line.strip()]
             last = lines[-1] if lines else ""
         outcome = f"error: {last}" if status.get("code", "0") != "0" else "not run"
-        rows.append({"run": run_id, "step": "search" if searched else "check", "corner": CORNER, "netlist": "extracted",
-                     "clock_slew_ns": CLOCK_SLEW, "searched": searched, "outcome": outcome,
+        rows.append({"run": run_id, "step": "search" if searched else "check", "corner": CORNER,
+                     "netlist": "extracted", "clock_slew_ns": CLOCK_SLEW, "searched": searched, "outcome": outcome,
                      "run_time_s": status.get("elapsed", ""), "command": short(command, build)})
 
     fields = pulse_bench.JOINT_FIELDS + DIAGNOSIS + ["command"]

@@ -176,7 +176,8 @@ def write_joint(arguments, outcome, passing, failing):
         writer.writerow(JOINT_FIELDS)
         writer.writerows(arguments.trials)
         if arguments.pulse is not None or outcome.startswith("error"):
-            writer.writerow([arguments.run, "search" if arguments.pulse else "check", arguments.corner, arguments.netlist, arguments.clock_slew,
+            step = "search" if arguments.pulse else "check"
+            writer.writerow([arguments.run, step, arguments.corner, arguments.netlist, arguments.clock_slew,
                              arguments.pulse, fixed_high, fixed_low, "", outcome, passing, failing, "", "", elapsed])
 
 
@@ -227,8 +228,8 @@ def main():
         if arguments.joint:
             outcome, passing, failing = joint_search(arguments, netlist)
             write_joint(arguments, outcome, passing, failing)
-            print(f"joint {arguments.pulse or 'check'}: {outcome}, passes at {passing or '-'}, fails at {failing or '-'}",
-                  flush=True)
+            print(f"joint {arguments.pulse or 'check'}: {outcome}, passes at {passing or '-'}, "
+                  f"fails at {failing or '-'}", flush=True)
             return
         if not trial(arguments, netlist, arguments.high):
             raise spice.BenchError(f"reads wrong at the passing bound {arguments.high} ns")
