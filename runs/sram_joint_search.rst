@@ -196,16 +196,16 @@ to cover that.
 Why port 1 fails
 ----------------
 
-Every wrong bit in these runs was a 0 that followed a 1. A 0 leaves ``dout`` low only once the sense amplifier
-has turned over from the 1 that it held. In every trial that port 1 failed, its sense enable fired twice in one
-low phase, about 2.6 ns after the falling edge and again at its usual time, 8.2 to 9.5 ns after it. The sense enable is the AND of the
-delay chain's output, which rises a chain delay after the replica bit line discharges, and the low phase's gated
-clock. After a read the precharge restores the replica bit line, whose control-side node crosses 50% about
-3.3 ns after the rising edge on port 1, and the chain's output falls a chain delay later. The early pulses ended,
-as that output fell, 7.1 to 7.6 ns after the rising edge. A falling edge that comes sooner opens the gated clock
-while the chain's output is still high, and the early pulse latches the sense amplifier before its bit
-lines have split, on the side that it held. The second sense enable must then turn the latch over, and the 0
-arrives late or not at all.
+Every wrong bit in these runs was a 0 that followed a 1. A 0 leaves ``dout`` low only once the sense amplifier has
+turned over from the 1 that it held. In every trial that port 1 failed, its sense enable fired twice in one low
+phase, about 2.6 ns after the falling edge and again at its usual time, 8.2 to 9.5 ns after it. The sense enable is
+the AND of the delay chain's output, which rises a chain delay after the replica bit line discharges, and the low
+phase's gated clock. After a read the precharge restores the replica bit line, whose control-side node crosses 50%
+about 3.3 ns after the rising edge on port 1, and the chain's output falls a chain delay later. The early pulses
+ended, as that output fell, 7.1 to 7.6 ns after the rising edge. A falling edge that comes sooner opens the gated
+clock while the chain's output is still high, and the early pulse latches the sense amplifier before its bit lines
+have split, on the side that it held. The second sense enable must then turn the latch over, and the 0 arrives late
+or not at all.
 
 .. list-table:: Port 1 at a low phase of 8.6 ns (ns after the falling edge)
    :header-rows: 1
@@ -324,10 +324,10 @@ Runs
 ----
 
 Every run went through ``char/read/joint.py``, which hoists the models, runs the pulse bench (the read bench for
-the ``read-split`` runs) with one ngspice thread per process and collects the results. The bench commands, with the build folder as ``$(BUILD)``, stand in
-``char/results/read_joint_ss.csv`` beside every trial's phases, outcome, run time, each port's wrong bits and
-sense enable rises. The run time of a search is the sum of its transients. The machine was shared with other
-SPICE work throughout.
+the ``read-split`` runs) with one ngspice thread per process and collects the results. The bench commands, with the
+build folder as ``$(BUILD)``, stand in ``char/results/read_joint_ss.csv`` beside every trial's phases, outcome, run
+time, each port's wrong bits and sense enable rises. The run time of a search is the sum of its transients. Other
+SPICE work ran on the machine throughout.
 
 .. list-table:: Runs
    :header-rows: 1

@@ -115,7 +115,7 @@ def joint_trial(arguments, netlist, width):
     )
     elapsed = spice.run(stem + ".sp", stem + ".log", arguments.timeout)
     right, late_ones, latest, _ = every_read_right(stem + ".dat", arguments.corner, rises, falls, window, netlist,
-                                                arguments.warmup)
+                                                   arguments.warmup)
     latest_text = "" if latest is None else f"{latest:.4f}"
     print(f"high {high:.4f} ns, low {low:.4f} ns: {'right' if right else 'wrong'} ({elapsed:.0f} s), "
           f"{late_ones} ones under 90% at their rising edge, latest 90% crossing {latest_text or 'none'} ns after it",
