@@ -517,3 +517,76 @@ the statement of work and the specification before any of its RTL, and these are
        delay and the pulse at every macro pin. Release 1.4 does not shape the clocks (R45).
      - Run record Shaped SRAM clock prototype, on a scratch copy of release 1.3's layout: macro input hold at ff
        from +0.174 to +0.078 ns with twenty shapers; its own check failed on a planted figure.
+
+Findings on the third course at ss of release 1.5
+--------------------------------------------------
+
+Release 1.4 left 80 MHz at ss a listed miss after two courses, the unshaped clock and a shaper that ends the high
+phase a delay after the rising edge. Release 1.5 tries a third: a shaper that delays the SRAM clock's rising edge by
+Y and keeps its falling edge. Its plan was read against the statement of work, the specification and release 1.4's
+figures before any RTL, and these are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - R47
+     - The window subtracted one distortion figure from both phases, but the tree's duty distortion is signed and
+       differs from pin to pin: on release 1.3's layout the fall reached every pin early at ss, by 0.06 to 0.31 ns.
+       At a margin of 5% a pin with 0.31 ns has a window of 2.39 to 2.61 ns and one with 0.06 ns 2.65 to 2.85 ns, so
+       one delay cannot serve both.
+     - serious
+     - Bounds per pin and per phase from the open and close arrivals, intersected over the pins that share a delay,
+       and a delay per port where they do not meet.
+     - Run record Window of the rise-delaying SRAM clock shaper: on release 1.4's layout the fall reaches the data
+       banks D1, D3, D5 and D7 up to 0.45 ns after the rise at the shapers' inputs, and the pins' windows at 5% fall
+       in three groups that do not meet, so each port needs its own delay.
+   * - R48
+     - The plan took the phase loss from the unshaped layout, which closes the window at any margin, while a
+       declared shaped clock gets the timer's reconvergence credit, the smaller of the declared rise and fall
+       spreads. The committed own phase check asks 1.1 times each minimum with no credit, so it would fail every
+       shaped layout.
+     - serious
+     - The window computed in the model that sign-off uses, on a scratch trial with the shaper placed. Were the
+       shaper built, the own phase check would take the views' margin and the same credit and be seen to fail on a
+       planted figure.
+     - Run record Window of the rise-delaying SRAM clock shaper: sign-off's pulse width on the trial equals the
+       trial's own figure at the worst pin (-0.2965 ns). The shaper is not built (run record SRAM read at ss: the
+       third course of release 1.5), so the own check was not changed.
+   * - R49
+     - Hanging the SRAM branches about Y earlier cannot be built, since the taps receive the clock only 2.02 ns
+       after the port at ss and 0.80 ns at ff, less than Y. With the shaper, the macro input hold falls to about
+       -2.0 ns at ss and -0.9 ns at ff.
+     - moderate
+     - That option dropped; a hold plan sized at ff and checked at ss, from registers that move with the pin or from
+       falling-edge registers, with its cost written down.
+     - Run record Window of the rise-delaying SRAM clock shaper: on the trial, with release 1.4's registers, hold
+       failed by 2.10 ns at ss and 0.84 ns at ff, first at the port clock gates' enables, which sit behind the
+       shapers as well and need the same plan. Not carried further, since the shaper is not built.
+   * - R50
+     - The minimums were each found with the other phase long, so a sweep at 12.5 ns cannot show 5% on both phases
+       at once (12.03 of 12.5 ns), and the window's centre, where the precharge is shortest, was never measured.
+     - moderate
+     - The high phase swept at each low phase of the window, and the margin confirmed with both phases scaled at
+       12.5/(1+m) ns; the joint figures go into the bounds.
+     - Run record SRAM joint phase search at ss: no split of 12.5 ns reads right at ss, nor any with 5% or 10% on
+       both phases; the nearest right split is 3.2 ns high with 9.4 ns low (12.6 ns), so the shaper is not built
+       (run record SRAM read at ss: the third course of release 1.5).
+   * - R51
+     - The other 256x32 macro's delay chain has 9 stages of fanout 4 (45 inverters), not 45 stages, and the two
+       netlists differ in more than the plan listed. The conclusion, no faster read, stands.
+     - minor
+     - Description corrected, the differences listed from the kit's netlists.
+     - Run record SRAM joint phase search at ss, section The other 256x32 macro: the same delay chain, sense
+       amplifier, precharge, array and row decoder (the row predecoders that either uses are the same); the
+       column multiplexer's transistors, the bit cell's small devices and the diffusion areas differ, and the
+       other macro's control drivers are 4 to 15 times narrower. Netlists read, not simulated.
+
+Looked for and not found: a row shared by both ports on this RTL (the assertion of run record One row on both ports
+of the SRAM macros never fired), and an error in the window arithmetic itself (the trial's windows close at 6.66%,
+where the plan's arithmetic gave about 6.6%).
