@@ -7,6 +7,30 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+Release 1.5
+-----------
+
+Release 1.5 changes nothing that a top sees: the layout, the views, the pins, the outline and the function at the
+ports are release 1.4's, file for file (run R1 in the runs folder's table of runs rebuilt them from a clean
+checkout, run record Release 1.5). It settles two questions about the macro at ss.
+
+- 80 MHz at ss is a listed miss of the block, now final after three courses (run record SRAM read at ss: the third
+  course of release 1.5). The third course, a shaper that delays the SRAM clock's rising edge, cannot serve: once
+  both phases are short in every cycle, no split of the 12.5 ns period reads right at ss on the extracted netlist.
+  The nearest right split is a high phase of 3.2 ns with a low phase of 9.4 ns, a period of 12.6 ns, before any
+  margin. The macro needs a low phase of 8.41 ns when its high phase is at least about 4.3 ns. With the block's
+  50% duty clock its worst pin gets half the period less 0.44 ns at ss, so a chip that must run at ss needs a
+  period there of at least 18.54 ns (53.9 MHz) for 5% of margin on the macro's figures and 19.38 ns (51.6 MHz) for
+  10%. Those periods come from the pulse width alone; the read paths were not timed at them.
+- The loss of port 1's all-bit 1-to-0 reads at ss, which release 1.4 saw only while port 0 read the same row,
+  does not concern the block: no macro ever has port 1 read a row that port 0 selects in the same cycle. Each SRAM
+  wrapper asserts this in every RTL simulation (run record One row on both ports of the SRAM macros). A top that
+  reuses the wrapper elsewhere inherits the assertion.
+- The memory release's other 256x32 dual-port macro is no way out: its netlist has the same replica timing, sense
+  amplifier, precharge and array, with narrower control drivers.
+- The SRAM views carry the macro's minimum phases each measured with the other phase long. They hold for the
+  block's 50% duty clock at tt and ff, and they do not hold for a clock whose phases are both short.
+
 Release 1.4
 -----------
 
@@ -30,7 +54,7 @@ is a finding on the memory release's macro, ``sky130_sram_1kbyte_1rw1r_32x256_8`
   amplifier's inputs only to about 1.0 V, while the latch holds the side it read last at the supply, so each read
   starts biased towards the previous value (run record SRAM read patterns and the ss misread). In the runs so far
   such reads were lost only while port 0 read the same row in the same cycle, so a top or a later release may avoid
-  them by keeping the two ports of a macro off one row; whether the block does was not examined. Reads after
+  them by keeping the two ports of a macro off one row, which the block does (release 1.5). Reads after
   unselected cycles, which the data banks see, read right at ss and ff. A chip that must work at ss needs a slower
   clock there in any case, since the phases do not fit.
 - At tt and ff the block meets every timing figure: setup +1.29 ns at tt and +2.05 ns at ff, hold +0.21 ns and

@@ -694,10 +694,14 @@ branches (``SRAM_VALID_MARGIN``). The latest capture inside the window is taken 
 setup. The step stops where a group fits no window, and its last
 check stops the flow where any capture register clocks later than its window allows.
 
-The SRAM clocks keep the 50% duty cycle of ``clk``. A pulse shaper in each branch, which would lengthen the low phase
-at the cost of the high one, was prototyped for release 1.4 and not built, because at ss no split of the 12.5 ns
-period gives the macro both its minimum phases with 10% on each (run records Shaped SRAM clock prototype and SRAM read
-at ss: the course of release 1.4).
+The SRAM clocks keep the 50% duty cycle of ``clk``. Two pulse shapers in each branch, which would lengthen the low
+phase at the cost of the high one, were tried and not built. The first, prototyped for release 1.4, ended the high
+phase a delay after the rising edge; at ss no split of the 12.5 ns period gives the macro both its minimum phases
+with 10% on each (run records Shaped SRAM clock prototype and SRAM read at ss: the course of release 1.4). The
+second, tried for release 1.5 on a trial of the routed layout, delays the rising edge; on the single-phase minimums
+its window closes at 6.66% of margin, and with both phases short in every cycle no split of 12.5 ns reads right at
+ss at all (run records Window of the rise-delaying SRAM clock shaper, SRAM joint phase search at ss and SRAM read at
+ss: the third course of release 1.5).
 
 Clock pins of registers are held to 150 ps of slew at tt_025C_1v80. The routing ECO reads the routed layout at that
 corner in a session of its own and grows the driver of any clock net with a register pin over 135 ps by one size.
@@ -782,9 +786,12 @@ capacitance, power and leakage at every corner. Each input carries 0.09 ns as it
 slew) and each clock pin the largest clock slew of the table. The views carry no library default slew limit, and the
 read data pins are held to the constraints' 0.75 ns, which their own edge exceeds at every corner whatever the load.
 
-80 MHz at ss is a listed miss of the memory release. The macro needs a low phase of 8.41 ns and a high phase of
-3.05 ns at ss, and with 10% on each the two take 12.6 ns of the 12.5 ns period, so no shaping of the SRAM clock can
-give both their margin. At ss port 1 also loses every read that turns all 32 bits from 1 to 0, at a 25 ns period
+80 MHz at ss is a listed miss of the memory release, final after three courses (run record SRAM read at ss: the
+third course of release 1.5). Each measured with the other phase long, the macro needs a low phase of 8.41 ns and a
+high phase of 3.05 ns at ss, and with 10% on each the two take 12.6 ns of the 12.5 ns period. With both phases short
+in every cycle it needs more: no split of 12.5 ns reads right at ss, and the nearest right split is 3.2 ns high with
+9.4 ns low, so no shaping of the SRAM clock can serve. The views carry the single-phase minimums, which hold where
+the other phase is long, as at the 50% duty of tt and ff. At ss port 1 also loses every read that turns all 32 bits from 1 to 0, at a 25 ns period
 too, because the NMOS column multiplexer precharges the sense amplifier's inputs only to about 1.0 V while its latch
 holds the last value. In the runs so far such reads were lost only while port 0 read the same row in the same cycle,
 and reads after unselected cycles read right. The block never puts both ports of a macro on one row in a cycle in

@@ -168,7 +168,10 @@ reason. Port 1's all-bit 1-to-0 reads were lost at ss only while port 0 read the
 three lost reads of the main pattern at 25 ns all had port 0 on that row, its four others did not and read right, and
 a run that set the two cases side by side agreed. Keeping the ports of a macro off one row may therefore avoid the
 loss, which was not examined for the block's own addresses. The decision does not rest on it: the minimum phases
-alone do not fit 12.5 ns at ss, so 80 MHz at ss stays a listed miss.
+alone do not fit 12.5 ns at ss, so 80 MHz at ss stays a listed miss. Release 1.5 showed that the block never puts
+both ports of a macro on one row in a cycle in which port 1 reads (run record One row on both ports of the SRAM
+macros), and tried a third course, a shaper that delays the rising edge, which cannot serve either (run record SRAM
+read at ss: the third course of release 1.5).
 
 At tt the extracted netlist reads every value right at 80 MHz, but 509 bits of 1 reach 90% of the supply later
 than 0.5 ns before the rising edge, the pattern bench's criterion; the read benches' criterion, a 1 above 90% at
