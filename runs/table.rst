@@ -251,3 +251,33 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - not read
      - ``6_final.v``, ``.def`` and ``.gds`` equal to run M2's
      - ``release_1_4.rst``
+   * - T1, ``make shaper-window`` and ``make shaper-window-signoff`` at ``cabb59e`` on run O's routed layout, a
+       rise-delaying shaper in front of each of the 20 port clock gates (trial, not a release)
+     - shapers placed and routed incrementally, fill and decap removed; sign-off's ``slack`` alone
+     - -1.783 (release 1.4's lags kept); pulse width -0.297
+     - -479.8
+     - -0.839 at ff, -2.104 at ss (port clock gates' enables)
+     - not read
+     - 0 (router) and not run
+     - not read
+     - ``sram_shaper_window.rst``
+   * - R1, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``0214025``, release 1.5, default thread
+       count (14 for the layout)
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison; SIGNOFF OPEN on the
+       pending items only; layout files equal run O's
+     - -1.399 (listed miss)
+     - -324.7 (read paths only)
+     - +0.104 (+0.469 at ss)
+     - not read
+     - 0 and 0
+     - cell area 652,812, 47.4% (sign-off)
+     - ``release_1_5.rst``
+   * - R2, ``signoff run --release`` from a clean checkout of ``b387bdf`` on run R1's build, release 1.5, 8 threads
+     - whole sign-off with the release bars; failed only on the eight pending items
+     - -1.399 (listed miss)
+     - -324.7 (read paths only)
+     - +0.104 (+0.469 at ss)
+     - not read
+     - 0 and 0
+     - cell area 652,812, 47.4% (sign-off)
+     - ``release_1_5.rst``
