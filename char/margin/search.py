@@ -52,6 +52,48 @@ def take_slot(folder, slots):
             os.remove(ticket)
 
 
+def next_widths(results, start, count, step, resolution):
+    """Widths of the next round: out from the widths tried so far while every one passed or every one failed,
+    doubling the step each round, and then spread evenly inside the bracket."""
+    passed = sorted(width for width, right in results.items() if right)
+    failed = sorted(width for width, right in results.items() if not right)
+    if not passed and not failed:
+        return [round(start + step * index, 6) for index in range(count)]
+    if not passed:
+        reach = step * 2 ** len(failed)
+        return [round(failed[-1] + reach * (index + 1) / count, 6) for index in range(count)]
+    lowest = passed[0]
+    below = [width for width in failed if width < lowest]
+    if not below:
+        reach = step * 2 ** len(passed)
+        return [round(max(lowest - reach * (index + 1) / count, 0.05), 6) for index in range(count)]
+    highest = below[-1]
+    if lowest - highest <= resolution:
+        return []
+    return [round(highest + (lowest - highest) * (index + 1) / (count + 1), 6) for index in range(count)]
+
+
+def parallel_search(arguments, trial, results, start):
+    """Rounds of widths run side by side, each transient in its own slot."""
+    import concurrent.futures
+    try:
+        while True:
+            widths = next_widths(results, start, arguments.parallel, arguments.step, arguments.resolution)
+            if not widths:
+                break
+            with concurrent.futures.ThreadPoolExecutor(max_workers=len(widths)) as pool:
+                list(pool.map(trial, widths))
+    except spice.BenchError as error:
+        with open(arguments.trials, "a", newline="") as record:
+            csv.writer(record).writerow([arguments.case, arguments.pulse, "", "failed", "", str(error)])
+        sys.exit(f"margin search failed: {error}")
+    passing = min(width for width, right in results.items() if right)
+    failing = max(width for width, right in results.items() if not right and width < passing)
+    print(f"{arguments.case} min_pulse_{arguments.pulse}: passes at {passing:.4f} ns, fails at {failing:.4f} ns", flush=True)
+    with open(arguments.trials, "a", newline="") as record:
+        csv.writer(record).writerow([arguments.case, arguments.pulse, f"{passing:.6g}", "result", f"{failing:.6g}", ""])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", required=True)
@@ -65,16 +107,22 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--resolution", type=float, default=0.05)
     parser.add_argument("--step", type=float, default=0.08, help="first step out of the committed bracket")
+    parser.add_argument("--period", type=float, default=25.0,
+                        help="clock period in ns of the phases that are not cut, longer where a read outlasts 12.5 ns")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--bracket", help="passing and failing width to start from, instead of the committed ones")
+    parser.add_argument("--parallel", type=int, default=1,
+                        help="widths run at once in each round, for a netlist whose transients are slow")
     parser.add_argument("--known", default="",
                         help="widths already run on this netlist, as width:right or width:wrong, comma separated")
     arguments = parser.parse_args()
     arguments.corner = "ss"
     arguments.clock_slew = 0.155
-    arguments.period = 25.0
     arguments.warmup = read_bench.WARMUP
     arguments.netlist = "extracted"
 
+    if arguments.period != 25.0:
+        arguments.case = f"{arguments.case}_{arguments.period:g}ns"
     netlist = read_bench.Netlist("extracted", arguments.map)
     os.makedirs(arguments.work, exist_ok=True)
     results = {}
@@ -106,8 +154,14 @@ def main():
               flush=True)
         return right
 
-    # Out of the committed bracket in the direction the first trial shows, doubling the step, then bisect
     passing, failing = COMMITTED[arguments.pulse]
+    if arguments.bracket:
+        passing, failing = (float(width) for width in arguments.bracket.split(","))
+    if arguments.parallel > 1:
+        parallel_search(arguments, trial, results, passing)
+        return
+
+    # Out of the committed bracket in the direction the first trial shows, doubling the step, then bisect
     try:
         if trial(passing):
             step = arguments.step
