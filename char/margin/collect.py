@@ -16,6 +16,7 @@ BASE_MARGIN = 0.05
 
 ITEMS = {
     "base": "extracted netlist as committed",
+    "base_30ns": "extracted netlist as committed, 30 ns period",
     "supply_30ns": "1 supply resistance, 30 ns period",
     "supply_25ns": "1 supply resistance, 25 ns period",
     "supply_bodies_on_network": "1 supply resistance, bodies on the supply nets",
@@ -23,7 +24,7 @@ ITEMS = {
     "coupling": "3 coupling between bit lines",
 }
 # Cases whose effect goes into the sum. The supply case's reads outlast a 12.5 ns low phase, so its searches run
-# at a 30 ns period and its effect is taken against the committed netlist's search at 25 ns.
+# at a 30 ns period, and its effect is taken against the committed netlist's search at 30 ns where there is one.
 SUMMED = ("supply_30ns", "wordline_poly", "coupling")
 SEARCH = ("python3 char/margin/search.py --case {case} --pulse {pulse} --netlist-file {netlist}_flat.spice "
           "--devices devices_{netlist}_ss.spice --map {netlist_map}.json --slots SLOTS --jobs 4{options}")
@@ -58,6 +59,15 @@ def main():
     build = arguments.build
 
     runs, results, failures = trials(os.path.join(build, "trials.csv"))
+
+    # A search stopped before its resolution keeps the bracket that its finished trials give
+    stopped = set()
+    for case, pulse in {(run[0], run[1]) for run in runs} - set(results):
+        passed = [run[2] for run in runs if run[:2] == (case, pulse) and run[3] == "right"]
+        failed = [run[2] for run in runs if run[:2] == (case, pulse) and run[3] == "wrong"]
+        if passed and [width for width in failed if width < min(passed)]:
+            results[case, pulse] = (min(passed), max(width for width in failed if width < min(passed)))
+            stopped.add((case, pulse))
     rows = []
     for case, pulse, width, outcome, elapsed, deck in sorted(runs, key=lambda run: (run[0], run[1], run[2])):
         rows.append([case, ITEMS.get(case, case), f"{pulse} phase trial at {width:.4f} ns", outcome, "", elapsed,
@@ -81,13 +91,17 @@ def main():
             options, netlist, netlist_map = OPTIONS.get(case, ("", case, "extracted"))
             command = SEARCH.format(case=case.replace("_30ns", ""), pulse=pulse, netlist=netlist,
                                     netlist_map=netlist_map, options=options)
+            if (case, pulse) in stopped:
+                command += " (stopped before 0.05 ns)"
             rows.append([case, ITEMS[case], f"min_pulse_{pulse} passes", f"{passing:.4f}", "ns", elapsed, command])
             rows.append([case, ITEMS[case], f"min_pulse_{pulse} fails", f"{failing:.4f}", "ns", "", command])
-            if case != "base":
+            if not case.startswith("base"):
+                reference = "base_30ns" if case.endswith("_30ns") and ("base_30ns", pulse) in results else "base"
+                base_pass, base_fail = results[reference, pulse]
                 effect = passing - base_pass
                 effects[case, pulse] = effect
                 rows.append([case, ITEMS[case], f"min_pulse_{pulse} effect", f"{effect:+.4f}", "ns", "",
-                             f"passing width less {base_pass:.4f}, bracket {passing - failing:.4f} and "
+                             f"passing width less {base_pass:.4f} ({reference}), bracket {passing - failing:.4f} and "
                              f"{base_pass - base_fail:.4f} wide"])
                 rows.append([case, ITEMS[case], f"min_pulse_{pulse} effect fraction", f"{effect / base_pass:+.4f}",
                              "", "", f"of {base_pass:.4f} ns"])
