@@ -52,7 +52,7 @@ def take_slot(folder, slots):
             os.remove(ticket)
 
 
-def next_widths(results, start, count, step, resolution):
+def next_widths(results, start, count, step, resolution, rounds=0):
     """Widths of the next round: out from the widths tried so far while every one passed or every one failed,
     doubling the step each round, and then spread evenly inside the bracket."""
     passed = sorted(width for width, right in results.items() if right)
@@ -60,12 +60,12 @@ def next_widths(results, start, count, step, resolution):
     if not passed and not failed:
         return [round(start + step * index, 6) for index in range(count)]
     if not passed:
-        reach = step * 2 ** len(failed)
+        reach = step * 2 ** rounds
         return [round(failed[-1] + reach * (index + 1) / count, 6) for index in range(count)]
     lowest = passed[0]
     below = [width for width in failed if width < lowest]
     if not below:
-        reach = step * 2 ** len(passed)
+        reach = step * 2 ** rounds
         return [round(max(lowest - reach * (index + 1) / count, 0.05), 6) for index in range(count)]
     highest = below[-1]
     if lowest - highest <= resolution:
@@ -76,9 +76,14 @@ def next_widths(results, start, count, step, resolution):
 def parallel_search(arguments, trial, results, start):
     """Rounds of widths run side by side, each transient in its own slot."""
     import concurrent.futures
+    rounds = 0
     try:
         while True:
-            widths = next_widths(results, start, arguments.parallel, arguments.step, arguments.resolution)
+            if rounds == 0 and arguments.first:
+                widths = [float(width) for width in arguments.first.split(",")]
+            else:
+                widths = next_widths(results, start, arguments.parallel, arguments.step, arguments.resolution, rounds)
+            rounds += 1
             if not widths:
                 break
             with concurrent.futures.ThreadPoolExecutor(max_workers=len(widths)) as pool:
@@ -113,6 +118,7 @@ def main():
     parser.add_argument("--bracket", help="passing and failing width to start from, instead of the committed ones")
     parser.add_argument("--parallel", type=int, default=1,
                         help="widths run at once in each round, for a netlist whose transients are slow")
+    parser.add_argument("--first", help="widths of the first round of a side-by-side search, comma separated")
     parser.add_argument("--known", default="",
                         help="widths already run on this netlist, as width:right or width:wrong, comma separated")
     arguments = parser.parse_args()
