@@ -32,7 +32,7 @@ minimum, and bisects to 0.05 ns or better. On the committed netlist a deck at th
 itself, so the committed brackets were refined by one more transient in each phase (case ``base``). Each effect
 below is a case's passing width less the refined passing width.
 
-At most four ngspice processes ran at once, one thread each. All searches shared them through lock files in the
+At most four ngspice processes ran at once, one thread each. All searches took turns at them through lock files in the
 build folder, queued in the order they asked. A transient of the supply case took about 25 to 30 minutes, the
 others 10 to 11 minutes, with other work on the machine.
 

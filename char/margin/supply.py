@@ -29,7 +29,7 @@ SUPPLY_NETS = ("vccd1", "vssd1")
 # The array's rails, from the kit's cell layout (3.12 by 1.975 um, metal1 and metal2 at 0.125 ohm a square).
 # vdd is one metal1 line 0.18 um wide down each column, 1.37 ohm a cell; a cell in the middle row draws
 # through 64 cells of it towards each end, and the 66 columns share the read row's current, 0.67 ohm in all.
-# gnd runs along each row on metal2, 0.38 um in the cell and 0.55 um shared with the next row, 0.60 ohm a
+# gnd runs along each row on metal2, 0.38 um in the cell and 0.55 um on the border with the next row, 0.60 ohm a
 # cell; the row's 66 cells draw evenly from both ends, an end-to-end resistance over 12, 3.3 ohm. The metal1
 # gnd lines down the column edges, which shorten that path, are left out, so both figures bound the rails.
 ARRAY_OHM = {"vdd": 0.67, "gnd": 3.3}
