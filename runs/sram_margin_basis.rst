@@ -9,13 +9,13 @@ leaves out be put into the netlist where the layout gives it, or bounded by a me
 This record takes the list in the section What is left out of that run record, one item at a time, at ss.
 
 Two items move the minimums far past the window. The periphery's supply resistance, which the assembly had
-dropped, makes the macro need between 9.70 and 10.10 ns of low phase and between 4.75 and 5.08 ns of high phase
-(searches stopped at 0.4 and 0.33 ns for time), up to 1.73 and 2.04 ns more than on the committed netlist. Most of it is
+dropped, makes the macro need between 9.97 and 10.10 ns of low phase and between 4.75 and 5.08 ns of high phase
+(searches stopped at 0.13 and 0.33 ns for time), up to 1.73 and 2.04 ns more than on the committed netlist. Most of it is
 probably each transistor's single source contact, which the kit's layout draws and the extraction gives. The
 coupling between the two bit lines of a port, which the ladder had counted as to ground, adds 0.28 ns to the high
 phase. The word line's contacts and poly move neither phase, the columns do not differ, and the array's checks
 leave the ladder on the safe side. With 5% for the cells, the margin comes to 25.7% on the low phase and 81.0% on the
-high phase at the searches' passing widths, and to no less than 20.9% and 68.8% at their failing widths, against
+high phase at the searches' passing widths, and to no less than 24.1% and 68.8% at their failing widths, against
 a window that closes at about 7.4%. The coupling alone takes the high phase to
 14.2%.
 
@@ -89,7 +89,7 @@ others 10 to 11 minutes, with other work on the machine.
      - not run
      -
    * - 1 ``supply`` (30 ns)
-     - 10.100, 9.700
+     - 10.100, 9.967
      - +1.733 (+20.7%)
      - 5.083, 4.750
      - +2.036 (+66.8%)
@@ -105,7 +105,7 @@ others 10 to 11 minutes, with other work on the machine.
      - +0.280 (+9.2%)
 
 Each effect is the case's passing width less the committed netlist's at the same period, as a fraction of the
-committed minimum. The ``supply`` brackets are 0.4 and 0.33 ns wide, not 0.05 ns, because a transient of that
+committed minimum. The ``supply`` brackets are 0.13 and 0.33 ns wide, not 0.05 ns, because a transient of that
 case took about half an hour and the time box ended the searches; its effects are therefore upper ends, and the
 true ones lie up to the bracket's width lower. The committed netlist's low phase has the same bracket at 30 ns as at
 25 ns, and the supply case's high phase is taken against the committed search at 25 ns, which was not repeated at
@@ -191,7 +191,7 @@ search stopped at its first trial: a warm-up read at the full 12.5 ns low phase 
 (0.69 ns). The supply case's searches therefore ran at a 30 ns period, whose 15 ns phases leave the warm-up
 reads room, with two to four widths side by side in each round, since one transient took 25 to 30 minutes.
 
-In the searches at 30 ns the low phase passes at 10.1 ns and fails at 9.7 ns, and the high phase passes at
+In the searches at 30 ns the low phase passes at 10.1 ns and fails at 9.967 ns, and the high phase passes at
 5.083 ns and fails at 4.75 ns, where the second read after the short precharge still returns the first read's word
 on both ports. Both brackets are wider than 0.05 ns (section Results).
 
@@ -374,7 +374,7 @@ committed minimum. A case that shortens a phase counts as nothing.
    * - 1 Supply resistance
      - 20.7%
      - 66.8%
-     - the layout's value for the periphery (an upper end, bracket 0.4 and 0.33 ns), a bound for the array's rails
+     - the layout's value for the periphery (an upper end, bracket 0.13 and 0.33 ns), a bound for the array's rails
    * - 2 Word line contacts and poly
      - 0
      - 0
@@ -400,7 +400,7 @@ committed minimum. A case that shortens a phase counts as nothing.
      - 81.0%
      -
 
-At the searches' failing widths the sums are 20.9% and 68.8%. The cases were measured one at a time and not
+At the searches' failing widths the sums are 24.1% and 68.8%. The cases were measured one at a time and not
 together, so the sum assumes that their effects add. The window
 of the shaper under study closes at a margin of about 7.4% on both phases, so it is closed on both, by the
 supply case alone and, on the high phase, by the coupling alone (14.2%). Without the supply case's source
@@ -463,9 +463,9 @@ with the case netlists from ``cases.py --case wordline_poly|coupling`` and ``sup
      - stopped after 17 and 8 min
      - stopped, since their warm-up reads have the same 12.5 ns low phase
    * - ``supply`` low, 30 ns
-     - rounds side by side: 11.75, 12.25 (12.75 and 13.25 stopped once they could only pass); 10.9 (11.1, 11.3 and 11.5 stopped); 10.1 and 10.5; 9.3 and 9.7; 9.833 and 9.967 stopped for time
+     - rounds side by side: 11.75, 12.25 (12.75 and 13.25 stopped once they could only pass); 10.9 (11.1, 11.3 and 11.5 stopped); 10.1 and 10.5; 9.3 and 9.7; 9.833 and 9.967
      - 1,660 to 1,785 s
-     - passes 10.1, fails 9.7
+     - passes 10.1, fails 9.967
    * - ``supply`` high, 30 ns
      - rounds side by side: 3.25 and 3.75; 4.75 and 5.75; 5.083 and 5.417; 4.861 stopped for time
      - 1,550 to 1,738 s
