@@ -2,8 +2,8 @@ SRAM margin at ss: what the extracted netlist leaves out
 ========================================================
 
 On the extracted netlist the macro needs a low phase of 8.41 ns and a high phase of 3.05 ns at ss (run record SRAM
-read on the extracted netlist). A clock shaper is being weighed whose window at ss is open at a margin of 5% on
-those figures and closes at about 7.4%. The 5% is the same on-chip variation as the block's cells. Above it, the
+read on the extracted netlist). Release 1.5 weighed a clock shaper whose window at ss is open at a margin of 5% on
+those figures and closes at 6.66% (run record Window of the rise-delaying SRAM clock shaper). The 5% is the same on-chip variation as the block's cells. Above it, the
 architecture's section 80 MHz at ss after release 1.4 (row Margin) asks that each thing the extracted netlist
 leaves out be put into the netlist where the layout gives it, or bounded by a measured case, and added to the 5%.
 This record takes the list in the section What is left out of that run record, one item at a time, at ss.
@@ -16,7 +16,7 @@ coupling between the two bit lines of a port, which the ladder had counted as to
 phase. The word line's contacts and poly move neither phase, the columns do not differ, and the array's checks
 leave the ladder on the safe side. With 5% for the cells, the margin comes to 25.7% on the low phase and 81.0% on the
 high phase at the searches' passing widths, and to no less than 24.1% and 68.8% at their failing widths, against
-a window that closes at about 7.4%. The coupling alone takes the high phase to
+a window that closes at 6.66%. The coupling alone takes the high phase to
 14.2%.
 
 Method
@@ -402,7 +402,7 @@ committed minimum. A case that shortens a phase counts as nothing.
 
 At the searches' failing widths the sums are 24.1% and 68.8%. The cases were measured one at a time and not
 together, so the sum assumes that their effects add. The window
-of the shaper under study closes at a margin of about 7.4% on both phases, so it is closed on both, by the
+of the shaper closes at a margin of 6.66% on both phases, so it is closed on both, by the
 supply case alone and, on the high phase, by the coupling alone (14.2%). Without the supply case's source
 contacts the rails might leave a much smaller part, which a rails-only case would measure; the coupling's part
 on the high phase does not depend on it.
