@@ -33,6 +33,10 @@ What changed
      - ``char/read/``, ``char/read/joint.py``, ``char/results/read_joint_ss.csv``
      - no split of 12.5 ns, 11.905 ns or 11.364 ns reads right at ss; the nearest right split is 3.2 ns high with
        9.4 ns low
+   * - Cases that put each left-out of the extracted netlist in or bound it, at ss
+     - ``char/margin/``, ``char/results/margin_ss.csv``
+     - the margin comes to 25.7% on the low phase and 81.0% on the high; the supply resistance with the source
+       contacts adds 1.73 and 2.04 ns
    * - A comparison of the kit's two 256x32 dual-port netlists
      - ``char/compare_macros.py``
      - the other macro has the same replica timing, sense amplifier, precharge and array, with narrower drivers
@@ -80,6 +84,8 @@ What is known to be missing or unchecked
 
 - The block is not signed off: sign-off's setup and pulse width at ss and its read data slew items at every corner
   stay pending, as in release 1.4.
+- The margin cases ran at ss only and are in no view; if the supply case's slowing holds at tt, tt's low phase
+  would not hold its 10%. The supply case is a bound: the rails alone were not run apart from the source contacts.
 - The joint search ran at ss only, and the views carry the single-phase minimums, which do not hold where both
   phases are short.
 - The read paths were not timed at the periods a top would need at ss.

@@ -34,6 +34,18 @@ The three courses
        phase search at ss)
      - no window at any margin
 
+The margin
+----------
+
+The 5% of the cells' on-chip variation is the least margin. What the extracted netlist leaves out was put into it
+or bounded, one item at a time at ss (run record SRAM margin at ss: what the extracted netlist leaves out). The
+supplies' resistance inside the macro, with each transistor's source contact as the kit's layout draws it, makes the
+macro need 10.10 ns of low phase and 5.08 ns of high phase; the coupling between a port's two bit lines adds
+0.28 ns to the high phase; the word lines' poly and contacts, the columns and the cells against their schematic
+move nothing or err on the safe side. With the 5%, the margin comes to 25.7% on the low phase and 81.0% on the high
+phase, far beyond the 6.66% at which the window closes even on the single-phase minimums. Most of the supply case
+probably comes from the single source contacts, and a case with the rails alone was not run, so it is a bound.
+
 The best figure of the three is the joint search's: the macro reads at ss with some split of a 12.6 ns period and
 with none of 12.5 ns, before any margin for what the netlist leaves out. With 5% on both phases that split would
 take about 13.2 ns.
@@ -92,6 +104,9 @@ therefore needs a period of at least 2 (8.41 (1 + m) + 0.44) ns there:
    * - 10%
      - 19.38 ns
      - 51.6 MHz
+   * - 25.7%, the margin with the left-outs' bounds
+     - 22.02 ns
+     - 45.4 MHz
 
 Only the pulse width sets these periods. The read paths' setup and the valid-time hold were not timed at them, since
 the block's SRAM clock step places its capture registers for 12.5 ns.
@@ -102,5 +117,7 @@ Not done
 - The joint search ran at ss only. At tt and ff the macro was not searched with both phases short; the pattern
   bench at 80 MHz with the 50% clock read every value right at tt and ff (run record SRAM read patterns and the ss
   misread), which is what the block runs there; at tt 509 bits settled later than that bench's stricter criterion.
+- The margin cases ran at ss only. The views carry none of them: if the supply case's slowing holds at tt and ff
+  as well, tt's low phase, which has 0.39 ns over its minimum plus 10%, would not hold. This was not measured.
 - The views carry the single-phase minimums. They hold where the other phase is long, as at the block's 50% duty
   at tt and ff, and the joint search shows that they do not where both phases are short.
