@@ -25,9 +25,10 @@ checkout, run record Release 1.5). It settles two questions about the macro at s
   22.02 ns (45.4 MHz). Those periods come from the pulse width alone; the read paths were not timed at them.
 - The supplies' resistance inside the macro, with the source contacts as the kit's layout draws them, slowed the
   macro at ss by 1.73 ns on the low phase and 2.04 ns on the high phase (run record SRAM margin at ss: what the
-  extracted netlist leaves out). It was measured at ss only and is in no view. If it holds at tt, the macro's low
-  phase there would exceed what the 50% clock gives with 10%, so a top that counts on tt should treat the block's
-  tt pulse figures as optimistic until the macro's supply is characterized.
+  extracted netlist leaves out). It is in no view. With it the macro also misreads at tt at 80 MHz with the 50%
+  clock and reads right at a 15 ns period (same record, section The supply case at tt and ff). The case is a bound, but
+  the single source contacts are drawn in the kit's layout, so a top that counts on tt should treat the block's tt
+  figures through the macros as optimistic until the macro's supply and contacts are characterized.
 - The loss of port 1's all-bit 1-to-0 reads at ss, which release 1.4 saw only while port 0 read the same row,
   does not concern the block: no macro ever has port 1 read a row that port 0 selects in the same cycle. Each SRAM
   wrapper asserts this in every RTL simulation (run record One row on both ports of the SRAM macros). A top that

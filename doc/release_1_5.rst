@@ -84,8 +84,8 @@ What is known to be missing or unchecked
 
 - The block is not signed off: sign-off's setup and pulse width at ss and its read data slew items at every corner
   stay pending, as in release 1.4.
-- The margin cases ran at ss only and are in no view; if the supply case's slowing holds at tt, tt's low phase
-  would not hold its 10%. The supply case is a bound: the rails alone were not run apart from the source contacts.
+- The margin cases are in no view. With the supply case (supply resistance and single source contacts as drawn, a
+  bound) the macro misreads at tt at 80 MHz with the 50% clock and reads right at 15 ns; this stays open.
 - The joint search ran at ss only, and the views carry the single-phase minimums, which do not hold where both
   phases are short.
 - The read paths were not timed at the periods a top would need at ss.

@@ -407,6 +407,52 @@ supply case alone and, on the high phase, by the coupling alone (14.2%). Without
 contacts the rails might leave a much smaller part, which a rails-only case would measure; the coupling's part
 on the high phase does not depend on it.
 
+The supply case at tt and ff
+----------------------------
+
+The margin cases ran at ss. To see whether the supply case's slowing reaches the corners that the block closes at
+80 MHz, the pulse bench judged single splits on the supply case's netlist with the tt models (every cycle at the
+given phases, 0.155 ns of clock slew, ``char/read/pulse_bench.py --corner tt --high-phase H --low-phase L``), beside
+the committed netlist at the worst macro pin's phases at tt in release 1.5's layout (about 6.73 ns high and
+5.77 ns low). One ngspice thread each, three at once.
+
+.. list-table:: Splits judged at tt_025C_1v80 (ns)
+   :header-rows: 1
+
+   * - Netlist
+     - High, low (period)
+     - Verdict
+     - Run time
+   * - committed
+     - 6.73, 5.77 (12.5)
+     - right; 94 ones under 90% at their rising edge, the latest 0.21 ns after it
+     - 514 s
+   * - supply case
+     - 6.73, 5.77 (12.5)
+     - wrong
+     - 1,068 s
+   * - supply case
+     - 6.25, 6.25 (12.5)
+     - wrong; 12 ones under 90% at their rising edge, the latest 1.74 ns after it
+     - 1,054 s
+   * - supply case
+     - 7.5, 7.5 (15)
+     - right; 128 ones under 90% at their rising edge, the latest 1.61 ns after it
+     - 1,355 s
+   * - supply case
+     - 9.0, 9.0 (18)
+     - right; 13 ones under 90% at their rising edge, the latest 0.006 ns after it
+     - 1,515 s
+
+With the supplies' resistance and the source contacts as the layout draws them, the macro misreads at tt at 80 MHz
+with the 50% clock, and reads right at 15 ns. The case is a bound, since the rails and the source contacts were not
+run apart, but the contacts are drawn so: the kit's ``pmos_m10_w7_000_sli_dli_da_p`` layout, for one, has a single
+0.17 um diffusion contact in the middle of each 7 um strip.
+
+At ff the supply case read right at 80 MHz with the 50% clock (6.25 and 6.25 ns, 2,030 s), with every one of the
+128 ones under 90% of the supply at its rising edge, the latest 0.82 ns after it, which the pass criterion counts as
+late but right. No other split was run at ff.
+
 Runs
 ----
 

@@ -117,7 +117,7 @@ Not done
 - The joint search ran at ss only. At tt and ff the macro was not searched with both phases short; the pattern
   bench at 80 MHz with the 50% clock read every value right at tt and ff (run record SRAM read patterns and the ss
   misread), which is what the block runs there; at tt 509 bits settled later than that bench's stricter criterion.
-- The margin cases ran at ss only. The views carry none of them: if the supply case's slowing holds at tt and ff
-  as well, tt's low phase, which has 0.39 ns over its minimum plus 10%, would not hold. This was not measured.
+- The margin cases are in no view. With the supply case the macro also misreads at tt at 80 MHz with the 50% clock
+  and reads right at 15 ns (run record SRAM margin at ss, section The supply case at tt and ff); this stays open.
 - The views carry the single-phase minimums. They hold where the other phase is long, as at the block's 50% duty
   at tt and ff, and the joint search shows that they do not where both phases are short.
