@@ -23,12 +23,12 @@ checkout, run record Release 1.5). It settles two questions about the macro at s
   period there of at least 18.54 ns (53.9 MHz) for 5% of margin on the macro's figures and 19.38 ns (51.6 MHz) for
   10%. With the bounds on what the extracted netlist leaves out, the margin on the low phase is 25.7% and the period
   22.02 ns (45.4 MHz). Those periods come from the pulse width alone; the read paths were not timed at them.
-- The supplies' resistance inside the macro, with the source contacts as the kit's layout draws them, slowed the
-  macro at ss by 1.73 ns on the low phase and 2.04 ns on the high phase (run record SRAM margin at ss: what the
-  extracted netlist leaves out). It is in no view. With it the macro also misreads at tt at 80 MHz with the 50%
-  clock and reads right at a 15 ns period (same record, section The supply case at tt and ff). The case is a bound, but
-  the single source contacts are drawn in the kit's layout, so a top that counts on tt should treat the block's tt
-  figures through the macros as optimistic until the macro's supply and contacts are characterized.
+- The supplies' resistance inside the macro, with the source contacts as the kit's layout draws them, slowed the macro
+  at ss by 1.73 ns on the low phase and 2.04 ns on the high phase (run record SRAM margin at ss: what the extracted
+  netlist leaves out). It is in no view. With it the macro also misreads at tt at 80 MHz with the 50% clock and reads
+  right at a 15 ns period (same record, section The supply case at tt and ff). The case is a bound, but the single
+  source contacts are drawn in the kit's layout, so a top that counts on tt should treat the block's tt figures
+  through the macros as optimistic until the macro's supply and contacts are characterized.
 - The loss of port 1's all-bit 1-to-0 reads at ss, which release 1.4 saw only while port 0 read the same row,
   does not concern the block: no macro ever has port 1 read a row that port 0 selects in the same cycle. Each SRAM
   wrapper asserts this in every RTL simulation (run record One row on both ports of the SRAM macros). A top that
