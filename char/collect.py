@@ -10,7 +10,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 COLUMNS = ["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf", "value_ns", "netlist", "run"]
 CORNERS = ("ss", "tt", "ff")
-NETLISTS = ("whole", "reduced", "periphery", "extracted", "wired", "scaled")
+NETLISTS = ("whole", "reduced", "periphery", "extracted", "drawn", "wired", "scaled")
 OUTPUT_QUANTITIES = ("access_rise", "access_fall", "slew_rise", "slew_fall", "valid_rise", "valid_fall",
                      "valid_slew_rise", "valid_slew_fall")
 INPUT_QUANTITIES = ("setup_rise", "setup_fall", "hold_rise", "hold_fall")
@@ -87,7 +87,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--unextracted-corners", default="",
                         help="corners whose read rows all come from the unextracted results, while their wired ones are missing")
-    parser.add_argument("--basis", choices=("wired", "extracted"), default="wired",
+    parser.add_argument("--basis", choices=("wired", "extracted", "drawn"), default="wired",
                         help="netlist whose results give the read rows; scaled rows join only the wired ones")
     parser.add_argument("--output", default=os.path.join(HERE, "sram_timing.csv"))
     arguments = parser.parse_args()

@@ -20,7 +20,7 @@ CORNERS = {
 
 COLUMNS = ["corner", "quantity", "pin", "related", "clock_slew_ns", "pin_slew_ns", "load_pf", "value_ns",
            "netlist", "run"]
-NETLISTS = {"whole", "reduced", "periphery", "extracted", "wired", "scaled"}
+NETLISTS = {"whole", "reduced", "periphery", "extracted", "drawn", "wired", "scaled"}
 
 PORT_OF_CLOCK = {"clk0": "0", "clk1": "1"}
 OUTPUTS = {"dout0": "clk0", "dout1": "clk1"}

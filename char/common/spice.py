@@ -1,8 +1,10 @@
 """Deck pieces, the ngspice run and waveform reading of the SRAM benches."""
 
+import fcntl
 import os
 import re
 import subprocess
+import threading
 import time
 
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -105,17 +107,60 @@ def cell_conditions(vdd, data, whole):
     return lines
 
 
+def take_slot(folder, slots, priority):
+    """Hold one of a fixed number of lock files, so that all benches together run at most that many ngspice.
+    Waiting runs queue by priority (lower first) and then by their ticket's time, so that a bench that has just
+    released a slot cannot take it straight back from one that has waited."""
+    queue = os.path.join(folder, "queue")
+    os.makedirs(queue, exist_ok=True)
+    ticket = os.path.join(queue, f"{priority:02d}_{time.time_ns()}_{os.getpid()}_{threading.get_ident()}")
+    open(ticket, "w").close()
+    try:
+        while True:
+            waiting = []
+            for name in sorted(os.listdir(queue)):
+                pid = int(name.split("_")[2])
+                if os.path.exists(f"/proc/{pid}"):
+                    waiting.append(name)
+                else:
+                    try:
+                        os.remove(os.path.join(queue, name))
+                    except FileNotFoundError:
+                        pass
+            if waiting and waiting[0] == os.path.basename(ticket):
+                for index in range(slots):
+                    handle = open(os.path.join(folder, f"slot{index}"), "w")
+                    try:
+                        fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+                        return handle
+                    except BlockingIOError:
+                        handle.close()
+            time.sleep(0.5)
+    finally:
+        if os.path.exists(ticket):
+            os.remove(ticket)
+
+
 def run(deck_path, log_path, timeout):
-    """Run ngspice in batch mode; any error or a missing result raises BenchError."""
+    """Run ngspice in batch mode; any error or a missing result raises BenchError. With CHAR_SLOTS naming a
+    folder, at most CHAR_SLOT_COUNT ngspice run at once over every bench that shares it, CHAR_PRIORITY first."""
+    slot = None
+    if os.environ.get("CHAR_SLOTS"):
+        slot = take_slot(os.environ["CHAR_SLOTS"], int(os.environ.get("CHAR_SLOT_COUNT", "4")),
+                         int(os.environ.get("CHAR_PRIORITY", "1")))
     start = time.time()
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(
-                ["ngspice", "-b", os.path.abspath(deck_path)], stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
-                cwd=os.path.dirname(os.path.abspath(deck_path)),
-            )
-        except subprocess.TimeoutExpired:
-            raise BenchError(f"{deck_path}: ngspice ran past {timeout} s")
+    try:
+        with open(log_path, "w") as log:
+            try:
+                result = subprocess.run(
+                    ["ngspice", "-b", os.path.abspath(deck_path)], stdout=log, stderr=subprocess.STDOUT,
+                    timeout=timeout, cwd=os.path.dirname(os.path.abspath(deck_path)),
+                )
+            except subprocess.TimeoutExpired:
+                raise BenchError(f"{deck_path}: ngspice ran past {timeout} s")
+    finally:
+        if slot is not None:
+            slot.close()
     elapsed = time.time() - start
     with open(log_path) as log:
         text = log.read()

@@ -2,7 +2,9 @@
 """Minimum high or low pulse width of a port clock at which reads stay right, by bisection."""
 
 import argparse
+import concurrent.futures
 import csv
+import math
 import os
 import sys
 
@@ -181,6 +183,47 @@ def write_joint(arguments, outcome, passing, failing):
                              arguments.pulse, fixed_high, fixed_low, "", outcome, passing, failing, "", "", elapsed])
 
 
+def side_by_side(arguments, netlist):
+    """Search in rounds of up to --parallel widths at once, evenly spaced inside the bracket, the bounds in the
+    first round unless they are known. The passing width is the least one above which every width read right,
+    the failing width the largest one below it that read wrong."""
+    outcomes = {}
+    failing, passing = arguments.low, arguments.high
+    first = True
+    while first or passing - failing > arguments.resolution:
+        bounds = [] if (arguments.bounds_known or not first) else [failing, passing]
+        room = max(1, arguments.parallel - len(bounds))
+        needed = max(1, math.ceil((passing - failing) / arguments.resolution) - 1)
+        count = min(room, needed)
+        step = (passing - failing) / (count + 1)
+        widths = bounds + [round(failing + step * (index + 1), 4) for index in range(count)]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(widths)) as pool:
+            for width, right in zip(widths, pool.map(lambda width: trial(arguments, netlist, width), widths)):
+                outcomes[width] = right
+        if first and not arguments.bounds_known:
+            if not outcomes[arguments.high]:
+                raise spice.BenchError(f"reads wrong at the passing bound {arguments.high} ns")
+            if outcomes[arguments.low]:
+                raise spice.BenchError(f"reads right at the failing bound {arguments.low} ns")
+        first = False
+        tried = sorted(outcomes)
+        passing = arguments.high
+        for width in reversed(tried):
+            if not outcomes[width]:
+                break
+            passing = min(passing, width)
+        below = [width for width in tried if width < passing]
+        failing = max(below) if below else arguments.low
+        wrong_above = [width for width in tried if width > passing and not outcomes[width]]
+        right_below = [width for width in below if outcomes[width]]
+        if right_below:
+            print(f"note: reads right at {', '.join(f'{width:.4f}' for width in right_below)} ns, below a width "
+                  f"that reads wrong", flush=True)
+        if wrong_above:
+            raise spice.BenchError("a width above the passing one reads wrong")
+    return passing, failing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
@@ -199,6 +242,11 @@ def main():
     parser.add_argument("--resolution", type=float, default=0.02)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--period", type=float, help="clock period in ns of the phases that are not cut")
+    parser.add_argument("--parallel", type=int, default=1,
+                        help="widths tried at once in each round of a single-phase search, one ngspice each")
+    parser.add_argument("--bounds-known", action="store_true",
+                        help="take --low as failing and --high as passing without running them, where earlier "
+                             "trials on the same netlist and deck showed so")
     parser.add_argument("--warmup", type=int, default=read_bench.WARMUP, help="reads on both ports before the measured two")
     parser.add_argument("--high-phase", type=float,
                         help="high phase of every cycle in ns: fixed while --pulse low searches the low phase")
@@ -231,17 +279,21 @@ def main():
             print(f"joint {arguments.pulse or 'check'}: {outcome}, passes at {passing or '-'}, "
                   f"fails at {failing or '-'}", flush=True)
             return
-        if not trial(arguments, netlist, arguments.high):
-            raise spice.BenchError(f"reads wrong at the passing bound {arguments.high} ns")
-        if trial(arguments, netlist, arguments.low):
-            raise spice.BenchError(f"reads right at the failing bound {arguments.low} ns")
-        failing, passing = arguments.low, arguments.high
-        while passing - failing > arguments.resolution:
-            middle = (failing + passing) / 2
-            if trial(arguments, netlist, middle):
-                passing = middle
-            else:
-                failing = middle
+        if arguments.parallel > 1:
+            passing, failing = side_by_side(arguments, netlist)
+        else:
+            if not arguments.bounds_known:
+                if not trial(arguments, netlist, arguments.high):
+                    raise spice.BenchError(f"reads wrong at the passing bound {arguments.high} ns")
+                if trial(arguments, netlist, arguments.low):
+                    raise spice.BenchError(f"reads right at the failing bound {arguments.low} ns")
+            failing, passing = arguments.low, arguments.high
+            while passing - failing > arguments.resolution:
+                middle = (failing + passing) / 2
+                if trial(arguments, netlist, middle):
+                    passing = middle
+                else:
+                    failing = middle
     except spice.BenchError as error:
         # The trials that finished stay on record beside the error
         if arguments.joint and arguments.trials:

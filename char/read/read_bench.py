@@ -43,18 +43,21 @@ class Netlist:
 
     def __init__(self, kind, map_path=None):
         self.kind = kind
-        self.reads, self.data = READS["extracted" if kind == "extracted" else "kit"]
+        # The drawn netlist is the extracted one with the supply nets and every source contact as drawn; it has the
+        # same nodes, rows and data
+        self.extracted = kind in ("extracted", "drawn")
+        self.reads, self.data = READS["extracted" if self.extracted else "kit"]
         self.names = None
-        if kind == "extracted":
+        if self.extracted:
             if not map_path:
-                raise spice.BenchError("the extracted netlist needs its map (--map)")
+                raise spice.BenchError(f"the {kind} netlist needs its map (--map)")
             with open(map_path) as source:
                 self.names = json.load(source)
             self.probes = dict(self.names["probes"])
         elif kind in ("whole", "reduced", "wired"):
             self.probes = dict(KIT_PROBES)
         else:
-            raise spice.BenchError(f"unknown netlist {kind!r}, expected whole, reduced, wired or extracted")
+            raise spice.BenchError(f"unknown netlist {kind!r}, expected whole, reduced, wired, extracted or drawn")
 
     def address(self, port, cycle, warmup):
         """Address of a port in a read cycle; the measured reads are cycles warmup and warmup + 1."""
@@ -64,7 +67,7 @@ class Netlist:
         return (self.data[self.address(port, cycle, warmup) >> 1] >> bit) & 1
 
     def conditions(self, vdd):
-        if self.kind != "extracted":
+        if not self.extracted:
             lines = spice.cell_conditions(vdd, self.data, self.kind == "whole")
             for port in (0, 1):
                 for column in range(2 * spice.BITS):
@@ -240,7 +243,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
     parser.add_argument("--clock-slew", type=float, required=True)
-    parser.add_argument("--netlist", required=True, help="whole, reduced, wired or extracted")
+    parser.add_argument("--netlist", required=True, help="whole, reduced, wired, extracted or drawn")
     parser.add_argument("--netlist-file", required=True, help="netlist written by flatten_devices.py or hoist_models.py")
     parser.add_argument("--devices", required=True, help="device models written with the netlist")
     parser.add_argument("--map", help="node map of the extracted netlist, written by char/extract/assemble.py")

@@ -47,22 +47,39 @@ PULSE_SEARCH_EXTRACTED = {
     ("ff", "low"): ("3.0", "4.8", "0.1"),
 }
 
+# Bounds of the searches on the drawn netlist, with the widths tried at once in each round. At ss the bounds are
+# the margin search's last trials on the same netlist and decks (run record SRAM margin at ss, the supply case at
+# 30 ns), so they are taken as known. At tt and ff the committed netlist's failing widths lie below, and ss's passing
+# widths on the drawn netlist above.
+PULSE_SEARCH_DRAWN = {
+    ("ss", "high"): ("4.75", "5.0833", "0.05", 6, True),
+    ("ss", "low"): ("9.9667", "10.1", "0.05", 2, True),
+    ("tt", "high"): ("2.0", "5.1", "0.05", 5, False),
+    ("tt", "low"): ("5.0", "7.5", "0.05", 5, False),
+    ("ff", "high"): ("1.4", "4.0", "0.05", 5, False),
+    ("ff", "low"): ("3.3", "6.3", "0.05", 5, False),
+}
+
 # A read at ss outlasts the design's 6.25 ns low phase, so ss runs at a longer period: 20 ns on the wired
 # netlist and 25 ns on the extracted one, whose sense enable fires 9.5 ns after the falling edge
-PERIODS = {"wired": {"ss": 20.0}, "reduced": {}, "extracted": {"ss": 25.0}}
+# On the drawn netlist no corner reads within 6.25 ns: its 1s reach 90% of the supply about 9 ns after the falling
+# edge at tt and 7.1 ns at ff (run record SRAM margin at ss, section The supply case at tt and ff), and its ss
+# searches ran at 30 ns
+PERIODS = {"wired": {"ss": 20.0}, "reduced": {}, "extracted": {"ss": 25.0},
+           "drawn": {"ss": 30.0, "tt": 22.0, "ff": 18.0}}
 
 
 def prepare(build, corner, kind):
     """Reduced, wired or extracted netlist and its device models for one corner, in the build folder."""
     netlists = os.path.join(build, "netlist")
     os.makedirs(netlists, exist_ok=True)
-    if kind == "extracted":
+    if kind in ("extracted", "drawn"):
         # Written by char/extract/, whose make target runs the layout extraction first
-        source = os.path.join(netlists, "extracted.sp")
+        source = os.path.join(netlists, f"{kind}.sp")
         if not os.path.exists(source):
             sys.exit(f"read characterization failed: no {source}; run make char-extract first")
-        flat = os.path.join(netlists, "extracted_flat.spice")
-        devices = os.path.join(netlists, f"devices_extracted_{corner}.spice")
+        flat = os.path.join(netlists, f"{kind}_flat.spice")
+        devices = os.path.join(netlists, f"devices_{kind}_{corner}.spice")
         suffix = f".{os.getpid()}.new"
         subprocess.run(
             [sys.executable, os.path.join(HERE, "..", "common", "hoist_models.py"), source, corner,
@@ -93,10 +110,13 @@ def prepare(build, corner, kind):
     return flat, devices
 
 
-def job(command, log):
+def job(command, log, priority):
+    """One bench; with CHAR_SLOTS set, its ngspice runs queue for the shared slots, pulse searches first, since
+    their rounds follow one another."""
     start = time.time()
+    environment = dict(os.environ, CHAR_PRIORITY=str(priority))
     with open(log, "w") as output:
-        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment)
     return result.returncode, time.time() - start
 
 
@@ -105,7 +125,7 @@ def main():
     parser.add_argument("--corners", default="tt,ss,ff")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "char"))
     parser.add_argument("--jobs", type=int, default=5)
-    parser.add_argument("--netlist", choices=("wired", "reduced", "extracted"), default="wired")
+    parser.add_argument("--netlist", choices=("wired", "reduced", "extracted", "drawn"), default="wired")
     parser.add_argument("--period", type=float, help="clock period in ns of every bench, instead of the design's")
     parser.add_argument("--read-slews", default=",".join(str(slew) for slew in CLOCK_SLEWS),
                         help="clock slews of the read benches")
@@ -126,13 +146,15 @@ def main():
 
     work = os.path.join(arguments.build, "read" if arguments.netlist == "reduced" else f"read_{arguments.netlist}")
     os.makedirs(work, exist_ok=True)
-    searches = {"wired": PULSE_SEARCH_WIRED, "reduced": PULSE_SEARCH, "extracted": PULSE_SEARCH_EXTRACTED}[arguments.netlist]
+    searches = {"wired": PULSE_SEARCH_WIRED, "reduced": PULSE_SEARCH, "extracted": PULSE_SEARCH_EXTRACTED,
+                "drawn": PULSE_SEARCH_DRAWN}[arguments.netlist]
     jobs = []
     for corner in corners:
         flat, devices = prepare(arguments.build, corner, arguments.netlist)
         common = ["--corner", corner, "--netlist", arguments.netlist, "--netlist-file", flat, "--devices", devices, "--work", work]
-        if arguments.netlist == "extracted":
-            common += ["--map", os.path.join(arguments.build, "netlist", "extracted.json")]
+        if arguments.netlist in ("extracted", "drawn"):
+            mapping = "extracted.json" if arguments.netlist == "extracted" else "drawn_map.json"
+            common += ["--map", os.path.join(arguments.build, "netlist", mapping)]
         period = arguments.period or PERIODS[arguments.netlist].get(corner)
         suffix = f"-{period:g}ns" if period and period != read_bench.PERIOD else ""
         if period:
@@ -151,6 +173,9 @@ def main():
                            "--pulse", pulse, "--run", run_id, "--output", output,
                            "--low", searches[corner, pulse][0], "--high", searches[corner, pulse][1],
                            "--resolution", searches[corner, pulse][2]]
+                if len(searches[corner, pulse]) > 3:
+                    command += ["--parallel", str(searches[corner, pulse][3])]
+                    command += ["--bounds-known"] if searches[corner, pulse][4] else []
                 jobs.append((corner, run_id, command, output))
 
     if arguments.dry_run:
@@ -170,7 +195,9 @@ def main():
                 continue
             if os.path.exists(output):
                 os.remove(output)
-            futures[pool.submit(job, command, os.path.join(work, f"{run_id}.out"))] = (corner, run_id, command, output)
+            priority = 0 if run_id.startswith("pulse") else 1
+            futures[pool.submit(job, command, os.path.join(work, f"{run_id}.out"), priority)] = \
+                (corner, run_id, command, output)
         with open(os.path.join(work, "runs.csv"), "a", newline="") as record:
             writer = csv.writer(record)
             for future in concurrent.futures.as_completed(futures):
