@@ -1,10 +1,10 @@
 Lugworm-CE release history
 ==========================
 
-Lugworm-CE has been released six times, from release 1.0 on the new memory release to release 1.5. Each release
-below is given with what it changed, the runs that measured it and what it left open. Its release note (Lugworm-CE
-release 1.0 to Lugworm-CE release 1.5) holds the full table of figures, and its runs are in the runs folder's table of
-runs. Commits are cited by hash, since a new checkout may not carry the tags.
+Lugworm-CE has had six releases, 1.0 to 1.5. Each release below is given with what it changed, the runs that
+measured it and what it left open. Its release note (Lugworm-CE release 1.0 to Lugworm-CE release 1.5) holds the full
+table of figures, and its runs are in the runs folder's table of runs. Commits are cited by hash, since a new
+checkout may not carry the tags.
 
 Rebuilding a release
 --------------------
@@ -50,11 +50,11 @@ the count it was built with.
      - ``make signoff``
      - release 1.5 from the RTL, at the pinned thread count whatever ``NUM_CORES`` says
 
-Only the views of the latest releases are committed. ``views/`` holds release 1.4's text views (commit
-``a58d4c5``), which release 1.5 kept file for file. ``views_1_2/`` holds copies of release 1.2's views as ``views/``
-held them at ``4a16914``, and from release 1.3 on ``make signoff`` compares the built abstract's outline and pins with
-its ``lugworm.lef``. ``views_1_1/`` holds release 1.1's views, built from the ECO's layout at ``db63e1c``, whose
-abstract is release 1.0's byte for byte. Release 1.0's and release 1.3's views are in ``views/`` at their commits.
+Three folders hold committed views. ``views/`` holds release 1.4's text views (commit ``a58d4c5``), which release 1.5
+kept file for file. ``views_1_2/`` holds copies of release 1.2's views as ``views/`` held them at ``4a16914``, and
+from release 1.3 on ``make signoff`` compares the built abstract's outline and pins with its ``lugworm.lef``.
+``views_1_1/`` holds release 1.1's views, built from the ECO's layout at ``db63e1c``, whose abstract is release 1.0's
+byte for byte. Release 1.0's views are in ``views/`` at ``d2c1ab3`` and release 1.3's at ``1fa3e7e``.
 
 Release 1.0
 -----------
@@ -112,10 +112,10 @@ pin as the read data's valid time allows. The read capture was reviewed before i
 
 Run M2, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` from a clean checkout of ``ea7f897``, met setup at ss
 with +0.304 ns and hold at ff with +0.095 ns. Run N, ``signoff run --release`` at ``26124d5``, passed 31 checks and
-failed only on the four pending slew items, where the macros' own read data edge is over the constraints' 0.75 ns
-at any load. The ss rows were wired tt scaled by 1.69, and sign-off's models check of the corner views was not run,
-since each of its arcs would simulate the whole macro bit by bit (about 13 minutes a transient at tt on this
-machine). ``runs/layout_1_3.png`` is release 1.3's layout.
+failed only on the four pending slew items, where the macros' own read data edge is over the constraints' 0.75 ns at
+any load, though each read data pin drives one sink within 7 um. The ss rows were wired tt scaled by 1.69, and
+sign-off's models check of the corner views was not run, since each of its arcs would simulate the whole macro bit by
+bit (about 13 minutes a transient at tt on this machine). ``runs/layout_1_3.png`` is release 1.3's layout.
 
 Release 1.4
 -----------
@@ -129,7 +129,7 @@ fires 8.84 ns after the falling edge at ss, and the macro needs 8.41 ns of low p
 there, so 80 MHz at ss became a listed miss (decision (c), run record SRAM read at ss: the course of release 1.4,
 and the design review's R43 to R46). The integration notes state it as a finding on the memory release's macro.
 
-Release 1.4 also closed the following.
+Release 1.4 also brought the following.
 
 - A pattern bench on both ports (``make char-patterns``, hours) with every column and data change and reads after
   writes, at 80 MHz and at long periods. At ss port 1 loses reads that turn all 32 bits from 1 to 0 while port 0
@@ -153,7 +153,8 @@ Release 1.4 also closed the following.
   reset, 21 is ``u_interpolator.fetch_kind[1]`` stuck at 0 in the logic of ``request_next``, and 90 is the refiner's
   ``valid_model`` never reset. The tests of 14 and 90 show them only with ``test_mode`` at 1 and a reset without a
   clock edge, the test of 90 reads the correction store's write enable inside the block, and the test of 21 drives
-  the unused record kind 3 at the interpolator's inputs, which the ports cannot produce.
+  the unused record kind 3 at the interpolator's inputs, which the ports cannot produce. Sign-off counts only the
+  locked bench, so in runs O and R1 two of thirty mutants survive there, within the bar of 85%.
 - An own test holds every net that a cell drives to 0.75 ns in both modes at every corner (``make slew-test``). The
   read data nets cannot get a limit of their own, since the timer takes a slew limit only on the design, the ports
   and the clocks, and the nets that no clock reaches (case-analysis constants, tie cells, unclocked inputs) would take
