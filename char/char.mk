@@ -4,7 +4,7 @@ CHAR_BUILD ?= $(abspath $(BUILD)/char)
 CHAR_JOBS ?= 5
 PYTHON_EXE ?= python3
 
-.PHONY: char-read char-extract char-read-extracted char-patterns sram-timing
+.PHONY: char-read char-extract char-read-extracted char-read-drawn char-patterns sram-timing
 
 # Extracted netlist of the macro: the periphery and its routing flat with resistance from a copy of the kit's
 # layout whose array is cut down to the ends of its lines, the array's lines measured on three-column and
@@ -26,11 +26,23 @@ char-extract:
 	    --capacitance $(EXTRACT_BUILD)/periphery/periphery_c.spice --resistance $(EXTRACT_BUILD)/periphery/periphery.res.ext --extraction $(EXTRACT_BUILD)/periphery/periphery.ext \
 	    --output $(CHAR_BUILD)/netlist/extracted.sp
 	$(PYTHON_EXE) char/extract/check_devices.py $(CHAR_BUILD)/netlist/extracted.sp
+	$(PYTHON_EXE) char/margin/supply.py --periphery $(EXTRACT_BUILD)/periphery/periphery_rc.spice \
+	    --capacitance $(EXTRACT_BUILD)/periphery/periphery_c.spice --resistance $(EXTRACT_BUILD)/periphery/periphery.res.ext \
+	    --extraction $(EXTRACT_BUILD)/periphery/periphery.ext --map $(CHAR_BUILD)/netlist/extracted.json \
+	    --output $(CHAR_BUILD)/netlist/drawn.sp
+	$(PYTHON_EXE) char/extract/check_devices.py $(CHAR_BUILD)/netlist/drawn.sp
 
 # The extracted netlist's reads take 7 to 17 minutes each (ss at a 25 ns period, since no ss read completes at
 # 80 MHz); every clock slew of the grid is read, and the pulse widths are searched at 0.155 ns alone
 char-read-extracted:
 	$(PYTHON_EXE) char/read/run.py --netlist extracted --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) --pulse-slews 0.155
+	$(MAKE) sram-timing
+
+# The views' basis from release 1.6: the drawn netlist, the extracted one with the macro's supply nets and every
+# transistor's source contact as drawn. No corner reads within 6.25 ns on it, so every corner runs at a longer period
+# (char/read/run.py), and a transient takes 20 to 50 minutes; CHAR_SLOTS, when set, shares the cores with other benches
+char-read-drawn:
+	$(PYTHON_EXE) char/read/run.py --netlist drawn --build $(CHAR_BUILD) --jobs $(CHAR_JOBS) --pulse-slews 0.155
 	$(MAKE) sram-timing
 
 # Read patterns on both ports after a warm-up, on the wired and the extracted netlist
@@ -43,8 +55,8 @@ char-patterns:
 char-read:
 	$(PYTHON_EXE) char/read/run.py --build $(CHAR_BUILD) --jobs $(CHAR_JOBS)
 
-# Release 1.4's table: every read row from the extracted netlist at its own corner, none scaled. Release 1.3's
-# table came from the wired netlist with ss scaled from tt (char/scale_corner.py, read_scaled_ss.csv); its
-# commit rebuilds it.
+# Release 1.6's table: every read row from the drawn netlist at its own corner, none scaled. Release 1.4's table took
+# them from the extracted netlist (char-read-extracted), and release 1.3's from the wired netlist with ss scaled from tt
+# (char/scale_corner.py, read_scaled_ss.csv); their commits rebuild them.
 sram-timing:
-	$(PYTHON_EXE) char/collect.py --basis extracted
+	$(PYTHON_EXE) char/collect.py --basis drawn
