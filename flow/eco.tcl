@@ -53,14 +53,15 @@ if {![llength [all_clocks]]} {
     eco_fail "$::env(CONSTRAINTS_SDC) defines no clock"
 }
 
-# The macros' reads at the slow corner: the listed miss
-# 80 MHz at ss is a listed miss of the block (specification, SRAM timing): on the extracted netlist the macro's read
-# at ss ends after the next rising edge of any capture register that its hold allows, and no repair outside the macro
-# shortens it, since each read data pin drives one capture register beside the pin. The ECO times the paths that start
-# at a macro's clock pin on their own and reports their worst at the slow corner; every other path is judged and
-# repaired with those paths out of setup. This exception lives in the ECO's session alone: sign-off times every path
-# and lists the read paths at ss as pending. Hold on the read paths stays timed, and a repair that lengthens the read
-# paths at the slow corner by more than 0.05 ns fails the ECO.
+# The macros' reads: the listed misses
+# The read setup is a listed miss of the block at ss, tt and ff (specification, SRAM timing): on the macro as drawn the
+# read ends after the next rising edge of any capture register that its hold allows at ss and ff as well as tt, and no
+# repair outside the macro shortens it, since each read data pin drives one capture register beside the pin, and
+# the capture registers' own paths leave no room to clock them later. The ECO times the paths that start at a macro's
+# clock pin on their own and reports their worst at each corner; every other path is judged and repaired with those
+# paths out of setup. This exception lives in the ECO's session alone: sign-off times every path and lists the read
+# paths as pending. Hold on the read paths stays timed, and a repair that lengthens the read paths at either corner by
+# more than 0.05 ns fails the ECO.
 set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *] \
     -filter "is_clock == 1"]
 if {[llength $macro_clock_pins] != 20} {
@@ -68,10 +69,10 @@ if {[llength $macro_clock_pins] != 20} {
 }
 set_false_path -setup -from $macro_clock_pins
 
-# Worst setup slack of the paths from the macros' clock pins at the slow corner: {slack endpoint}
-proc read_setup {} {
+# Worst setup slack of the paths from the macros' clock pins at one corner: {slack endpoint}
+proc read_setup {corner} {
     unset_path_exceptions -setup -from $::macro_clock_pins
-    set ends [find_timing_paths -path_delay max -from $::macro_clock_pins -corner slow -group_path_count 1 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay max -from $::macro_clock_pins -corner $corner -group_path_count 1 -endpoint_path_count 1]
     set figure [list 1e9 none]
     foreach end $ends {
         set figure [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
@@ -142,7 +143,8 @@ proc report_figures {block tag} {
             incr wire_length [$wire getLength]
         }
     }
-    lassign [read_setup] read_setup read_endpoint
+    lassign [read_setup slow] read_setup read_endpoint
+    lassign [read_setup fast] read_setup_fast read_endpoint_fast
     set figures [dict create \
         setup [worst_slack -max -corner slow] \
         setup_tns [total_negative_slack -max -corner slow] \
@@ -156,8 +158,13 @@ proc report_figures {block tag} {
         drc [routing_violations $tag]]
     puts [format "ECO %s: setup %.3f ns (TNS %.3f) at slow, hold %.3f ns (TNS %.3f) at fast, %d slew and %d capacitance misses, %d instances, %d routed nets, %.0f um of wire, %d routing violations" \
         $tag {*}[dict values $figures]]
+    puts [format "ECO %s: setup at fast %.3f ns" $tag [worst_slack -max -corner fast]]
     puts [format "ECO %s: setup of the macros' reads at slow, the listed miss: %.3f ns at %s" $tag $read_setup $read_endpoint]
+    puts [format "ECO %s: setup of the macros' reads at fast, the listed miss: %.3f ns at %s" $tag $read_setup_fast \
+        $read_endpoint_fast]
     dict set figures read_setup $read_setup
+    dict set figures read_setup_fast $read_setup_fast
+    dict set figures setup_fast [worst_slack -max -corner fast]
     if {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0} {
         report_check_types -max_slew -max_capacitance -violators
     }
@@ -300,6 +307,9 @@ set clock_over [typical_clock_slews $rc_rules before]
 set missed {}
 if {[dict get $before setup] < 0} {
     lappend missed "setup"
+}
+if {[dict get $before setup_fast] < 0} {
+    lappend missed "setup at fast"
 }
 if {[dict get $before hold] < 0} {
     lappend missed "hold"
@@ -459,17 +469,23 @@ while {1} {
     set clock_over [typical_clock_slews $rc_rules after]
     set clock_missed [expr {[llength $clock_over] && [lindex $clock_over 0 1] > $clock_slew_limit}]
     puts "ECO after: $antennas antenna violations"
-    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after hold] >= 0 && ![llength $sram_misses] && !$clock_missed)} {
+    if {$round >= 3 || ([dict get $after slew] == 0 && [dict get $after capacitance] == 0 && [dict get $after setup] >= 0 && [dict get $after setup_fast] >= 0 && [dict get $after hold] >= 0 && ![llength $sram_misses] && !$clock_missed)} {
         break
     }
     puts "ECO: round $round left misses, another round"
 }
 set left {}
-if {[dict get $after read_setup] < [dict get $before read_setup] - 0.05} {
-    lappend left [format "the macros' reads at slow lengthened from %.3f to %.3f ns" [dict get $before read_setup] [dict get $after read_setup]]
+foreach {key corner} {read_setup slow read_setup_fast fast} {
+    if {[dict get $after $key] < [dict get $before $key] - 0.05} {
+        lappend left [format "the macros' reads at %s lengthened from %.3f to %.3f ns" $corner [dict get $before $key] \
+            [dict get $after $key]]
+    }
 }
 if {[dict get $after setup] < 0} {
     lappend left "setup"
+}
+if {[dict get $after setup_fast] < 0} {
+    lappend left "setup at fast"
 }
 if {[dict get $after hold] < 0} {
     lappend left "hold"

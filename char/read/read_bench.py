@@ -13,7 +13,7 @@ import spice  # noqa: E402
 PERIOD = 12.5
 FIRST_RISE = 3.5
 ADDRESS_DELAY = 2.0
-# The extracted netlist at ss holds dout for over 8 ns after the last rising edge
+# The extracted netlist at ss holds dout for over 8 ns after the last rising edge, and the drawn one up to 12.5 ns
 TAIL = 12.0
 WORD_A = 0x55555555
 WORD_B = 0xAAAAAAAA
@@ -256,6 +256,7 @@ def main():
     parser.add_argument("--high-phase", type=float, help="high phase of every cycle in ns, with --low-phase")
     parser.add_argument("--low-phase", type=float, help="low phase of every cycle in ns; the period is the sum")
     parser.add_argument("--warmup", type=int, default=WARMUP, help="reads on both ports before the measured two")
+    parser.add_argument("--tail", type=float, default=TAIL, help="simulated time in ns after the last rising edge")
     parser.add_argument("--measure-only", action="store_true",
                         help="measure the waveforms of an earlier run of the same deck without running ngspice")
     arguments = parser.parse_args()
@@ -278,7 +279,7 @@ def main():
             stem += f"_{arguments.period:g}"
         rises, falls = edges(arguments.period, arguments.warmup, arguments.high_phase)
         write_deck(stem + ".sp", stem + ".dat", arguments.corner, netlist, arguments.netlist_file,
-                   arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + TAIL, arguments.warmup)
+                   arguments.devices, arguments.clock_slew, rises, falls, rises[-1] + arguments.tail, arguments.warmup)
         if arguments.measure_only:
             elapsed = 0.0
         else:

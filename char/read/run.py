@@ -50,14 +50,15 @@ PULSE_SEARCH_EXTRACTED = {
 # Bounds of the searches on the drawn netlist, with the widths tried at once in each round. At ss the bounds are
 # the margin search's last trials on the same netlist and decks (run record SRAM margin at ss, the supply case at
 # 30 ns), so they are taken as known. At tt and ff the committed netlist's failing widths lie below, and ss's passing
-# widths on the drawn netlist above.
+# widths on the drawn netlist above; two rounds of six end within 0.1 ns, since a transient there takes 35 to 55
+# minutes.
 PULSE_SEARCH_DRAWN = {
     ("ss", "high"): ("4.75", "5.0833", "0.05", 6, True),
     ("ss", "low"): ("9.9667", "10.1", "0.05", 2, True),
-    ("tt", "high"): ("2.0", "5.1", "0.05", 5, False),
-    ("tt", "low"): ("5.0", "7.5", "0.05", 5, False),
-    ("ff", "high"): ("1.4", "4.0", "0.05", 5, False),
-    ("ff", "low"): ("3.3", "6.3", "0.05", 5, False),
+    ("tt", "high"): ("2.0", "5.1", "0.1", 6, False),
+    ("tt", "low"): ("5.0", "7.5", "0.1", 6, False),
+    ("ff", "high"): ("1.4", "4.0", "0.1", 6, False),
+    ("ff", "low"): ("3.3", "6.3", "0.1", 6, False),
 }
 
 # A read at ss outlasts the design's 6.25 ns low phase, so ss runs at a longer period: 20 ns on the wired
@@ -67,6 +68,10 @@ PULSE_SEARCH_DRAWN = {
 # searches ran at 30 ns
 PERIODS = {"wired": {"ss": 20.0}, "reduced": {}, "extracted": {"ss": 25.0},
            "drawn": {"ss": 30.0, "tt": 22.0, "ff": 18.0}}
+
+
+# The drawn netlist at ss holds dout up to about 12.5 ns after the rising edge before it falls under 10% of the supply
+TAILS = {"ss": 20.0, "tt": 12.0, "ff": 12.0}
 
 
 def prepare(build, corner, kind):
@@ -164,6 +169,8 @@ def main():
             output = os.path.join(work, f"{run_id}.csv")
             command = [sys.executable, os.path.join(HERE, "read_bench.py"), *common, "--clock-slew", str(slew),
                        "--run", run_id, "--output", output]
+            if arguments.netlist == "drawn":
+                command += ["--tail", str(TAILS[corner])]
             jobs.append((corner, run_id, command, output))
         for slew in (float(text) for text in arguments.pulse_slews.split(",")):
             for pulse in ("high", "low"):
