@@ -189,7 +189,7 @@ def side_by_side(arguments, netlist):
     the failing width the largest one below it that read wrong."""
     outcomes = {}
     failing, passing = arguments.low, arguments.high
-    first = True
+    first = not (arguments.bounds_known and passing - failing <= arguments.resolution)
     while first or passing - failing > arguments.resolution:
         bounds = [] if (arguments.bounds_known or not first) else [failing, passing]
         room = max(1, arguments.parallel - len(bounds))

@@ -50,14 +50,15 @@ PULSE_SEARCH_EXTRACTED = {
 # Bounds of the searches on the drawn netlist, with the widths tried at once in each round. At ss the bounds are
 # the margin search's last trials on the same netlist and decks (run record SRAM margin at ss, the supply case at
 # 30 ns), so they are taken as known. At tt and ff the committed netlist's failing widths lie below, and ss's passing
-# widths on the drawn netlist above; two rounds of six end within 0.1 ns, since a transient there takes 35 to 55
-# minutes.
+# widths on the drawn netlist above. A transient there takes 35 to 55 minutes, so the low phases, which the block's
+# 50% clock nearly meets at tt and ff, end within 0.1 ns in two rounds, and the high phases, at about half the
+# block's high phase, in one round of five widths.
 PULSE_SEARCH_DRAWN = {
     ("ss", "high"): ("4.75", "5.0833", "0.05", 6, True),
     ("ss", "low"): ("9.9667", "10.1", "0.05", 2, True),
-    ("tt", "high"): ("2.0", "5.1", "0.1", 6, False),
+    ("tt", "high"): ("2.0", "5.1", "0.8", 5, False),
     ("tt", "low"): ("5.0", "7.5", "0.1", 6, False),
-    ("ff", "high"): ("1.4", "4.0", "0.1", 6, False),
+    ("ff", "high"): ("1.4", "4.0", "0.8", 5, False),
     ("ff", "low"): ("3.3", "6.3", "0.1", 6, False),
 }
 
