@@ -111,7 +111,10 @@ def collect(runs, output):
     rows = []
     for path in runs:
         with open(path, newline="") as source:
-            trials = [row for row in csv.DictReader(source) if row["step"] == "trial"]
+            reader = csv.DictReader(source)
+            if not reader.fieldnames or "step" not in reader.fieldnames:
+                sys.exit(f"split failed: {path} is not a record of the pulse bench")
+            trials = [row for row in reader if row["step"] == "trial"]
         if len(trials) != 1:
             sys.exit(f"split failed: {path} holds {len(trials)} reads, expected one")
         row = trials[0]
