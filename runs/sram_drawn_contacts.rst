@@ -4,8 +4,8 @@ The drawn contacts and the supply split at tt
 Release 1.5 found that the macro misreads at tt at 80 MHz with the 50% clock once the extracted netlist keeps
 the supply nets inside the macro and every transistor's source contact (run record SRAM margin at ss: what the
 extracted netlist leaves out, section The supply case at tt and ff). That case put two things in at once: the
-resistance of the supply rails and straps inside the macro, and the single diffusion contact that the kit's layout draws on
-each source strip. This record lists the contacts as the layout draws them, splits the supply case into its two
+resistance of the supply rails and straps inside the macro, and the single diffusion contact that the kit's
+layout draws on each source strip. This record lists the contacts as the layout draws them, splits the supply case into its two
 parts, and reads each part once at tt with the clock of that section, to tell the memory release's owners which
 part causes the misread.
 
@@ -21,19 +21,20 @@ Contacts in the kit's layout
 (``sky130_sram_macros/mag``), walks the hierarchy from the macro down, and takes every cell that draws a
 transistor gate. In each such cell it joins the touching diffusion tiles between gates into strips, measures
 each strip's width along the gate that it borders, and counts the diffusion contact cuts on it as Magic writes
-them (0.17 um squares at 0.17 um spacing). The shapes of placed cells that draw no
-transistor of their own, such as the contact cells, are taken into the cell that places them. Every strip is a row of ``char/results/contacts.csv``.
+them (0.17 um squares at 0.17 um spacing). The shapes of placed cells that draw no transistor of their own, such
+as the contact cells, are taken into the cell that places them. Every strip is a row of
+``char/results/contacts.csv``.
 
 The 40 transistor cells that the macro's compiler generated (``*mos_m*_w*``, the decoders, drivers, precharge,
 column multiplexer and control logic) draw exactly one 0.17 um contact on each source and drain strip, whatever
-the finger's width. Of their 452 strips, 450 carry one contact, from 0.36 um to 7 um wide, and the other two are
-the uncontacted inner ends of the two transistors that share diffusion with a neighbour by design
-(``sactive``). None carries two. The widest strip with a single contact is 7 um, on both sides of the word line
-driver's NMOS and PMOS, which the macro places 258 times each (two ports of 129 rows). The hand-drawn library
+the finger's width. Of their 452 strips, 450 carry one contact, from 0.36 um to 7 um wide. The other two are
+inner nodes of the three-transistor stack in ``pnand3`` (the ``sactive`` ends), which need none. None carries
+two. The widest strip with a single contact is 7 um, on both sides of the word line
+driver's NMOS and PMOS, which the macro places 258 times each. The hand-drawn library
 cells fill their wide strips instead: the flip-flop has 7 contacts on its 3 um PMOS strips and 2 on its 1 um
 NMOS strips, the sense amplifier 2, 3 and 6 on its 0.65, 1.26 and 2 um strips, and the write driver 3 on its
-1 um strips. The bit cells have one contact on each strip that lies inside the cell; the rest of their strips
-end at the cell's edge, where a half contact is completed by the mirrored neighbour.
+1 um strips. The bit cell carries a whole contact on 5 of its 19 strips. Most of the others end at the cell's edge,
+where a half contact is completed by the mirrored neighbour.
 
 Over the whole macro the listing finds 48 transistor cells and 588 strips, 174,778 as placed, of which 492
 carry one contact (51,096 as placed), from 0.21 to 7 um wide. One cell,
@@ -107,7 +108,8 @@ How a source contact appears in the extraction
 ----------------------------------------------
 
 The supply case (``char/margin/supply.py``) rebuilt both supply nets from Magic's resistance file
-``periphery.res.ext``: 56,513 resistors between 38,916 nodes. Magic names each transistor terminal on a supply
+``periphery.res.ext``: 56,513 resistors, whose ends are 38,916 nodes of the netlist once the pin rings' nodes
+are counted as the two ideal supplies. Magic names each transistor terminal on a supply
 net as a node of its own (``vccd1.t12``), and 5,788 source terminals sit on the supply nets. The resistance file
 gives no layer for a resistor, and it merges resistors in series, so the layer of each node was taken from the
 flattened layout that the extraction read (``periphery.mag``).
