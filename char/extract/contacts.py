@@ -110,7 +110,7 @@ class Layout:
         return found
 
 
-def shared_edge(first, second):
+def common_border(first, second):
     """Length of the border that two rectangles share, and whether it runs along y."""
     left, bottom, right, top = first
     other_left, other_bottom, other_right, other_top = second
@@ -150,7 +150,7 @@ def strips(layout, name):
     for i, (_, first) in enumerate(diffusion):
         for j in range(i + 1, len(diffusion)):
             second = diffusion[j][1]
-            if shared_edge(first, second)[0] > 0 or overlap(first, second):
+            if common_border(first, second)[0] > 0 or overlap(first, second):
                 parent[root(i)] = root(j)
     groups = collections.defaultdict(list)
     for index in range(len(diffusion)):
@@ -167,7 +167,7 @@ def strips(layout, name):
         devices = set()
         for gate_layer, gate in gates:
             for _, rectangle in members:
-                length, _ = shared_edge(rectangle, gate)
+                length, _ = common_border(rectangle, gate)
                 if length > 0:
                     beside[gate] += length
                     devices.add(GATES[gate_layer])
@@ -187,7 +187,7 @@ def strips(layout, name):
 
         for i, first in enumerate(contacts):
             for j in range(i + 1, len(contacts)):
-                if shared_edge(first, contacts[j])[0] > 0:
+                if common_border(first, contacts[j])[0] > 0:
                     area_parent[area_root(i)] = area_root(j)
         areas = collections.defaultdict(list)
         for index, rectangle in enumerate(contacts):
