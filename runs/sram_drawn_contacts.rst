@@ -197,10 +197,9 @@ bench at 6.25 ns high and 6.25 ns low (12.5 ns, the 50% clock at 80 MHz), 0.155 
 CASE_flat.spice --devices devices_CASE_tt.spice --map CASE_map.json --high-phase 6.25 --low-phase 6.25 --run
 split_CASE --work DIR --output CASE.csv``
 
-The two ran side by side, queued with the other characterization runs of the release
-through the shared slot folder. A read is right when every 1 reaches 90% of the supply within half a period after
-its rising edge and every 0 stays under 10% in the last 0.5 ns before it. A 1 that is still under 90% at its
-rising edge counts as late but right. The results are ``char/results/split_tt.csv``.
+The two ran side by side, queued for ngspice slots with the release's other characterization runs. A read is
+right when every 1 reaches 90% of the supply within half a period after its rising edge and every 0 stays under
+10% in the last 0.5 ns before it. A 1 that is still under 90% at its rising edge counts as late but right. The results are ``char/results/split_tt.csv``.
 
 .. list-table:: Reads at tt_025C_1v80, 0.155 ns clock slew
    :header-rows: 1
