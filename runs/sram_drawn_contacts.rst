@@ -267,8 +267,9 @@ late but right. Together they lose bits on both ports (116 in the supply case's 
 to the slowing, but the rails and straps inside the macro decide the misread. Release 1.5 had expected the
 contacts to matter more.
 
-The control signals show the same order. In the first four cycles the word line enable crosses half the supply
-1.40 and 1.52 ns after the falling edge on ports 1 and 0 with the contacts alone, 2.31 to 2.67 ns with the rails
+The control signals show the same order, read from the probes ``wl_en`` and ``s_en`` of the same three
+transients with ``spice.crossing`` (no script of the project records them). In the first four cycles the word
+line enable crosses half the supply 1.40 and 1.52 ns after the falling edge on ports 1 and 0 with the contacts alone, 2.31 to 2.67 ns with the rails
 alone and 2.54 to 2.86 ns in the supply case. The sense enable reaches the full supply in every cycle only with
 the contacts alone, 6.1 ns (port 0) and 6.3 ns (port 1) after the falling edge at half the supply. Within one
 period after the falling edge it peaks at 0.56 to 1.03 V with the rails alone and at 0.29 to 0.47 V in the supply
