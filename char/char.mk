@@ -4,7 +4,7 @@ CHAR_BUILD ?= $(abspath $(BUILD)/char)
 CHAR_JOBS ?= 5
 PYTHON_EXE ?= python3
 
-.PHONY: char-read char-extract char-read-extracted char-read-drawn char-patterns sram-timing
+.PHONY: char-read char-extract char-contacts char-read-extracted char-read-drawn char-patterns sram-timing
 
 # Extracted netlist of the macro: the periphery and its routing flat with resistance from a copy of the kit's
 # layout whose array is cut down to the ends of its lines, the array's lines measured on three-column and
@@ -31,6 +31,10 @@ char-extract:
 	    --extraction $(EXTRACT_BUILD)/periphery/periphery.ext --map $(CHAR_BUILD)/netlist/extracted.json \
 	    --output $(CHAR_BUILD)/netlist/drawn.sp
 	$(PYTHON_EXE) char/extract/check_devices.py $(CHAR_BUILD)/netlist/drawn.sp
+
+# Diffusion strips and contacts of every transistor cell in the kit's layout of the macro
+char-contacts:
+	$(PYTHON_EXE) char/extract/contacts.py --output char/results/contacts.csv
 
 # The extracted netlist's reads take 7 to 17 minutes each (ss at a 25 ns period, since no ss read completes at
 # 80 MHz); every clock slew of the grid is read, and the pulse widths are searched at 0.155 ns alone
