@@ -10,8 +10,9 @@ This record takes the list in the section What is left out of that run record, o
 
 Two items move the minimums far past the window. The periphery's supply resistance, which the assembly had
 dropped, makes the macro need between 9.97 and 10.10 ns of low phase and between 4.75 and 5.08 ns of high phase
-(searches stopped at 0.13 and 0.33 ns for time), up to 1.73 and 2.04 ns more than on the committed netlist. Most of it is
-probably each transistor's single source contact, which the kit's layout draws and the extraction gives. The
+(searches stopped at 0.13 and 0.33 ns for time), up to 1.73 and 2.04 ns more than on the committed netlist. We took most
+of it to be each transistor's single source contact; release 1.6 ran the two parts apart at tt and found the supply
+nets' resistance to be the cause (run record The drawn contacts and the supply split at tt). The
 coupling between the two bit lines of a port, which the ladder had counted as to ground, adds 0.28 ns to the high
 phase. The word line's contacts and poly move neither phase, the columns do not differ, and the array's checks
 leave the ladder on the safe side. With 5% for the cells, the margin comes to 25.7% on the low phase and 81.0% on the
@@ -199,7 +200,9 @@ The rails and the source contacts were not run apart. The rails reach the region
 each source strip of a PMOS has 585 ohm of contact, so we expect most of the slowing to come from the contacts,
 which the committed netlist already carried on the drain side. A case with the source contacts and diffusion
 shorted, the rails alone, would settle the split. Whether one 0.17 um contact on a 7 um finger is what the kit
-meant is a question about the kit's layout, and the case takes the layout as drawn.
+meant is a question about the kit's layout, and the case takes the layout as drawn. Release 1.6 ran that split
+at tt, and it went the other way: with the rails alone the macro misreads at 80 MHz, with the contacts alone it
+reads right (run record The drawn contacts and the supply split at tt).
 
 2. Word line contacts and poly
 ------------------------------
@@ -446,7 +449,7 @@ the committed netlist at the worst macro pin's phases at tt in release 1.5's lay
 
 With the supplies' resistance and the source contacts as the layout draws them, the macro misreads at tt at 80 MHz
 with the 50% clock, and reads right at 15 ns. The case is a bound, since the rails and the source contacts were not
-run apart, but the contacts are drawn so: the kit's ``pmos_m10_w7_000_sli_dli_da_p`` layout, for one, has a single
+run apart, but the contacts are drawn so: the kit's ``pmos_m1_w7_000_sli_dli_da_p`` layout (the word line driver's PMOS, one 7 um finger), for one, has a single
 0.17 um diffusion contact in the middle of each 7 um strip.
 
 At ff the supply case read right at 80 MHz with the 50% clock (6.25 and 6.25 ns, 2,030 s), with every one of the
