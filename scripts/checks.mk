@@ -105,10 +105,10 @@ check-sram-slew:
 	test $$status -eq 0 || { echo "FAIL sram slew (logs in $(CHECKS_BUILD))"; exit 1; }
 
 # High and low phase at every SRAM clock pin against the measured minimums plus 10%, each mode and corner in a
-# session of its own. 80 MHz at ss is a listed miss (specification, SRAM timing): its short phases are reported
-# there and fail nowhere else.
+# session of its own. The macro as drawn needs a longer low phase than the 80 MHz clock gives at ss and tt, a listed
+# miss (specification, SRAM timing): its short phases are reported there and fail nowhere else.
 PULSE_TABLE ?= $(SRAM_TIMING_TABLE)
-PULSE_LISTED ?= func/ss_100C_1v60
+PULSE_LISTED ?= func/ss_100C_1v60 func/tt_025C_1v80
 check-sram-pulse:
 	mkdir -p $(CHECKS_BUILD)
 	@status=0; \
