@@ -586,6 +586,18 @@ figures before any RTL, and these are the findings.
        amplifier, precharge, array and row decoder (the row predecoders that either uses are the same); the
        column multiplexer's transistors, the bit cell's small devices and the diffusion areas differ, and the
        other macro's control drivers are 4 to 15 times narrower. Netlists read, not simulated.
+   * - R52
+     - The netlist behind the SRAM views carried each transistor's drain-side diffusion contact but tied the source
+       side and the macro's supply nets to ideal supplies, while the kit's layout draws the source side as it draws
+       the drain, one contact on each strip. Release 1.5's margin case with both in misread at tt at 80 MHz with the
+       50% clock, so the views' "met at tt and ff" rested on a netlist that left out a drawn resistance.
+     - serious
+     - The drawn netlist, with the supply nets' resistance and every source contact as drawn, is the views' basis at
+       ss, tt and ff; the views are rebuilt from it with no row scaled and the layout is closed on them; the misses
+       that the macro as drawn causes at tt and ff are listed like the one at ss.
+     - Run record SRAM read on the drawn netlist; run record The drawn contacts and the supply split at tt (the
+       supply nets' resistance alone misreads at tt, the source contacts alone read right); run record Release 1.6
+       for the layout and sign-off.
 
 Looked for and not found: a row shared by both ports on this RTL (the assertion of run record One row on both ports
 of the SRAM macros never fired), and an error in the window arithmetic itself (the trial's windows close at 6.66%,

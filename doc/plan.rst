@@ -726,39 +726,40 @@ build time into the build's SRAM view folder, which synthesis, placement, the tr
 sign-off and the hand-off views read by role. The benches, the netlists and what they leave out are described in the
 characterization folder's README.
 
-From release 1.4 the read rows come from a netlist extracted from the kit's layout of the macro. The periphery and
-all its routing (clock buffers, decoders and word line drivers, replica bit line and sense enable, precharge, column
-multiplexer, sense amplifiers and the ``dout`` route) are extracted flat with resistance and capacitance, and the
-array is the kit's cells on RC ladders measured on three-column and three-row strips of the array. It still leaves
-out the supplies' resistance inside the macro, the coupling between the array's lines (counted as to ground), a
-figure for each column apart from the strip's, the word lines' poly and contact resistance, and any difference
-between the cells' layout and the kit's schematic, so every figure of the table is an estimate and the constraints
-keep their 10% derate on the macro's delays. No row is scaled from another corner. Setup and hold come from the
-macro's input registers and their clock buffer alone (the periphery netlist), as in release 1.3.
+From release 1.6 the read rows come from the macro as its layout draws it, the drawn netlist. It is the netlist
+extracted from the kit's layout, in which the periphery and all its routing (clock buffers, decoders and word line
+drivers, replica bit line and sense enable, precharge, column multiplexer, sense amplifiers and the ``dout`` route)
+are flat with resistance and capacitance and the array is the kit's cells on RC ladders measured on strips of the
+array, with the macro's supply nets and every transistor's source contact put in as drawn. Release 1.4's table left
+those out and tied them to ideal supplies (review R52). The drawn netlist still leaves out the coupling between the
+array's lines (counted as to ground), the word lines' poly and contact resistance and any difference between the
+cells' layout and the kit's schematic, so every figure of the table is an estimate and the constraints keep their
+10% derate on the macro's delays. No row is scaled from another corner. Setup and hold come from the macro's input
+registers and their clock buffer alone (the periphery netlist), as in release 1.3.
 
-.. list-table:: SRAM timing by corner (release 1.4's table; clock slew 0.02 to 0.3 ns, ``dout`` load 2 to 28 fF)
+.. list-table:: SRAM timing by corner (release 1.6's table; clock slew 0.02 to 0.3 ns, ``dout`` load 2 to 28 fF)
    :header-rows: 1
 
    * - Figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-     - Release 1.3 (ss scaled, tt and ff wired)
+     - Release 1.4 (extracted netlist)
    * - Read access from the falling edge (ns)
-     - 7.85 to 9.15
-     - 4.80 to 5.79
-     - 3.98 to 4.17
-     - 6.33 to 6.93, 3.74 to 4.10, 2.63 to 2.89
+     - 9.69 to 12.60
+     - 6.09 to 8.68
+     - 6.26 to 6.78
+     - 7.85 to 9.15, 4.80 to 5.79, 3.98 to 4.17
    * - ``dout`` rising slew (ns)
-     - 1.39 to 2.33
-     - 1.32 to 1.65
-     - 1.06 to 1.28
-     - up to 1.32, 0.78, 0.64
+     - 1.33 to 3.64
+     - 2.76 to 2.91
+     - 2.35 to 2.43
+     - 1.39 to 2.33, 1.32 to 1.65, 1.06 to 1.28
    * - Valid time after the next selected rising edge (ns)
-     - 5.15 to 6.57
-     - 3.03 to 3.61
-     - 2.14 to 2.39
-     - 3.21 to 4.45, 1.78 to 2.34, 1.23 to 1.52
+     - 9.94 to 11.88
+     - 7.24 to 8.32
+     - 5.63 to 6.43
+     - 5.15 to 6.57, 3.03 to 3.61, 2.14 to 2.39
    * - Input setup (ns)
      - -0.40 to -0.19
      - -0.27 to -0.12
@@ -770,14 +771,16 @@ macro's input registers and their clock buffer alone (the periphery netlist), as
      - 0.10 to 0.21
      - the same
    * - Clock high / low at least (ns)
-     - 3.05 / 8.41
-     - 2.02 / 4.89
-     - 1.45 / 3.39
-     - 3.04 / 5.75, 1.80 / 3.40, 1.20 / 2.38
+     - 4.99 / 10.06
+     - 4.33 / 6.61
+     - 3.35 / 5.01
+     - 3.05 / 8.41, 2.02 / 4.89, 1.45 / 3.39
 
-The ss reads were simulated at a 25 ns period, since no ss read completes inside the 6.25 ns low phase. Access is
-taken from the falling edge and the valid time from the rising edge, so the period enters neither figure. The pulse
-widths were searched from both sides at 0.155 ns of clock slew only and stand for every clock slew.
+No corner reads within the 6.25 ns low phase on the drawn netlist, so the reads were simulated at a 30 ns period at ss,
+22 ns at tt and 18 ns at ff. Access is taken from the falling edge and the valid time from the rising edge, so the
+period enters neither figure. The pulse widths were searched at 0.155 ns of clock slew only and stand for every clock
+slew; at tt and ff the low phases are bracketed within 0.1 ns and the high phases within 0.8 ns, and the table takes
+the passing widths (run record SRAM read on the drawn netlist).
 
 Read data rise only after the falling edge and fall only after the next selected rising edge, when the precharge
 rejoins the sense amplifier to the bit lines, so the views carry a ``falling_edge`` arc with rising tables and a
@@ -787,19 +790,21 @@ slew) and each clock pin the largest clock slew of the table. The views carry no
 read data pins are held to the constraints' 0.75 ns, which their own edge exceeds at every corner whatever the load.
 
 80 MHz at ss is a listed miss of the memory release, final after three courses (run record SRAM read at ss: the
-third course of release 1.5). Each measured with the other phase long, the macro needs a low phase of 8.41 ns and a
-high phase of 3.05 ns at ss, and with 10% on each the two take 12.6 ns of the 12.5 ns period. With both phases short
-in every cycle it needs more: no split of 12.5 ns reads right at ss, and the nearest right split is 3.2 ns high with
-9.4 ns low, so no shaping of the SRAM clock can serve. The views carry the single-phase minimums, which hold where
-the other phase is long, as at the 50% duty of tt and ff. At ss port 1 also loses every read that turns all 32 bits from 1 to 0, at a 25 ns period
-too, because the NMOS column multiplexer precharges the sense amplifier's inputs only to about 1.0 V while its latch
+third course of release 1.5), and on the drawn netlist 80 MHz at tt is one too. With the other phase long the macro
+as drawn needs a low phase of 10.06 ns at ss and 6.61 ns at tt, more than the 50% clock gives its pins, and with
+release 1.5's margin basis it needs a 50% clock of 21.12 ns at ss, 13.88 ns at tt and 10.54 ns at ff (run record
+SRAM read on the drawn netlist). With both phases short in every cycle it needs more: on the extracted netlist no
+split of 12.5 ns read right at ss, so no shaping of the SRAM clock can serve. The views carry the single-phase
+minimums, which hold where the other phase is long. At ss port 1 also loses every read that turns all 32 bits from 1
+to 0, because the NMOS column multiplexer precharges the sense amplifier's inputs only to about 1.0 V while its latch
 holds the last value. In the runs so far such reads were lost only while port 0 read the same row in the same cycle,
-and reads after unselected cycles read right. The block never puts both ports of a macro on one row in a cycle in
-which port 1 reads (below), so this loss does not concern it, and the phases alone keep 80 MHz at ss a miss. At ss
-the capture registers clock as late as the valid time allows and still miss setup on the read data paths, and the
-clock pins' low phase is short of the minimum. Both stay on the pending list with their figures
-(README). tt and ff meet every figure with the 10% on the pulse widths, and the layout is closed on all three
-corners for every other path.
+and the block never puts both ports of a macro on one row in a cycle in which port 1 reads (below), so this loss does
+not concern it. The macro's read ends after the capture registers' clock edge at every corner (12.56, 8.65 and
+6.75 ns after the falling edge on port 0), so the read data paths miss setup at ss, tt and ff. The capture registers
+clock as late as their own paths allow; clocked later, those paths miss by as much (run record Release 1.6). The read
+setup at all three corners and the pulse width at ss and tt stay on the pending list with their figures (README).
+Every other path meets setup and hold at all three corners, and the read data's long valid time gives their hold
+several nanoseconds.
 
 One row on both ports
 ~~~~~~~~~~~~~~~~~~~~~
