@@ -7,6 +7,44 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps the function at the ports, the pins and the outline (``make signoff`` compares its abstract with
+release 1.2's). What changes for a top is the macro's timing, and with it the layout. The SRAM views now come from
+the macro as its layout draws it: the extracted netlist with the macro's supply nets and every transistor's source
+contact (run record SRAM read on the drawn netlist). Synthesis reads the views, so the layout is new from synthesis
+on and was closed again on them. Figures of release 1.6 are from run R3 in the runs folder's table of runs (run
+record Release 1.6); every figure through a macro is an estimate. What follows is a finding on the memory release's
+macro, ``sky130_sram_1kbyte_1rw1r_32x256_8``, as much as on the block.
+
+- The macro as drawn does not meet an 80 MHz clock at ss or at tt. Its read ends up to 12.56 ns after the falling
+  edge at ss, 8.65 ns at tt and 6.75 ns at ff, and it needs a low phase of 10.06 ns at ss, 6.61 ns at tt and
+  5.01 ns at ff. With 5% on both phases and the bit line coupling's 9.19% on the high phase, the macro needs a
+  50% clock of at least 21.12 ns (47.3 MHz) at ss, 13.88 ns (72.0 MHz) at tt and 10.54 ns (94.9 MHz) at ff, each read right
+  once at that period. The block's tree takes up to 0.35 ns from the low phase at the worst pin at ss and 0.21 ns at
+  tt (sign-off's pulse width in run R3), which a top adds to the period.
+- The read paths miss setup at every corner, by 3.68 ns at ss, 2.15 ns at tt and 0.47 ns at ff (run R3), since the
+  read ends after the capture registers' clock edge. The capture registers cannot be clocked later: their own paths
+  then miss by as much (run record Release 1.6, trial T3). A read path runs over half a cycle, so it gains half of
+  any period added: with this block's capture registers the read paths would meet setup at 19.86 ns at ss, 16.81 ns
+  at tt and 13.44 ns at ff (12.5 ns and twice the miss; the block was not timed at those periods). A top that must
+  read the macros at a corner therefore needs the larger of that period and the macro's own with the tree's loss:
+  21.82 ns at ss, 16.81 ns at tt and 13.44 ns at ff. The pulse width at the macros' clock pins misses at ss and
+  tt. All five stay on the pending list as misses of the memory release; every path that does not start at a macro
+  meets setup and hold at every corner.
+- The cause, for the memory release's owners: with the supply nets' resistance alone the macro misreads at tt at
+  80 MHz, and with the source contacts alone it reads right (run record The drawn contacts and the supply split at
+  tt). The kit's layout also draws one 0.17 um contact on each source and drain strip of every generated
+  transistor cell, up to the 7 um fingers of the word line drivers; those contacts alone make every 1 late by up to
+  0.41 ns at tt but read right.
+- The read data now stay valid long after the next selected rising edge (at least 10.0 ns at ss, 7.3 ns at tt, 5.7
+  ns at ff), so hold on the read paths has several nanoseconds to spare. Their edge is up to 3.23 ns at ss, 2.87 ns
+  at tt and 2.36 ns at ff, over the constraints' 0.75 ns, as before a pending item.
+- Release 1.5's figures that changed: setup at tt and ff (met before, +1.29 and +2.05 ns), the pulse width at tt
+  (met before), the read data slews, and the figures of the new layout in the README. The insertion delays and port
+  budgets below are release 1.0's unless a later run is named, and were not measured again.
+
 Release 1.5
 -----------
 

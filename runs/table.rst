@@ -281,3 +281,22 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 652,812, 47.4% (sign-off)
      - ``release_1_5.rst``
+   * - T2, ``make gds`` at ``e6d2867`` on a provisional drawn table (read rows from some clock slews, placeholder
+       pulse widths at tt and ff) in a scratch clone, then ``signoff run --only timing`` (trial, not a release)
+     - layout to GDS with the ECO; sign-off's ``slack``, ``electrical`` and related groups alone
+     - -3.34 (read paths; +0.778 flow on every other path)
+     - -1,019 (read paths only)
+     - +0.099
+     - not read
+     - 0 (router) and not run
+     - not read
+     - ``release_1_6.rst``
+   * - T3, trial T2 with the SRAM capture delays extended to fifteen ``clkdlybuf4s50_2`` (trial, not a release)
+     - layout to the ECO, which stopped on the misses left
+     - -5.336 flow at slow (the capture registers' paths); read paths +0.357 flow
+     - -2,394 (flow)
+     - +0.107 flow at fast; -1.48 at ss on E's port 0 read data
+     - not read
+     - 0 (router)
+     - not read
+     - ``release_1_6.rst``
