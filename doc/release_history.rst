@@ -1,8 +1,8 @@
 Lugworm-CE release history
 ==========================
 
-Lugworm-CE has had six releases, 1.0 to 1.5. Each release below is given with what it changed, the runs that
-measured it and what it left open. Its release note (Lugworm-CE release 1.0 to Lugworm-CE release 1.5) holds the full
+Lugworm-CE has had seven releases, 1.0 to 1.6. Each release below is given with what it changed, the runs that
+measured it and what it left open. Its release note (Lugworm-CE release 1.0 to Lugworm-CE release 1.6) holds the full
 table of figures, and its runs are in the runs folder's table of runs. Commits are cited by hash, since a new
 checkout may not carry the tags.
 
@@ -49,6 +49,11 @@ the count it was built with.
      - ``c8ca00c`` (tag ``v1.5``)
      - ``make signoff``
      - release 1.5 from the RTL, at the pinned thread count whatever ``NUM_CORES`` says
+   * - 1.6
+     - ``c5cbe5d`` or later (tag ``v1.6``)
+     - ``make signoff``
+     - release 1.6 on the drawn SRAM views, at the pinned 14 threads; ``make char-extract`` and ``make
+       char-read-drawn`` measure the views' table again, in about four hours on 14 cores
 
 Three folders hold committed views. ``views/`` holds release 1.4's text views (commit ``a58d4c5``), which release 1.5
 kept file for file. ``views_1_2/`` holds copies of release 1.2's views as ``views/`` held them at ``4a16914``, and
@@ -197,3 +202,18 @@ the digit, since its netlist, DEF, GDS and parasitics equal run O's byte for byt
 at ``b387bdf``, failed only on the eight pending items, with 30 passed, ``rebuilt`` and ``record`` among them. In
 runs O and R1 sign-off's RTL check proved 8,760 of 9,984 registers' next states and rested the rest on 64 random
 runs of 20,000 cycles, as in every release.
+
+Release 1.6
+-----------
+
+Release 1.6 takes the SRAM views from the macro as its layout draws it: the extracted netlist with the macro's supply
+nets and every transistor's source contact, which release 1.4's netlist had tied to ideal supplies (design review
+R52, run record SRAM read on the drawn netlist). On it no corner reads within 6.25 ns: the read ends up to 12.56 ns
+after the falling edge at ss, 8.65 ns at tt and 6.75 ns at ff, and the macro needs a 50% clock of 21.12, 13.88 and
+10.54 ns, each read right once at that period. The supply nets' resistance, not the single source contacts, makes the
+macro misread at tt at 80 MHz (run record The drawn contacts and the supply split at tt). Synthesis reads the views,
+so the layout is new from synthesis on. Run R3, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+``dc85148``, ended SIGNOFF OPEN on the eleven pending items: read setup at ss, tt and ff (-3.68, -2.15 and -0.47 ns),
+the pulse width at ss and tt (-4.15 and -0.57 ns) and the read data slew at every corner in both modes. Every other
+path meets setup and hold at every corner. Trial T3 showed that the capture registers cannot be clocked later to
+serve the reads, since their own paths then miss by as much (run record Release 1.6).

@@ -300,3 +300,14 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 (router)
      - not read
      - ``release_1_6.rst``
+   * - R3, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``dc85148``, release 1.6, default thread
+       count (14 for the layout)
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison; SIGNOFF OPEN on the
+       pending items only; layout files equal those of the build that wrote the committed views
+     - -3.680 (listed miss; +1.206 on every other path)
+     - -1,162 (read paths only)
+     - +0.107 (+0.468 at ss)
+     - not read
+     - 0 and 0
+     - cell area 654,251, 47.4% (sign-off)
+     - ``release_1_6.rst``
