@@ -159,6 +159,10 @@ whole at that edge. These periods are the macro's own, at its pins, with an idea
 phases fit an 80 MHz clock; at ss and tt they do not. A top adds the block's duty distortion at the
 pins and the read paths' setup through the block's capture registers (integration notes, Release 1.6).
 
+On bad inputs the scripts stop and write nothing: ``period.py`` on release 1.5's table stopped with "has no drawn
+pulse widths at ss", ``run_times.py`` on an empty build folder with "no bench logs", and the read bench on the drawn
+netlist without its node map with "the drawn netlist needs its map (--map)".
+
 What is left out
 ----------------
 
