@@ -779,7 +779,7 @@ registers and their clock buffer alone (the periphery netlist), as in release 1.
 No corner reads within the 6.25 ns low phase on the drawn netlist, so the reads were simulated at a 30 ns period at ss,
 22 ns at tt and 18 ns at ff. Access is taken from the falling edge and the valid time from the rising edge, so the
 period enters neither figure. The pulse widths were searched at 0.155 ns of clock slew only and stand for every clock
-slew; at tt and ff the low phases are bracketed within 0.1 ns and the high phases within 0.8 ns, and the table takes
+slew; at tt and ff the low phases are bracketed within 0.11 ns and the high phases within 0.8 ns, and the table takes
 the passing widths (run record SRAM read on the drawn netlist).
 
 Read data rise only after the falling edge and fall only after the next selected rising edge, when the precharge

@@ -46,15 +46,16 @@ after rising edge 5" after about 2,560 s, and three that had not started were st
 longer tail.
 
 At most 14 ngspice ran at once, one thread each, queued through the lock files of one slot folder, pulse rounds
-first; one ff read ran outside the queue as the fifteenth. A transient took 35 to 45 minutes at ss, 35 to 40 at tt
-and 50 to 57 at ff, and 2.3 to 3.3 GB. ``char/read/run_times.py`` writes every transient with its outcome and
+first; two ff reads ran outside the queue, as the fifteenth and sixteenth. A transient took 34 to 50 minutes at ss, 25 to 40 at tt
+and 32 to 57 at ff, and 2.3 to 3.3 GB. ``char/read/run_times.py`` writes every transient with its outcome and
 ngspice time to ``char/results/runs_drawn.csv``.
 
 The pulse searches try several widths at once (``pulse_bench.py --parallel``). At ss they started from the margin
 search's last passing and failing widths on the same netlist and decks (release 1.5's supply case at 30 ns) as known
 bounds: one round of six widths for the high phase and one of two for the low phase. At tt and ff a first round of
 five widths ran from the extracted netlist's failing width to ss's passing width on the drawn netlist. The low phases
-then ran a second round of six inside the first round's bracket, to 0.1 ns. The high phases stopped after the first
+then ran a second round of six inside the first round's bracket, to 0.089 ns at tt and 0.107 ns at ff; the search at
+ff had started a third round for its last 7 ps, which was stopped unfinished and is not in the results. The high phases stopped after the first
 round, with brackets of 0.78 and 0.65 ns, since the block's high phase is about 6 ns at both corners. Each second
 round is a search of its own, started from the first round's bracket as known bounds, which is what the committed
 configuration in ``run.py`` repeats in one search.
@@ -173,6 +174,6 @@ What is left out
 - The setup and hold rows come from the macro's input registers on their own netlist (the periphery netlist), as
   in release 1.3, not from the drawn netlist.
 - The least phases were searched with the other phase long, at 0.155 ns of clock slew only; at tt and ff the low
-  phases are bracketed within 0.1 ns and the high phases within 0.78 and 0.65 ns, and the views take the passing
+  phases are bracketed within 0.11 ns and the high phases within 0.78 and 0.65 ns, and the views take the passing
   widths. The joint search (both phases short) ran only at ss on the extracted netlist.
 - Sign-off's models check of the corner views was not run, since each arc would simulate the whole macro.
