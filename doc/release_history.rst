@@ -216,4 +216,6 @@ so the layout is new from synthesis on. Run R3, ``make signoff SIGNOFF_FLAGS=--r
 ``dc85148``, ended SIGNOFF OPEN on the eleven pending items: read setup at ss, tt and ff (-3.68, -2.15 and -0.47 ns),
 the pulse width at ss and tt (-4.15 and -0.57 ns) and the read data slew at every corner in both modes. Every other
 path meets setup and hold at every corner. Trial T3 showed that the capture registers cannot be clocked later to
-serve the reads, since their own paths then miss by as much (run record Release 1.6).
+serve the reads, since their own paths then miss by as much (run record Release 1.6). Run R4, ``signoff run
+--release`` at ``c5cbe5d`` on run R3's build, failed only on the eleven pending items, with 30 passed, ``lock``,
+``rebuilt`` and ``record`` among them.

@@ -311,3 +311,13 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 654,251, 47.4% (sign-off)
      - ``release_1_6.rst``
+   * - R4, ``signoff run --release`` from a clean checkout of ``c5cbe5d`` on run R3's build, release 1.6, 6 threads
+     - whole sign-off with the release bars; failed only on the eleven pending items, ``lock``, ``rebuilt`` and
+       ``record`` passed
+     - -3.680 (listed miss)
+     - -1,162 (read paths only)
+     - +0.107 (+0.468 at ss)
+     - not read
+     - 0 and 0
+     - cell area 654,251, 47.4% (sign-off)
+     - ``release_1_6.rst``
