@@ -9,8 +9,10 @@ Which stage the views change
 ----------------------------
 
 Synthesis reads the SRAM views, and on the new views it wrote a different netlist from release 1.5's (43,806 cells
-against 43,690 in synthesis's own count, trial T2 against run R1), so the whole layout is new from synthesis on. The floorplan, the macros' places, the
-pins and the power grid come from committed scripts and did not change.
+against 43,690 in synthesis's own count, trial T2 against run R1), so the whole layout is new from
+synthesis on. The floorplan, the macros' places, the pins and the power grid come from committed scripts and data
+that the views do not enter; the abstract's outline and pins equal release 1.2's (run R3), and the rest was not
+compared.
 
 Trial T2
 --------
