@@ -77,6 +77,8 @@ module lugworm_apb_regs (
   logic [3:0]  event_sending;
   logic        event_start;
   logic        apb_alive;
+  logic        register_reset;
+  logic        reset_answer;
 
   // Address decode
 
@@ -198,13 +200,30 @@ module lugworm_apb_regs (
     .q     (apb_alive)
   );
 
+  // The register file's reset as the core sees it. apb_alive falls with presetn,
+  // asynchronously to clk, so it passes two more flops before it steers the
+  // snapshot handshake.
+  lugworm_sync u_register_reset_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (!apb_alive),
+    .q     (register_reset)
+  );
+
   // Snapshot handshake. A request that comes while one is outstanding is served
   // by it; one that comes while the acknowledge returns waits for the next.
+  // While the register file is in reset the core answers its own fetch with the
+  // defaults that CONFIG holds then, and drops the request that the pclk side
+  // has lost, so that no answer comes after presetn ends.
   assign snapshot_take = snapshot_request && !snapshot_free_clk;
   assign snapshot_start = !snapshot_request && snapshot_free_clk && (snapshot_pending || config_request);
+  assign reset_answer = register_reset && (snapshot_request || snapshot_pending || config_request);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      snapshot_request <= 1'b0;
+      snapshot_pending <= 1'b0;
+    end else if (register_reset) begin
       snapshot_request <= 1'b0;
       snapshot_pending <= 1'b0;
     end else if (snapshot_start) begin
@@ -226,8 +245,11 @@ module lugworm_apb_regs (
       config_mu_shift <= RESET_MU_SHIFT;
       config_csi_shift <= RESET_CSI_SHIFT;
     end else begin
-      config_valid <= snapshot_take;
-      if (snapshot_take) begin
+      config_valid <= snapshot_take || reset_answer;
+      if (reset_answer) begin
+        {config_csi_shift, config_mu_shift, config_mod, config_spacing} <=
+          {RESET_CSI_SHIFT, RESET_MU_SHIFT, RESET_MOD, RESET_SPACING};
+      end else if (snapshot_take) begin
         {config_csi_shift, config_mu_shift, config_mod, config_spacing} <= snapshot;
       end
     end

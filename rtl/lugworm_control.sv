@@ -4,7 +4,8 @@
 // arrives, when a data symbol takes the place of a midamble, at an early training symbol and at the packet's end.
 // Each closed block is handed to the interpolator as a record with its length, its kind, the half of the estimate
 // store that holds H_prev and the packet's combiner settings. It also fetches the configuration at reset exit and at
-// every packet start, and raises the MISSING and EARLY events.
+// every packet start, takes the answer only during the packet's training symbol, and raises the MISSING and EARLY
+// events.
 
 module lugworm_control (
   input  logic        clk,
@@ -51,25 +52,8 @@ module lugworm_control (
   logic       estimate_half;
   logic       midamble_closed;
   logic       configured;
+  logic       config_open;
   logic [10:0] settings;
-
-  // Configuration taken for the packet
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      cfg_m <= 5'd4;
-      settings <= {5'd12, 3'd2, 3'd4};
-    end else if (config_valid) begin
-      case (config_spacing)
-        2'd0:    cfg_m <= 5'd4;
-        2'd1:    cfg_m <= 5'd8;
-        default: cfg_m <= 5'd16;
-      endcase
-      settings <= {config_csi_shift, config_mu_shift, config_mod};
-    end
-  end
-
-  assign sym_since_estimate = since_estimate;
-  assign block_held = (held_count != 5'd0);
 
   // Symbol starts
   logic data_start;
@@ -81,6 +65,36 @@ module lugworm_control (
   assign midamble_start = tone_valid && (tone_pos == 7'd0) && (tone_type == TypeMidamble);
   assign training_start = tone_valid && (tone_pos == 7'd0) && tone_packet_start;
   assign missing = data_start && (held_count == cfg_m);
+
+  // An answer is taken from the training's first tone until the packet's next symbol, so that one that comes late
+  // never changes a packet's configuration while it runs
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      config_open <= 1'b1;
+    end else if (training_start) begin
+      config_open <= 1'b1;
+    end else if (data_start || midamble_start || early_training || (tone_valid && tone_last)) begin
+      config_open <= 1'b0;
+    end
+  end
+
+  // Configuration taken for the packet
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_m <= 5'd4;
+      settings <= {5'd12, 3'd2, 3'd4};
+    end else if (config_valid && config_open) begin
+      case (config_spacing)
+        2'd0:    cfg_m <= 5'd4;
+        2'd1:    cfg_m <= 5'd8;
+        default: cfg_m <= 5'd16;
+      endcase
+      settings <= {config_csi_shift, config_mu_shift, config_mod};
+    end
+  end
+
+  assign sym_since_estimate = since_estimate;
+  assign block_held = (held_count != 5'd0);
 
   // Block records
   always_ff @(posedge clk or negedge core_rst_n) begin
