@@ -342,6 +342,11 @@ model-test:
 sram-views-test:
 	python3 -m pytest -q tests/sram_views
 
+# Decision errors of the model against the residual offset at M = 4, the specification's figure (Phase tracker)
+.PHONY: m4-offset-limit
+m4-offset-limit:
+	python3 scripts/m4_offset_limit.py --jobs 4 --output runs/m4_offset_limit.txt
+
 unit-test: views
 	mkdir -p $(BUILD)/unit $(BUILD)/unit_tracker $(BUILD)/unit_cases
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(BUILD)/unit
