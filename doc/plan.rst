@@ -169,8 +169,10 @@ removes the error that the two-symbol prediction leaves on the first symbols of 
 exist. The held words are prefetched, so this correction is not in the latency chain.
 
 With M = 4 only three pilot updates come before the first midamble, so at large offsets that midamble is
-de-rotated off the true phase. The model shows 256-QAM decision errors in the first block from 3 kHz at 20 MHz and
-from 1.5 kHz at 10 MHz with M = 4. M = 8 and 16 show none up to 3 kHz.
+de-rotated off the true phase. On the mild static channel of the model's vectors (paths at 0 and 100 ns, the second
+10 dB down) without noise, M = 4 gives 256-QAM decision errors in the first block from 2 kHz at 20 MHz and from
+1 kHz at 10 MHz, and none at 1.5 kHz and 750 Hz. M = 8 and 16 give none at 3 kHz (run record Offset limit of M = 4
+in the reference model).
 
 Oscillator correction in the tracker. When a correction word ``u`` is sent at a midamble, the front end applies it
 from the third symbol after that midamble on, so the symbols from that one on rotate ``u`` units less per symbol.
@@ -251,8 +253,9 @@ becomes ``uprev``. An offset beyond the range is then removed over several estim
      - +3.904 kHz
      - -3.906 kHz
 
-The offsets that the block is specified for, up to 3 kHz at either width, give about 786 units at 20 MHz and 1,573
-at 10 MHz, well inside the range. Every test case at these offsets gives the same words as with the 16-bit range.
+The offsets that the block is specified for, up to 3 kHz at either width with M = 8 and 16 and below the limit of
+section Phase tracker with M = 4, give at most about 786 units at 20 MHz and 1,573 at 10 MHz, well inside the
+range. Every test case at these offsets gives the same words as with the 16-bit range.
 
 Data buffer
 -----------

@@ -124,7 +124,7 @@ What is known to be missing or unchecked
 - The hand-off views leave out the boundary's driving cell, which costs up to 0.077 ns of setup and 0.035 ns of hold
   against sign-off; the timing model cannot carry the functional mode's exceptions on ``scan_out``, which the top
   adds (integration notes, Scan).
-- With M = 4, a residual offset of 3 kHz at 20 MHz or 1.5 kHz at 10 MHz gives 256-QAM decision errors in a
-  packet's first block (specification, Phase tracker).
+- With M = 4, a large residual offset gives 256-QAM decision errors in a packet's first block (specification,
+  Phase tracker).
 - A midamble that closes a block of a single data symbol misses the 22-cycle chain; blocks of M symbols never meet
   it (specification, Latency).

@@ -74,8 +74,8 @@ Paths through the SRAMs rested on the kit's typical-only view, derated by 10%, s
 
 It left open five mutants of the testbench's draws, the table index checks outside sign-off's bench runs, and the
 SRAM timing read past the kit's tables. No metal density fill is drawn, since the kit's deck as run does not judge
-density. With M = 4, a residual offset of 3 kHz at 20 MHz or 1.5 kHz at 10 MHz gives 256-QAM decision errors in a
-packet's first block (specification, Phase tracker). These last two stand in every later release.
+density. With M = 4, a large residual offset gives 256-QAM decision errors in a packet's first block
+(specification, Phase tracker). These last two stand in every later release.
 
 Release 1.1
 -----------
