@@ -174,7 +174,7 @@ Streams
 The FFT stream may present a tone in any cycle, with any gaps. ``in_valid`` must stay high and the tone unchanged
 until it is accepted. ``in_ready`` may fall in any cycle, and its conditions are listed under flow control in the
 specification. With the demapper ready and the FFT sending one antenna-tone per cycle, ``in_ready`` never falls at a
-symbol boundary.
+symbol boundary inside a packet whose midambles come every M data symbols, once the previous packet has drained.
 
 The demapper stream presents one tone for each data tone of each packet, in the order the tones arrived. ``out_valid``
 stays high and the outputs unchanged until ``out_ready`` accepts the tone. ``out_ready`` may be low for any number of

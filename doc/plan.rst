@@ -456,9 +456,10 @@ Flow control
   ``in_ready`` is low,
 - while the hand-off queue between estimator and interpolator holds 16 entries less the tones in flight behind it.
 
-None of these arises at a symbol boundary while the demapper is ready and the FFT sends one antenna-tone per cycle,
-back to back or with gaps. A block has drained when its last held word has been read from the data banks and its
-last estimate from E.
+None of these arises at a symbol boundary inside a packet whose midambles come every M data symbols, once the
+previous packet has drained, while the demapper is ready and the FFT sends one antenna-tone per cycle, back to back
+or with gaps. A block has drained when its last held word has been read from the data banks and its last estimate
+from E.
 
 ``out_valid`` and ``osc_valid`` are low in reset. The output register is a two-entry skid buffer, so ``out_ready``
 loads one register and a stall costs no tone.
