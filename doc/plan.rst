@@ -413,7 +413,7 @@ tone is processed as its position says. ``in_last`` is honoured only at position
      - Condition
      - Action
    * - Data
-     - fewer than M data symbols since the last estimate
+     - the held block holds fewer than M data symbols
      - held in the next slot
    * - Data
      - the held block already holds M data symbols (missing midamble)
