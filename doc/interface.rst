@@ -138,7 +138,7 @@ All stream ports belong to ``clk``, and all APB ports to ``pclk``. A transfer ta
    * - ``pclk``
      - in
      - 1
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 50 MHz, asynchronous to ``clk``. It must run whenever ``clk`` runs.
    * - ``presetn``
      - in
      - 1
@@ -189,7 +189,8 @@ Registers
 Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore writes. An access to any other
 address, or to an address that is not a multiple of 4, completes with ``pslverr`` high, returns 0 and changes
 nothing. Every access completes in its first access phase, with no wait states, except while the register file is
-in reset, when ``pready`` stays low.
+in reset, when ``pready`` stays low. An access held through ``presetn`` completes once the register file leaves
+reset, and a write then takes effect.
 
 .. list-table:: Register map
    :header-rows: 1

@@ -526,7 +526,7 @@ synchronizers.
    * - ``rst_n``
      - 2 cycles of ``clk`` (25 ns)
      - packet and block state, slot manager, phase tracker, queues, pipelines, written-this-block vector, pending
-       status events, the core's side of both crossings
+       status events, the core's side of both crossings, ``osc_word`` (to 0)
      - the register file, all SRAM contents
    * - ``presetn``
      - 2 cycles of ``pclk`` (40 ns)
