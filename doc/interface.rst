@@ -261,7 +261,14 @@ Where requests meet
      - Outcome
    * - ``CONFIG`` written while a packet is in progress
      - the register changes at once and reads back the new value. The core keeps the configuration it took at the
-       packet's start and takes the new one at the next packet.
+       packet's start (next row) and takes the new one at the next packet.
+   * - ``CONFIG`` written near the start of a packet
+     - counted from the ``clk`` edge that accepts the packet's first tone, or from the edge at which ``in_ready``
+       rises again where that tone waits for a block to drain, a write that completes up to 60 ns after that edge
+       is taken by the packet, one that completes 85 ns or more after it is not, and one in between may or may not
+       be taken. For a packet whose first tone is accepted less than 300 ns after ``rst_n`` ends, a write that
+       completes before ``rst_n`` ends is taken, one that completes 200 ns or more after that tone is not, and one
+       in between may or may not be taken.
    * - ``CONFIG`` written while ``rst_n`` is low
      - the write completes. The core fetches the value after its reset.
    * - Status event in the same ``pclk`` cycle as a write of 1 to that bit
