@@ -271,6 +271,10 @@ Where requests meet
        in between may or may not be taken.
    * - ``CONFIG`` written while ``rst_n`` is low
      - the write completes. The core fetches the value after its reset.
+   * - Status event raised while ``STATUS`` is read
+     - a read returns ``STATUS`` as it stood at the end of its setup phase. An event is there at most 110 ns after
+       the ``clk`` edge that accepts the tone that raises it, and at most 260 ns after it when another event was
+       raised by the same tone or less than 190 ns before, since events cross to ``pclk`` one handshake at a time.
    * - Status event in the same ``pclk`` cycle as a write of 1 to that bit
      - the bit stays set, since an event wins over the clear.
    * - Two events of the same kind before the register file sees the first
