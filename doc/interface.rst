@@ -279,8 +279,9 @@ Where requests meet
      - the bit stays set, since an event wins over the clear.
    * - Two events of the same kind before the register file sees the first
      - the bit is set once. Events are flags, not counts.
-   * - ``presetn`` low while a packet is in progress
-     - the core goes on with its configuration. Events that arrive during the reset are lost.
+   * - ``presetn`` low at a packet's start or while a packet is in progress
+     - a packet that starts while ``presetn`` is low takes the defaults, and a packet keeps its configuration when
+       ``presetn`` ends. Events that arrive during the reset are lost.
    * - ``rst_n`` low while an APB access is in progress
      - the access completes normally. Reads of ``CONFIG`` return the register file's value.
    * - Output stalled while a midamble arrives

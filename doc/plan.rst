@@ -535,9 +535,8 @@ synchronizers.
 
 Every flop that must be cleared has an asynchronous reset, so the minimum length is set by the synchronizers alone.
 After ``rst_n`` alone, the core fetches the register file's current configuration again before its first packet.
-After ``presetn`` alone, the core keeps running with the configuration it has, and takes the defaults at the next
-packet unless ``CONFIG`` is written first. Neither reset leaves a crossing waiting for an answer that will never
-come.
+A packet that starts while ``presetn`` is low takes the defaults, and a packet keeps its configuration when
+``presetn`` ends. Neither reset leaves a crossing waiting for an answer that will never come.
 
 Floorplan
 ---------
