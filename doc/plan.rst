@@ -84,6 +84,12 @@ level it is a 7-bit shift register ``r`` that starts at ``1111111`` for each pac
 ``b = r[6] ^ r[3]`` (bits numbered so that ``r[6]`` is the oldest), and after each data symbol ``r`` shifts by one
 place with ``b`` entering at ``r[0]``.
 
+The block assumes the pilot values and polarity sequence of the OFDM PHY (IEEE Std 802.11, OFDM PHY specification,
+Pilot subcarriers), counted from the first data symbol. This rule is unchecked against the pilot subcarriers of the
+NGV-Data field in IEEE Std 802.11bd-2022. The VHT data field (IEEE Std 802.11, VHT PHY specification, Pilot
+subcarriers) has a different rule, which rotates the four pilot values by one place each symbol and starts the
+polarity at ``q(n + 4)``.
+
 CORDIC
 ------
 
