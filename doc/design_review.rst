@@ -83,8 +83,8 @@ Findings on the first plan
      - The phase update could hold ``in_ready`` low for up to 40 cycles in front of a midamble with symbols back to
        back, which put the latency near 62 cycles.
      - serious
-     - The tracker predicts two symbols ahead, so the phasor is ready a whole symbol early and ``in_ready`` never
-       falls at a symbol boundary.
+     - The tracker predicts two symbols ahead, so the phasor is ready a whole symbol early and the tracker never
+       holds ``in_ready`` low at a symbol boundary.
      - Bench latency runs with symbols back to back, and an assertion on ``in_ready`` at symbol boundaries.
    * - R11
      - Held data were de-rotated with the previous symbol's phase only, so a residual offset put the next midamble in
