@@ -138,7 +138,7 @@ All stream ports belong to ``clk``, and all APB ports to ``pclk``. A transfer ta
    * - ``pclk``
      - in
      - 1
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 50 MHz, asynchronous to ``clk``. It must run whenever ``clk`` runs.
    * - ``presetn``
      - in
      - 1
@@ -174,7 +174,7 @@ Streams
 The FFT stream may present a tone in any cycle, with any gaps. ``in_valid`` must stay high and the tone unchanged
 until it is accepted. ``in_ready`` may fall in any cycle, and its conditions are listed under flow control in the
 specification. With the demapper ready and the FFT sending one antenna-tone per cycle, ``in_ready`` never falls at a
-symbol boundary.
+symbol boundary inside a packet whose midambles come every M data symbols, once the previous packet has drained.
 
 The demapper stream presents one tone for each data tone of each packet, in the order the tones arrived. ``out_valid``
 stays high and the outputs unchanged until ``out_ready`` accepts the tone. ``out_ready`` may be low for any number of
@@ -189,7 +189,8 @@ Registers
 Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore writes. An access to any other
 address, or to an address that is not a multiple of 4, completes with ``pslverr`` high, returns 0 and changes
 nothing. Every access completes in its first access phase, with no wait states, except while the register file is
-in reset, when ``pready`` stays low.
+in reset, when ``pready`` stays low. An access held through ``presetn`` completes once the register file leaves
+reset, and a write then takes effect.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -260,15 +261,27 @@ Where requests meet
      - Outcome
    * - ``CONFIG`` written while a packet is in progress
      - the register changes at once and reads back the new value. The core keeps the configuration it took at the
-       packet's start and takes the new one at the next packet.
+       packet's start (next row) and takes the new one at the next packet.
+   * - ``CONFIG`` written near the start of a packet
+     - counted from the ``clk`` edge that accepts the packet's first tone, or from the edge at which ``in_ready``
+       rises again where that tone waits for a block to drain, a write that completes up to 60 ns after that edge
+       is taken by the packet, one that completes 85 ns or more after it is not, and one in between may or may not
+       be taken. For a packet whose first tone is accepted less than 300 ns after ``rst_n`` ends, a write that
+       completes before ``rst_n`` ends is taken, one that completes 200 ns or more after that tone is not, and one
+       in between may or may not be taken.
    * - ``CONFIG`` written while ``rst_n`` is low
      - the write completes. The core fetches the value after its reset.
+   * - Status event raised while ``STATUS`` is read
+     - a read returns ``STATUS`` as it stood at the end of its setup phase. An event is there at most 110 ns after
+       the ``clk`` edge that accepts the tone that raises it, and at most 260 ns after it when another event was
+       raised by the same tone or less than 190 ns before, since events cross to ``pclk`` one handshake at a time.
    * - Status event in the same ``pclk`` cycle as a write of 1 to that bit
      - the bit stays set, since an event wins over the clear.
    * - Two events of the same kind before the register file sees the first
      - the bit is set once. Events are flags, not counts.
-   * - ``presetn`` low while a packet is in progress
-     - the core goes on with its configuration. Events that arrive during the reset are lost.
+   * - ``presetn`` low at a packet's start or while a packet is in progress
+     - a packet that starts while ``presetn`` is low takes the defaults, and a packet keeps its configuration when
+       ``presetn`` ends. Events that arrive during the reset are lost.
    * - ``rst_n`` low while an APB access is in progress
      - the access completes normally. Reads of ``CONFIG`` return the register file's value.
    * - Output stalled while a midamble arrives

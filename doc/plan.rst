@@ -84,6 +84,12 @@ level it is a 7-bit shift register ``r`` that starts at ``1111111`` for each pac
 ``b = r[6] ^ r[3]`` (bits numbered so that ``r[6]`` is the oldest), and after each data symbol ``r`` shifts by one
 place with ``b`` entering at ``r[0]``.
 
+The block assumes the pilot values and polarity sequence of the OFDM PHY (IEEE Std 802.11, OFDM PHY specification,
+Pilot subcarriers), counted from the first data symbol. This rule is unchecked against the pilot subcarriers of the
+NGV-Data field in IEEE Std 802.11bd-2022. The VHT data field (IEEE Std 802.11, VHT PHY specification, Pilot
+subcarriers) has a different rule, which rotates the four pilot values by one place each symbol and starts the
+polarity at ``q(n + 4)``.
+
 CORDIC
 ------
 
@@ -169,8 +175,10 @@ removes the error that the two-symbol prediction leaves on the first symbols of 
 exist. The held words are prefetched, so this correction is not in the latency chain.
 
 With M = 4 only three pilot updates come before the first midamble, so at large offsets that midamble is
-de-rotated off the true phase. The model shows 256-QAM decision errors in the first block from 3 kHz at 20 MHz and
-from 1.5 kHz at 10 MHz with M = 4. M = 8 and 16 show none up to 3 kHz.
+de-rotated off the true phase. On the mild static channel of the model's vectors (paths at 0 and 100 ns, the second
+10 dB down) without noise, M = 4 gives 256-QAM decision errors in the first block from 2 kHz at 20 MHz and from
+1 kHz at 10 MHz, and none at 1.5 kHz and 750 Hz. M = 8 and 16 give none at 3 kHz (run record Offset limit of M = 4
+in the reference model).
 
 Oscillator correction in the tracker. When a correction word ``u`` is sent at a midamble, the front end applies it
 from the third symbol after that midamble on, so the symbols from that one on rotate ``u`` units less per symbol.
@@ -251,8 +259,9 @@ becomes ``uprev``. An offset beyond the range is then removed over several estim
      - +3.904 kHz
      - -3.906 kHz
 
-The offsets that the block is specified for, up to 3 kHz at either width, give about 786 units at 20 MHz and 1,573
-at 10 MHz, well inside the range. Every test case at these offsets gives the same words as with the 16-bit range.
+The offsets that the block is specified for, up to 3 kHz at either width with M = 8 and 16 and below the limit of
+section Phase tracker with M = 4, give at most about 786 units at 20 MHz and 1,573 at 10 MHz, well inside the
+range. Every test case at these offsets gives the same words as with the 16-bit range.
 
 Data buffer
 -----------
@@ -410,7 +419,7 @@ tone is processed as its position says. ``in_last`` is honoured only at position
      - Condition
      - Action
    * - Data
-     - fewer than M data symbols since the last estimate
+     - the held block holds fewer than M data symbols
      - held in the next slot
    * - Data
      - the held block already holds M data symbols (missing midamble)
@@ -453,9 +462,10 @@ Flow control
   ``in_ready`` is low,
 - while the hand-off queue between estimator and interpolator holds 16 entries less the tones in flight behind it.
 
-None of these arises at a symbol boundary while the demapper is ready and the FFT sends one antenna-tone per cycle,
-back to back or with gaps. A block has drained when its last held word has been read from the data banks and its
-last estimate from E.
+None of these arises at a symbol boundary inside a packet whose midambles come every M data symbols, once the
+previous packet has drained, while the demapper is ready and the FFT sends one antenna-tone per cycle, back to back
+or with gaps. A block has drained when its last held word has been read from the data banks and its last estimate
+from E.
 
 ``out_valid`` and ``osc_valid`` are low in reset. The output register is a two-entry skid buffer, so ``out_ready``
 loads one register and a stall costs no tone.
@@ -522,7 +532,7 @@ synchronizers.
    * - ``rst_n``
      - 2 cycles of ``clk`` (25 ns)
      - packet and block state, slot manager, phase tracker, queues, pipelines, written-this-block vector, pending
-       status events, the core's side of both crossings
+       status events, the core's side of both crossings, ``osc_word`` (to 0)
      - the register file, all SRAM contents
    * - ``presetn``
      - 2 cycles of ``pclk`` (40 ns)
@@ -531,9 +541,8 @@ synchronizers.
 
 Every flop that must be cleared has an asynchronous reset, so the minimum length is set by the synchronizers alone.
 After ``rst_n`` alone, the core fetches the register file's current configuration again before its first packet.
-After ``presetn`` alone, the core keeps running with the configuration it has, and takes the defaults at the next
-packet unless ``CONFIG`` is written first. Neither reset leaves a crossing waiting for an answer that will never
-come.
+A packet that starts while ``presetn`` is low takes the defaults, and a packet keeps its configuration when
+``presetn`` ends. Neither reset leaves a crossing waiting for an answer that will never come.
 
 Floorplan
 ---------
