@@ -281,7 +281,8 @@ Where requests meet
      - the bit is set once. Events are flags, not counts.
    * - ``presetn`` low at a packet's start or while a packet is in progress
      - a packet that starts while ``presetn`` is low takes the defaults, and a packet keeps its configuration when
-       ``presetn`` ends. Events that arrive during the reset are lost.
+       ``presetn`` ends. A packet whose fetch is still crossing when ``presetn`` falls takes either the value
+       fetched or the defaults. Events that arrive during the reset are lost.
    * - ``rst_n`` low while an APB access is in progress
      - the access completes normally. Reads of ``CONFIG`` return the register file's value.
    * - Output stalled while a midamble arrives
