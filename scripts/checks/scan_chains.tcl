@@ -34,9 +34,9 @@ set block [ord::get_db_block]
 
 proc is_scan_flop {inst} { regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName] }
 proc is_repeater {inst} {
-    regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|inv|clkinv|clkinvlp|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_} [[$inst getMaster] getName]
+    regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_} [[$inst getMaster] getName]
 }
-proc is_inverter {inst} { regexp {^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_} [[$inst getMaster] getName] }
+proc is_inverter {inst} { regexp {^sky130_fd_sc_hd__(bufinv|inv|clkinv|clkinvlp)_} [[$inst getMaster] getName] }
 
 proc loads {net} {
     set found {}
