@@ -321,3 +321,15 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 654,251, 47.4% (sign-off)
      - ``release_1_6.rst``
+   * - R5, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``39b7d7e``, release 1.7's RTL, pinned 14
+       threads for the layout
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison; SIGNOFF FAIL on
+       ``rebuilt`` (release 1.6's views still committed) and the mutants baseline, open on the pending items; the own
+       scan trace failed on a ``bufinv``
+     - -3.231 (listed miss; +1.389 on every other path)
+     - -993 (read paths only)
+     - +0.108 (+0.470 at ss)
+     - not read
+     - 0 and 0
+     - cell area 656,139, 47.4% (sign-off)
+     - ``release_1_7.rst``
