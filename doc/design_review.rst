@@ -602,3 +602,33 @@ figures before any RTL, and these are the findings.
 Looked for and not found: a row shared by both ports on this RTL (the assertion of run record One row on both ports
 of the SRAM macros never fired), and an error in the window arithmetic itself (the trial's windows close at 6.66%,
 where the plan's arithmetic gave about 6.6%).
+
+Findings on release 1.6
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R53
+     - The core's configuration fetch crossed to ``pclk`` through a handshake that ``presetn`` holds in reset. With
+       ``CONFIG`` at 0x00090361 (M = 8) and ``presetn`` low for 16 us from 100 ns before a packet, the answer came
+       when ``presetn`` rose in the packet's second block, and the rest of the packet ran with M = 4: the second
+       block was flushed as if its midamble were missing, and the combiner's settings changed.
+     - serious
+     - While the register file is in reset the core drops its request and answers every fetch with the defaults, and
+       the control unit takes an answer only during the packet's training symbol.
+     - ``make config-fetch``, three cases against reference runs with ``presetn`` held high: all failed on release
+       1.6's RTL and pass on release 1.7's (run record Release 1.7).
+   * - R54
+     - The scan shift check's trace knew no ``bufinv``, which the stitch takes as an inverting repeater. On release
+       1.7's layout the stitch put a ``bufinv_8`` after flop 776 of chain 1, and the check failed although the chain
+       was whole.
+     - minor
+     - ``bufinv`` added to the trace's repeaters and inverters.
+     - Own check in run R6: the shift passes through all eight chains (run record Release 1.7).

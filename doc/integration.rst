@@ -7,6 +7,34 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+Release 1.7
+-----------
+
+Release 1.7 changes what a packet takes from ``CONFIG`` around ``presetn``, and nothing else at the ports. The
+register file's reset held the core's configuration fetch until ``presetn`` ended, so a packet that started during
+the reset kept the previous packet's configuration, and the late answer could change the configuration in the
+middle of a packet. Now the core answers its own fetch with the defaults while the register file is in reset, and
+takes an answer only during a packet's training symbol (specification, Resets; interface, Where requests meet). A
+top that pulses ``presetn`` alone while traffic runs sees every packet that starts during the reset run with the
+defaults, which ``CONFIG`` then reads.
+
+The RTL change is small, but synthesis and the layout ran again from the start, so the layout is new. Pins,
+outline and power grid are release 1.6's (``make signoff`` compares the abstract with release 1.2's), and the SRAM
+views are release 1.6's. Figures of release 1.7 are from run R6 in the runs folder's table of runs (run record
+Release 1.7); every figure through a macro is an estimate.
+
+- The read paths miss setup by 3.23 ns at ss, 1.89 ns at tt and 0.28 ns at ff, and the pulse width at the macros'
+  clock pins misses by 3.63 ns at ss and 0.29 ns at tt. Sign-off's pulse width gives the worst pin a low phase of
+  6.42 ns at ss and 6.32 ns at tt, so this layout's tree takes nothing from the 50% clock's low phase, and a top
+  needs the macro's own period there: 21.12 ns at ss, 13.88 ns at tt and 10.54 ns at ff. The read paths would meet
+  setup at 18.96 ns at ss, 16.29 ns at tt and 13.07 ns at ff (12.5 ns and twice the miss, not timed at those
+  periods). A top that must read the macros therefore needs 21.12 ns at ss, 16.29 ns at tt and 13.07 ns at ff.
+- Every path that does not start at a macro meets setup (+1.389 ns at ss, sign-off's endpoint table) and hold
+  (+0.470, +0.204 and +0.108 ns at ss, tt and ff). Hold at the macro inputs is +0.835, +0.349 and +0.160 ns.
+- The data symbols' pilot rule is the OFDM PHY's and is unchecked against the NGV-Data field of IEEE Std
+  802.11bd-2022 (specification, Known sequences). A top's receiver must see its pilots as that section states, or
+  the tracker's phase estimate and every residual correction are wrong.
+
 Release 1.6
 -----------
 

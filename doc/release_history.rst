@@ -1,8 +1,8 @@
 Lugworm-CE release history
 ==========================
 
-Lugworm-CE has had seven releases, 1.0 to 1.6. Each release below is given with what it changed, the runs that
-measured it and what it left open. Its release note (Lugworm-CE release 1.0 to Lugworm-CE release 1.6) holds the full
+Lugworm-CE has had eight releases, 1.0 to 1.7. Each release below is given with what it changed, the runs that
+measured it and what it left open. Its release note (Lugworm-CE release 1.0 to Lugworm-CE release 1.7) holds the full
 table of figures, and its runs are in the runs folder's table of runs. Commits are cited by hash, since a new
 checkout may not carry the tags.
 
@@ -54,9 +54,14 @@ the count it was built with.
      - ``make signoff``
      - release 1.6 on the drawn SRAM views, at the pinned 14 threads; ``make char-extract`` and ``make
        char-read-drawn`` measure the views' table again, in about four hours on 14 cores
+   * - 1.7
+     - ``98c7cd7`` or later
+     - ``make signoff``
+     - release 1.7 from its RTL on release 1.6's SRAM views, at the pinned 14 threads
 
-Three folders hold committed views. ``views/`` holds release 1.4's text views (commit ``a58d4c5``), which release 1.5
-kept file for file. ``views_1_2/`` holds copies of release 1.2's views as ``views/`` held them at ``4a16914``, and
+Three folders hold committed views. ``views/`` holds release 1.7's text views, written from run R5's build, which
+run R6 rebuilt file for file. Release 1.4's (commit ``a58d4c5``), which release 1.5 kept, are in ``views/`` at
+``c8ca00c``, and release 1.6's at ``e8ccfdc``. ``views_1_2/`` holds copies of release 1.2's views as ``views/`` held them at ``4a16914``, and
 from release 1.3 on ``make signoff`` compares the built abstract's outline and pins with its ``lugworm.lef``.
 ``views_1_1/`` holds release 1.1's views, built from the ECO's layout at ``db63e1c``, whose abstract is release 1.0's
 byte for byte. Release 1.0's views are in ``views/`` at ``d2c1ab3`` and release 1.3's at ``1fa3e7e``.
@@ -219,3 +224,19 @@ path meets setup and hold at every corner. Trial T3 showed that the capture regi
 serve the reads, since their own paths then miss by as much (run record Release 1.6). Run R4, ``signoff run
 --release`` at ``c5cbe5d`` on run R3's build, failed only on the eleven pending items, with 30 passed, ``lock``,
 ``rebuilt`` and ``record`` among them.
+
+Release 1.7
+-----------
+
+Release 1.7 keeps a packet on one configuration across ``presetn``. The register file's reset had held the core's
+configuration fetch until ``presetn`` ended, so a packet that started during the reset ran with the previous packet's
+configuration, and the late answer could change it in the middle of a packet. While the register file is in reset
+the core now answers its own fetch with the defaults, and it takes an answer only during the packet's training
+symbol (commit ``39b7d7e``, own test ``make config-fetch``). The specification and interface closed gaps around the
+fetch, the status latency, ``in_ready`` and the M = 4 offset limit, and state the data symbols' pilot rule as
+unchecked against 802.11bd. The layout is new from synthesis on. Run R5, ``make signoff`` at ``39b7d7e``, found the
+scan trace blind to ``bufinv`` and the mutants check's baseline failing on the locked testbench's reset run, which
+judges outputs before a randomly started reset has acted; the trace was mended and the mutants check is pending.
+Run R6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``98c7cd7``, ended SIGNOFF OPEN with 28
+passed, open only on the twelve pending items, and rebuilt the committed views file for file (run record Release
+1.7).

@@ -142,3 +142,64 @@ core's reset, so from a random start they can fire before the reset has acted: t
 on port 0 of E at the first edge (seed 11), and its check at line 744 at the second edge, since the register it reads
 runs on a gated clock (seeds 24, 53 and 60 of the scratch copy with the assertions back on after one edge). The sink's
 check of an output tone with none expected could also judge random start values, though no seed up to 120 did so.
+
+Run R6
+------
+
+Run R6 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``98c7cd7`` (R5's RTL and layout scripts,
+the mended scan trace, release 1.7's views and pending rows) into an empty build folder at the pinned 14 threads,
+beside a copy of the lock. It took 63 minutes (3,781 s). Its synthesized netlist and final DEF, GDS and netlist have
+the same SHA-1 as run R5's (final DEF ``b0232016b175``, GDS ``69eca5fb855a``, netlist ``89ba219dfca9``), and its
+``--record`` wrote the same ``runs/signoff.csv`` as R5's, which is committed.
+
+::
+
+    PASS  rebuilt      10 of 10 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 240 s
+    OPEN  mutants      0 of 1 items passed, 308 s
+    OPEN  electrical   13 of 19 items passed, 316 s
+    OPEN  slack        40 of 45 items passed, 318 s
+    PASS  lvs          10 of 10 items passed, 1019 s
+    PASS  gatesim      24 of 24 items passed, 1039 s
+    PASS  drc          3 of 3 items passed, 2192 s
+    figures: ... synth_cells=43867 ... power_mw=79.984 period_ns=12.5 setup_slack_ns=-3.231 hold_slack_ns=0.10797 ...
+    SIGNOFF OPEN lugworm (not signed off): 28 passed; open: mutants, slack, electrical; not applicable: frozen, levels, record
+
+The three open groups fail only on the twelve pending items: setup in ``func`` at ss, tt and ff (-3.231, -1.893 and
+-0.284 ns; 384, 32 and 383 read data endpoints), the pulse width at ss and tt (-3.633 and -0.285 ns), the read data
+slew at every corner in both modes (3.226, 2.869 and 2.355 ns), and the mutants check. Every path that starts
+elsewhere meets setup (+1.389 ns at ss in sign-off's endpoint table) and hold (+0.470, +0.204 and +0.108 ns at ss, tt
+and ff). The read data hold has 5.53, 4.57 and 3.78 ns to spare, and the macro inputs' hold is +0.835, +0.349 and
++0.160 ns. Power on the bench's workload is 79.98 mW, of which the macros take 52.81 mW.
+
+Every own check of ``make signoff`` passed, the scan shift among them (eight chains, 256 bits each).
+``check-sram-pulse`` reported ``func/ss_100C_1v60`` (low phase 6.03 ns against 11.06 ns) and ``func/tt_025C_1v80``
+(6.10 against 7.27 ns) as listed misses and passed ``func/ff_n40C_1v95`` (6.12 against 5.52 ns) and shift at every
+corner. The SRAM inputs' slew is at most 0.088 ns at slow. The static drop at the strap ends is 0.265% on VDD and
+0.268% on VSS, the layout holds 235,821 decap cells (9.31 nF), and the abstract equals release 1.2's.
+
+.. list-table:: Release 1.6 against release 1.7 (runs R3 and R6)
+   :header-rows: 1
+
+   * - Figure
+     - R3
+     - R6
+   * - Read setup at ss, tt, ff (listed)
+     - -3.680, -2.153, -0.470 ns
+     - -3.231, -1.893, -0.284 ns
+   * - Pulse width at ss, tt (listed)
+     - -4.151, -0.567 ns
+     - -3.633, -0.285 ns
+   * - Other paths' setup at ss; hold at ss, tt, ff
+     - +1.206; +0.468, +0.212, +0.107 ns
+     - +1.389; +0.470, +0.204, +0.108 ns
+   * - Power (macros)
+     - 79.64 mW (52.81)
+     - 79.98 mW (52.81)
+   * - Synthesized cells (all); cell area
+     - 43,701; 654,251 um2
+     - 43,867; 656,139 um2
+   * - Mutants
+     - 28 of 30, 19 of 20
+     - not judged (pending)

@@ -333,3 +333,14 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 656,139, 47.4% (sign-off)
      - ``release_1_7.rst``
+   * - R6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``98c7cd7``, release 1.7, pinned 14 threads
+       for the layout
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison; SIGNOFF OPEN on the
+       twelve pending items only; layout files equal run R5's
+     - -3.231 (listed miss; +1.389 on every other path)
+     - -993 (read paths only)
+     - +0.108 (+0.470 at ss)
+     - not read
+     - 0 and 0
+     - cell area 656,139, 47.4% (sign-off)
+     - ``release_1_7.rst``
