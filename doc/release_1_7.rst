@@ -84,7 +84,10 @@ estimate.
      - 0.266%, 0.268%
      - 0.265%, 0.268%
 
-DRC and LVS are clean, the abstract equals release 1.2's, and coverage is 100% of lines and branches. Sign-off's
+``make power-report`` on run R6's layout (runs V4 to V6, ``runs/power_table_1_7.rst``) gives 80.20, 59.47 and
+114.98 mW on the bench's workload, the idle stream and back to back, and ``make acceptance`` found no 512x32 view
+or instance and a latency of 21 cycles at every spacing (``runs/acceptance.rst``). DRC and LVS are clean, the
+abstract equals release 1.2's, and coverage is 100% of lines and branches. Sign-off's
 mutants check judged no mutant, since its no-mutant baseline fails on the locked testbench's reset run (pending).
 
 What is known to be missing or unchecked
@@ -99,6 +102,5 @@ What is known to be missing or unchecked
   test places ``presetn`` inside that window.
 - Sign-off's mutants check is pending. The locked testbench's reset run judges the outputs before a randomly
   started reset synchronizer has let the core's reset act, and the RTL's own assertions are not disabled in reset.
-- ``make power-report`` and ``make acceptance`` were not run on this release's netlist.
 - Carried from release 1.6: the drawn netlist leaves out the bit line coupling and the array cells' own contacts,
   the tt and ff phases are bracketed, and sign-off's models check was not run.

@@ -203,3 +203,12 @@ corner. The SRAM inputs' slew is at most 0.088 ns at slow. The static drop at th
    * - Mutants
      - 28 of 30, 19 of 20
      - not judged (pending)
+
+Power and acceptance
+--------------------
+
+``make power-report`` ran on run R6's build at ``98c7cd7`` (runs V4 to V6, about 5 minutes) and wrote
+``runs/power_table_1_7.rst``: 80.20 mW on the bench's workload, 59.47 mW on the idle stream (within 65 mW) and
+114.98 mW back to back, against 80.52, 59.59 and 115.47 mW on release 1.4's netlist. ``make acceptance`` on the same
+build rewrote ``runs/acceptance.rst``, in which only the commit changed: no view of the 512x32 macro is left in the
+kit copy, none is instantiated, and the latency is 21 cycles at M = 4, 8 and 16.

@@ -344,3 +344,12 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 656,139, 47.4% (sign-off)
      - ``release_1_7.rst``
+   * - V4 to V6, ``make power-report`` on run R6's build, release 1.7
+     - power on the final netlist: bench's workload, idle, back to back
+     - as R6
+     - as R6
+     - as R6
+     - not read
+     - not run
+     - as R6
+     - ``release_1_7.rst``, ``power_table_1_7.rst``
