@@ -50,7 +50,8 @@ Figures
 -------
 
 Release 1.7's figures come from run R6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-``98c7cd7`` (run record Release 1.7). Every figure on a path through a macro rests on the corner views and is an
+``98c7cd7``, ended SIGNOFF OPEN on the twelve pending items only, and run R7, ``signoff run --release`` at
+``3408688`` on run R6's build, failed on them alone, with 29 passed (run record Release 1.7). Every figure on a path through a macro rests on the corner views and is an
 estimate.
 
 .. list-table:: Release 1.6 against release 1.7 (runs R3 and R6)

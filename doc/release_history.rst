@@ -238,5 +238,6 @@ unchecked against 802.11bd. The layout is new from synthesis on. Run R5, ``make 
 scan trace blind to ``bufinv`` and the mutants check's baseline failing on the locked testbench's reset run, which
 judges outputs before a randomly started reset has acted; the trace was mended and the mutants check is pending.
 Run R6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``98c7cd7``, ended SIGNOFF OPEN with 28
-passed, open only on the twelve pending items, and rebuilt the committed views file for file (run record Release
-1.7).
+passed, open only on the twelve pending items, and rebuilt the committed views file for file. Run R7, ``signoff run
+--release`` at ``3408688`` on run R6's build, failed only on the twelve pending items, with 29 passed, ``lock``,
+``rebuilt`` and ``record`` among them (run record Release 1.7).

@@ -212,3 +212,24 @@ Power and acceptance
 114.98 mW back to back, against 80.52, 59.59 and 115.47 mW on release 1.4's netlist. ``make acceptance`` on the same
 build rewrote ``runs/acceptance.rst``, in which only the commit changed: no view of the 512x32 macro is left in the
 kit copy, none is instantiated, and the latency is 21 cycles at M = 4, 8 and 16.
+
+Run R7
+------
+
+Run R7 is ``signoff run signoff/lugworm.toml -D build=build/full --release -j 8`` from a clean checkout of
+``3408688`` (run R6's record and every release 1.7 document but this section committed) on run R6's build, with its
+own output folder, beside a copy of the lock. It took 32 minutes (1,937 s).
+
+::
+
+    PASS  rebuilt      10 of 10 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    ERROR mutants      0 of 1 items passed, 243 s
+    FAIL  electrical   13 of 19 items passed, 257 s
+    FAIL  slack        40 of 45 items passed, 261 s
+    PASS  drc          3 of 3 items passed, 1771 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL lugworm (not signed off): 29 passed; failed: mutants, slack, electrical; not applicable: frozen, levels
+
+The release bars allow no open item, so the twelve pending items fail it with run R6's figures. Every other check
+passed, ``lock``, ``rebuilt`` and ``record`` among them.

@@ -353,3 +353,13 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - not run
      - as R6
      - ``release_1_7.rst``, ``power_table_1_7.rst``
+   * - R7, ``signoff run --release`` from a clean checkout of ``3408688`` on run R6's build, release 1.7, 8 threads
+     - whole sign-off with the release bars; failed only on the twelve pending items, ``lock``, ``rebuilt`` and
+       ``record`` passed
+     - -3.231 (listed miss)
+     - -993 (read paths only)
+     - +0.108 (+0.470 at ss)
+     - not read
+     - 0 and 0
+     - cell area 656,139, 47.4% (sign-off)
+     - ``release_1_7.rst``
