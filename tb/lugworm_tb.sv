@@ -149,9 +149,17 @@ module lugworm_tb;
   always @(negedge pclk)
     pclk_edge++;
 
+  // From a random start the synchronized reset may have no falling edge, so the core's flops keep their start
+  // values until the first rising edge of clk with rst_n low. The output checks wait for that edge.
+  bit core_reset_acted;
+
+  always @(posedge clk)
+    if (!rst_n)
+      core_reset_acted <= 1;
+
   // Outputs low in reset, including the cycle in which the synchronized reset ends
   always @(posedge clk) begin
-    if (edge_count >= 1 && (!rst_n || edge_count <= core_quiet_until)) begin
+    if (core_reset_acted && edge_count >= 1 && (!rst_n || edge_count <= core_quiet_until)) begin
       if (in_ready)
         fail("in_ready high while the core is in reset");
       if (out_valid)
@@ -175,7 +183,7 @@ module lugworm_tb;
   always @(posedge clk) begin
     if (osc_valid) begin
       progress_edge = edge_count;
-      if (osc_word[15:11] != {5{osc_word[11]}})
+      if (core_reset_acted && osc_word[15:11] != {5{osc_word[11]}})
         fail($sformatf("oscillator word %0d is outside the 12-bit range", $signed(osc_word)));
       if (osc_check) begin
         if (osc_next >= osc_end) begin
@@ -368,7 +376,7 @@ module lugworm_tb;
 
   always @(negedge rst_n) begin
     #(0.1 * period_ns * 1ns);
-    if (!rst_n && (in_ready || out_valid || osc_valid))
+    if (core_reset_acted && !rst_n && (in_ready || out_valid || osc_valid))
       fail("stream outputs still high after rst_n fell");
   end
 
@@ -1249,6 +1257,7 @@ module lugworm_tb;
     osc_end = 0;
     osc_check = 0;
     osc_known = 0;
+    core_reset_acted = 0;
     stall_plan = 0;
     stall_scan = 0;
     stall_midamble = 0;
@@ -1275,12 +1284,18 @@ module lugworm_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
-    // Both resets at the start, at their minimum lengths, from whatever state the flops hold
+    // Both resets at the start, at their minimum lengths, from whatever state the flops hold. The design's
+    // assertions stay off until rst_n rises, because with the synchronized reset starting low the flops take
+    // the reset only at an edge of their own clock, which for a gated clock may come late.
+    $assertoff;
     #(1ns);
     core_reset_assert();
     apb_reset_assert();
     fork
-      core_reset_release(2);
+      begin
+        core_reset_release(2);
+        $asserton;
+      end
       apb_reset_release(2);
     join
     clk_wait(8);
