@@ -347,6 +347,12 @@ sram-views-test:
 m4-offset-limit:
 	python3 scripts/m4_offset_limit.py --jobs 4 --output runs/m4_offset_limit.txt
 
+# Configuration taken by packets that start just after presetn ends (interface, Where requests meet)
+.PHONY: presetn-window
+presetn-window: views
+	SRAM_VIEWS=$(abspath $(BUILD)/sram) BUILD=$(BUILD)/presetn_window sh scripts/presetn_window/run.sh \
+	    > runs/presetn_window.txt
+
 unit-test: views
 	mkdir -p $(BUILD)/unit $(BUILD)/unit_tracker $(BUILD)/unit_cases
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(BUILD)/unit

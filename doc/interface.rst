@@ -268,7 +268,8 @@ Where requests meet
        is taken by the packet, one that completes 85 ns or more after it is not, and one in between may or may not
        be taken. For a packet whose first tone is accepted less than 300 ns after ``rst_n`` ends, a write that
        completes before ``rst_n`` ends is taken, one that completes 200 ns or more after that tone is not, and one
-       in between may or may not be taken.
+       in between may or may not be taken. For a packet whose first tone is accepted less than 85 ns after
+       ``presetn`` ends, a write that completes after ``presetn`` ends may or may not be taken.
    * - ``CONFIG`` written while ``rst_n`` is low
      - the write completes. The core fetches the value after its reset.
    * - Status event raised while ``STATUS`` is read
