@@ -7,6 +7,16 @@ place it, feed it, time it and change it after release. The function and the por
 specification and the Lugworm-CE interface. Every figure below is from release 1.0, run G in the runs folder's table
 of runs (``make signoff`` from a clean checkout of the release commit), unless another run is named.
 
+Release 1.8
+-----------
+
+Release 1.8 changes nothing that a top sees: the layout, the views, the pins and the function at the ports are
+release 1.7's, file for file (run R9). The interface now states one more limit of the cycles in which the register
+file leaves reset. A packet whose first tone is accepted less than 85 ns after ``presetn`` ends may take the
+defaults, even though a ``CONFIG`` write has already completed, because the core sees the register file's reset
+until up to 90 ns after it ends. A top that writes ``CONFIG`` right after ``presetn`` should start the packet that
+needs the write at least 85 ns after ``presetn`` ends (interface, Where requests meet).
+
 Release 1.7
 -----------
 

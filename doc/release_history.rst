@@ -1,8 +1,8 @@
 Lugworm-CE release history
 ==========================
 
-Lugworm-CE has had eight releases, 1.0 to 1.7. Each release below is given with what it changed, the runs that
-measured it and what it left open. Its release note (Lugworm-CE release 1.0 to Lugworm-CE release 1.7) holds the full
+Lugworm-CE has had nine releases, 1.0 to 1.8. Each release below is given with what it changed, the runs that
+measured it and what it left open. Its release note (Lugworm-CE release 1.0 to Lugworm-CE release 1.8) holds the full
 table of figures, and its runs are in the runs folder's table of runs. Commits are cited by hash, since a new
 checkout may not carry the tags.
 
@@ -58,6 +58,10 @@ the count it was built with.
      - ``98c7cd7`` or later
      - ``make signoff``
      - release 1.7 from its RTL on release 1.6's SRAM views, at the pinned 14 threads
+   * - 1.8
+     - ``c31833f`` or later
+     - ``make signoff``
+     - release 1.7's layout file for file, as run R9 did, judged with release 1.8's testbench
 
 Three folders hold committed views. ``views/`` holds release 1.7's text views, written from run R5's build, which
 run R6 rebuilt file for file. Release 1.4's (commit ``a58d4c5``), which release 1.5 kept, are in ``views/`` at
@@ -241,3 +245,15 @@ Run R6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``98c7c
 passed, open only on the twelve pending items, and rebuilt the committed views file for file. Run R7, ``signoff run
 --release`` at ``3408688`` on run R6's build, failed only on the twelve pending items, with 29 passed, ``lock``,
 ``rebuilt`` and ``record`` among them (run record Release 1.7).
+
+Release 1.8
+-----------
+
+Release 1.8 keeps release 1.7's design and layout. The testbench now judges the first reset of each run from the
+first ``clk`` edge with ``rst_n`` low and turns the design's assertions on when that reset ends, so the reset run
+passes from any random start. Sign-off's mutants check then caught 29 of 30 and 19 of 20 (run R8), and its pending
+row was removed. The interface states that a packet whose first tone is accepted less than 85 ns after ``presetn``
+ends may or may not take a write that completes after ``presetn`` ends, since the core sees the register file's
+reset until up to 90 ns after it ends (run record CONFIG window just after presetn). Run R9, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``c31833f``, rebuilt release 1.7's layout file for file and ended
+SIGNOFF OPEN with 29 passed, open only on the eleven pending items (run record Release 1.8).

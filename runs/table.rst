@@ -363,3 +363,25 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 656,139, 47.4% (sign-off)
      - ``release_1_7.rst``
+   * - R8, ``signoff run --only design,bench,mutants`` on the working tree of ``2e8812e`` with the new testbench,
+       release 1.8, 8 threads
+     - design, bench and mutants; the mutants check passed both bars (29 of 30, 19 of 20) and failed only on its
+       pending row, which was then removed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_8.rst``
+   * - R9, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``c31833f``, release 1.8, pinned 14 threads
+       for the layout
+     - whole sign-off with ``--record``, own checks, strap ends, decap, abstract comparison; SIGNOFF OPEN on the
+       eleven pending items only, 29 passed; layout files equal runs R5 and R6's
+     - -3.231 (listed miss; +1.389 on every other path)
+     - -993 (read paths only)
+     - +0.108 (+0.470 at ss)
+     - not read
+     - 0 and 0
+     - cell area 656,139, 47.4% (sign-off)
+     - ``release_1_8.rst``
