@@ -32,7 +32,9 @@ Figures
 -------
 
 Release 1.8's figures come from run R9, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-``c31833f``, which ended SIGNOFF OPEN with 29 passed, open only on the eleven pending items (run record Release 1.8).
+``c31833f``, which ended SIGNOFF OPEN with 29 passed, open only on the eleven pending items, and run R10,
+``signoff run --release`` at ``7c5112d`` on run R9's build, which failed on them alone, with 30 passed (run record
+Release 1.8).
 Its layout files equal release 1.7's, so every timing, power and layout figure is release 1.7's (Lugworm-CE release
 1.7, Figures), and every figure through a macro is an estimate. The mutants check caught 29 of 30 mutants of its
 default draw and 19 of 20 in control logic, above the bars of 85% and 70%. Survivors 14 and 90 are those of every

@@ -256,4 +256,6 @@ row was removed. The interface states that a packet whose first tone is accepted
 ends may or may not take a write that completes after ``presetn`` ends, since the core sees the register file's
 reset until up to 90 ns after it ends (run record CONFIG window just after presetn). Run R9, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``c31833f``, rebuilt release 1.7's layout file for file and ended
-SIGNOFF OPEN with 29 passed, open only on the eleven pending items (run record Release 1.8).
+SIGNOFF OPEN with 29 passed, open only on the eleven pending items. Run R10, ``signoff run --release`` at
+``7c5112d`` on run R9's build, failed only on the eleven pending items, with 30 passed, ``lock``, ``rebuilt``,
+``mutants`` and ``record`` among them (run record Release 1.8).

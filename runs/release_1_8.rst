@@ -92,10 +92,31 @@ and the abstract comparison among them.
      - 79.98 mW (52.81)
      - the same
 
+Run R10
+-------
+
+Run R10 is ``signoff run signoff/lugworm.toml -D build=build/full --release -j 8`` from a clean checkout of
+``7c5112d`` (every release 1.8 document but this section committed) on run R9's build, with its own output folder,
+beside a copy of the lock. It took 34 minutes (2,050 s).
+
+::
+
+    PASS  rebuilt      10 of 10 items passed, 3 s
+    PASS  lock         3 of 3 items passed, 3 s
+    FAIL  electrical   13 of 19 items passed, 301 s
+    FAIL  slack        40 of 45 items passed, 303 s
+    PASS  mutants      2 of 2 items passed, 1134 s
+    PASS  drc          3 of 3 items passed, 1893 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL lugworm (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, levels
+
+The release bars allow no open item, so the eleven pending items fail it with run R9's figures. Every other check
+passed, ``lock``, ``rebuilt``, ``mutants`` and ``record`` among them. ``.ci/run`` on a clean clone of ``7c5112d``,
+with an empty home folder and four cores, passed in 22 minutes.
+
 What was not run
 ----------------
 
-No ``signoff run --release`` was made for this release, since the layout equals release 1.7's, which run R7 judged,
-and the bars would fail on the same eleven pending items. The RTL's own assertions still have no ``disable iff`` on
+The RTL's own assertions still have no ``disable iff`` on
 the core's reset, and the testbench holds them off until the first reset ends. The testbench's check of an output
 tone with none expected could still judge random start values, as noted in release 1.7, though no seed has done so.

@@ -385,3 +385,13 @@ of the kit's deck. Area is the flow's design area with the macros, and its utili
      - 0 and 0
      - cell area 656,139, 47.4% (sign-off)
      - ``release_1_8.rst``
+   * - R10, ``signoff run --release`` from a clean checkout of ``7c5112d`` on run R9's build, release 1.8, 8 threads
+     - whole sign-off with the release bars; failed only on the eleven pending items, 30 passed, ``lock``,
+       ``rebuilt``, ``mutants`` and ``record`` among them
+     - -3.231 (listed miss)
+     - -993 (read paths only)
+     - +0.108 (+0.470 at ss)
+     - not read
+     - 0 and 0
+     - cell area 656,139, 47.4% (sign-off)
+     - ``release_1_8.rst``
